@@ -1,0 +1,31 @@
+// Behavioural model of the fakeregfile_128x64 macro
+
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        rclk,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [6:0]  raddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] mem [0:127];
+
+  // write the masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // read into the output latch of the macro
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
