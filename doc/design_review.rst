@@ -1,0 +1,192 @@
+==========================
+Toulouse-MCE Design Review
+==========================
+
+The plan was reviewed before design work, by reading alone, with the
+requirements and the plan as the only input. Each finding below was shown
+with a concrete failing case, and the plan was changed as its fix says. Rows
+A to E came from a second reading of the changed plan. Nothing was simulated
+for them.
+
+Every test or run named below is part of the testbench (``+test=NAME``) or of
+the flow. None had run when this table was written, and their results are
+kept with the run records. Rows 10, 11 and 13 need a routed or globally
+routed top and are planned for the first full pass of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 33 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - An idle channel has its gate shut. Its first inbound message can only
+       go to a port register clocked by the stopped channel clock, so the
+       channel never steps and the shared crossing buffer blocks the others.
+       A reply after a tick meets the same register.
+     - serious
+     - Message data is written on ``lclk`` through load enables. The channel
+       clock clocks only the step state (hand-over flags, reply
+       reservation).
+     - ``round_trips`` (first message to an idle channel steps, 100 round
+       trips on one and on all channels), message model
+   * - 2
+     - Gates reset closed, so channel-clock flops with synchronous reset see
+       no edge during a link reset. The hand-over flags stay unknown, and a
+       message from before the reset is sent again.
+     - serious
+     - Every regional gate is held open during the link reset with
+       ``link_tx_step`` at 0. These edges are not steps.
+     - four-state Icarus reset run, ``link_reset`` (port registers full, no
+       pre-reset message delivered)
+   * - 3
+     - After reset every channel starts at word 0, so in-phase 1-word
+       traffic hits one bank at a time: 68 Gb/s against 200, both ways.
+     - serious
+     - Word i of global channel g goes to bank (i + g) mod 8, and each bank
+       has a 4-word write queue.
+     - ``short_in_phase`` (``ob_gbps`` and ``ib_gbps`` at least 196)
+   * - 4
+     - With one inbound message per channel a freed slot refills 12 to 15
+       link cycles later, so 1-word messages reach about 27 Gb/s a link.
+       Sending more per channel blocks the shared buffer behind a stopped
+       channel.
+     - serious
+     - A port register and one staging slot per channel, with inbound
+       credit per channel (slots, see row A).
+     - ``short_in_phase``, ``workload``, ``round_trips`` (withheld reply)
+   * - 5
+     - A 2 us ``link_hold`` on link 0 fills its FIFOs in 0.24 us. ``s_axis``
+       stops and links 1 to 3 starve for the rest.
+     - serious
+     - Per-channel host credit in CREDIT messages on ``m_axis``, mirrored in
+       ``IB_FREE_g``. ``s_axis_tready`` falls only for a bounded bank
+       conflict or a credit overrun.
+     - ``link_hold``
+   * - 6
+     - One whole message shifted per cycle: 3-unit messages give 136 Gb/s,
+       9-unit messages 170 Gb/s, against 200.
+     - serious
+     - The packer reads up to 4 words of a channel, several messages where
+       they fit, drops pads and fills beats across message boundaries.
+     - ``short_in_phase`` (1 unit), ``long_messages`` (8 units),
+       ``workload`` (lengths 1 to 8 mixed). Length 2 alone has no run of its
+       own.
+   * - 7
+     - A link reset in the middle of a message leaves the framer reading
+       payload as a header, and every later boundary is wrong. A bad header
+       or a core reset does the same.
+     - serious
+     - A start bit on both link directions and on every buffered word.
+       Receivers drop to the next start (``tuser`` on ``s_axis``, row E).
+     - ``framing_errors``
+   * - 8
+     - With ``m_axis_tready`` low and part of a message staged, a link reset
+       empties the FIFO. A new message is written at the same place and the
+       held beat is finished with its words.
+     - serious
+     - A message is fully staged before its first beat is offered, and a
+       started message is kept out of the flush.
+     - ``link_reset`` (packer-started message, host-side parser),
+       ``tready_low``
+   * - 9
+     - The ``lclk`` copy of the configuration reloads only on a toggle
+       change, so after a link reset it can run on reset values while APB
+       reads back enabled. A core or APB reset alone does the same.
+     - serious
+     - The APB registers are the only source. Every copy reloads in full
+       when it leaves reset, and its channels wait for the reload.
+       ``presetn`` pushes the reset values down.
+     - ``apb_reset`` (odd and even write counts), ``link_reset``,
+       ``core_reset`` (readback and message in the first cycle after)
+   * - 10
+     - A 10 um channel under the partitions offers about 273 usable M4 and
+       M6 tracks, and the trace bus takes 272. The ``clk_core`` trunk has no
+       room.
+     - serious
+     - Partitions of about 72 x 96 um with 4 um gaps, die about 304 x 152,
+       route band about 20 um. Trunk tracks are reserved at double spacing
+       before signal routing.
+     - top global route with the bus and trunk in place: no overflow on M4
+       and M6 in the band (first full pass)
+   * - 11
+     - About 870 wires cross from east to west at x = 75 um against 667 to
+       833 usable tracks.
+     - serious
+     - Route band of about 20 um plus M6 over the SRAM row, about 940
+       usable tracks. Striping half the partitions over half the banks was
+       not taken, because every channel uses all eight banks.
+     - net count across the cut after synthesis, top global route
+       congestion in the band (first full pass)
+   * - 12
+     - Top utilization met only by counting the empty gaps and strips of
+       the partition row, so the band itself ran at 64% to 72%. The APB
+       block had a 6 um strip.
+     - serious
+     - Narrow gaps with placement blocked, the APB block in the route band,
+       the outline set from measured areas.
+     - ``scripts/check_floorplan`` in CI (utilization and density per region
+       after global placement)
+   * - 13
+     - 48 mW of SRAMs in a 300 x 34 um strip could reach 4% against a 2.0%
+       top share, while a partition fed at its pins reads about 0.2% against
+       1.0%.
+     - serious (estimate)
+     - Split changed to 0.6% partition and 2.4% top. M8 and M9 at full width
+       over the SRAM row, feed points above it, at least 20 via stacks per
+       macro supply net.
+     - IR at both levels with 3 mW per SRAM and the real feed points (first
+       full pass)
+   * - 14
+     - The stall-loop budget took 50 ps clock to Q, 30 ps gate enable setup
+       and no skew. At SS these are 90 to 97 ps, 62 to 109 ps and 80 ps.
+     - moderate
+     - Budget restated at about 840 ps of logic. The step decision keeps
+       registered inputs only.
+     - gate-enable path groups with positive setup slack at placement and
+       sign-off
+   * - A
+     - Inbound credit in words while a channel stores two messages: three
+       1-word messages to a stopped channel leave the third with no slot,
+       and it blocks the shared inbound crossing buffer.
+     - serious
+     - Inbound credit of the partition is counted in message slots, two per
+       channel.
+     - ``round_trips`` (withheld reply)
+   * - B
+     - Resets asserted asynchronously drive flushes, pointer clears and step
+       stops in domains that keep running. Flops can clear on different
+       edges, the packer can read stale words, and a gate enable can change
+       asynchronously.
+     - serious
+     - Such a reset reaches the running domain through that domain's reset
+       synchronizer and two more plain flops, and only that level is used.
+     - ``link_reset``, ``core_reset``, sign-off crossing check (structure).
+       Simulation cannot show metastability.
+   * - C
+     - Credit restarting from full while messages sent under the old credit
+       are still in flight, on the host side and on the board side.
+     - serious
+     - A link reset never restarts host credit, and the top returns the
+       credit of every word it discards. A core reset starts the RESTART
+       and MARK handshake: the top discards ``s_axis`` up to MARK, and the
+       host then sets every credit to 32. Replies to ticks before a core
+       reset keep their reservation in the restarted outbound credit.
+     - ``credit_restart``
+   * - D
+     - With the longest messages the packer reads 5 words as 4 + 1 and
+       reaches 170 Gb/s.
+     - serious
+     - A read continues into the channel's next committed message.
+     - ``long_messages``
+   * - E
+     - The stream marks only the end of a burst, so after a core reset the
+       unpacker drops the first valid host burst.
+     - serious
+     - ``tuser`` marks the first beat of a burst on both streams. After an
+       error the unpacker drops to the next beat with ``tuser``. After a
+       core reset, MARK defines where valid traffic starts.
+     - ``credit_restart``, ``framing_errors``

@@ -1,0 +1,374 @@
+======================
+Toulouse-MCE Interface
+======================
+
+This document lists what you see at the ports and registers of ``mce_top``
+and ``mce_part``. Sizes follow ``mce_pkg``: ``CHANNELS`` = 8 channels per
+partition, 4 partitions, 32 global channels. Global channel g = p x CHANNELS
++ c is channel c of partition p. Data flow, credits, resets and timing are
+described in *Toulouse-MCE Specification*.
+
+
+Ports of mce_top
+================
+
+Clocks and resets
+-----------------
+
+==================  ===  =====  ============  ==========================================
+Port                Dir  Width  Clock         Meaning
+==================  ===  =====  ============  ==========================================
+``clk_core``        in   1                    core clock, 1.0625 GHz
+``lclk0..3``        in   1                    link clock of link p, 781.25 MHz
+``pclk``            in   1                    APB clock, 100 MHz
+``rst_core_n``      in   1      async         reset of every ``clk_core`` domain,
+                                              active low, also drives each
+                                              partition's ``rst_core_n``
+``rst_link0..3_n``  in   1      async         reset of link p's domain, active low,
+                                              drives ``u_part<p>.rst_link_n``
+``presetn``         in   1      async         reset of the APB registers, active low
+==================  ===  =====  ============  ==========================================
+
+Board links
+-----------
+
+Each of the four links (p = 0 to 3) has the same ports, on the north edge
+above ``u_part<p>``. Every port is registered at the partition pin.
+
+=======================  ===  =====  ===========  ==========================================
+Port                     Dir  Width  Clock        Meaning
+=======================  ===  =====  ===========  ==========================================
+``link<p>_rx_data``      in   64     ``lclk<p>``  outbound word from the board
+``link<p>_rx_valid``     in   1      ``lclk<p>``  word valid, 0 in an idle cycle
+``link<p>_rx_sop``       in   1      ``lclk<p>``  first word of a message
+``link<p>_hold``         in   1      ``lclk<p>``  board back-pressure, no channel steps
+                                                  while it is 1 (as registered)
+``link<p>_tx_data``      out  64     ``lclk<p>``  inbound word to the board
+``link<p>_tx_valid``     out  1      ``lclk<p>``  word valid
+``link<p>_tx_sop``       out  1      ``lclk<p>``  first word of a message
+``link<p>_tx_step``      out  8      ``lclk<p>``  bit c = 1: channel c ticks at this link
+                                                  cycle, valid in every cycle
+=======================  ===  =====  ===========  ==========================================
+
+Host streams
+------------
+
+AXI4-Stream, on the south edge, ``m_axis`` in the west half and ``s_axis``
+in the east half.
+
+===================  ===  =====  ============  ==========================================
+Port                 Dir  Width  Clock         Meaning
+===================  ===  =====  ============  ==========================================
+``m_axis_tdata``     out  256    ``clk_core``  units 0 to 7, unit k in bits [32k+31:32k]
+``m_axis_tkeep``     out  32     ``clk_core``  4 bits per unit, all ones except on the
+                                               last beat of a burst
+``m_axis_tlast``     out  1      ``clk_core``  last beat of a burst
+``m_axis_tuser``     out  1      ``clk_core``  first beat of a burst
+``m_axis_tvalid``    out  1      ``clk_core``  beat valid
+``m_axis_tready``    in   1      ``clk_core``  host accepts the beat
+``s_axis_tdata``     in   256    ``clk_core``  as ``m_axis_tdata``
+``s_axis_tkeep``     in   32     ``clk_core``  as ``m_axis_tkeep``
+``s_axis_tlast``     in   1      ``clk_core``  last beat of a burst
+``s_axis_tuser``     in   1      ``clk_core``  first beat of a burst
+``s_axis_tvalid``    in   1      ``clk_core``  beat valid
+``s_axis_tready``    out  1      ``clk_core``  engine accepts the beat
+===================  ===  =====  ============  ==========================================
+
+Trace bus, APB and scan
+-----------------------
+
+===================  ===  =====  ============  ==========================================
+Port                 Dir  Width  Clock         Meaning
+===================  ===  =====  ============  ==========================================
+``trace_in``         in   272    ``clk_core``  trace bus from the link ring, west edge
+``trace_out``        out  272    ``clk_core``  ``trace_in`` delayed by exactly 2 cycles,
+                                               east edge
+``apb_paddr``        in   12     ``pclk``      byte address
+``apb_psel``         in   1      ``pclk``      select
+``apb_penable``      in   1      ``pclk``      access phase
+``apb_pwrite``       in   1      ``pclk``      1 for a write
+``apb_pwdata``       in   32     ``pclk``      write data
+``apb_pstrb``        in   4      ``pclk``      write byte strobes
+``apb_pprot``        in   3      ``pclk``      ignored
+``apb_prdata``       out  32     ``pclk``      read data
+``apb_pready``       out  1      ``pclk``      always 1, no wait states
+``apb_pslverr``      out  1      ``pclk``      error response (section Access rules)
+``scan_en``          in   1      static        scan shift enable, opens every regional
+                                               gate
+``scan_mode``        in   1      static        test mode, bypasses every reset
+                                               synchronizer
+``scan_in``          in   52     chain clock   12 chains of each partition and 4 of
+                                               the top, in the order that scan
+                                               insertion sets
+``scan_out``         out  52     chain clock   as ``scan_in``
+===================  ===  =====  ============  ==========================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are 0. Chains are stitched
+by the flow, and in RTL the scan outputs are tied low.
+
+
+Ports of mce_part
+=================
+
+The core-side ports run on ``clk_core`` and are registered at the pin at both
+levels. ``CHANNELS`` = 8 gives the widths shown.
+
+Clocks, resets and link
+-----------------------
+
+====================  ===  =====  ==========  ============================================
+Port                  Dir  Width  Clock       Meaning
+====================  ===  =====  ==========  ============================================
+``clk_core``          in   1                  core clock, pin at the middle of the south
+                                              edge
+``lclk``              in   1                  link clock, pin at the middle of the north
+                                              edge
+``rst_core_n``        in   1      async       reset of the core side, active low
+``rst_link_n``        in   1      async       reset of the link side, active low
+``link_rx_data``      in   64     ``lclk``    as ``link<p>_rx_data`` of the top
+``link_rx_valid``     in   1      ``lclk``    as ``link<p>_rx_valid``
+``link_rx_sop``       in   1      ``lclk``    as ``link<p>_rx_sop``
+``link_hold``         in   1      ``lclk``    as ``link<p>_hold``
+``link_tx_data``      out  64     ``lclk``    as ``link<p>_tx_data``
+``link_tx_valid``     out  1      ``lclk``    as ``link<p>_tx_valid``
+``link_tx_sop``       out  1      ``lclk``    as ``link<p>_tx_sop``
+``link_tx_step``      out  8      ``lclk``    as ``link<p>_tx_step``
+====================  ===  =====  ==========  ============================================
+
+Core side
+---------
+
+====================  ===  =====  ============  ==========================================
+Port                  Dir  Width  Clock         Meaning
+====================  ===  =====  ============  ==========================================
+``ob_valid``          out  1      ``clk_core``  outbound word valid
+``ob_sop``            out  1      ``clk_core``  first word of a message
+``ob_channel``        out  4      ``clk_core``  local channel of the word
+``ob_data``           out  64     ``clk_core``  outbound word
+``ob_ready``          in   1      ``clk_core``  the top's input queue has at least 8 free
+                                                entries
+``ob_credit_gray``    in   48     ``clk_core``  6 bits per channel (c x 6 upwards): Gray
+                                                count of outbound words freed since the
+                                                last restart
+``ib_valid``          in   1      ``clk_core``  inbound word valid
+``ib_sop``            in   1      ``clk_core``  first word of a message
+``ib_channel``        in   4      ``clk_core``  local channel of the word
+``ib_data``           in   64     ``clk_core``  inbound word
+``ib_ready``          out  1      ``clk_core``  the inbound crossing buffer has at least 8
+                                                free entries
+``ib_slot_gray``      out  24     ``clk_core``  3 bits per channel: Gray count of inbound
+                                                slots freed since the last restart
+``cfg_enable``        in   8      ``clk_core``  channel enables from the top's copy
+``cfg_valid``         in   1      ``clk_core``  the top's copy is loaded
+``sts_flush``         out  1      ``clk_core``  partition in reset or clearing, 1 at reset
+``sts_link_up``       out  1      ``clk_core``  channels can step (link side running,
+                                                configuration loaded)
+``sts_ib_free``       out  16     ``clk_core``  2 bits per channel: free inbound slots
+                                                (0 to 2), stable while ``sts_flush`` is 1
+``sts_rx_drops``      out  16     ``clk_core``  link RX words dropped, wrapping
+``scan_en``           in   1      static        as at the top
+``scan_mode``         in   1      static        as at the top
+``scan_in``           in   12     chain clock   scan chain inputs
+``scan_out``          out  12     chain clock   scan chain outputs
+====================  ===  =====  ============  ==========================================
+
+A word on ``ob_*`` moves when ``ob_valid`` is 1 and ``ob_ready`` was 1 as
+registered by the partition. ``ob_ready`` is a level with a margin of 8
+entries, not a per-word handshake. The same holds for ``ib_*`` with
+``ib_ready``. While ``sts_flush`` is 1 the top holds ``ob_credit_gray`` of
+the partition at 0 and sends nothing on ``ib_*``. Both Gray counters are 0
+when ``sts_flush`` falls. The top then loads its slot credit of each channel
+from ``sts_ib_free``.
+
+
+Messages
+========
+
+Message header
+--------------
+
+The header is the first 32-bit unit of a message.
+
+=========  ===========  ==========================================================
+Bits       Field        Meaning
+=========  ===========  ==========================================================
+[5:0]      channel      link and crossing buffers: local channel 0 to CHANNELS-1.
+                        Host streams: global channel 0 to 31.
+[6]        empty        link RX only: 1 marks an empty reply. 0 elsewhere.
+[7]        reserved     0
+[11:8]     length       LEN, payload units, 1 to 8
+[15:12]    type         message type (table below)
+[31:16]    tag          carried unchanged from end to end
+=========  ===========  ==========================================================
+
+====  ========  ============  ================================================
+Type  Name      Where         Content
+====  ========  ============  ================================================
+0     DATA      everywhere    LEN payload units
+1     CREDIT    ``m_axis``    channel g, LEN 1, payload = inbound words returned
+                              to the host for g (1 to 32)
+2     RESTART   ``m_axis``    channel 0, LEN 1, payload 0. First message of the
+                              first burst after a core reset.
+3     MARK      ``s_axis``    channel 0, LEN 1. Sent by the host after RESTART
+                              as the first message of a burst.
+====  ========  ============  ================================================
+
+An empty reply is one link word: header with empty = 1, type DATA, LEN 1, and
+one ignored payload unit. It is never forwarded to the host.
+
+Malformed messages
+------------------
+
+A header is malformed on link RX when the channel is ``CHANNELS`` or more,
+LEN is 0 or above 8, the type is not DATA, or bit 7 is set. It is malformed on
+``s_axis`` when the channel is 32 or more, LEN is 0 or above 8, the type is
+neither DATA nor MARK, or bit 6 or 7 is set. The receiver drops and counts the
+malformed word or beat and everything after it up to the next start: the next
+word with ``sop`` on the link, the next beat with ``tuser`` on ``s_axis``.
+Link drops count in ``LINK_ERRORS_p``, host drops in ``HOST_ERRORS``.
+
+A link word that the framer does not expect (a payload word with ``sop`` = 0
+where a header is due, or a reply of channel c while no tick of c is
+outstanding) is dropped and counted in the same way.
+
+
+APB registers
+=============
+
+Registers are 32 bits wide, selected by ``apb_paddr[11:2]``. ``apb_paddr[1:0]``
+are ignored. The value after reset is the value read once every domain has
+left reset and no traffic has run.
+
+===========  ======================  ======  ============  ======================================
+Address      Name                    Access  After reset   Content
+===========  ======================  ======  ============  ======================================
+0x000        ``ID``                  RO      0x4D43_4501   identification
+0x004        ``STATUS``              RO      0x0000_01F1   [0] top core side running,
+                                                           [7:4] link p up (``sts_link_up``),
+                                                           [8] every configuration copy loaded
+0x010 + 4p   ``CHANNEL_ENABLE_p``    RW      0x0000_0000   [7:0] enable of channel c of
+                                                           partition p
+0x040 + 4p   ``LINK_ERRORS_p``       RO      0x0000_0000   [15:0] link RX words dropped by
+                                                           partition p, wrapping
+0x060        ``HOST_ERRORS``         RO      0x0000_0000   [15:0] ``s_axis`` beats dropped,
+                                                           [31:16] credit overruns, wrapping
+0x100 + 4g   ``IB_FREE_g``           RO      0x0000_0020   [5:0] free words of inbound FIFO g
+                                                           (0 to 32)
+===========  ======================  ======  ============  ======================================
+
+Unused bits read 0. With p from 0 to 3 and g from 0 to 31 the map ends at
+0x17C.
+
+Access rules
+------------
+
+``apb_pready`` is always 1, so every access completes in its access phase.
+An access completes with ``apb_pslverr`` = 1 in these cases, and then a write
+changes nothing and a read returns 0:
+
+* the address is not in the map
+* a write to a read-only register
+* any access while ``presetn`` is asserted or during the two ``pclk`` cycles
+  of its release
+* a read of ``LINK_ERRORS_p``, ``HOST_ERRORS`` or ``IB_FREE_g`` while the
+  top's ``clk_core`` logic is in reset
+* a read of ``LINK_ERRORS_p`` while ``sts_flush`` of partition p is 1
+
+The ``pclk`` side sees ``rst_core_n`` and ``sts_flush`` through a
+synchronizer and two more flops. An access within 4 ``pclk`` cycles of either
+edge of these levels may therefore take either outcome. ``STATUS`` always
+completes without error and reads 0 during a core reset, so that you can poll
+bit 0. ``CHANNEL_ENABLE_p`` stays writable during a core or link reset.
+
+``apb_pstrb`` selects the written bytes of ``CHANNEL_ENABLE_p``. Bits
+``CHANNELS`` and above are not stored. A write to ``CHANNEL_ENABLE_p``
+reaches link p within 200 ns. The copies take the whole vector at once, so a
+channel never sees part of a write.
+
+
+Resets at the ports
+===================
+
+A reset pin is asynchronous. Inside, release takes two edges of the domain's
+own clock, and a reset that reaches another domain takes that domain's
+synchronizer and two more flops. A transfer offered during that delay is
+treated as during reset.
+
+=================  =================  ===========================================
+Port               Reset              Behaviour
+=================  =================  ===========================================
+``link<p>_rx_*``   ``rst_link<p>_n``  words dropped (not counted). After release
+                                      words are dropped until the next ``sop``.
+``link<p>_tx_*``   ``rst_link<p>_n``  ``tx_valid`` 0, ``tx_step`` 0. Regional
+                                      gates run, and these edges are not steps.
+``link<p>_*``      ``rst_core_n``     RX accepted into the port registers,
+                                      ``tx_step`` 0 until credits are back.
+``s_axis_*``       ``rst_core_n``     ``tready`` 0. After release ``tready`` is
+                                      1 and every beat is discarded until a MARK
+                                      starts a burst.
+``s_axis_*``       ``rst_link<p>_n``  messages for p's channels are dropped
+                                      while the flush lasts, and their credit is
+                                      returned.
+``m_axis_*``       ``rst_core_n``     ``tvalid`` 0. A burst in progress is cut
+                                      without ``tlast``. The first message after
+                                      release is RESTART, with ``tuser`` 1.
+``m_axis_*``       ``rst_link<p>_n``  a message of p that the packer has started
+                                      is completed. Nothing else of p is sent.
+``apb_*``          ``presetn``        ``pslverr`` 1 (section Access rules)
+``apb_*``          ``rst_core_n``,    ``pslverr`` 1 for the registers that the
+                   ``rst_link<p>_n``  reset concerns (section Access rules)
+=================  =================  ===========================================
+
+After a core reset the host receives RESTART, sends MARK as the first message
+of a new burst and then sets the credit of every channel to 32 words. A link
+reset never changes the host's credit. Every word that the top discards has
+its credit returned in CREDIT messages.
+
+
+Requests that meet
+==================
+
+=================================  ===================================================
+Case                               Outcome
+=================================  ===================================================
+Two partitions on one bank in one  A rotating priority picks one, and the other
+cycle                              retries in the next cycle. Order between
+                                   partitions is free. Order within a channel is
+                                   kept, because a channel belongs to one
+                                   partition.
+Packer and arbiter on one FIFO     Cannot happen. A word is written only after its
+word                               credit came back and read only after its commit.
+Inbound fetch and unpacker on one  Cannot happen for one word, for the same reason.
+inbound FIFO                       Reads and writes of different words of one FIFO
+                                   proceed in the same cycle, in free order. The
+                                   unpacker's free-space check may see the read
+                                   pointer late, which only delays it.
+Credit return and consumption in   Both apply, and the counter moves by the
+the same cycle                     difference. This holds for outbound credit,
+                                   slot credit and host credit.
+Tick and reply of one channel in   A tick needs no reply outstanding, so a reply
+one cycle                          for c seen in the cycle of c's tick cannot
+                                   answer it. It is dropped and counted. The
+                                   board sees the tick only after its edge, on
+                                   ``link_tx_step``.
+Host message beyond its credit     ``s_axis_tready`` falls until the channel's FIFO
+                                   has room for the whole message, and the overrun
+                                   is counted once in ``HOST_ERRORS``. The message
+                                   is kept. Every link's inbound traffic waits
+                                   meanwhile.
+APB write against a status update  Status registers are read-only. The write
+                                   completes with ``pslverr`` and changes nothing.
+                                   The update proceeds.
+APB write against a configuration  The copies take a whole vector at a time. A
+transfer                           write that misses a transfer is taken by the
+                                   next one.
+APB access while a domain is in    ``pslverr`` as in section Access rules.
+reset                              ``CHANNEL_ENABLE_p`` stays writable while
+                                   link p is in reset and reaches the partition
+                                   when its copy reloads.
+Flush against a started message    The message that the packer has started on a
+                                   channel of p is sent whole. Later messages of
+                                   that channel are discarded.
+Flush against an inbound fetch     The message is abandoned and the credit of its
+                                   unsent words is returned.
+=================================  ===================================================

@@ -1,0 +1,119 @@
+// Inbound fetch
+
+module mce_ib_fetch
+  import mce_pkg::*;
+(
+  input  logic                                                clk,
+  input  logic                                                rst_n,
+  input  logic [PARTITIONS-1:0]                               part_flush,
+
+  // inbound words to the partitions
+  output logic [PARTITIONS-1:0]                               part_valid,
+  output logic [PARTITIONS-1:0]                               part_sop,
+  output logic [PARTITIONS-1:0][CHANNEL_BITS-1:0]             part_channel,
+  output logic [PARTITIONS-1:0][WORD_BITS-1:0]                part_data,
+  input  logic [PARTITIONS-1:0]                               part_ready,
+  input  logic [PARTITIONS-1:0][CHANNELS*SLOT_COUNT_BITS-1:0] part_slot_gray,
+  input  logic [PARTITIONS-1:0][CHANNELS*2-1:0]               part_ib_free,
+
+  // channel pointers
+  input  logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ib_commit_ptr,
+  output logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ib_read_ptr,
+
+  // host credit for freed words
+  output logic [PARTITIONS-1:0]                               ib_credit_valid,
+  output logic [PARTITIONS-1:0][$clog2(GLOBAL_CHANNELS)-1:0]  ib_credit_channel,
+  output logic [PARTITIONS-1:0][FIFO_POINTER_BITS-1:0]        ib_credit_words,
+
+  // bank read ports
+  output logic [BANKS-1:0]                                    bank_rd_en,
+  output logic [BANKS-1:0][BANK_ADDR_BITS-1:0]                bank_rd_addr,
+  input  logic [BANKS-1:0][WORD_BITS-1:0]                     bank_rd_data
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int PART_BITS = $clog2(PARTITIONS);
+
+  logic [PARTITIONS-1:0]                      req_valid;
+  logic [PARTITIONS-1:0][BANK_BITS-1:0]       req_bank;
+  logic [PARTITIONS-1:0][BANK_ADDR_BITS-1:0]  req_addr;
+  logic [PARTITIONS-1:0]                      req_granted;
+  logic [BANKS-1:0]                           bank_request;
+  logic [BANKS-1:0][PART_BITS-1:0]            bank_winner;
+  logic [PART_BITS-1:0]                       priority_first;
+
+  // send to each partition
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_sender
+    mce_ib_sender #(
+      .PARTITION (p)
+    ) u_sender (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .flush          (part_flush[p]),
+      .ib_valid       (part_valid[p]),
+      .ib_sop         (part_sop[p]),
+      .ib_channel     (part_channel[p]),
+      .ib_data        (part_data[p]),
+      .ib_ready       (part_ready[p]),
+      .slot_gray      (part_slot_gray[p]),
+      .ib_free        (part_ib_free[p]),
+      .commit_ptr     (ib_commit_ptr[p*CHANNELS +: CHANNELS]),
+      .read_ptr       (ib_read_ptr[p*CHANNELS +: CHANNELS]),
+      .req_valid      (req_valid[p]),
+      .req_bank       (req_bank[p]),
+      .req_addr       (req_addr[p]),
+      .req_granted    (req_granted[p]),
+      .bank_rd_data   (bank_rd_data),
+      .credit_valid   (ib_credit_valid[p]),
+      .credit_channel (ib_credit_channel[p]),
+      .credit_words   (ib_credit_words[p])
+    );
+  end
+
+  // rotate the partition priority
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      priority_first <= '0;
+    end else begin
+      priority_first <= priority_first + PART_BITS'(1);
+    end
+  end
+
+  // grant one read per bank
+  always_comb begin
+    req_granted = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_request[b] = 1'b0;
+      bank_winner[b] = '0;
+      for (int step = PARTITIONS - 1; step >= 0; step--) begin
+        logic [PART_BITS-1:0] p;
+        p = priority_first + PART_BITS'(step);
+        if (req_valid[p] && req_bank[p] == BANK_BITS'(b)) begin
+          bank_request[b] = 1'b1;
+          bank_winner[b] = p;
+        end
+      end
+      if (bank_request[b]) begin
+        req_granted[bank_winner[b]] = 1'b1;
+      end
+    end
+  end
+
+  // drive the macro read pins from flops
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_rd_en <= '0;
+    end else begin
+      bank_rd_en <= bank_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (bank_request[b]) begin
+        bank_rd_addr[b] <= req_addr[bank_winner[b]];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,191 @@
+// Outbound input queue of one partition
+
+module mce_ob_input
+  import mce_pkg::*;
+#(
+  parameter int PARTITION = 0
+) (
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      flush,
+
+  // words from the partition
+  input  logic                                      part_valid,
+  input  logic                                      part_sop,
+  input  logic [CHANNEL_BITS-1:0]                   part_channel,
+  input  logic [WORD_BITS-1:0]                      part_data,
+  output logic                                      part_ready,
+
+  // head word towards the bank queues
+  output logic                                      head_valid,
+  output logic [$clog2(BANKS)-1:0]                  head_bank,
+  output logic [BANK_ADDR_BITS-1:0]                 head_addr,
+  output logic [WORD_BITS-1:0]                      head_data,
+  input  logic                                      head_taken,
+
+  // channel pointers
+  input  logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] flush_ptr,
+  output logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] commit_ptr
+);
+
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
+  localparam int COMMIT_STAGES = PARTITIONS;
+  localparam int FIRST_CHANNEL = PARTITION * CHANNELS;
+
+  typedef struct packed {
+    logic [CHANNEL_BITS-1:0]      channel;
+    logic [FIFO_POINTER_BITS-1:0] index;
+    logic                         last;
+    logic [BANK_BITS-1:0]         bank;
+    logic [WORD_BITS-1:0]         data;
+  } entry_t;
+
+  logic                                       capture_valid;
+  logic                                       capture_sop;
+  logic [CHANNEL_BITS-1:0]                    capture_channel;
+  logic [WORD_BITS-1:0]                       capture_data;
+  logic [CHANNELS-1:0]                        capture_select;
+  logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] write_ptr;
+  logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0]   words_left;
+  logic [FIFO_POINTER_BITS-1:0]               word_index;
+  logic [WORD_COUNT_BITS-1:0]                 word_left;
+  logic [WORD_COUNT_BITS-1:0]                 message_words;
+  logic                                       word_last;
+  entry_t                                     new_entry;
+  entry_t                                     storage [QUEUE_DEPTH];
+  entry_t                                     head;
+  logic [QUEUE_BITS:0]                        queue_write;
+  logic [QUEUE_BITS:0]                        queue_read;
+  logic [QUEUE_BITS:0]                        queue_used;
+  logic                                       head_commit;
+  logic [COMMIT_STAGES-1:0]                   delay_valid;
+  logic [COMMIT_STAGES-1:0][CHANNEL_BITS-1:0] delay_channel;
+  logic [COMMIT_STAGES-1:0][FIFO_POINTER_BITS-1:0] delay_end;
+
+  // capture beside the partition
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= part_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_sop <= part_sop;
+    capture_channel <= part_channel;
+    capture_data <= part_data;
+  end
+
+  // number the word within its channel
+  always_comb begin
+    word_index = '0;
+    word_left = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      capture_select[c] = capture_valid && capture_channel == CHANNEL_BITS'(c);
+      if (capture_select[c]) begin
+        word_index = write_ptr[c];
+        word_left = words_left[c];
+      end
+    end
+  end
+
+  assign message_words = WORD_COUNT_BITS'((capture_data[HDR_LENGTH_LSB +: HDR_LENGTH_BITS] + 5'd2) >> 1);
+  assign word_last = capture_sop ? message_words == WORD_COUNT_BITS'(1) : word_left == WORD_COUNT_BITS'(1);
+
+  // track write pointers and message ends
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n) begin
+        write_ptr[c] <= '0;
+        words_left[c] <= '0;
+      end else if (flush) begin
+        write_ptr[c] <= flush_ptr[c];
+        words_left[c] <= '0;
+      end else if (capture_select[c]) begin
+        write_ptr[c] <= write_ptr[c] + FIFO_POINTER_BITS'(1);
+        words_left[c] <= capture_sop ? message_words - WORD_COUNT_BITS'(1) : word_left - WORD_COUNT_BITS'(1);
+      end
+    end
+  end
+
+  // queue the word with its bank
+  assign new_entry.channel = capture_channel;
+  assign new_entry.index = word_index;
+  assign new_entry.last = word_last;
+  assign new_entry.bank = BANK_BITS'(word_index) + BANK_BITS'(FIRST_CHANNEL) + BANK_BITS'(capture_channel);
+  assign new_entry.data = capture_data;
+
+  always_ff @(posedge clk) begin
+    if (capture_valid) begin
+      storage[queue_write[QUEUE_BITS-1:0]] <= new_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      queue_write <= '0;
+      queue_read <= '0;
+    end else begin
+      if (capture_valid) begin
+        queue_write <= queue_write + (QUEUE_BITS+1)'(1);
+      end
+      if (head_taken) begin
+        queue_read <= queue_read + (QUEUE_BITS+1)'(1);
+      end
+    end
+  end
+
+  assign queue_used = queue_write - queue_read;
+
+  // keep room for the words in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      part_ready <= 1'b0;
+    end else begin
+      part_ready <= (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_used - (QUEUE_BITS+1)'(capture_valid)
+                    >= (QUEUE_BITS+1)'(XBUF_READY_MARGIN);
+    end
+  end
+
+  // present the head
+  assign head = storage[queue_read[QUEUE_BITS-1:0]];
+  assign head_valid = queue_used != '0 && !flush;
+  assign head_bank = head.bank;
+  assign head_addr = BANK_ADDR_BITS'((FIRST_CHANNEL + int'(head.channel)) * ROWS_PER_CHANNEL
+                                     + int'(head.index[FIFO_POINTER_BITS-2:0]) / BANKS);
+  assign head_data = head.data;
+
+  // commit the message after its last word is written
+  // A word waits in its bank slot behind at most one word of each other partition, so the commit
+  // is delayed by PARTITIONS cycles and the packer can never read a word in the cycle it is written.
+  assign head_commit = head_taken && head.last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      delay_valid <= '0;
+    end else begin
+      delay_valid <= {delay_valid[COMMIT_STAGES-2:0], head_commit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_channel <= {delay_channel[COMMIT_STAGES-2:0], head.channel};
+    delay_end <= {delay_end[COMMIT_STAGES-2:0], head.index + FIFO_POINTER_BITS'(1)};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n) begin
+        commit_ptr[c] <= '0;
+      end else if (flush) begin
+        commit_ptr[c] <= flush_ptr[c];
+      end else if (delay_valid[COMMIT_STAGES-1] && delay_channel[COMMIT_STAGES-1] == CHANNEL_BITS'(c)) begin
+        commit_ptr[c] <= delay_end[COMMIT_STAGES-1];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Landing checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+CORES=${CI_CORES:-8}
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+# run one step and keep its log
+step() {
+  local name=$1
+  shift
+  local log="$OUT/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+    tail -n 30 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# check that the tools are installed
+step tools bash -c 'for tool in signoff verilator yosys openroad make python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
+
+# function checks of the top, which simulate the partitions where they stand
+step function signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j "$CORES" --out "$OUT/signoff_function"
+
+# synthesize and place the partition, then hold it to its floorplan and scan targets
+step part_place make part-place NUM_CORES="$CORES"
+step part_floorplan make part-check-floorplan
+
+# constraints and taps of each level before routing
+step part_early make part-early SIGNOFF_CORES="$CORES"
+step top_early make top-early SIGNOFF_CORES="$CORES"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

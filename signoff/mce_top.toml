@@ -1,0 +1,32 @@
+include = "signoff/mce_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/mce_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/mce_top/base/6_final.odb"
+gds = "build/flow/results/asap7/mce_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mce_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mce_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "mce_part"
+lef = "build/views/mce_part.lef"
+gds = "build/flow/results/asap7/mce_part/base/6_final.gds"
+lib = { slow = "build/views/mce_part_ss.lib", typical = "build/views/mce_part_tt.lib", fast = "build/views/mce_part_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
