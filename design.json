@@ -10,24 +10,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "lclk0", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "lclk1", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "lclk2", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "lclk3", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "lclk0",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "lclk1",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "lclk2",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "lclk3",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link0_n", "active": "low", "sync": false},
-    {"port": "rst_link1_n", "active": "low", "sync": false},
-    {"port": "rst_link2_n", "active": "low", "sync": false},
-    {"port": "rst_link3_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_link0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_link1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_link2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_link3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mce_tb",
-    "files": ["sim/fakeregfile_128x64.sv", "tb/mce_tb_pkg.sv", "tb/mce_ref_model.sv", "tb/mce_tb.sv"],
+    "files": [
+      "sim/fakeregfile_128x64.sv",
+      "tb/mce_tb_pkg.sv",
+      "tb/mce_ref_model.sv",
+      "tb/mce_board_model.sv",
+      "tb/mce_host_model.sv",
+      "tb/mce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -49,9 +104,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/mce_ref_model.sv",
-  "macros": ["fakeregfile_128x64", "mce_part"],
+  "macros": [
+    "fakeregfile_128x64",
+    "mce_part"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mce_top/config.mk", "sdc": ["constraints/mce_top_func.sdc"]},
-  "goal": {"figure": "bench_ob_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mce_top/config.mk",
+    "sdc": [
+      "constraints/mce_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ob_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,28 +8,66 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "lclk", "period_ns": 1.28, "target_ns": 1.28}
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "lclk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mce_tb",
     "instance": "dut.u_part0",
-    "files": ["rtl/top/*.sv", "rtl/mce_top.sv", "sim/fakeregfile_128x64.sv", "tb/mce_tb_pkg.sv", "tb/mce_ref_model.sv", "tb/mce_tb.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "rtl/mce_top.sv",
+      "sim/fakeregfile_128x64.sv",
+      "tb/mce_tb_pkg.sv",
+      "tb/mce_ref_model.sv",
+      "tb/mce_board_model.sv",
+      "tb/mce_host_model.sv",
+      "tb/mce_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/mce_ref_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mce_part/config.mk", "sdc": ["constraints/mce_part_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mce_part/config.mk",
+    "sdc": [
+      "constraints/mce_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

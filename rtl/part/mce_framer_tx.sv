@@ -152,20 +152,11 @@ module mce_framer_tx
   assign tx_valid = send_valid & ~link_reset;
   assign tx_start = send_valid & send_word[0];
 
-  // The sent flag is set one edge after the last word was loaded into the pin
-  // register, so the word has left the pin before the step can be taken.
+  // Mark the head sent at the edge that loads its last word into the pin
+  // register, so the earliest step for it goes out with the following word.
 
   // report the sent head
-  always_ff @(posedge lclk) begin
-    if (link_reset) begin
-      sent_set <= '0;
-    end else begin
-      sent_set <= send_final ? send_channel : '0;
-    end
-  end
-
-  always_ff @(posedge lclk) begin
-    sent_entry <= send_entry;
-  end
+  assign sent_set = send_final ? send_channel : '0;
+  assign sent_entry = send_entry;
 
 endmodule

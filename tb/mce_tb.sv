@@ -1,0 +1,1445 @@
+// Top-level testbench of the message channel engine
+
+module mce_tb;
+
+  import mce_pkg::*;
+  import mce_tb_pkg::*;
+  import mce_ref_model::*;
+
+  localparam logic [31:0] ID_VALUE = 32'h4D43_4501;
+  localparam logic [31:0] STATUS_RUNNING = 32'h0000_01F1;
+  localparam real RATE_LIMIT_GBPS = 196.0;
+  localparam real LINK_RATE_LIMIT_GBPS = 49.0;
+
+  // register map
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h004;
+  localparam logic [11:0] ADDR_CHANNEL_ENABLE = 12'h010;
+  localparam logic [11:0] ADDR_LINK_ERRORS = 12'h040;
+  localparam logic [11:0] ADDR_HOST_ERRORS = 12'h060;
+  localparam logic [11:0] ADDR_IB_FREE = 12'h100;
+
+  // clocks
+  logic clk_core;
+  logic lclk0;
+  logic lclk1;
+  logic lclk2;
+  logic lclk3;
+  logic pclk;
+  real core_period_ns;
+
+  // resets
+  logic rst_core_n;
+  logic rst_link0_n;
+  logic rst_link1_n;
+  logic rst_link2_n;
+  logic rst_link3_n;
+  logic presetn;
+
+  // links
+  logic [WORD_BITS-1:0] link0_rx_data;
+  logic                 link0_rx_valid;
+  logic                 link0_rx_sop;
+  logic                 link0_hold;
+  logic [WORD_BITS-1:0] link0_tx_data;
+  logic                 link0_tx_valid;
+  logic                 link0_tx_sop;
+  logic [CHANNELS-1:0]  link0_tx_step;
+  logic [WORD_BITS-1:0] link1_rx_data;
+  logic                 link1_rx_valid;
+  logic                 link1_rx_sop;
+  logic                 link1_hold;
+  logic [WORD_BITS-1:0] link1_tx_data;
+  logic                 link1_tx_valid;
+  logic                 link1_tx_sop;
+  logic [CHANNELS-1:0]  link1_tx_step;
+  logic [WORD_BITS-1:0] link2_rx_data;
+  logic                 link2_rx_valid;
+  logic                 link2_rx_sop;
+  logic                 link2_hold;
+  logic [WORD_BITS-1:0] link2_tx_data;
+  logic                 link2_tx_valid;
+  logic                 link2_tx_sop;
+  logic [CHANNELS-1:0]  link2_tx_step;
+  logic [WORD_BITS-1:0] link3_rx_data;
+  logic                 link3_rx_valid;
+  logic                 link3_rx_sop;
+  logic                 link3_hold;
+  logic [WORD_BITS-1:0] link3_tx_data;
+  logic                 link3_tx_valid;
+  logic                 link3_tx_sop;
+  logic [CHANNELS-1:0]  link3_tx_step;
+
+  // host streams
+  logic [AXIS_BITS-1:0]   m_axis_tdata;
+  logic [AXIS_BITS/8-1:0] m_axis_tkeep;
+  logic                   m_axis_tlast;
+  logic                   m_axis_tuser;
+  logic                   m_axis_tvalid;
+  logic                   m_axis_tready;
+  logic [AXIS_BITS-1:0]   s_axis_tdata;
+  logic [AXIS_BITS/8-1:0] s_axis_tkeep;
+  logic                   s_axis_tlast;
+  logic                   s_axis_tuser;
+  logic                   s_axis_tvalid;
+  logic                   s_axis_tready;
+
+  // trace bus
+  logic [TRACE_BITS-1:0] trace_in;
+  logic [TRACE_BITS-1:0] trace_out;
+
+  // APB
+  logic [11:0] apb_paddr;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [3:0]  apb_pstrb;
+  logic [2:0]  apb_pprot;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+
+  // scan, held off
+  logic                   scan_en;
+  logic                   scan_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  mce_top dut (
+    .clk_core       (clk_core),
+    .lclk0          (lclk0),
+    .lclk1          (lclk1),
+    .lclk2          (lclk2),
+    .lclk3          (lclk3),
+    .pclk           (pclk),
+    .rst_core_n     (rst_core_n),
+    .rst_link0_n    (rst_link0_n),
+    .rst_link1_n    (rst_link1_n),
+    .rst_link2_n    (rst_link2_n),
+    .rst_link3_n    (rst_link3_n),
+    .presetn        (presetn),
+    .link0_rx_data  (link0_rx_data),
+    .link0_rx_valid (link0_rx_valid),
+    .link0_rx_sop   (link0_rx_sop),
+    .link0_hold     (link0_hold),
+    .link0_tx_data  (link0_tx_data),
+    .link0_tx_valid (link0_tx_valid),
+    .link0_tx_sop   (link0_tx_sop),
+    .link0_tx_step  (link0_tx_step),
+    .link1_rx_data  (link1_rx_data),
+    .link1_rx_valid (link1_rx_valid),
+    .link1_rx_sop   (link1_rx_sop),
+    .link1_hold     (link1_hold),
+    .link1_tx_data  (link1_tx_data),
+    .link1_tx_valid (link1_tx_valid),
+    .link1_tx_sop   (link1_tx_sop),
+    .link1_tx_step  (link1_tx_step),
+    .link2_rx_data  (link2_rx_data),
+    .link2_rx_valid (link2_rx_valid),
+    .link2_rx_sop   (link2_rx_sop),
+    .link2_hold     (link2_hold),
+    .link2_tx_data  (link2_tx_data),
+    .link2_tx_valid (link2_tx_valid),
+    .link2_tx_sop   (link2_tx_sop),
+    .link2_tx_step  (link2_tx_step),
+    .link3_rx_data  (link3_rx_data),
+    .link3_rx_valid (link3_rx_valid),
+    .link3_rx_sop   (link3_rx_sop),
+    .link3_hold     (link3_hold),
+    .link3_tx_data  (link3_tx_data),
+    .link3_tx_valid (link3_tx_valid),
+    .link3_tx_sop   (link3_tx_sop),
+    .link3_tx_step  (link3_tx_step),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .trace_in       (trace_in),
+    .trace_out      (trace_out),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // boards and host
+  mce_board_model u_board0 (
+    .partition  (0),
+    .lclk       (lclk0),
+    .rst_link_n (rst_link0_n),
+    .rx_data    (link0_rx_data),
+    .rx_valid   (link0_rx_valid),
+    .rx_sop     (link0_rx_sop),
+    .hold       (link0_hold),
+    .tx_data    (link0_tx_data),
+    .tx_valid   (link0_tx_valid),
+    .tx_sop     (link0_tx_sop),
+    .tx_step    (link0_tx_step)
+  );
+
+  mce_board_model u_board1 (
+    .partition  (1),
+    .lclk       (lclk1),
+    .rst_link_n (rst_link1_n),
+    .rx_data    (link1_rx_data),
+    .rx_valid   (link1_rx_valid),
+    .rx_sop     (link1_rx_sop),
+    .hold       (link1_hold),
+    .tx_data    (link1_tx_data),
+    .tx_valid   (link1_tx_valid),
+    .tx_sop     (link1_tx_sop),
+    .tx_step    (link1_tx_step)
+  );
+
+  mce_board_model u_board2 (
+    .partition  (2),
+    .lclk       (lclk2),
+    .rst_link_n (rst_link2_n),
+    .rx_data    (link2_rx_data),
+    .rx_valid   (link2_rx_valid),
+    .rx_sop     (link2_rx_sop),
+    .hold       (link2_hold),
+    .tx_data    (link2_tx_data),
+    .tx_valid   (link2_tx_valid),
+    .tx_sop     (link2_tx_sop),
+    .tx_step    (link2_tx_step)
+  );
+
+  mce_board_model u_board3 (
+    .partition  (3),
+    .lclk       (lclk3),
+    .rst_link_n (rst_link3_n),
+    .rx_data    (link3_rx_data),
+    .rx_valid   (link3_rx_valid),
+    .rx_sop     (link3_rx_sop),
+    .hold       (link3_hold),
+    .tx_data    (link3_tx_data),
+    .tx_valid   (link3_tx_valid),
+    .tx_sop     (link3_tx_sop),
+    .tx_step    (link3_tx_step)
+  );
+
+  mce_host_model u_host (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .m_tdata    (m_axis_tdata),
+    .m_tkeep    (m_axis_tkeep),
+    .m_tlast    (m_axis_tlast),
+    .m_tuser    (m_axis_tuser),
+    .m_tvalid   (m_axis_tvalid),
+    .m_tready   (m_axis_tready),
+    .s_tdata    (s_axis_tdata),
+    .s_tkeep    (s_axis_tkeep),
+    .s_tlast    (s_axis_tlast),
+    .s_tuser    (s_axis_tuser),
+    .s_tvalid   (s_axis_tvalid),
+    .s_tready   (s_axis_tready)
+  );
+
+  // generate the clocks, each link clock with its own phase
+  initial begin
+    clk_core = 1'b0;
+    core_period_ns = 0.941176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    #0.2;
+    forever begin
+      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    lclk0 = 1'b0;
+    #0.10;
+    forever #0.64 lclk0 = ~lclk0;
+  end
+
+  initial begin
+    lclk1 = 1'b0;
+    #0.43;
+    forever #0.64 lclk1 = ~lclk1;
+  end
+
+  initial begin
+    lclk2 = 1'b0;
+    #0.77;
+    forever #0.64 lclk2 = ~lclk2;
+  end
+
+  initial begin
+    lclk3 = 1'b0;
+    #1.05;
+    forever #0.64 lclk3 = ~lclk3;
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #0.55;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // check the trace pipeline on every cycle
+  logic [TRACE_BITS-1:0] trace_history [2];
+  bit trace_check;
+  int trace_errors;
+
+  initial begin
+    trace_in = '0;
+    trace_check = 0;
+    trace_errors = 0;
+    trace_history[0] = '0;
+    trace_history[1] = '0;
+  end
+
+  always @(posedge clk_core) begin
+    logic [9*32-1:0] value;
+    if (trace_check && trace_out != trace_history[1]) begin
+      trace_errors++;
+      if (trace_errors <= 3) begin
+        fail("trace_out is not trace_in of exactly two cycles earlier");
+      end
+    end
+    trace_history[1] = trace_history[0];
+    trace_history[0] = trace_in;
+    for (int k = 0; k < 9; k++) begin
+      value[32*k +: 32] = random_next(STREAM_TRACE);
+    end
+    trace_in <= value[TRACE_BITS-1:0];
+  end
+
+  // APB master, fed from a queue so that every access shares one copy of the bus logic
+  localparam int APB_ACCESS = 0;
+  localparam int APB_AT_RELEASE = 1;
+  localparam int APB_RESET = 2;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic        write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [7:0]  cycles;
+  } apb_request_t;
+
+  apb_request_t apb_requests [$];
+  logic [32:0] apb_results [$];
+  int apb_issued;
+  int apb_completed;
+  int apb_phase;
+  int apb_waited;
+  int presetn_left;
+
+  initial begin
+    apb_issued = 0;
+    apb_completed = 0;
+    apb_phase = 0;
+    apb_waited = 0;
+    presetn_left = 0;
+  end
+
+  always @(posedge pclk) begin
+    apb_request_t request;
+    bit released;
+
+    // finish the access phase
+    if (apb_phase == 2) begin
+      apb_waited++;
+      if (apb_pready || apb_waited >= 16) begin
+        if (!apb_pready) begin
+          fail($sformatf("APB access to %03h got no pready", apb_paddr));
+        end
+        apb_results.push_back({apb_pslverr, apb_prdata});
+        apb_completed++;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b0;
+        apb_phase = 0;
+      end
+    end else if (apb_phase == 1) begin
+      apb_penable <= 1'b1;
+      apb_phase = 2;
+      apb_waited = 0;
+    end
+
+    // count down presetn
+    released = 0;
+    if (presetn_left > 0) begin
+      presetn_left--;
+      if (presetn_left == 0) begin
+        presetn <= 1'b1;
+        released = 1;
+        note("presetn released");
+      end
+    end
+
+    // take the next request
+    if (apb_phase == 0 && apb_requests.size() > 0) begin
+      request = apb_requests[0];
+      if (request.kind == APB_RESET) begin
+        void'(apb_requests.pop_front());
+        presetn <= 1'b0;
+        presetn_left = int'(request.cycles);
+        apb_completed++;
+        note($sformatf("presetn asserted for %0d cycles", request.cycles));
+      end else if (request.kind == APB_ACCESS || released) begin
+        void'(apb_requests.pop_front());
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= request.write;
+        apb_paddr <= request.address;
+        apb_pwdata <= request.write ? request.data : 32'h0;
+        apb_pstrb <= request.write ? request.strobe : 4'h0;
+        apb_phase = 1;
+      end
+    end
+  end
+
+  function automatic void apb_push(input int kind, input bit write, input logic [11:0] address,
+                                   input logic [31:0] data, input logic [3:0] strobe, input int cycles);
+    apb_request_t request;
+    request.kind = 2'(kind);
+    request.write = write;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.cycles = 8'(cycles);
+    apb_requests.push_back(request);
+    apb_issued++;
+  endfunction
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            input logic [3:0] strobe, output logic [31:0] read_data, output bit error);
+    logic [32:0] result;
+    apb_push(APB_ACCESS, write, address, data, strobe, 0);
+    wait (apb_completed == apb_issued);
+    result = apb_results.pop_front();
+    error = result[32];
+    read_data = result[31:0];
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    apb_access(1, address, data, 4'hF, read_data, error);
+    if (error) begin
+      fail($sformatf("APB write of %08h to %03h completed with pslverr", data, address));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 32'h0, 4'h0, data, error);
+    if (error) begin
+      fail($sformatf("APB read of %03h completed with pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] value, input logic [31:0] mask);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (value & mask)) begin
+      fail($sformatf("APB read of %03h gave %08h, expected %08h", address, data & mask, value & mask));
+    end
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] address);
+    logic [31:0] data;
+    bit error;
+    apb_access(write, address, 32'hFFFF_FFFF, 4'hF, data, error);
+    if (!error) begin
+      fail($sformatf("APB %s of %03h completed without pslverr", write ? "write" : "read", address));
+    end
+    if (!write && data != 32'h0) begin
+      fail($sformatf("APB read of %03h with pslverr returned %08h, not 0", address, data));
+    end
+  endtask
+
+  // channel enables
+  logic [CHANNELS-1:0] enables [PARTITIONS];
+
+  task automatic set_enable(input int partition, input logic [CHANNELS-1:0] value);
+    apb_write(ADDR_CHANNEL_ENABLE + 12'(4 * partition), 32'(value));
+    enables[partition] = value;
+  endtask
+
+  task automatic check_enables();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      apb_expect(ADDR_CHANNEL_ENABLE + 12'(4 * p), 32'(enables[p]), 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic wait_running(input real limit_ns);
+    logic [31:0] status;
+    real start;
+    start = $realtime;
+    status = '0;
+    while ($realtime - start < limit_ns) begin
+      apb_read(ADDR_STATUS, status);
+      if ((status & STATUS_RUNNING) == STATUS_RUNNING) begin
+        break;
+      end
+    end
+    if ((status & STATUS_RUNNING) != STATUS_RUNNING) begin
+      fail($sformatf("STATUS is %08h, not running after %0.0f ns", status, limit_ns));
+    end
+  endtask
+
+  // counters
+  task automatic read_link_errors(input int partition, output int count);
+    logic [31:0] data;
+    apb_read(ADDR_LINK_ERRORS + 12'(4 * partition), data);
+    count = int'(data[15:0]);
+  endtask
+
+  task automatic read_host_errors(output int drops, output int overruns);
+    logic [31:0] data;
+    apb_read(ADDR_HOST_ERRORS, data);
+    drops = int'(data[15:0]);
+    overruns = int'(data[31:16]);
+  endtask
+
+  task automatic check_counters(input bit link_zero, input bit drops_zero, input int overruns_expected);
+    int count;
+    int drops;
+    int overruns;
+    if (link_zero) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        read_link_errors(p, count);
+        if (count != 0) begin
+          fail($sformatf("LINK_ERRORS_%0d is %0d", p, count));
+        end
+      end
+    end
+    read_host_errors(drops, overruns);
+    if (overruns != overruns_expected) begin
+      fail($sformatf("HOST_ERRORS shows %0d credit overruns, expected %0d", overruns, overruns_expected));
+    end
+    if (drops_zero && drops != 0) begin
+      fail($sformatf("HOST_ERRORS shows %0d dropped beats", drops));
+    end
+  endtask
+
+  // start of every run
+  task automatic start_up(input logic [CHANNELS-1:0] enable_value);
+    #50.0;
+    startup_release = 1;
+    @(posedge pclk);
+    presetn <= 1'b1;
+    #20.0;
+    trace_check = 1;
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      set_enable(p, enable_value);
+    end
+    wait_running(1000.0);
+    if (host_restarts_seen != 1) begin
+      fail("no RESTART on m_axis after the power-on reset");
+    end
+    host_channel_mask = '1;
+    note("engine running");
+  endtask
+
+  // wait until every firm message has arrived and every credit has come back
+  task automatic drain(input real limit_ns);
+    real start;
+    bit idle;
+    host_generate = 0;
+    host_channel_mask = '1;
+    host_ready_mode = READY_ALWAYS;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_hold[p] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        board_withhold[p][c] = 0;
+      end
+    end
+    start = $realtime;
+    idle = 0;
+    while (!idle && $realtime - start < limit_ns) begin
+      #20.0;
+      idle = !host_busy && scoreboard::firm_pending() == 0 && scoreboard::credit_missing() == 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (board_busy[p] != 0) begin
+          idle = 0;
+        end
+      end
+    end
+    if (!idle) begin
+      fail($sformatf("traffic did not drain within %0.0f ns", limit_ns));
+      scoreboard::report_pending();
+    end else begin
+      note($sformatf("drained after %0.0f ns", $realtime - start));
+    end
+  endtask
+
+  // link rates over a window
+  real ob_gbps;
+  real ib_gbps;
+  real link_ib_gbps [PARTITIONS];
+
+  task automatic measure(input real window_ns);
+    longint rx_total;
+    longint tx_total;
+    real start;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_rx_words[p] = 0;
+      board_tx_words[p] = 0;
+    end
+    start = $realtime;
+    measure_on = 1;
+    #(window_ns);
+    measure_on = 0;
+    rx_total = 0;
+    tx_total = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      rx_total += board_rx_words[p];
+      tx_total += board_tx_words[p];
+      link_ib_gbps[p] = real'(board_tx_words[p]) * WORD_BITS / window_ns;
+    end
+    ob_gbps = real'(rx_total) * WORD_BITS / window_ns;
+    ib_gbps = real'(tx_total) * WORD_BITS / window_ns;
+    note($sformatf("rates over %0.0f ns from %0.0f ns: ob %0.1f Gb/s, ib %0.1f Gb/s, %0d words of host credit out",
+                   window_ns, start, ob_gbps, ib_gbps, scoreboard::credit_missing()));
+  endtask
+
+  task automatic check_rates(input string label);
+    if (ob_gbps < RATE_LIMIT_GBPS) begin
+      fail($sformatf("%s: outbound link rate %0.1f Gb/s is below %0.0f", label, ob_gbps, RATE_LIMIT_GBPS));
+    end
+    if (ib_gbps < RATE_LIMIT_GBPS) begin
+      fail($sformatf("%s: inbound link rate %0.1f Gb/s is below %0.0f", label, ib_gbps, RATE_LIMIT_GBPS));
+    end
+  endtask
+
+  task automatic traffic(input int length);
+    host_length = length;
+    host_channel_mask = '1;
+    host_generate_mask = '1;
+    host_generate = 1;
+  endtask
+
+  // resets on request
+  task automatic pulse_link_reset(input int partition, input int cycles, input bit probe);
+    board_reset_probe[partition] = probe;
+    board_reset_word[partition] = -1;
+    board_reset_cycles[partition] = cycles;
+    wait (board_in_reset[partition] == 1);
+    wait (board_in_reset[partition] == 0);
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    host_core_reset_cycles = cycles;
+    wait (host_core_in_reset == 1);
+    wait (host_core_in_reset == 0);
+  endtask
+
+  // presetn for some pclk cycles, a read while it is low and an access in the first cycle after it
+  task automatic apb_reset(input int cycles, input bit first_write, output bit first_error);
+    logic [32:0] result;
+    apb_push(APB_RESET, 0, 12'h0, 32'h0, 4'h0, cycles);
+    apb_push(APB_ACCESS, 0, ADDR_ID, 32'h0, 4'h0, 0);
+    apb_push(APB_AT_RELEASE, first_write, first_write ? ADDR_CHANNEL_ENABLE : ADDR_ID, 32'h3C, 4'hF, 0);
+    wait (apb_completed == apb_issued);
+    result = apb_results.pop_front();
+    if (!result[32]) begin
+      fail("APB read during presetn completed without pslverr");
+    end
+    result = apb_results.pop_front();
+    first_error = result[32];
+    if (!first_write && !first_error && result[31:0] != ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after presetn gave %08h", result[31:0]));
+    end
+    note($sformatf("first APB access after presetn: pslverr %0d", first_error));
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    traffic(0);
+    #1000.0;
+    $display("FIGURE measure_start_ns %0.0f", $realtime);
+    measure(2000.0);
+    $display("FIGURE measure_end_ns %0.0f", $realtime);
+    $display("FIGURE ob_gbps %0.1f", ob_gbps);
+    $display("FIGURE ib_gbps %0.1f", ib_gbps);
+    check_rates("workload");
+  endtask
+
+  task automatic run_short_in_phase();
+    // start every channel on the same cycle
+    traffic(1);
+    #600.0;
+    measure(1200.0);
+    check_rates("1-unit messages");
+
+    // switch to 2-unit messages
+    host_length = 2;
+    #400.0;
+    measure(1000.0);
+    check_rates("2-unit messages");
+  endtask
+
+  task automatic run_long_messages();
+    traffic(MAX_PAYLOAD_UNITS);
+    #800.0;
+    measure(1500.0);
+    check_rates("8-unit messages");
+  endtask
+
+  task automatic core_reset_checked(input int cycles, input bit read_in_reset);
+    logic [31:0] data;
+    bit error;
+    int restarts;
+    restarts = host_restarts_seen;
+    fork
+      pulse_core_reset(cycles);
+      begin
+        // read clk_core registers while that logic is in reset
+        if (read_in_reset) begin
+          wait (host_core_in_reset == 1);
+          #50.0;
+          apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+          apb_expect(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF);
+          apb_expect_error(0, ADDR_HOST_ERRORS);
+          apb_expect_error(0, ADDR_IB_FREE);
+          apb_expect_error(0, ADDR_LINK_ERRORS);
+          set_enable(2, 8'h7F);
+        end
+      end
+    join
+    apb_access(0, ADDR_STATUS, 32'h0, 4'h0, data, error);
+    note($sformatf("first STATUS read after rst_core_n: %08h pslverr %0d", data, error));
+    wait_running(1000.0);
+    check_enables();
+    if (host_restarts_seen != restarts + 1) begin
+      fail($sformatf("%0d RESTART messages after one core reset", host_restarts_seen - restarts));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    board_reply[1][3] = REPLY_EMPTY;
+    board_reply[2][5] = REPLY_RANDOM;
+    traffic(0);
+    #600.0;
+
+    // odd number of enable writes
+    set_enable(0, 8'h00);
+    set_enable(0, 8'hFF);
+    set_enable(0, 8'hFF);
+    core_reset_checked(200, 1);
+    board_step_forbidden[2] = 8'h80;
+    #600.0;
+    board_step_forbidden[2] = '0;
+    set_enable(2, 8'hFF);
+
+    // even number of enable writes
+    set_enable(1, 8'h0F);
+    set_enable(1, 8'hFF);
+    core_reset_checked(24, 0);
+    #500.0;
+    if (host_mark_messages == 0) begin
+      fail("no message followed the MARK, the first burst after a core reset was not exercised");
+    end
+    drops_clean = 0;
+  endtask
+
+  // Outbound messages of the partition queued at its reset are discarded, except what the packer
+  // has started. The packer may hold several of them in flight, so their number is reported and
+  // the scoreboard checks that they arrive whole and in order.
+  int ready_beats;
+
+  task automatic release_ready();
+    ready_beats = host_m_beats;
+    host_ready_mode = READY_ALWAYS;
+  endtask
+
+  task automatic check_stale(input int partition);
+    int count;
+    count = 0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count += stale_delivered[partition * CHANNELS + c];
+      stale_delivered[partition * CHANNELS + c] = 0;
+    end
+    if (count > 0) begin
+      note($sformatf("%0d outbound messages of link %0d queued before its reset were sent after it, the last in beat %0d after m_axis_tready rose",
+                     count, partition, stale_last_beat[partition] - ready_beats));
+    end
+  endtask
+
+  task automatic run_link_reset();
+    int baseline;
+    int watched;
+    logic [31:0] data;
+    bit error;
+
+    // 9-unit messages on link 0 only, held in the packer
+    host_length = MAX_PAYLOAD_UNITS;
+    host_channel_mask = '1;
+    host_generate_mask = 32'h0000_00FF;
+    host_generate = 1;
+    #400.0;
+    host_ready_mode = READY_LOW;
+    #300.0;
+    set_enable(0, 8'h7F);
+    set_enable(0, 8'hFF);
+    set_enable(0, 8'hFF);
+    for (int g = 0; g < CHANNELS; g++) begin
+      stale_delivered[g] = 0;
+    end
+    pulse_link_reset(0, 12, 1);
+    #150.0;
+    release_ready();
+    wait_running(1000.0);
+    check_enables();
+    #300.0;
+    check_stale(0);
+
+    // each other link alone with its port registers full
+    traffic(0);
+    for (int p = 1; p < PARTITIONS; p++) begin
+      #300.0;
+      host_ready_mode = READY_LOW;
+      #250.0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        stale_delivered[p * CHANNELS + c] = 0;
+      end
+      if (p == 1) begin
+        set_enable(1, 8'h00);
+        set_enable(1, 8'hFF);
+      end
+      if (p == 2) begin
+        set_enable(2, 8'hFF);
+      end
+      if (p == 3) begin
+        // a long reset, with reads and an enable write while it lasts
+        fork
+          pulse_link_reset(3, 120, 1);
+          begin
+            wait (board_in_reset[3] == 1);
+            #50.0;
+            apb_access(0, ADDR_LINK_ERRORS + 12'hC, 32'h0, 4'h0, data, error);
+            if (!error) begin
+              fail($sformatf("LINK_ERRORS_3 read during its link reset completed without pslverr, data %08h", data));
+            end
+            read_link_errors(0, baseline);
+            set_enable(3, 8'hFE);
+          end
+        join
+        board_step_forbidden[3] = 8'h01;
+      end else begin
+        pulse_link_reset(p, 6 + 6 * p, 1);
+      end
+      #100.0;
+      release_ready();
+      wait_running(1000.0);
+      check_enables();
+      #200.0;
+      check_stale(p);
+      watched = (p == 3) ? 1 : 0;
+      baseline = board_ticks[p][watched];
+      #300.0;
+      if (board_ticks[p][watched] == baseline) begin
+        fail($sformatf("channel %0d of link %0d did not step after its reset", watched, p));
+      end
+    end
+    board_step_forbidden[3] = '0;
+    set_enable(3, 8'hFF);
+    link_clean = 0;
+    drops_clean = 1;
+  endtask
+
+  task automatic run_apb_reset();
+    bit first_error;
+    traffic(0);
+    #500.0;
+
+    // odd number of enable writes, then presetn with a write in its first cycle
+    set_enable(2, 8'h00);
+    set_enable(2, 8'hFF);
+    set_enable(2, 8'hFF);
+    apb_reset(6, 1, first_error);
+    enables[0] = first_error ? 8'h00 : 8'h3C;
+    for (int p = 1; p < PARTITIONS; p++) begin
+      enables[p] = 8'h00;
+    end
+    #250.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = ~enables[p];
+    end
+    check_enables();
+    #500.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '0;
+      set_enable(p, 8'hFF);
+    end
+    wait_running(1000.0);
+    #500.0;
+
+    // even number of enable writes, then presetn with a read in its first cycle
+    set_enable(3, 8'h0F);
+    set_enable(3, 8'hFF);
+    apb_reset(5, 0, first_error);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      enables[p] = 8'h00;
+    end
+    #250.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '1;
+    end
+    check_enables();
+    #300.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '0;
+      set_enable(p, 8'hFF);
+    end
+    wait_running(1000.0);
+  endtask
+
+  task automatic run_link_hold();
+    traffic(0);
+    #500.0;
+    board_hold[0] = 1;
+    note("link_hold raised on link 0");
+    #400.0;
+    measure(1200.0);
+    for (int p = 1; p < PARTITIONS; p++) begin
+      note($sformatf("link %0d inbound %0.1f Gb/s while link 0 is held", p, link_ib_gbps[p]));
+      if (link_ib_gbps[p] < LINK_RATE_LIMIT_GBPS) begin
+        fail($sformatf("link %0d inbound rate %0.1f Gb/s fell below %0.0f while link 0 was held", p,
+                       link_ib_gbps[p], LINK_RATE_LIMIT_GBPS));
+      end
+    end
+    note($sformatf("longest s_axis stall %0d cycles", host_stall_max));
+    if (host_stall_max > 32) begin
+      fail($sformatf("s_axis_tready stayed low for %0d cycles", host_stall_max));
+    end
+    board_hold[0] = 0;
+    #300.0;
+  endtask
+
+  task automatic run_tready_low();
+    board_reply[3][1] = REPLY_RANDOM;
+    board_reply[3][6] = REPLY_EMPTY;
+    traffic(0);
+    #400.0;
+    host_ready_mode = READY_LOW;
+    note("m_axis_tready held low");
+    #1000.0;
+    host_ready_mode = READY_ALWAYS;
+    note("m_axis_tready released");
+    #200.0;
+    host_ready_mode = READY_RANDOM;
+    #800.0;
+  endtask
+
+  // malformed board words, dropped and counted
+  task automatic inject_bad_words(input int partition, output int words);
+    logic [WORD_BITS-1:0] word;
+    message_t unexpected;
+
+    // channel out of range, 2 words
+    word = {32'h1111_1111, header_make(9, 2, TYPE_DATA, 16'h6001)};
+    board_inject[partition].push_back({2'b11, word});
+    board_inject[partition].push_back({2'b10, 64'h2222_2222_3333_3333});
+
+    // length 0, 1 word
+    board_inject[partition].push_back({2'b11, 32'h0, header_make(2, 0, TYPE_DATA, 16'h6002)});
+
+    // length 9, header and 4 more words
+    board_inject[partition].push_back({2'b11, 32'h4444_4444, header_make(2, 9, TYPE_DATA, 16'h6003)});
+    for (int i = 0; i < 4; i++) begin
+      board_inject[partition].push_back({2'b10, 64'h5555_5555_5555_5555});
+    end
+
+    // type CREDIT, 2 words
+    board_inject[partition].push_back({2'b11, 32'h6666_6666, header_make(1, 2, TYPE_CREDIT, 16'h6004)});
+    board_inject[partition].push_back({2'b10, 64'h0});
+
+    // reserved bit 7, 1 word
+    board_inject[partition].push_back({2'b11, 32'h7777_7777, header_make(1, 1, TYPE_DATA, 16'h6005) | 32'h80});
+
+    // idle, then a word without a start bit
+    board_inject[partition].push_back({2'b00, 64'h0});
+    board_inject[partition].push_back({2'b10, 64'h8888_8888_8888_8888});
+
+    // data and empty reply on channel 7, which has no tick outstanding
+    unexpected = message_format::host_message(7, 3, 16'h6006 + partition);
+    scoreboard::expect_outbound(partition, unexpected, FORBIDDEN);
+    board_inject[partition].push_back({2'b11, message_format::message_word(unexpected, 0)});
+    board_inject[partition].push_back({2'b10, message_format::message_word(unexpected, 1)});
+    board_inject[partition].push_back({2'b11, message_format::message_word(message_format::empty_reply(7), 0)});
+    words = 2 + 1 + 5 + 2 + 1 + 1 + 2 + 1;
+  endtask
+
+  task automatic run_framing_errors();
+    int baseline [PARTITIONS];
+    int after;
+    int expected_words [PARTITIONS];
+    int drops_before;
+    int overruns;
+    int drops_after;
+    int index;
+    bit done;
+    real start;
+
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = 8'h80;
+    end
+    host_length = 0;
+    host_channel_mask = '1;
+    host_generate_mask = 32'h7F7F_7F7F;
+    host_generate = 1;
+    #300.0;
+
+    // malformed and unexpected words from every board
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_link_errors(p, baseline[p]);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      inject_bad_words(p, expected_words[p]);
+    end
+    #500.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_link_errors(p, after);
+      note($sformatf("link %0d dropped %0d words", p, (after - baseline[p]) & 16'hFFFF));
+      if (((after - baseline[p]) & 16'hFFFF) != expected_words[p]) begin
+        fail($sformatf("LINK_ERRORS_%0d rose by %0d, expected %0d", p, (after - baseline[p]) & 16'hFFFF,
+                       expected_words[p]));
+      end
+    end
+
+    // reset pulses of 1 to 6 cycles at each word of a 5-word reply
+    host_length = MAX_PAYLOAD_UNITS;
+    for (int round = 0; round < 8; round++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        index = round * PARTITIONS + p;
+        board_reset_probe[p] = 0;
+        board_reset_word[p] = index % MAX_WORDS;
+        board_reset_cycles[p] = 1 + (index / MAX_WORDS) % 6;
+      end
+      start = $realtime;
+      done = 0;
+      while (!done && $realtime - start < 1500.0) begin
+        #10.0;
+        done = 1;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (board_reset_cycles[p] != 0 || board_in_reset[p]) begin
+            done = 0;
+          end
+        end
+      end
+      if (!done) begin
+        fail($sformatf("reset pulse round %0d did not happen within 1500 ns", round));
+      end
+      #100.0;
+    end
+    wait_running(1000.0);
+
+    // malformed bursts from the host
+    host_length = 0;
+    read_host_errors(drops_before, overruns);
+    for (int code = 1; code <= 9; code++) begin
+      host_error_bursts.push_back(code);
+    end
+    start = $realtime;
+    while (host_error_bursts.size() > 0 && $realtime - start < 2000.0) begin
+      #10.0;
+    end
+    if (host_error_bursts.size() > 0) begin
+      fail("the host did not send its error bursts");
+    end
+    #400.0;
+    read_host_errors(drops_after, overruns);
+    note($sformatf("s_axis dropped %0d beats", (drops_after - drops_before) & 16'hFFFF));
+    if (((drops_after - drops_before) & 16'hFFFF) < 9 || ((drops_after - drops_before) & 16'hFFFF) > 18) begin
+      fail($sformatf("HOST_ERRORS dropped beats rose by %0d for 9 bad bursts of 2 beats",
+                     (drops_after - drops_before) & 16'hFFFF));
+    end
+
+    // recover every channel
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '0;
+      set_enable(p, 8'hFF);
+    end
+    traffic(0);
+    #400.0;
+    link_clean = 0;
+    drops_clean = 0;
+  endtask
+
+  task automatic run_round_trips();
+    int channel;
+    int sent [GLOBAL_CHANNELS];
+    int base [GLOBAL_CHANNELS];
+    real start;
+    bit done;
+    int ticks_before [CHANNELS];
+    int withheld_ticks;
+    int withheld_received;
+
+
+    // one channel
+    channel = 13;
+    start = $realtime;
+    for (int n = 0; n < 100; n++) begin
+      real sent_at;
+      base[channel] = delivered[OUTBOUND][channel];
+      void'(host_push(channel, 1 + n % MAX_PAYLOAD_UNITS));
+      sent_at = $realtime;
+      while (delivered[OUTBOUND][channel] == base[channel] && $realtime - sent_at < 2000.0) begin
+        #2.0;
+      end
+      if (delivered[OUTBOUND][channel] == base[channel]) begin
+        fail($sformatf("round trip %0d on global channel %0d got no reply", n, channel));
+        break;
+      end
+    end
+    note($sformatf("100 round trips on global channel %0d, %0.1f ns each", channel, ($realtime - start) / 100.0));
+
+    // every channel
+    start = $realtime;
+    for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+      sent[g] = 0;
+      base[g] = delivered[OUTBOUND][g];
+    end
+    done = 0;
+    while (!done && $realtime - start < 20000.0) begin
+      done = 1;
+      for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+        if (sent[g] < 100) begin
+          done = 0;
+          if (delivered[OUTBOUND][g] - base[g] == sent[g]) begin
+            void'(host_push(g, random_range(STREAM_TEST, 1, MAX_PAYLOAD_UNITS)));
+            sent[g]++;
+          end
+        end
+      end
+      #2.0;
+    end
+    if (!done) begin
+      fail("round trips on every channel did not finish");
+    end
+    note($sformatf("100 round trips on every channel in %0.0f ns", $realtime - start));
+
+    // a withheld reply stops one channel only
+    board_withhold[0][2] = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      ticks_before[c] = board_ticks[0][c];
+    end
+    withheld_received = board_received[0][2];
+    host_channel_mask = '1;
+    host_generate_mask = 32'hFFFF_FFFB;
+    host_length = 0;
+    host_generate = 1;
+    for (int n = 0; n < 3; n++) begin
+      void'(host_push(2, 1));
+    end
+    #800.0;
+    withheld_ticks = board_ticks[0][2] - ticks_before[2];
+    note($sformatf("channel 2 of link 0 ticked %0d times and received %0d messages while its reply was withheld",
+                   withheld_ticks, board_received[0][2] - withheld_received));
+    if (withheld_ticks != 1) begin
+      fail($sformatf("channel 2 of link 0 ticked %0d times with its reply withheld", withheld_ticks));
+    end
+    if (board_received[0][2] - withheld_received != 2 || board_held_message[0][2] != 1) begin
+      fail("channel 2 of link 0 did not hold its next message while its reply was withheld");
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (c != 2 && board_ticks[0][c] - ticks_before[c] < 10) begin
+        fail($sformatf("channel %0d of link 0 ticked only %0d times beside a withheld reply", c,
+                       board_ticks[0][c] - ticks_before[c]));
+      end
+    end
+    base[2] = delivered[OUTBOUND][2];
+    board_withhold[0][2] = 0;
+    #400.0;
+    if (board_ticks[0][2] - ticks_before[2] != 3 || delivered[OUTBOUND][2] - base[2] != 3) begin
+      fail("channel 2 of link 0 did not finish its three messages after the reply was released");
+    end
+  endtask
+
+  task automatic run_credit_restart();
+    logic [31:0] data;
+    real start;
+    board_reply[0][4] = REPLY_RANDOM;
+    traffic(0);
+    #400.0;
+
+    // fill the inbound FIFOs of link 2, then reset it
+    board_hold[2] = 1;
+    #400.0;
+    host_channel_mask = 32'hFF00_FFFF;
+    #100.0;
+    pulse_link_reset(2, 16, 1);
+    board_hold[2] = 0;
+    #500.0;
+    for (int g = 2 * CHANNELS; g < 3 * CHANNELS; g++) begin
+      if (host_credit[g] != HOST_CREDIT_WORDS) begin
+        fail($sformatf("global channel %0d has %0d words of host credit after the link reset", g, host_credit[g]));
+      end
+      apb_read(ADDR_IB_FREE + 12'(4 * g), data);
+      if (data[5:0] != 6'(HOST_CREDIT_WORDS)) begin
+        fail($sformatf("IB_FREE_%0d is %0d after the link reset", g, data[5:0]));
+      end
+    end
+    host_channel_mask = '1;
+    #400.0;
+
+    // core reset, RESTART, MARK and the first burst behind it
+    pulse_core_reset(30);
+    start = $realtime;
+    while (host_restarts_seen == 0 && $realtime - start < 1000.0) begin
+      #10.0;
+    end
+    if (host_restarts_seen == 0) begin
+      fail("no RESTART after the core reset");
+    end
+    #500.0;
+    if (host_mark_messages == 0) begin
+      fail("no message followed the MARK, the first burst after a core reset was not exercised");
+    end
+    link_clean = 0;
+    drops_clean = 0;
+  endtask
+
+  task automatic run_trace_config();
+    logic [31:0] data;
+    bit error;
+    int baseline [PARTITIONS][CHANNELS];
+    logic [CHANNELS-1:0] previous [PARTITIONS];
+    logic [CHANNELS-1:0] pattern [PARTITIONS];
+
+    pattern[0] = 8'h55;
+    pattern[1] = 8'hAA;
+    pattern[2] = 8'h0F;
+    pattern[3] = 8'hF0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '1;
+    end
+
+    // register map
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, STATUS_RUNNING, 32'hFFFF_FFFF);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      set_enable(p, pattern[p]);
+      board_step_forbidden[p] = ~pattern[p];
+    end
+    check_enables();
+    apb_expect_error(0, 12'h008);
+    apb_expect_error(0, 12'h020);
+    apb_expect_error(0, 12'h050);
+    apb_expect_error(0, 12'h064);
+    apb_expect_error(0, 12'h180);
+    apb_expect_error(0, 12'hFFC);
+    apb_expect_error(1, 12'h024);
+    apb_expect_error(1, ADDR_ID);
+    apb_expect_error(1, ADDR_STATUS);
+    apb_expect_error(1, ADDR_LINK_ERRORS);
+    apb_expect_error(1, ADDR_HOST_ERRORS);
+    apb_expect_error(1, ADDR_IB_FREE + 12'h7C);
+    apb_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF);
+    apb_expect(ADDR_ID + 12'h3, ID_VALUE, 32'hFFFF_FFFF);
+
+    // byte strobes, unused bits and pprot
+    apb_access(1, ADDR_CHANNEL_ENABLE + 12'hC, 32'hFFFF_FF00, 4'b1110, data, error);
+    if (error) begin
+      fail("CHANNEL_ENABLE_3 write with pstrb 1110 completed with pslverr");
+    end
+    apb_expect(ADDR_CHANNEL_ENABLE + 12'hC, 32'(pattern[3]), 32'hFFFF_FFFF);
+    apb_write(ADDR_CHANNEL_ENABLE + 12'h8, 32'hFFFF_FF00 | 32'(pattern[2]));
+    apb_expect(ADDR_CHANNEL_ENABLE + 12'h8, 32'(pattern[2]), 32'hFFFF_FFFF);
+    apb_pprot <= 3'b111;
+    set_enable(3, pattern[3]);
+    apb_pprot <= 3'b000;
+    check_enables();
+
+    // three 4-unit messages to every channel, disabled ones keep theirs
+    for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+      for (int n = 0; n < 3; n++) begin
+        void'(host_push(g, 4));
+      end
+    end
+    host_channel_mask = '1;
+    #900.0;
+    // A disabled channel holds two messages in its slots, so at least part of the third stays in
+    // the FIFO. The fetch may have read ahead into it, and then has returned that credit too.
+    for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+      int least;
+      int most;
+      least = enables[g / CHANNELS][g % CHANNELS] ? HOST_CREDIT_WORDS : HOST_CREDIT_WORDS - words_of(4);
+      most = enables[g / CHANNELS][g % CHANNELS] ? HOST_CREDIT_WORDS : HOST_CREDIT_WORDS - 1;
+      apb_read(ADDR_IB_FREE + 12'(4 * g), data);
+      if (int'(data[5:0]) < least || int'(data[5:0]) > most) begin
+        fail($sformatf("IB_FREE_%0d is %0d, expected %0d to %0d", g, data[5:0], least, most));
+      end
+      if (host_credit[g] != int'(data[5:0])) begin
+        fail($sformatf("host credit of global channel %0d is %0d, IB_FREE_%0d is %0d", g, host_credit[g], g, data[5:0]));
+      end
+      if (enables[g / CHANNELS][g % CHANNELS] && delivered[OUTBOUND][g] != 3) begin
+        fail($sformatf("enabled global channel %0d returned %0d of 3 replies", g, delivered[OUTBOUND][g]));
+      end
+    end
+
+    // overrun the credit of a disabled channel, which stops s_axis until the channel is enabled
+    host_overrun_channel = 1;
+    for (int n = 0; n < 7; n++) begin
+      void'(host_push(1, MAX_PAYLOAD_UNITS));
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        host_generate_mask[p * CHANNELS + c] = enables[p][c];
+      end
+    end
+    host_length = 0;
+    host_generate = 1;
+    #400.0;
+    note($sformatf("s_axis stalled for %0d cycles with global channel 1 overrun, %0d messages left, credit %0d, longest stall %0d",
+                   host_stall_now, host_pending[1].size(), host_credit[1], host_stall_max));
+    if (host_stall_now < 200) begin
+      fail($sformatf("s_axis_tready did not stay low for an overrun of a full channel (%0d cycles)", host_stall_now));
+    end
+    set_enable(0, enables[0] | 8'h02);
+    board_step_forbidden[0] = ~enables[0];
+    #300.0;
+    host_generate = 0;
+    if (host_stall_now > 100 || host_pending[1].size() != 0) begin
+      fail("s_axis did not resume after the overrun channel drained");
+    end
+    host_overrun_channel = -1;
+    overruns_expected = 1;
+
+    // swap the enables under traffic
+    traffic(0);
+    #300.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      previous[p] = enables[p];
+      board_step_forbidden[p] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        baseline[p][c] = board_ticks[p][c];
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      set_enable(p, ~previous[p]);
+    end
+    #210.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = previous[p];
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (!previous[p][c] && board_ticks[p][c] == baseline[p][c]) begin
+          fail($sformatf("channel %0d of link %0d did not step within 200 ns of its enable", c, p));
+        end
+      end
+    end
+    #400.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_step_forbidden[p] = '0;
+      set_enable(p, 8'hFF);
+    end
+  endtask
+
+  // sequence of every run
+
+  string test_name;
+  int seed;
+  real watchdog_ns;
+  logic [CHANNELS-1:0] startup_enable;
+  bit link_clean;
+  bit drops_clean;
+  int overruns_expected;
+
+  initial begin
+    controls_clear();
+    scoreboard::model_clear();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    presetn = 1'b0;
+    apb_paddr = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+    apb_pprot = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      enables[p] = '0;
+    end
+    link_clean = 1;
+    drops_clean = 1;
+    overruns_expected = 0;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    watchdog_ns = 30000.0;
+    note($sformatf("test %s, clk_core period %0.6f ns", test_name, core_period_ns));
+
+    // stop a run that hangs
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    // bring the engine up
+    case (test_name)
+      "trace_config": startup_enable = 8'h00;
+      "framing_errors": startup_enable = 8'h7F;
+      default: startup_enable = 8'hFF;
+    endcase
+    start_up(startup_enable);
+
+    case (test_name)
+      "workload": run_workload();
+      "short_in_phase": run_short_in_phase();
+      "long_messages": run_long_messages();
+      "core_reset": run_core_reset();
+      "link_reset": run_link_reset();
+      "apb_reset": run_apb_reset();
+      "link_hold": run_link_hold();
+      "tready_low": run_tready_low();
+      "framing_errors": run_framing_errors();
+      "round_trips": run_round_trips();
+      "credit_restart": run_credit_restart();
+      "trace_config": run_trace_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // drain and read the error counters
+    drain(3000.0);
+    check_counters(link_clean, drops_clean, overruns_expected);
+    note($sformatf("%0d inbound and %0d outbound messages delivered, %0d and %0d s_axis and m_axis beats",
+                   scoreboard::total_delivered(INBOUND), scoreboard::total_delivered(OUTBOUND), host_s_beats,
+                   host_m_beats));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

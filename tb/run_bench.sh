@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Build the top-level testbench with Verilator and run its runs
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+period_ns=0.941176
+runs=(workload short_in_phase long_messages core_reset link_reset apb_reset link_hold tready_low
+      framing_errors round_trips credit_restart trace_config)
+
+# With --empty the bench is built against mce_top with its body removed, and every run must fail.
+empty=0
+if [ "${1:-}" = "--empty" ]; then
+  empty=1
+  build=$root/build/tb/empty
+  shift
+fi
+if [ $# -gt 0 ]; then
+  runs=("$@")
+fi
+mkdir -p "$build/logs"
+
+# serialize runs that share this build folder
+exec 9>"$build/.lock"
+flock 9
+
+# Generate the clock gate model from the kit. Its UDP and gate primitives are kept, the timing
+# checks are dropped, and the cell is renamed to the LVT name that the RTL instantiates.
+cell_library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+if [ ! -f "$cell_library" ]; then
+  echo "missing $cell_library"
+  exit 1
+fi
+awk '
+  /^primitive altos_latch \(/ && !udp_seen { in_udp = 1; udp_seen = 1 }
+  in_udp { print }
+  /^endprimitive/ && in_udp { in_udp = 0 }
+  /^module ICGx1_ASAP7_75t_R/ { in_cell = 1 }
+  in_cell && /specify/ { in_specify = 1 }
+  in_cell && !in_specify { print }
+  in_cell && /endspecify/ { in_specify = 0 }
+  /^endmodule/ && in_cell { in_cell = 0 }
+' "$cell_library" | sed -e 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' -e 's/delayed_\(ENA\|SE\|CLK\)/\1/g' \
+  > "$build/icg_model.v"
+if ! grep -q "module ICGx1_ASAP7_75t_L" "$build/icg_model.v"; then
+  echo "could not extract ICGx1_ASAP7_75t_R from $cell_library"
+  exit 1
+fi
+
+# collect the sources
+shopt -s nullglob
+design=(rtl/mce_pkg.sv rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv rtl/mce_part.sv rtl/mce_top.sv sim/fakeregfile_128x64.sv)
+bench=(tb/mce_tb_pkg.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
+shopt -u nullglob
+if [ $empty -eq 1 ]; then
+  awk '{ print } /^\);/ { print "endmodule"; exit }' "$root/rtl/mce_top.sv" > "$build/mce_top_empty.sv"
+  design=(rtl/mce_pkg.sv "$build/mce_top_empty.sv")
+fi
+
+# build
+echo "building the bench in $build"
+cd "$root"
+start=$(date +%s)
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+       --top-module mce_tb -Mdir "$build/obj" -o mce_tb \
+       "$build/icg_model.v" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+  tail -n 30 "$build/build.log"
+  echo "build failed, see $build/build.log"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# run each test from the project root, the way sign-off does
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  log=$build/logs/$run.log
+  run_start=$(date +%s.%N)
+  timeout 300 "$build/obj/mce_tb" "+test=$run" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $run_start" | bc)
+  # Verilator prints its own report after $finish, so the verdict is the last line before it.
+  last=$(awk '/^- (.*: Verilog \$finish|S i m u l a t i o n)/ { exit } /^FIGURE / { next } NF { line = $0 } END { print line }' "$log")
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+     && ! grep -q "BENCH FAIL" "$log" && ! grep -qE '%Error|%Fatal|Assertion failed' "$log"; then
+    passed=$((passed + 1))
+    printf '%-16s PASS  %6.1f s\n' "$run" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-16s FAIL  %6.1f s  (exit %d) %s\n' "$run" "$seconds" "$status" "$(grep -m 1 ERROR "$log")"
+  fi
+done
+total=$(echo "$(date +%s.%N) - $total_start" | bc)
+if [ $empty -eq 0 ]; then
+  grep -h "^FIGURE" "$build/logs/workload.log" 2>/dev/null
+fi
+printf 'all runs took %.1f s\n' "$total"
+echo "$passed passed, $failed failed"
+if [ $empty -eq 1 ]; then
+  [ $passed -eq 0 ] && echo "every run failed on the empty design, as it must"
+  [ $passed -eq 0 ]
+else
+  [ $failed -eq 0 ]
+fi
