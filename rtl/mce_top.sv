@@ -160,6 +160,7 @@ module mce_top
   logic                                              apb_status_loaded;
   logic                                              apb_config_loaded;
   logic [PARTITIONS-1:0]                             apb_link_up;
+  logic [PARTITIONS-1:0]                             apb_link_flush;
   logic [PARTITIONS-1:0][ERROR_COUNT_BITS-1:0]       apb_link_errors;
   logic [ERROR_COUNT_BITS-1:0]                       apb_host_drops;
   logic [ERROR_COUNT_BITS-1:0]                       apb_host_overruns;
@@ -614,7 +615,7 @@ module mce_top
   mce_apb_regs u_apb (
     .pclk           (pclk),
     .rst_n          (apb_rst_n),
-    .paddr          (apb_paddr),
+    .paddr          (apb_paddr[11:2]),
     .psel           (apb_psel),
     .penable        (apb_penable),
     .pwrite         (apb_pwrite),
@@ -627,6 +628,7 @@ module mce_top
     .status_loaded  (apb_status_loaded),
     .config_loaded  (apb_config_loaded),
     .link_up        (apb_link_up),
+    .link_flush     (apb_link_flush),
     .link_errors    (apb_link_errors),
     .host_drops     (apb_host_drops),
     .host_overruns  (apb_host_overruns),
@@ -646,6 +648,7 @@ module mce_top
     .apb_status_loaded  (apb_status_loaded),
     .apb_config_loaded  (apb_config_loaded),
     .apb_link_up        (apb_link_up),
+    .apb_link_flush     (apb_link_flush),
     .apb_link_errors    (apb_link_errors),
     .apb_host_drops     (apb_host_drops),
     .apb_host_overruns  (apb_host_overruns),
@@ -653,6 +656,7 @@ module mce_top
     .cfg_enable         (cfg_enable),
     .cfg_valid          (cfg_valid),
     .link_up            (part_link_up),
+    .link_flush         (part_flush),
     .link_errors        (part_rx_drops),
     .host_drops         (host_drops),
     .host_overruns      (host_overruns),

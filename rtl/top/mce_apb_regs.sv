@@ -7,7 +7,7 @@ module mce_apb_regs
   input  logic                                                rst_n,
 
   // APB4 slave
-  input  logic [11:0]                                         paddr,
+  input  logic [11:2]                                         paddr,
   input  logic                                                psel,
   input  logic                                                penable,
   input  logic                                                pwrite,
@@ -24,6 +24,7 @@ module mce_apb_regs
   input  logic                                                status_loaded,
   input  logic                                                config_loaded,
   input  logic [PARTITIONS-1:0]                               link_up,
+  input  logic [PARTITIONS-1:0]                               link_flush,
   input  logic [PARTITIONS-1:0][ERROR_COUNT_BITS-1:0]         link_errors,
   input  logic [ERROR_COUNT_BITS-1:0]                         host_drops,
   input  logic [ERROR_COUNT_BITS-1:0]                         host_overruns,
@@ -38,7 +39,7 @@ module mce_apb_regs
   localparam logic [11:0] ADDR_HOST_ERRORS = 12'h060;
   localparam logic [11:0] ADDR_IB_FREE = 12'h100;
 
-  logic [11:0]                   paddr_q;
+  logic [11:2]                   paddr_q;
   logic                          psel_q;
   logic                          penable_q;
   logic                          pwrite_q;
@@ -48,12 +49,13 @@ module mce_apb_regs
   logic                          hit_writable;
   logic                          hit_readable;
   logic                          hit_core;
+  logic                          hit_flushing;
   logic                          error;
   logic [31:0]                   read_value;
   logic [PARTITIONS-1:0]         enable_write;
   logic [CHANNELS-1:0]           byte_mask;
 
-  // register the pins
+  // register the pins, without the byte offset
   always_ff @(posedge pclk) begin
     paddr_q <= paddr;
     psel_q <= psel;
@@ -71,15 +73,16 @@ module mce_apb_regs
     hit_writable = 1'b0;
     hit_readable = 1'b0;
     hit_core = 1'b0;
+    hit_flushing = 1'b0;
     read_value = '0;
     enable_write = '0;
 
-    if (paddr_q == ADDR_ID) begin
+    if (paddr_q == ADDR_ID[11:2]) begin
       hit_readable = 1'b1;
       read_value = ID_VALUE;
     end
 
-    if (paddr_q == ADDR_STATUS) begin
+    if (paddr_q == ADDR_STATUS[11:2]) begin
       hit_readable = 1'b1;
       read_value[0] = status_loaded;
       read_value[7:4] = 4'(link_up);
@@ -87,26 +90,27 @@ module mce_apb_regs
     end
 
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (paddr_q == ADDR_CHANNEL_ENABLE + 12'(4 * p)) begin
+      if (paddr_q == ADDR_CHANNEL_ENABLE[11:2] + 10'(p)) begin
         hit_writable = 1'b1;
         read_value[CHANNELS-1:0] = channel_enable[p];
         enable_write[p] = access && pwrite_q && rst_n;
       end
-      if (paddr_q == ADDR_LINK_ERRORS + 12'(4 * p)) begin
+      if (paddr_q == ADDR_LINK_ERRORS[11:2] + 10'(p)) begin
         hit_readable = 1'b1;
         hit_core = 1'b1;
+        hit_flushing = link_flush[p];
         read_value[ERROR_COUNT_BITS-1:0] = link_errors[p];
       end
     end
 
-    if (paddr_q == ADDR_HOST_ERRORS) begin
+    if (paddr_q == ADDR_HOST_ERRORS[11:2]) begin
       hit_readable = 1'b1;
       hit_core = 1'b1;
       read_value = {host_overruns, host_drops};
     end
 
     for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
-      if (paddr_q == ADDR_IB_FREE + 12'(4 * g)) begin
+      if (paddr_q == ADDR_IB_FREE[11:2] + 10'(g)) begin
         hit_readable = 1'b1;
         hit_core = 1'b1;
         read_value[FIFO_POINTER_BITS-1:0] = ib_free_words[g];
@@ -117,7 +121,8 @@ module mce_apb_regs
   assign error = !rst_n
                  || !(hit_writable || hit_readable)
                  || (pwrite_q && !hit_writable)
-                 || (!pwrite_q && hit_core && !status_loaded);
+                 || (!pwrite_q && hit_core && !status_loaded)
+                 || (!pwrite_q && hit_flushing);
 
   // write the enables byte by byte
   always_comb begin

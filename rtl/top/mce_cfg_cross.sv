@@ -16,6 +16,7 @@ module mce_cfg_cross
   output logic                                                apb_status_loaded,
   output logic                                                apb_config_loaded,
   output logic [PARTITIONS-1:0]                               apb_link_up,
+  output logic [PARTITIONS-1:0]                               apb_link_flush,
   output logic [PARTITIONS-1:0][ERROR_COUNT_BITS-1:0]         apb_link_errors,
   output logic [ERROR_COUNT_BITS-1:0]                         apb_host_drops,
   output logic [ERROR_COUNT_BITS-1:0]                         apb_host_overruns,
@@ -25,6 +26,7 @@ module mce_cfg_cross
   output logic [PARTITIONS-1:0][CHANNELS-1:0]                 cfg_enable,
   output logic                                                cfg_valid,
   input  logic [PARTITIONS-1:0]                               link_up,
+  input  logic [PARTITIONS-1:0]                               link_flush,
   input  logic [PARTITIONS-1:0][ERROR_COUNT_BITS-1:0]         link_errors,
   input  logic [ERROR_COUNT_BITS-1:0]                         host_drops,
   input  logic [ERROR_COUNT_BITS-1:0]                         host_overruns,
@@ -32,7 +34,7 @@ module mce_cfg_cross
 );
 
   localparam int CONFIG_BITS = PARTITIONS * CHANNELS;
-  localparam int STATUS_BITS = 1 + PARTITIONS + PARTITIONS * ERROR_COUNT_BITS + 2 * ERROR_COUNT_BITS
+  localparam int STATUS_BITS = 1 + 2 * PARTITIONS + PARTITIONS * ERROR_COUNT_BITS + 2 * ERROR_COUNT_BITS
                                + GLOBAL_CHANNELS * FIFO_POINTER_BITS;
 
   logic                   core_reset_pclk_n;
@@ -43,6 +45,9 @@ module mce_cfg_cross
   logic                   status_dst_rst_n;
   logic [STATUS_BITS-1:0] status_core;
   logic [STATUS_BITS-1:0] status_pclk;
+  logic [PARTITIONS-1:0]  flush_sync;
+  logic [PARTITIONS-1:0]  flush_delay;
+  logic [PARTITIONS-1:0]  flush_snapshot;
 
   // see the core reset on pclk
   mce_reset_sync u_core_reset_pclk (
@@ -86,7 +91,8 @@ module mce_cfg_cross
 
   // snapshot the status on pclk
   // The pclk side restarts with the core reset, so no snapshot from before that reset is read.
-  assign status_core = {cfg_valid, link_up, link_errors, host_overruns, host_drops, ib_free_words};
+  assign status_core = {cfg_valid, link_up, link_flush, link_errors, host_overruns, host_drops,
+                        ib_free_words};
   assign status_dst_rst_n = apb_rst_n && core_seen_pclk[1];
 
   mce_cdc_handshake #(
@@ -101,7 +107,24 @@ module mce_cfg_cross
     .dst_loaded (apb_status_loaded)
   );
 
-  assign {apb_config_loaded, apb_link_up, apb_link_errors, apb_host_overruns, apb_host_drops,
-          apb_ib_free_words} = status_pclk;
+  assign {apb_config_loaded, apb_link_up, flush_snapshot, apb_link_errors, apb_host_overruns,
+          apb_host_drops, apb_ib_free_words} = status_pclk;
+
+  // see each partition flush on pclk
+  // Take the flush past the snapshot as well, so it is seen through a synchronizer and two flops like
+  // a reset. The snapshot copy then holds it until the snapshot's drop counts were taken after the
+  // flush, because those counts can still date from before the link reset.
+  mce_sync #(
+    .WIDTH (PARTITIONS)
+  ) u_flush_sync (
+    .clk (pclk),
+    .d   (link_flush),
+    .q   (flush_sync)
+  );
+
+  always_ff @(posedge pclk) begin
+    flush_delay <= flush_sync;
+    apb_link_flush <= flush_delay | flush_snapshot;
+  end
 
 endmodule

@@ -22,6 +22,7 @@ module mce_top_status
 );
 
   logic core_running;
+  logic flush_done;
 
   // hold every partition flushed while the top is in reset
   always_ff @(posedge clk) begin
@@ -39,14 +40,18 @@ module mce_top_status
     part_rx_drops <= sts_rx_drops;
   end
 
-  // pulse once as the core leaves reset
+  // pulse once as the core starts running
+  // Hold RESTART until every partition has ended its flush, because the host answers it with a MARK
+  // and a burst that a flushing partition would drop. A link held in reset therefore delays RESTART.
+  assign flush_done = part_flush == '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_running <= 1'b0;
       core_restart <= 1'b0;
     end else begin
-      core_running <= 1'b1;
-      core_restart <= !core_running;
+      core_running <= core_running || flush_done;
+      core_restart <= !core_running && flush_done;
     end
   end
 
