@@ -253,6 +253,7 @@ module mce_part
       .lclk             (lclk),
       .channel_clock    (channel_clock[c]),
       .link_reset       (link_reset),
+      .tick             (tx_step[c]),
       .op_write         (op_write[c]),
       .op_data          (rx_word),
       .op_done          (op_done[c]),

@@ -6,6 +6,7 @@ module mce_channel_region
   input  logic                                lclk,
   input  logic                                channel_clock,
   input  logic                                link_reset,
+  input  logic                                tick,
 
   // outbound port register
   input  logic [MAX_WORDS-1:0]                op_write,
@@ -67,8 +68,6 @@ module mce_channel_region
   logic [IB_SLOTS-1:0][UNIT_BITS-1:0]                 slot_tail;
   logic [IB_SLOTS-1:0][WORD_COUNT_BITS-1:0]           slot_words;
   logic [IB_SLOTS-1:0]                                slot_pad;
-  logic                                               read_pointer_seen;
-  logic                                               release_head;
   logic [IB_SLOTS-1:0]                                release_entry;
   logic [IB_SLOTS-1:0]                                sent_select;
   logic [IB_SLOTS-1:0]                                send_select;
@@ -210,18 +209,14 @@ module mce_channel_region
     end
   end
 
-  always_ff @(posedge lclk) begin
-    if (link_reset) begin
-      read_pointer_seen <= 1'b0;
-    end else begin
-      read_pointer_seen <= read_pointer;
-    end
-  end
-
-  assign release_head = read_pointer ^ read_pointer_seen;
+  // Free the head slot by the step itself, at the edge where the read pointer
+  // flips, because a release one edge later stretches the refill of the two
+  // slots past two ticks of 1-word messages. These flops take the step at the
+  // rising edge, after the gate latch, so they load the stall loop but add no
+  // logic to it.
 
   // decode the entry events
-  assign release_entry = {IB_SLOTS{release_head}} & {read_pointer_seen, ~read_pointer_seen};
+  assign release_entry = {IB_SLOTS{tick}} & {read_pointer, ~read_pointer};
   assign sent_select = {IB_SLOTS{sent_set}} & {sent_entry, ~sent_entry};
   assign send_select = {IB_SLOTS{send_channel}} & {send_entry, ~send_entry};
 
@@ -286,7 +281,7 @@ module mce_channel_region
     if (slot_count_clear) begin
       slot_count <= '0;
       slot_gray <= '0;
-    end else if (release_head) begin
+    end else if (tick) begin
       slot_count <= slot_count_next;
       slot_gray <= slot_count_next ^ (slot_count_next >> 1);
     end

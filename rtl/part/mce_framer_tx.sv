@@ -24,7 +24,6 @@ module mce_framer_tx
   output logic                                     tx_start
 );
 
-  logic [CHANNELS-1:0]        claimed;
   logic [CHANNELS-1:0]        candidates;
   logic [CHANNELS-1:0]        above_last;
   logic [CHANNELS-1:0]        masked;
@@ -32,12 +31,6 @@ module mce_framer_tx
   logic                       grant_entry;
   logic [WORD_COUNT_BITS-1:0] grant_words;
   logic                       grant_pad;
-  logic                       pick_valid;
-  logic [CHANNELS-1:0]        pick_channel;
-  logic                       pick_entry;
-  logic [WORD_COUNT_BITS-1:0] pick_last;
-  logic                       pick_pad;
-  logic                       pick_load;
   logic                       take;
   logic                       send_valid;
   logic [WORD_COUNT_BITS-1:0] send_index;
@@ -56,7 +49,7 @@ module mce_framer_tx
   endfunction
 
   // pick round-robin among unsent heads
-  assign candidates = head_request & ~claimed;
+  assign candidates = head_request & ~send_channel;
   assign masked = candidates & above_last;
   assign grant = (|masked) ? masked & ~any_below(masked) : candidates & ~any_below(candidates);
 
@@ -71,56 +64,29 @@ module mce_framer_tx
     end
   end
 
-  // hold the next message
-  assign take = pick_valid & (~send_valid | send_final);
-  assign pick_load = (~pick_valid | take) & (|candidates);
+  // The grant loads the send stage with no register between, so a 1-word head
+  // filled at one edge is in the pin register two edges later.
 
-  always_ff @(posedge lclk) begin
-    if (link_reset) begin
-      pick_valid <= 1'b0;
-    end else if (pick_load) begin
-      pick_valid <= 1'b1;
-    end else if (take) begin
-      pick_valid <= 1'b0;
-    end
-  end
+  // start the next message after the last word
+  assign send_final = send_valid & (send_index == send_last);
+  assign take = (~send_valid | send_final) & (|candidates);
 
   always_ff @(posedge lclk) begin
     if (link_reset) begin
       above_last <= '0;
-    end else if (pick_load) begin
+    end else if (take) begin
       above_last <= any_below(grant);
     end
   end
 
-  always_ff @(posedge lclk) begin
-    if (pick_load) begin
-      pick_channel <= grant;
-      pick_entry <= grant_entry;
-      pick_last <= grant_words - WORD_COUNT_BITS'(1);
-      pick_pad <= grant_pad;
-    end
-  end
-
-  // claim a channel until its head is sent
-  always_ff @(posedge lclk) begin
-    if (link_reset) begin
-      claimed <= '0;
-    end else begin
-      claimed <= (claimed | (pick_load ? grant : '0)) & ~sent_set;
-    end
-  end
-
   // serialize the message
-  assign send_final = send_valid & (send_index == send_last);
-
   always_ff @(posedge lclk) begin
     if (link_reset) begin
       send_valid <= 1'b0;
       send_channel <= '0;
     end else if (take) begin
       send_valid <= 1'b1;
-      send_channel <= pick_channel;
+      send_channel <= grant;
     end else if (send_final) begin
       send_valid <= 1'b0;
       send_channel <= '0;
@@ -129,11 +95,11 @@ module mce_framer_tx
 
   always_ff @(posedge lclk) begin
     if (take) begin
-      send_entry <= pick_entry;
+      send_entry <= grant_entry;
       send_index <= '0;
       send_word <= MAX_WORDS'(1);
-      send_last <= pick_last;
-      send_pad <= pick_pad;
+      send_last <= grant_words - WORD_COUNT_BITS'(1);
+      send_pad <= grant_pad;
     end else if (send_valid) begin
       send_index <= send_index + WORD_COUNT_BITS'(1);
       send_word <= send_word << 1;
