@@ -1,0 +1,78 @@
+# Message channel engine
+
+MCE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export MCE_SCRIPTS := $(MCE_ROOT)/flow/scripts
+MCE_VIEWS_DIR ?= $(MCE_ROOT)/build/views
+
+export DESIGN_NAME = mce_top
+export DESIGN_NICKNAME = mce_top
+export PLATFORM = asap7
+export MCE_LEVEL = top
+
+# Tells the SDC that the flow reads it, with the scan inputs left free
+export MCE_FLOW = 1
+
+# Sources and constraints
+# The partition enters as the Liberty cell of its abstract. Its RTL stays out, because the Verilog
+# front end takes the partition's generate variable for a parameter of the black box.
+export VERILOG_FILES = $(MCE_ROOT)/rtl/mce_pkg.sv \
+                       $(sort $(wildcard $(MCE_ROOT)/rtl/lib/*.sv)) \
+                       $(sort $(wildcard $(MCE_ROOT)/rtl/top/*.sv)) \
+                       $(MCE_ROOT)/rtl/mce_top.sv
+export SDC_FILE = $(MCE_ROOT)/constraints/mce_top_func.sdc
+export MCE_SDC = $(SDC_FILE)
+
+# Macros: the SRAMs and the partition abstract, whose Liberty also makes it a black box
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(MCE_VIEWS_DIR)/mce_part.lef
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(MCE_VIEWS_DIR)/mce_part_ss.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Corners: synthesis maps at the slow corner, repair sees both
+export CORNER = WC
+export CORNERS = SS FF
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(MCE_VIEWS_DIR)/mce_part_ss.lib
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(MCE_VIEWS_DIR)/mce_part_ff.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export ADDER_MAP_FILE =
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Floorplan: about 2:1, sized around the partition abstract at 52%
+export DIE_AREA = 0 0 302.4 151.2
+export CORE_AREA = 1.08 1.08 301.32 150.12
+export MCE_PARTITION_GAP = 3.024
+export FOOTPRINT_TCL = $(MCE_SCRIPTS)/pins_top.tcl
+export POST_FLOORPLAN_TCL = $(MCE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(MCE_SCRIPTS)/macros_top.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(MCE_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(MCE_SCRIPTS)/pdn_top.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
+export MCE_SCAN_PLAN = clk_core:48-50 pclk:51-51
+export MCE_SCAN_MAX_FLOPS = 1000
+export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
+
+# Floorplan targets held by scripts/check_floorplan.tcl
+export MCE_TARGET_UTIL = 52
+export MCE_TARGET_UTIL_TOLERANCE = 3
+
+export SKIP_REPORT_METRICS = 1

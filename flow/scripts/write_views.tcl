@@ -1,0 +1,42 @@
+# Partition abstract, one corner a session
+
+set corner $::env(MCE_VIEW_CORNER)
+set views $::env(MCE_VIEWS_DIR)
+set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+
+# Read this corner's cells and the placed or routed partition
+foreach library $::env($libraries) {
+  read_liberty $library
+}
+read_db $::env(MCE_VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the functional constraints without port drivers. A driving cell on the clock ports would
+# be counted into every arc of the model, which hides hold at the top.
+unset -nocomplain ::env(MCE_FLOW)
+rename set_driving_cell mce_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(MCE_SDC)
+rename set_driving_cell {}
+rename mce_set_driving_cell set_driving_cell
+
+# Use the routed parasitics where they exist
+set spef [file rootname $::env(MCE_VIEW_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
+
+# The model carries only the partition's own clock latency
+set_clock_latency -source 0 [all_clocks]
+set name [string tolower $corner]
+write_timing_model -library_name mce_part_$name -cell_name mce_part $views/mce_part_$name.lib
+puts "views: wrote $views/mce_part_$name.lib"
+
+# Write the abstract once, with the slow corner
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/mce_part.lef
+  puts "views: wrote $views/mce_part.lef"
+}

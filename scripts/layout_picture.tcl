@@ -1,0 +1,24 @@
+# Layout picture
+
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+
+# show cells, macros and pins, without wires or the power grid
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/Signal" visible false
+gui::set_display_controls "Nets/Clock" visible false
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# write the picture, about 1000 pixels across
+set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
+save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
