@@ -1,0 +1,42 @@
+====
+Runs
+====
+
+Every implementation run that decided something is listed here, newest last.
+Timing is at the slow corner (SS) with 5% OCV, the specification's
+uncertainty and scan flops, with ideal clocks before the clock tree. A dash
+means that the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - part-place-0
+     - c37dfdb
+     - global placement
+     - not valid
+     - not valid
+     - not valid
+     - \-
+     - \-
+     - 7,166
+     - part_place_0.rst
+   * - part-place-1
+     - c37dfdb
+     - detailed placement
+     - clk_core +155.8, lclk +303.2
+     - 0
+     - -7.9 (before repair)
+     - \-
+     - \-
+     - 7,166
+     - part_place_1.rst
