@@ -6,14 +6,16 @@ SIGNOFF_CORES ?= 8
 
 RTL_FILES := rtl/mce_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv) rtl/mce_part.sv $(wildcard rtl/top/*.sv) rtl/mce_top.sv
 
-.PHONY: help lint bench model ci
+.PHONY: help lint bench model ci ci-part-early ci-top-early
 
 help:
 	@echo "targets: lint bench model ci part-synth part-place top-synth top-place"
 
-# lint the whole design
+# lint the whole design, with an empty module standing in for the kit's clock gate cell
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module mce_top $(RTL_FILES) sim/fakeregfile_128x64.sv
+	mkdir -p build/lint
+	printf 'module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);\n  assign GCLK = CLK & (ENA | SE);\nendmodule\n' > build/lint/icg_stub.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY --top-module mce_top $(RTL_FILES) sim/fakeregfile_128x64.sv build/lint/icg_stub.v
 
 # run the testbench directly
 bench:
@@ -28,3 +30,10 @@ ci:
 	bash scripts/ci.sh
 
 include flow/flow.mk
+
+# signoff --early for CI, each into a folder of its own
+ci-part-early: part-place
+	signoff run signoff/mce_part.toml --early $(PART_RESULTS)/3_place.odb -j $(SIGNOFF_CORES) --out build/ci/early_part
+
+ci-top-early: top-synth
+	signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_CORES) --out build/ci/early_top

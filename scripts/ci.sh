@@ -37,11 +37,11 @@ step function signoff run signoff/mce_top.toml --only lock,design,bench,mutants 
 
 # synthesize and place the partition, then hold it to its floorplan and scan targets
 step part_place make part-place NUM_CORES="$CORES"
-step part_floorplan make part-check-floorplan
+step part_check make part-check NUM_CORES="$CORES"
 
-# constraints and taps of each level before routing
-step part_early make part-early SIGNOFF_CORES="$CORES"
-step top_early make top-early SIGNOFF_CORES="$CORES"
+# constraints and taps of each level before routing: the placed partition, the synthesized top
+step part_early make ci-part-early
+step top_early make ci-top-early NUM_CORES="$CORES"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -50,6 +50,8 @@ module mce_board_model
 
   bit started;
   int reset_left;
+  bit half_pulse;
+  bit half_ended;
   int reset_edges;
   int hold_edges;
 
@@ -61,6 +63,8 @@ module mce_board_model
     hold = 1'b0;
     started = 0;
     reset_left = 0;
+    half_pulse = 0;
+    half_ended = 0;
     reset_edges = 0;
     hold_edges = 0;
     clear_channels();
@@ -213,7 +217,25 @@ module mce_board_model
     link_lossy_until[partition] = 1.0e18;
     scoreboard::link_reset(partition);
     clear_channels();
-    note($sformatf("%s: rst_link%0d_n asserted for %0d cycles", where(), partition, cycles));
+
+    // a half-cycle pulse ends at the next falling edge
+    if (board_reset_half[partition]) begin
+      reset_left = 0;
+      half_pulse = 1;
+      note($sformatf("%s: rst_link%0d_n asserted for half a cycle", where(), partition));
+    end else begin
+      note($sformatf("%s: rst_link%0d_n asserted for %0d cycles", where(), partition, cycles));
+    end
+  endfunction
+
+  function automatic void end_reset();
+    rst_link_n <= 1'b1;
+    board_in_reset[partition] = 0;
+    link_lossy_until[partition] = $realtime + RESET_GUARD_NS;
+    note($sformatf("%s: rst_link%0d_n released", where(), partition));
+    if (board_reset_probe[partition]) begin
+      send_probe();
+    end
   endfunction
 
   function automatic void load_message(message_t message, bit reply);
@@ -257,15 +279,9 @@ module mce_board_model
     if (reset_left > 0) begin
       reset_left--;
       if (reset_left == 0) begin
-        rst_link_n <= 1'b1;
-        board_in_reset[partition] = 0;
-        link_lossy_until[partition] = $realtime + RESET_GUARD_NS;
-        note($sformatf("%s: rst_link%0d_n released", where(), partition));
-        if (board_reset_probe[partition]) begin
-          send_probe();
-        end
+        end_reset();
       end
-    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0) begin
+    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0 && !half_pulse) begin
       start_reset(board_reset_cycles[partition]);
     end
   endfunction
@@ -314,13 +330,22 @@ module mce_board_model
     end
   endfunction
 
+  always @(negedge lclk) begin
+    if (half_pulse) begin
+      half_pulse = 0;
+      half_ended = 1;
+      end_reset();
+    end
+  end
+
   always @(posedge lclk) begin
     int busy;
 
-    // observe link TX
+    // observe link TX, skipping the edge that ends a half-cycle pulse
     hold_edges = hold ? hold_edges + 1 : 0;
-    if (!rst_link_n) begin
-      reset_edges++;
+    if (!rst_link_n || half_ended) begin
+      reset_edges = rst_link_n ? 0 : reset_edges + 1;
+      half_ended = 0;
       if (started && reset_edges >= 4 && (tx_step != '0 || tx_valid)) begin
         fail($sformatf("%s: link_tx_step %02h, link_tx_valid %0d while the link is in reset", where(), tx_step,
                        tx_valid));

@@ -62,6 +62,8 @@ module mce_host_model
   // core reset
   bit started;
   int reset_left;
+  bit half_pulse;
+  bit half_ended;
   int reset_edges;
   bit forbid;
   bit expect_restart;
@@ -72,6 +74,7 @@ module mce_host_model
   int s_beats;
   int m_beats;
   int stall_max;
+  int long_bursts;
   int mark_burst_messages;
   bit busy;
 
@@ -89,6 +92,8 @@ module mce_host_model
     probe_tag = 16'h7E00;
     started = 0;
     reset_left = 0;
+    half_pulse = 0;
+    half_ended = 0;
     reset_edges = 0;
     // power-on is a core reset too, so the host waits for RESTART before anything counts
     forbid = 1;
@@ -98,6 +103,7 @@ module mce_host_model
     s_beats = 0;
     m_beats = 0;
     stall_max = 0;
+    long_bursts = 0;
     mark_burst_messages = 0;
     busy = 0;
     clear_parser();
@@ -240,6 +246,10 @@ module mce_host_model
     if (m_tlast) begin
       if (message_count != 0 && !resync) begin
         fail("m_axis: message straddles tlast");
+      end
+      if (burst_beats_seen >= AXIS_MAX_BEATS - 1) begin
+        long_bursts++;
+        host_long_bursts = long_bursts;
       end
       in_burst = 0;
       resync = 0;
@@ -461,8 +471,31 @@ module mce_host_model
     forbid = 1;
     expect_restart = 1;
     mark_due = 0;
-    note($sformatf("rst_core_n asserted for %0d cycles", cycles));
+
+    // a half-cycle pulse ends at the next falling edge
+    if (host_core_reset_half) begin
+      reset_left = 0;
+      half_pulse = 1;
+      note("rst_core_n asserted for half a cycle");
+    end else begin
+      note($sformatf("rst_core_n asserted for %0d cycles", cycles));
+    end
   endfunction
+
+  function automatic void end_reset();
+    rst_core_n <= 1'b1;
+    host_core_in_reset = 0;
+    core_lossy_until = $realtime + RESET_GUARD_NS;
+    note("rst_core_n released");
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (half_pulse) begin
+      half_pulse = 0;
+      half_ended = 1;
+      end_reset();
+    end
+  end
 
   // generate traffic
   function automatic void generate_messages();
@@ -481,9 +514,9 @@ module mce_host_model
     logic [31:0] coin;
     probe = 0;
 
-    // observe both streams
-    if (!rst_core_n) begin
-      reset_edges++;
+    // observe both streams, skipping the edge that ends a half-cycle pulse
+    if (!rst_core_n || half_ended) begin
+      reset_edges = rst_core_n ? 0 : reset_edges + 1;
       if (started && reset_edges >= 3) begin
         if (s_tready) begin
           fail("s_axis_tready is 1 while the core is in reset");
@@ -534,13 +567,13 @@ module mce_host_model
     end else if (reset_left > 0) begin
       reset_left--;
       if (reset_left == 0) begin
-        rst_core_n <= 1'b1;
-        host_core_in_reset = 0;
-        core_lossy_until = $realtime + RESET_GUARD_NS;
+        end_reset();
         probe = 1;
-        note("rst_core_n released");
       end
-    end else if (host_core_reset_cycles > 0) begin
+    end else if (half_ended) begin
+      half_ended = 0;
+      probe = 1;
+    end else if (host_core_reset_cycles > 0 && !half_pulse) begin
       start_reset(host_core_reset_cycles);
     end
 

@@ -628,6 +628,14 @@ module mce_tb;
     end
   endtask
 
+  // bursts of 15 or 16 beats since a baseline
+  task automatic check_long_bursts(input string label, input int baseline);
+    note($sformatf("%s: %0d bursts of 15 or 16 beats", label, host_long_bursts - baseline));
+    if (host_long_bursts - baseline < 40) begin
+      fail($sformatf("%s: only %0d bursts ran to 15 or 16 beats", label, host_long_bursts - baseline));
+    end
+  endtask
+
   task automatic traffic(input int length);
     host_length = length;
     host_channel_mask = '1;
@@ -697,10 +705,24 @@ module mce_tb;
   endtask
 
   task automatic run_long_messages();
+    int baseline;
     traffic(MAX_PAYLOAD_UNITS);
     #800.0;
     measure(1500.0);
     check_rates("8-unit messages");
+
+    // Hold m_axis_tready at random so that bursts run to 16 beats. Random replies on a quarter
+    // of the channels vary the units ahead of each 8-unit message, so that one sometimes
+    // starts the 16th beat, and the burst must then end one beat early.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 1; c < CHANNELS; c += 4) begin
+        board_reply[p][c] = REPLY_RANDOM;
+      end
+    end
+    baseline = host_long_bursts;
+    host_ready_mode = READY_RANDOM;
+    #3000.0;
+    check_long_bursts("8-unit messages", baseline);
   endtask
 
   task automatic core_reset_checked(input int cycles, input bit read_in_reset);
@@ -753,6 +775,12 @@ module mce_tb;
     set_enable(1, 8'h0F);
     set_enable(1, 8'hFF);
     core_reset_checked(24, 0);
+    #500.0;
+
+    // a pulse of half a cycle, which the reset synchronizers must stretch
+    host_core_reset_half = 1;
+    core_reset_checked(1, 0);
+    host_core_reset_half = 0;
     #500.0;
     if (host_mark_messages == 0) begin
       fail("no message followed the MARK, the first burst after a core reset was not exercised");
@@ -935,6 +963,7 @@ module mce_tb;
   endtask
 
   task automatic run_tready_low();
+    int baseline;
     board_reply[3][1] = REPLY_RANDOM;
     board_reply[3][6] = REPLY_EMPTY;
     traffic(0);
@@ -947,6 +976,17 @@ module mce_tb;
     #200.0;
     host_ready_mode = READY_RANDOM;
     #800.0;
+
+    // 8-unit messages with random replies on half of the channels, in bursts of 16 beats
+    host_length = MAX_PAYLOAD_UNITS;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 1; c < CHANNELS; c += 2) begin
+        board_reply[p][c] = REPLY_RANDOM;
+      end
+    end
+    baseline = host_long_bursts;
+    #3000.0;
+    check_long_bursts("8-unit messages", baseline);
   endtask
 
   // malformed board words, dropped and counted
@@ -1027,13 +1067,24 @@ module mce_tb;
 
     // reset pulses of 1 to 6 cycles at each word of a 5-word reply
     host_length = MAX_PAYLOAD_UNITS;
-    for (int round = 0; round < 8; round++) begin
+    for (int round = 0; round < 14; round++) begin
+
+      // Pulses of one cycle or half a cycle end before the partition's core side has seen
+      // them. The inbound crossing buffer then holds only 1-word messages, and none of those
+      // may reach the board after the reset.
+      if (round == 8) begin
+        host_length = 1;
+        #300.0;
+      end
+
       for (int p = 0; p < PARTITIONS; p++) begin
         index = round * PARTITIONS + p;
         board_reset_probe[p] = 0;
-        board_reset_word[p] = index % MAX_WORDS;
-        board_reset_cycles[p] = 1 + (index / MAX_WORDS) % 6;
+        board_reset_half[p] = round >= 8 && round % 2 == 0;
+        board_reset_word[p] = (round < 8) ? index % MAX_WORDS : 0;
+        board_reset_cycles[p] = (round < 8) ? 1 + (index / MAX_WORDS) % 6 : 1;
       end
+
       start = $realtime;
       done = 0;
       while (!done && $realtime - start < 1500.0) begin
@@ -1049,6 +1100,9 @@ module mce_tb;
         fail($sformatf("reset pulse round %0d did not happen within 1500 ns", round));
       end
       #100.0;
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_reset_half[p] = 0;
     end
     wait_running(1000.0);
 

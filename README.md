@@ -1,0 +1,61 @@
+# Toulouse-MCE
+
+Toulouse-MCE is the message channel engine of a co-emulation host interface
+chip. It joins four emulator-board links (64 bits each way per 781.25 MHz link
+cycle, 50 Gb/s) to the two 256-bit AXI4-Stream ports of the server's PCIe
+controller, at a 1.0625 GHz core clock in ASAP7. Each link ends in a hardened
+partition (`mce_part`, placed four times) with eight channels, whose clocks
+step the emulated design in lockstep with the board. The top (`mce_top`) holds
+the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
+the host streams, the 272-bit trace pipeline and the APB setup port.
+
+<img src="runs/images/part_place_1.png" width="220" alt="mce_part placed">
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst).
+
+## Status
+
+The design is not signed off. Both levels have RTL, a passing testbench and
+protocol models; the partition is placed; routing and sign-off have not been
+run. Figures below come from commit c37dfdb (RTL) and the runs named.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Outbound link rate, workload | at least 196 Gb/s | 197.2 Gb/s | bench `+test=workload` |
+| Inbound link rate, workload | at least 196 Gb/s | 197.2 Gb/s | bench `+test=workload` |
+| Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way | bench `+test=short_in_phase` |
+| Rate with 8-unit messages | at least 196 Gb/s | 197.4 Gb/s each way | bench `+test=long_messages` |
+| mce_part cells | about 26,000 planned | 43,724 placed | part-place-1 |
+| mce_part setup at placement, SS | within 5% of the period | clk_core +155.8 ps, lclk +303.2 ps | part-place-1 |
+| Gate enable slack (stall loop) | positive | +817 ps or more | part-place-1 |
+| mce_part utilization | 58% | 56.9% | part-place-1 |
+| mce_part SLVT share | at most 35% | 17.6% | part-place-1 |
+| Mutants caught | 26 of 30, 14 of 20 | 25 of 30, control set passed | signoff mutants |
+
+Open items stand in [signoff/pending](signoff/pending) and
+[tb/pending](tb/pending), each with its figure.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the sign-off command, which judges every level. Only its
+  verdict SIGNOFF PASS means signed off.
+- OpenROAD-flow-scripts with Yosys (and its built-in `read_slang`) and
+  OpenROAD, and the ASAP7 platform that comes with it.
+- Verilator 5 for the testbench, and Icarus Verilog for four-state runs.
+- Rumur (Debian package `rumur`) and a C compiler for `make model`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
+| `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
+| `make part-place`, `make top-place` | Synthesis to global placement of each level |
+| `make lint` | Verilator lint of the whole design |
+
+Build results go to `build/`, which may be a link to a cache folder.
