@@ -110,9 +110,7 @@ module mce_ib_fetch
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_request[b]) begin
-        bank_rd_addr[b] <= req_addr[bank_winner[b]];
-      end
+      bank_rd_addr[b] <= req_addr[bank_winner[b]];
     end
   end
 

@@ -348,14 +348,12 @@ module mce_ib_sender
   end
 
   always_ff @(posedge clk) begin
-    if (out_valid[STAGES-1]) begin
-      ib_sop <= out_header[STAGES-1];
-      ib_channel <= CHANNEL_BITS'(send_channel);
-      if (out_header[STAGES-1]) begin
-        ib_data <= {send_header, HDR_CHANNEL_BITS'(send_channel)};
-      end else begin
-        ib_data <= read_data;
-      end
+    ib_sop <= out_header[STAGES-1];
+    ib_channel <= CHANNEL_BITS'(send_channel);
+    if (out_header[STAGES-1]) begin
+      ib_data <= {send_header, HDR_CHANNEL_BITS'(send_channel)};
+    end else begin
+      ib_data <= read_data;
     end
   end
 

@@ -29,7 +29,11 @@ module mce_ob_input
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
+
+  // Four words can still arrive after ready falls (the pin registers at both ends), so one
+  // more free entry is kept.
+  localparam int READY_MARGIN = 5;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int COMMIT_STAGES = PARTITIONS;
   localparam int FIRST_CHANNEL = PARTITION * CHANNELS;
@@ -146,7 +150,7 @@ module mce_ob_input
       part_ready <= 1'b0;
     end else begin
       part_ready <= (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_used - (QUEUE_BITS+1)'(capture_valid)
-                    >= (QUEUE_BITS+1)'(XBUF_READY_MARGIN);
+                    >= (QUEUE_BITS+1)'(READY_MARGIN);
     end
   end
 
