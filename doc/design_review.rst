@@ -9,9 +9,11 @@ A to E came from a second reading of the changed plan. Nothing was simulated
 for them.
 
 Every test or run named below is part of the testbench (``+test=NAME``) or of
-the flow. None had run when this table was written, and their results are
-kept with the run records. Rows 10, 11 and 13 need a routed or globally
-routed top and are planned for the first full pass of the flow.
+the flow. All twelve testbench runs pass at commit 9586dc9, and the figures
+quoted in the table come from that commit unless another run is named. Rows
+10, 11 and 13 need a routed or globally routed top and wait for the first
+full pass of the flow, so they have not been checked. Row F was found while
+the unpacker was reworked, after the review.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +50,8 @@ routed top and are planned for the first full pass of the flow.
      - serious
      - Word i of global channel g goes to bank (i + g) mod 8, and each bank
        has a 4-word write queue.
-     - ``short_in_phase`` (``ob_gbps`` and ``ib_gbps`` at least 196)
+     - ``short_in_phase`` (at least 196 Gb/s both ways, measured 200.0
+       with 1 unit and 197.0 and 197.1 with 2 units)
    * - 4
      - With one inbound message per channel a freed slot refills 12 to 15
        link cycles later, so 1-word messages reach about 27 Gb/s a link.
@@ -56,8 +59,12 @@ routed top and are planned for the first full pass of the flow.
        channel.
      - serious
      - A port register and one staging slot per channel, with inbound
-       credit per channel (slots, see row A).
-     - ``short_in_phase``, ``workload``, ``round_trips`` (withheld reply)
+       credit per channel (slots, see row A). The slot is freed at the tick
+       edge, so the refill loop measures 7.5 link cycles a tick (commit
+       c37dfdb).
+     - ``short_in_phase``, ``workload``, ``round_trips`` (withheld reply).
+       A starved outbound credit cannot be produced from the ports, so the
+       withheld reply stands in for it.
    * - 5
      - A 2 us ``link_hold`` on link 0 fills its FIFOs in 0.24 us. ``s_axis``
        stops and links 1 to 3 starve for the rest.
@@ -65,16 +72,16 @@ routed top and are planned for the first full pass of the flow.
      - Per-channel host credit in CREDIT messages on ``m_axis``, mirrored in
        ``IB_FREE_g``. ``s_axis_tready`` falls only for a bounded bank
        conflict or a credit overrun.
-     - ``link_hold``
+     - ``link_hold`` (links 1 to 3 at 148.3 Gb/s together, longest
+       ``s_axis`` stall 1 cycle)
    * - 6
      - One whole message shifted per cycle: 3-unit messages give 136 Gb/s,
        9-unit messages 170 Gb/s, against 200.
      - serious
      - The packer reads up to 4 words of a channel, several messages where
        they fit, drops pads and fills beats across message boundaries.
-     - ``short_in_phase`` (1 unit), ``long_messages`` (8 units),
-       ``workload`` (lengths 1 to 8 mixed). Length 2 alone has no run of its
-       own.
+     - ``short_in_phase`` (1 and 2 units), ``long_messages`` (8 units),
+       ``workload`` (lengths 1 to 8 mixed, 196.9 Gb/s both ways)
    * - 7
      - A link reset in the middle of a message leaves the framer reading
        payload as a header, and every later boundary is wrong. A bad header
@@ -82,16 +89,21 @@ routed top and are planned for the first full pass of the flow.
      - serious
      - A start bit on both link directions and on every buffered word.
        Receivers drop to the next start (``tuser`` on ``s_axis``, row E).
-     - ``framing_errors``
+     - ``framing_errors`` (link reset pulses of half a cycle to 6 cycles,
+       host bursts with malformed headers, a new ``tuser`` inside a message
+       and a message past ``tlast``)
    * - 8
      - With ``m_axis_tready`` low and part of a message staged, a link reset
        empties the FIFO. A new message is written at the same place and the
        held beat is finished with its words.
      - serious
-     - A message is fully staged before its first beat is offered, and a
-       started message is kept out of the flush.
-     - ``link_reset`` (packer-started message, host-side parser),
-       ``tready_low``
+     - A message is fully staged before its first beat is offered. On a
+       flush the packer stops reading at once, drops a message that it has
+       read only in part, and still delivers messages read whole. The
+       writer restarts the FIFO at the packer's read pointer.
+     - ``link_reset`` (messages staged while ``m_axis_tready`` is low
+       arrive whole and in order), ``tready_low`` and ``long_messages``
+       (random ``tready`` in 16-beat bursts)
    * - 9
      - The ``lclk`` copy of the configuration reloads only on a toggle
        change, so after a link reset it can run on reset values while APB
@@ -107,17 +119,17 @@ routed top and are planned for the first full pass of the flow.
        M6 tracks, and the trace bus takes 272. The ``clk_core`` trunk has no
        room.
      - serious
-     - Partitions of about 72 x 96 um with 4 um gaps, die about 304 x 152,
-       route band about 20 um. Trunk tracks are reserved at double spacing
-       before signal routing.
+     - Route band between the partition row and the SRAM row, now about
+       61 um high in a die of 455.76 x 228.96 um. Trunk tracks are reserved
+       on M6 and M7 before signal routing.
      - top global route with the bus and trunk in place: no overflow on M4
        and M6 in the band (first full pass)
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.
      - serious
-     - Route band of about 20 um plus M6 over the SRAM row, about 940
-       usable tracks. Striping half the partitions over half the banks was
+     - Route band plus M6 over the SRAM row, about 2,070 usable tracks at
+       the band's present height (estimate). Striping half the partitions over half the banks was
        not taken, because every channel uses all eight banks.
      - net count across the cut after synthesis, top global route
        congestion in the band (first full pass)
@@ -128,8 +140,9 @@ routed top and are planned for the first full pass of the flow.
      - serious
      - Narrow gaps with placement blocked, the APB block in the route band,
        the outline set from measured areas.
-     - ``scripts/check_floorplan`` in CI (utilization and density per region
-       after global placement)
+     - ``scripts/check_floorplan`` after global placement (utilization and
+       density per region). The partition passes in part-place-1. The top
+       has not been placed.
    * - 13
      - 48 mW of SRAMs in a 300 x 34 um strip could reach 4% against a 2.0%
        top share, while a partition fed at its pins reads about 0.2% against
@@ -147,7 +160,8 @@ routed top and are planned for the first full pass of the flow.
      - Budget restated at about 840 ps of logic. The step decision keeps
        registered inputs only.
      - gate-enable path groups with positive setup slack at placement and
-       sign-off
+       sign-off (part-place-1: at least 817 ps from a stall-loop register,
+       before the clock tree)
    * - A
      - Inbound credit in words while a channel stores two messages: three
        1-word messages to a stopped channel leave the third with no slot,
@@ -155,7 +169,8 @@ routed top and are planned for the first full pass of the flow.
      - serious
      - Inbound credit of the partition is counted in message slots, two per
        channel.
-     - ``round_trips`` (withheld reply)
+     - ``round_trips`` (withheld reply: the channel holds its messages
+       while the others keep stepping)
    * - B
      - Resets asserted asynchronously drive flushes, pointer clears and step
        stops in domains that keep running. Flops can clear on different
@@ -190,3 +205,13 @@ routed top and are planned for the first full pass of the flow.
        error the unpacker drops to the next beat with ``tuser``. After a
        core reset, MARK defines where valid traffic starts.
      - ``credit_restart``, ``framing_errors``
+   * - F
+     - A link reset that flushes a partition between two beats of one host
+       message. The unpacker had allocated the message's space in the first
+       beat and still wrote and committed the rest of it after the flush
+       began.
+     - serious
+     - The unpacker marks the open message as dropped once its partition
+       flushes. The rest of the message is not written, nothing of it is
+       committed, and its host credit is returned.
+     - ``framing_errors``, ``link_reset``

@@ -12,6 +12,12 @@ described in *Toulouse-MCE Specification*.
 Ports of mce_top
 ================
 
+Every port of ``mce_top`` is a plain flop at the pin, except
+``m_axis_tready``. It drives the load enable of the ``m_axis`` output
+register directly, because an AXI4-Stream master must know in the same cycle
+whether its beat was taken, and it is timed against its 380 ps budget like
+the others.
+
 Clocks and resets
 -----------------
 
@@ -83,7 +89,7 @@ Port                 Dir  Width  Clock         Meaning
 ``trace_in``         in   272    ``clk_core``  trace bus from the link ring, west edge
 ``trace_out``        out  272    ``clk_core``  ``trace_in`` delayed by exactly 2 cycles,
                                                east edge
-``apb_paddr``        in   12     ``pclk``      byte address
+``apb_paddr``        in   12     ``pclk``      byte address, bits [1:0] ignored
 ``apb_psel``         in   1      ``pclk``      select
 ``apb_penable``      in   1      ``pclk``      access phase
 ``apb_pwrite``       in   1      ``pclk``      1 for a write
@@ -91,16 +97,16 @@ Port                 Dir  Width  Clock         Meaning
 ``apb_pstrb``        in   4      ``pclk``      write byte strobes
 ``apb_pprot``        in   3      ``pclk``      ignored
 ``apb_prdata``       out  32     ``pclk``      read data
-``apb_pready``       out  1      ``pclk``      always 1, no wait states
+``apb_pready``       out  1      ``pclk``      1 in the second cycle of the access
+                                               phase (one wait state)
 ``apb_pslverr``      out  1      ``pclk``      error response (section Access rules)
 ``scan_en``          in   1      static        scan shift enable, opens every regional
                                                gate
 ``scan_mode``        in   1      static        test mode, bypasses every reset
                                                synchronizer
-``scan_in``          in   52     chain clock   12 chains of each partition and 4 of
-                                               the top, in the order that scan
-                                               insertion sets
-``scan_out``         out  52     chain clock   as ``scan_in``
+``scan_in``          in   68     chain clock   [p x 12 +: 12] for partition p,
+                                               [67:48] for the top's own 20 chains
+``scan_out``         out  68     chain clock   as ``scan_in``
 ===================  ===  =====  ============  ==========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. Chains are stitched
@@ -145,8 +151,8 @@ Port                  Dir  Width  Clock         Meaning
 ``ob_sop``            out  1      ``clk_core``  first word of a message
 ``ob_channel``        out  4      ``clk_core``  local channel of the word
 ``ob_data``           out  64     ``clk_core``  outbound word
-``ob_ready``          in   1      ``clk_core``  the top's input queue has at least 8 free
-                                                entries
+``ob_ready``          in   1      ``clk_core``  the top's input queue has at least 5 of
+                                                its 8 entries free
 ``ob_credit_gray``    in   48     ``clk_core``  6 bits per channel (c x 6 upwards): Gray
                                                 count of outbound words freed since the
                                                 last restart
@@ -173,12 +179,16 @@ Port                  Dir  Width  Clock         Meaning
 ====================  ===  =====  ============  ==========================================
 
 A word on ``ob_*`` moves when ``ob_valid`` is 1 and ``ob_ready`` was 1 as
-registered by the partition. ``ob_ready`` is a level with a margin of 8
-entries, not a per-word handshake. The same holds for ``ib_*`` with
-``ib_ready``. While ``sts_flush`` is 1 the top holds ``ob_credit_gray`` of
-the partition at 0 and sends nothing on ``ib_*``. Both Gray counters are 0
-when ``sts_flush`` falls. The top then loads its slot credit of each channel
-from ``sts_ib_free``.
+registered by the partition. ``ob_ready`` is a level, not a per-word
+handshake, and its margin of 5 entries covers the words still on their way
+when it falls. The same holds for ``ib_*`` with ``ib_ready`` and a margin of
+8 of 16 entries. The top's fetch registers load in every cycle, so
+``ib_sop``, ``ib_channel`` and ``ib_data`` carry meaning only where
+``ib_valid`` is 1. While ``sts_flush`` is 1 the top holds ``ob_credit_gray``
+of the partition at 0 and sends nothing on ``ib_*``, and the partition drops
+every ``ib_*`` word that arrives while its core side is in reset. Both Gray
+counters are 0 when ``sts_flush`` falls. The top then loads its slot credit
+of each channel from ``sts_ib_free``.
 
 
 Messages
@@ -207,8 +217,9 @@ Type  Name      Where         Content
 0     DATA      everywhere    LEN payload units
 1     CREDIT    ``m_axis``    channel g, LEN 1, payload = inbound words returned
                               to the host for g (1 to 32)
-2     RESTART   ``m_axis``    channel 0, LEN 1, payload 0. First message of the
-                              first burst after a core reset.
+2     RESTART   ``m_axis``    channel 0, LEN 1, payload 0. First message of a
+                              burst, sent once after a core reset when every
+                              partition has ended its flush.
 3     MARK      ``s_axis``    channel 0, LEN 1. Sent by the host after RESTART
                               as the first message of a burst.
 ====  ========  ============  ================================================
@@ -250,33 +261,41 @@ Address      Name                    Access  After reset   Content
                                                            partition p
 0x040 + 4p   ``LINK_ERRORS_p``       RO      0x0000_0000   [15:0] link RX words dropped by
                                                            partition p, wrapping
-0x060        ``HOST_ERRORS``         RO      0x0000_0000   [15:0] ``s_axis`` beats dropped,
-                                                           [31:16] credit overruns, wrapping
+0x060        ``HOST_ERRORS``         RO      0x0000_0000   [15:0] ``s_axis`` beats dropped
+                                                           for an error, [31:16] credit
+                                                           overruns, wrapping
 0x100 + 4g   ``IB_FREE_g``           RO      0x0000_0020   [5:0] free words of inbound FIFO g
-                                                           (0 to 32)
+                                                           (0 to 32), see below
 ===========  ======================  ======  ============  ======================================
 
 Unused bits read 0. With p from 0 to 3 and g from 0 to 31 the map ends at
-0x17C.
+0x17C. Beats that the top discards while it waits for MARK are not counted
+in ``HOST_ERRORS``. The inbound fetch reads the next header of a channel one
+word ahead, so ``IB_FREE_g`` can be one word above your own count for a
+channel that has messages waiting.
 
 Access rules
 ------------
 
-``apb_pready`` is always 1, so every access completes in its access phase.
-An access completes with ``apb_pslverr`` = 1 in these cases, and then a write
+Every transfer has exactly one wait state: ``apb_pready`` is 1 in the
+second cycle of the access phase, because the APB pins are registered on
+both sides of the register block. An access completes with ``apb_pslverr`` = 1 in these cases, and then a write
 changes nothing and a read returns 0:
 
 * the address is not in the map
 * a write to a read-only register
 * any access while ``presetn`` is asserted or during the two ``pclk`` cycles
-  of its release
+  of its release (the response still comes after one wait state)
 * a read of ``LINK_ERRORS_p``, ``HOST_ERRORS`` or ``IB_FREE_g`` while the
   top's ``clk_core`` logic is in reset
 * a read of ``LINK_ERRORS_p`` while ``sts_flush`` of partition p is 1
 
 The ``pclk`` side sees ``rst_core_n`` and ``sts_flush`` through a
 synchronizer and two more flops. An access within 4 ``pclk`` cycles of either
-edge of these levels may therefore take either outcome. ``STATUS`` always
+edge of these levels may therefore take either outcome. After a flush of
+partition p, reads of ``LINK_ERRORS_p`` can fail a little longer, until a
+status snapshot taken after the flush has reached ``pclk``, so that a count
+from before the link reset is never returned. ``STATUS`` always
 completes without error and reads 0 during a core reset, so that you can poll
 bit 0. ``CHANNEL_ENABLE_p`` stays writable during a core or link reset.
 
@@ -304,16 +323,20 @@ Port               Reset              Behaviour
 ``link<p>_*``      ``rst_core_n``     RX accepted into the port registers,
                                       ``tx_step`` 0 until credits are back.
 ``s_axis_*``       ``rst_core_n``     ``tready`` 0. After release ``tready`` is
-                                      1 and every beat is discarded until a MARK
-                                      starts a burst.
+                                      1 and every beat is discarded, uncounted,
+                                      until a MARK starts a burst.
 ``s_axis_*``       ``rst_link<p>_n``  messages for p's channels are dropped
-                                      while the flush lasts, and their credit is
-                                      returned.
+                                      while the flush lasts, including the rest
+                                      of one open across beats, and their
+                                      credit is returned.
 ``m_axis_*``       ``rst_core_n``     ``tvalid`` 0. A burst in progress is cut
                                       without ``tlast``. The first message after
-                                      release is RESTART, with ``tuser`` 1.
-``m_axis_*``       ``rst_link<p>_n``  a message of p that the packer has started
-                                      is completed. Nothing else of p is sent.
+                                      release is RESTART, with ``tuser`` 1, once
+                                      no partition flushes.
+``m_axis_*``       ``rst_link<p>_n``  messages of p read whole into the packer's
+                                      staging are delivered in order. A message
+                                      read in part is dropped before any of it
+                                      is offered. Nothing else of p is sent.
 ``apb_*``          ``presetn``        ``pslverr`` 1 (section Access rules)
 ``apb_*``          ``rst_core_n``,    ``pslverr`` 1 for the registers that the
                    ``rst_link<p>_n``  reset concerns (section Access rules)
@@ -321,8 +344,11 @@ Port               Reset              Behaviour
 
 After a core reset the host receives RESTART, sends MARK as the first message
 of a new burst and then sets the credit of every channel to 32 words. A link
-reset never changes the host's credit. Every word that the top discards has
-its credit returned in CREDIT messages.
+held in reset delays RESTART. A link reset never changes the host's credit,
+and every word that a flush discards has its credit returned in CREDIT
+messages. A host message dropped for a framing error (a new ``tuser`` inside
+a message, a message that runs past ``tlast``, a malformed header) returns no
+credit, and the host gets that credit back only through a core reset.
 
 
 Requests that meet
@@ -331,12 +357,16 @@ Requests that meet
 =================================  ===================================================
 Case                               Outcome
 =================================  ===================================================
-Two partitions on one bank in one  A rotating priority picks one, and the other
-cycle                              retries in the next cycle. Order between
-                                   partitions is free. Order within a channel is
-                                   kept, because a channel belongs to one
-                                   partition.
-Packer and arbiter on one FIFO     Cannot happen. A word is written only after its
+Two partitions on one bank in one  Each bank's write queue has one slot per
+cycle                              partition and writes them round-robin. Order
+                                   between partitions is free. Order within a
+                                   channel is kept, because a channel belongs to
+                                   one partition.
+Words of one host beat on one      The bank's queue takes one word from each half
+bank                               of the beat a cycle and holds one back. The
+                                   next beat waits, and ``s_axis_tready`` can
+                                   fall for a cycle.
+Packer and writer on one FIFO      Cannot happen. A word is written only after its
 word                               credit came back and read only after its commit.
 Inbound fetch and unpacker on one  Cannot happen for one word, for the same reason.
 inbound FIFO                       Reads and writes of different words of one FIFO
@@ -366,9 +396,14 @@ APB access while a domain is in    ``pslverr`` as in section Access rules.
 reset                              ``CHANNEL_ENABLE_p`` stays writable while
                                    link p is in reset and reaches the partition
                                    when its copy reloads.
-Flush against a started message    The message that the packer has started on a
-                                   channel of p is sent whole. Later messages of
-                                   that channel are discarded.
+Flush against the packer           The packer stops reading p at once. Messages
+                                   already read whole into staging are sent, a
+                                   message read in part is dropped from staging,
+                                   and the writer restarts the FIFO at the
+                                   packer's read pointer.
+Flush against an open host         The rest of the message is dropped and its
+message                            credit is returned. Nothing of it is
+                                   committed.
 Flush against an inbound fetch     The message is abandoned and the credit of its
                                    unsent words is returned.
 =================================  ===================================================

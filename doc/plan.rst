@@ -11,10 +11,11 @@ link partition ``mce_part`` is hardened once and placed four times as
 two-port SRAMs, the host side, the trace pipeline and the APB registers.
 
 Each partition terminates one board link with ``CHANNELS`` channels (8 as
-planned, 6 to 10 accepted, set in ``mce_pkg``). Channel c of partition p is
-global channel g = p x CHANNELS + c, so 0 to 31 at the planned size. Every
+built, 6 to 10 accepted, set in ``mce_pkg``). Channel c of partition p is
+global channel g = p x CHANNELS + c, so 0 to 31 at the built size. Every
 port, header field and register is listed in *Toulouse-MCE Interface*. The
-results of the plan review are kept in *Toulouse-MCE Design Review*.
+results of the plan review are kept in *Toulouse-MCE Design Review*, and the
+protocol models in *Toulouse-MCE Protocol Models*.
 
 
 Data flow
@@ -24,11 +25,12 @@ Data flow
 Direction  Path
 =========  ==================================================================
 Outbound   link RX pin registers, RX framer, outbound port register of the
-           channel, outbound crossing buffer, core-side registers, bank write
-           arbiter, 8 outbound banks, packer, ``m_axis``
-Inbound    ``s_axis``, unpacker, 8 inbound banks, inbound fetch, core-side
-           registers, inbound crossing buffer, inbound slots of the channel,
-           TX framer, link TX pin registers
+           channel, outbound crossing buffer, core-side registers, input
+           queue of the partition, bank write queues, 8 outbound banks,
+           packer, ``m_axis``
+Inbound    ``s_axis``, unpacker, bank write queues, 8 inbound banks, inbound
+           fetch, core-side registers, inbound crossing buffer, inbound
+           slots of the channel, TX framer, link TX pin registers
 =========  ==================================================================
 
 A link moves one 64-bit word each way per link cycle, which is 50 Gb/s at
@@ -97,12 +99,12 @@ Channel storage
 ---------------
 
 A channel holds one outbound message and two inbound messages in its
-partition. The outbound port register takes the board's reply from RX. The
-inbound port register and the staging slot form a two-entry queue filled from
-the inbound crossing buffer. The head entry is the port register. All three
-are written on ``lclk`` through load enables and are never clocked by the
-channel clock, because a stopped channel clock could then never receive the
-message that starts it again.
+partition. The outbound port register (OP) takes the board's reply from RX.
+The inbound port register and the staging slot form a two-entry queue filled
+from the inbound crossing buffer. The head entry is the port register. All
+three are written on ``lclk`` through load enables and are never clocked by
+the channel clock, because a stopped channel clock could then never receive
+the message that starts it again.
 
 The channel clock is ``lclk`` through the channel's regional gate. It clocks
 only the channel's step state: the inbound read pointer (the hand-over flag
@@ -128,6 +130,9 @@ them.
    forwarded).
 #. A reply for c that arrives with no tick of c outstanding is a protocol
    error. It is dropped and counted in ``sts_rx_drops``.
+#. The board resets its own link side with ``rst_link<p>_n``, so after a link
+   reset it owes no reply and holds no message. This is an assumption about
+   the board that the partition cannot check.
 
 Step rule
 ---------
@@ -170,15 +175,17 @@ Direction  At the tick of channel c
 =========  =================================================================
 Inbound    The head message is released to the board's emulated design. The
            staging message becomes the head and is sent next. One slot is
-           freed, and its slot credit goes back to the top.
+           freed at the tick edge, and its slot credit goes back to the top.
 Outbound   ``reply_pending[c]`` is set and 5 words of ``ob_credit[c]`` are
            reserved for the reply. A data reply of W words keeps W of them
            and releases 5 - W. An empty reply releases all 5.
 =========  =================================================================
 
-The outbound port register drains into the shared outbound crossing buffer as
-soon as its message is complete. Complete registers are drained in the order
-in which they completed, one word per ``lclk`` cycle.
+A reply clears ``reply_pending[c]`` and is charged when its header is taken,
+because the header carries the length. The outbound port register drains
+into the shared outbound crossing buffer as soon as its message is complete.
+Complete registers are drained in the order in which they completed, one
+word per ``lclk`` cycle.
 
 Reset exception
 ---------------
@@ -188,11 +195,11 @@ reset, every regional gate is held open (gate enable = ``step[c]`` or the
 link reset level) and ``link_tx_step`` is 0. These edges are not steps. This
 is the only case in which a channel clock ticks outside the step rule.
 
-Properties
-----------
+Properties and channel count
+----------------------------
 
 The step rule and the credits must hold these properties, which the
-protocol models check:
+protocol models and the testbench check:
 
 * A channel clock ticks only by the step rule, apart from the reset exception.
 * A channel never waits on another channel's message beyond the link's own
@@ -202,9 +209,15 @@ protocol models check:
 * No buffer overflows.
 * All channels together sustain the link rate for every length from 1 to 8.
 
-A channel's loop from one tick to the next is estimated at about 6 link
-cycles plus the words of its messages. Eight channels therefore sustain the link rate with
-1-word messages when the board answers within about 2 cycles.
+Two loops of each channel were measured in the testbench at commit c37dfdb.
+The outbound loop (tick, reply received, OP drained) takes about 6 link
+cycles. The inbound refill loop (slot freed at the tick, slot credit to the
+top, message back in the slot, message sent, next tick) takes 15 link cycles
+for two ticks, so 7.5 a tick. The channels share one word per link cycle each
+way, so 1-unit messages reach the link rate only with 8 or more channels. Six
+or seven channels would give about 6 / 7.5 or 7 / 7.5 of the link. For this
+reason ``CHANNELS`` stays at 8 although the partition counts about 44,000
+cells (section Sizes).
 
 
 Credits
@@ -224,7 +237,7 @@ Top FIFO to host  words          32      CREDIT messages on ``m_axis``
 The top counts the outbound words that the packer frees, per channel, in a
 6-bit Gray counter. The partition registers it, synchronizes it into ``lclk``
 and keeps ``ob_credit[c]`` = 32 - consumed + returned, modulo 64. Consumption
-is the reservation at each tick, corrected when the reply arrives.
+is the reservation at each tick, corrected when the reply header arrives.
 
 The partition counts the slots freed by ticks in a 3-bit Gray counter per
 channel, synchronized into ``clk_core`` inside the partition. The inbound
@@ -233,8 +246,15 @@ fetch sends a message to channel c only while sent[c] - freed[c] < 2, modulo
 
 The packer returns freed inbound words to the host in CREDIT messages. One is
 sent once a channel has 8 or more words pending, or with any pending count
-when no data waits. ``IB_FREE_g`` mirrors the free words of each inbound
-FIFO.
+when no data waits. The top also returns the credit of every word that a
+flush discards. A host message that the unpacker drops for a framing error (a
+new ``tuser`` inside a message, a message that runs past ``tlast``, a
+malformed header) returns no credit. The host recovers that credit only
+through a core reset (RESTART and MARK).
+
+``IB_FREE_g`` reports the free words of each inbound FIFO. The inbound fetch
+reads a channel's next header one word ahead, so ``IB_FREE_g`` can be one
+word above the host's own count for a channel with messages waiting.
 
 Because inbound slots are counted as messages, every word in the shared
 inbound crossing buffer has a reserved slot and never blocks another channel.
@@ -242,10 +262,10 @@ A channel whose reply is withheld can hold two messages while its FIFO keeps
 the rest.
 
 Two ready signals protect the queues between the levels. The top asserts
-``ob_ready`` while its input queue for the partition (16 words) has at least
-8 free entries, and the partition asserts ``ib_ready`` while its inbound
-crossing buffer (16 words) has at least 8 free entries. The margin of 8
-covers the round trip through the pin registers of both levels.
+``ob_ready`` while its input queue for the partition (8 words) has at least
+5 free entries, because up to four words can still arrive after the last
+cycle in which it was high. The partition asserts ``ib_ready`` while its
+inbound crossing buffer (16 words) has at least 8 free entries.
 
 When a credit returns in the same cycle as one is consumed, both apply and
 the counter moves by the difference.
@@ -266,11 +286,8 @@ of that domain followed by two more plain flops, and only that last level is
 used. Without the extra flops the flops that the level drives could clear on
 different edges, the packer could read stale words, or a gate enable could
 change asynchronously. Simulation cannot show metastability, so this is held
-by the structure check of sign-off.
-
-No port accepts a transfer while the logic behind it is in reset. The port
-behaviour during and after each reset is listed in *Toulouse-MCE Interface*,
-section Resets at the ports.
+by the structure check of sign-off. The behaviour at each port is listed in
+*Toulouse-MCE Interface*, section Resets at the ports.
 
 Link reset
 ----------
@@ -279,17 +296,25 @@ Link reset
 channel of p (port registers, slots, pending replies, credits) and both
 framers. Regional gates are held open and ``link_tx_step`` is 0. RX words are
 dropped. The partition holds its own core side in reset until its link side
-is out, and reports ``sts_flush`` while it clears.
+is out, reports ``sts_flush`` while it clears, and drops every ``ib_*`` word
+that arrives while its core side is in reset, because words that the top sent
+before it saw the flush are still in the pin registers.
 
 While ``sts_flush[p]`` is 1 the top flushes p's channels end to end:
 
-* Outbound FIFOs are emptied, except for a message that the packer has
-  started, which is sent whole.
+* The packer stops reading p's channels at once. A message that it has read
+  only in part is dropped from staging before any of it is offered. Messages
+  that were read whole into staging before the flush are still delivered,
+  whole and in order.
+* The outbound FIFOs of p are emptied. The writer restarts each FIFO at the
+  packer's read pointer, and words of p in the input queue are dropped.
 * Inbound FIFOs are emptied, and the host credit of every discarded word is
   returned in CREDIT messages.
 * An inbound message being fetched to p is abandoned, and the credit of its
   remaining words is returned.
-* Host messages for p's channels are dropped, and their credit is returned.
+* Host messages for p's channels are dropped and their credit is returned,
+  including the rest of a message that was open across beats when the flush
+  began.
 * ``ob_credit_gray`` of p's channels is held at 0 and nothing is sent on
   ``ib_*``.
 
@@ -305,24 +330,29 @@ Core reset
 ``rst_core_n`` resets the top's ``clk_core`` logic and, through each
 partition's ``rst_core_n``, every partition's core side. The FIFOs empty,
 ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and both crossing buffers of
-every partition are cleared. A partial message in a channel slot is dropped,
-and a message that was partly written into the outbound crossing buffer is
-drained again from its first word.
+every partition are cleared. A partial message in a channel slot is dropped.
 
-The link side of each partition keeps its channel state (the outbound port
-register, complete inbound slots and pending replies) and stops stepping until
-its core side is back and credits are re-established. At restart the
-partition reports its free slots per channel on ``sts_ib_free``, and the top
-loads its slot credit from them. The partition restarts its outbound credit at
-32 words less what it still holds reserved for replies or stores in its port
-registers, so replies to ticks from before the reset keep their reservation.
+The link side of each partition keeps its channel state (OP, complete
+inbound slots and pending replies) and stops stepping until its core side is
+back and credits are re-established. The OP drain stays stopped from the
+core reset until ``sts_flush`` falls, and a message that was partly drained
+into the cleared crossing buffer is drained again from its first word. At
+restart the partition reports its free slots per channel on
+``sts_ib_free``, and the top loads its slot credit from them. The partition
+restarts its outbound credit at 32 words less what it still holds: 5 words
+for each pending reservation, and for a message in OP its length from the
+header less what has been drained. Replies to ticks from before the reset
+therefore keep their reservation.
 
 Host credit restarts by a handshake:
 
-#. When its core logic leaves reset, the top sends one RESTART message as the
-   first message of a burst on ``m_axis``.
+#. Once the top's core logic is out of reset and every partition has ended
+   its flush (``sts_flush`` = 0), the top sends one RESTART message as the
+   first message of a burst on ``m_axis``. A link held in reset therefore
+   delays RESTART.
 #. The top consumes every ``s_axis`` beat, with ``tready`` at 1, and discards
-   it until a MARK message arrives as the first message of a burst.
+   it until a MARK message arrives as the first message of a burst. These
+   beats are not counted in ``HOST_ERRORS``.
 #. The host, on RESTART, drops any burst that was cut by the reset, sends
    MARK at the start of a new burst and then sets its credit for every
    channel to 32 words.
@@ -351,14 +381,14 @@ whole vector at once and reports a loaded flag. A copy that leaves reset
 requests a full reload, and its channels do not step until it is loaded.
 ``cfg_valid`` carries the loaded flag of the top's copy to the partition.
 
-A write to ``CHANNEL_ENABLE_p`` reaches the link within 200 ns. The estimate
-is about 120 ns: up to 90 ns waiting for the next capture of the ``pclk`` to
-``clk_core`` loop, 5 ns for its transfer, 17 ns for the ``clk_core`` to
-``lclk`` loop in the partition, and a few cycles of pin registers and step
-decision.
+A write to ``CHANNEL_ENABLE_p`` reaches the link within 200 ns, about 120 ns
+by estimate, most of it waiting for the next capture of the ``pclk`` to
+``clk_core`` loop.
 
 Status flows the other way with the same module, from the partition's
-``lclk`` side to its core side, to the top, and to a ``pclk`` snapshot.
+``lclk`` side to its core side, to the top, and to a ``pclk`` snapshot. The
+``pclk`` side takes each partition's flush level past the snapshot as well,
+so a drop count from before a link reset is never read after it.
 
 
 Top FIFOs and units
@@ -372,57 +402,81 @@ every bank of its direction, 32 words in all, which is six messages of the
 longest length. Word i of channel g (i taken modulo 32) is stored in bank
 (i + g) mod 8 at row 4g + floor(i / 8). The offset by g keeps channels that
 start in phase after a reset on different banks. Each channel keeps a 6-bit
-write pointer, commit pointer and read pointer per direction.
+write pointer, commit pointer and read pointer per direction. Every 4
+consecutive words of a channel lie in 4 different banks, so the packer can
+read them in one cycle.
 
-Every 4 consecutive words of a channel lie in 4 different banks, so the
-packer can read them in one cycle.
+A row is written only after its credit has come back and read only after its
+commit, so the packer and the writer never meet on one word. The same holds
+for the unpacker and the inbound fetch.
 
-The bank write arbiter takes outbound words from an input queue per
-partition (16 words, one word per partition per cycle), picks the bank from
-the channel's write pointer and puts the word into that bank's 4-word write
-queue. When partitions meet on one bank, a rotating priority chooses and the
-others retry in the next cycle. A message is committed once all its words are
-in the SRAM. The commit of its last word waits for the longest queue time,
-which the queue depth bounds.
+Outbound writes
+---------------
+
+Each partition's words enter an input queue of 8 words, one word a cycle.
+The bank of the head word follows from the channel's write pointer. Each bank
+has a write queue of 4 words, built as one slot per partition and served
+round-robin, so partitions that meet on one bank are written in turn. A
+message is committed ``PARTITIONS`` (4) cycles after its last word is
+accepted into a bank slot, which covers the longest wait in the queue.
+
+Packer
+------
 
 The packer grants channels with committed messages in round-robin order. It
 reads up to 4 consecutive words of the granted channel a cycle from 4
 different banks and continues into the channel's next committed message, so
 5-word messages do not leave a read of one word. A grant holds until the
 current message is read. The packer drops pads, writes the global channel
-number and builds 256-bit beats across message boundaries. A message is fully
-staged before the beat that holds its first unit is offered. The packer also
-returns outbound credit and sends the CREDIT messages.
+number and builds 256-bit beats across message boundaries in its staging
+buffer. A message is fully staged before the beat that holds its first unit
+is offered. The packer also returns outbound credit and sends the CREDIT and
+RESTART messages.
 
-The unpacker parses ``s_axis`` beats (up to 4 messages a beat), realigns each
-message to 64-bit words with pads and writes it through the inbound banks'
-write queues. ``s_axis_tready`` falls only for a bounded bank conflict, or
-when a message would overrun its channel's FIFO. An overrun is counted, and
-``tready`` stays low until space frees.
+``m_axis_tready`` is the one port that reaches logic without a register. It
+drives the load enable of the ``m_axis`` output register and of the staging
+head, because an AXI4-Stream master must know in the cycle of a beat whether
+the beat was taken. It is still timed against its 380 ps port budget.
+
+Unpacker
+--------
+
+The unpacker is a pipeline. Pin registers take every ``s_axis`` signal. The
+parse stage (``mce_unpack_parse``) decodes a header in every unit, follows
+the lengths from header to header, drops malformed and cut messages and waits
+for MARK after a core reset. A queue of 3 parsed beats follows, and
+``s_axis_tready`` falls when it cannot take the beats still in flight. The
+allocation stage reserves FIFO space for the messages of the head beat and
+checks their host credit. A message beyond its credit holds the beat and is
+counted once as an overrun. The current-beat register holds the beat while
+its words are written, and each 64-bit word is read out of it by its unit
+index, with no shifter per unit. Each inbound bank has a write queue
+(``mce_unpack_queue``) that takes one word from each half of the beat per
+cycle (words starting in units 0 to 2, or 3 to 7), writes one and holds the
+other back. A message is committed 2 cycles after its last word is written.
+
+The next beat is loaded once every word of the current one has been taken,
+so a bank conflict stalls the pipeline for a cycle. With random 1-unit
+messages at the full host rate about 20% of cycles see such a conflict
+(estimate from a model of the queue), and ``s_axis_tready`` can fall for
+single cycles. The longest stall seen in the testbench is 1 cycle
+(``link_hold``, commit 9586dc9). A flush of a partition while one of its
+messages is open across beats drops the rest of that message and returns its
+credit. ``IB_FREE_g`` is computed combinationally from the pointers and
+reaches APB through the status snapshot.
+
+Inbound fetch and trace
+-----------------------
 
 The inbound fetch, one per partition, sends the next committed message of one
 of the partition's channels with a free slot (round-robin), one word a cycle
-while ``ib_ready`` is 1, with the local channel number. It returns host credit
-for every word it reads.
+while ``ib_ready`` is 1, with the local channel number. It returns host
+credit for every word it reads. Its output registers load in every cycle and
+``ib_valid`` marks the valid words.
 
 The trace pipeline takes ``trace_in`` into stage 1 at the west end and stage
 2 at the east end, then drives ``trace_out``. Its latency is exactly 2
 ``clk_core`` cycles, and it has no reset.
-
-A row is written only after its credit has come back and read only after its
-commit, so the packer and the arbiter never meet on one word. The same holds
-for the unpacker and the inbound fetch.
-
-Flush
------
-
-When ``sts_flush[p]`` rises (registered once at the top), the outbound write
-and commit pointers of p's channels are set to the flush point. The flush
-point is the read pointer, or the end of the message that the packer has
-started on that channel. Words of p still in the input queue are dropped. The
-inbound read pointers of p's channels move to their commit pointers, and the
-discarded words' credit goes back to the host. The unpacker drops partial and
-new messages for p's channels while the flush lasts.
 
 
 Floorplan
@@ -431,102 +485,100 @@ Floorplan
 Sizes
 -----
 
-The sizes below are estimates until the first synthesis. Two sets are given.
-The first takes the cell counts of the requirements. The second counts the
-flops that the storage in this specification needs, at 0.3645 um2 per scan
-flop (``SDFHx1``).
+The plan estimated 26,000 cells for the partition and 18,000 for the top's
+own logic, taken from the requirements. The measured sizes are well above
+both.
 
-==================================  ==================  ==============
-Figure (estimate)                   From cell count     From storage
-==================================  ==================  ==============
-Partition flops                     8,000               about 10,400
-Partition cell area                 4,000 um2           about 5,000 um2
-Partition outline at 58%            6,900 um2           about 8,600 um2
-Top flops                           not given           about 16,000
-Top cell area, SRAMs excluded       3,500 to 4,500 um2  about 7,800 um2
-==================================  ==================  ==============
+====================================  ========  =======================  =================
+Figure                                Estimate  Measured                 Source
+====================================  ========  =======================  =================
+Partition cells, synthesis            26,000    46,055 (41,144 without   commit c37dfdb
+                                                4,911 ABC buffers)
+Partition cells, placed               26,000    43,724                   part-place-1
+Partition cell area                   5,000     6,532 um2 synthesis,     part-place-1
+                                      um2       7,166 um2 placed
+Partition flops                       10,400    10,472                   part-place-1
+Top cells (own logic)                 18,000    156,084 (141,371         first top
+                                                without buffers)         synthesis
+Top cells (own logic)                 18,000    120,891 (about 109,600   commit 9586dc9
+                                                without 11,245 buffers)
+Top flops                             16,000    24,748, then 19,062      as above
+Top area with partitions and SRAMs    none      48,119 um2               commit 9586dc9
+====================================  ========  =======================  =================
 
-The partition count is led by the channel storage (three messages of 288
-bits for each of 8 channels, 6,900 flops) and the two crossing buffers (2 x 16
-x 69 bits, 2,200 flops). The top count is led by the input queues (4 x 16 x
-69 bits, 4,400 flops), the 16 bank write queues (about 4,600 flops) and the
-SRAM read registers (1,024 flops). The outlines below are drawn for the first
-set. On the second set neither level fits at its target utilization, so the
-outlines are set from the measured areas of the first synthesis.
+Most of the partition is message storage that this specification fixes:
+2,304 flops of outbound port registers, 4,672 of inbound slots and 2,208 of
+crossing buffers, each data flop with its load-enable multiplexer. The
+partition stays within its locked limit of 52,000 cells. The top's own logic,
+about 110,000 cells without buffers, is three times its locked limit of
+36,000 cells and twice the 54,000 at which the size check (1.5 x the limit)
+fails. This is an open item (section Open points).
+
+Partition outline
+-----------------
+
+The partition outline was set from its first synthesis: 6,532 um2 of cells,
+7,294 um2 once every flop is a scan flop (0.073 um2 more per flop), at 58%
+utilization. The core is 97.2 x 129.6 um inside a die of 99.36 x 131.76 um.
+The placement is not fenced into channel regions.
+
+The partition has 428 pins, all on M5: 143 on the north edge (``link_*``,
+``lclk`` and ``rst_link_n`` at the middle) and 285 on the south edge
+(``ob_*`` 119, ``ib_*`` 95, ``cfg_*`` 9, ``sts_*`` 34, ``scan_*`` 26,
+``rst_core_n``, and ``clk_core`` at the middle). Outbound and status pins
+lie west of ``clk_core``, and the test and inbound pins east of it.
 
 Top outline
 -----------
 
-Coordinates are in um with the origin at the south-west corner of the die and
-north up. The core is the die inset by 1 um on each side.
+The top floorplan is built by the flow around the partition abstract.
+Coordinates are in um from the south-west corner of the die, north up.
 
 ===============  ==============================================================
-Region           Plan
+Region           Placement
 ===============  ==============================================================
-Die              304 x 152 (core 302 x 150, x from 1 to 303, y from 1 to 151)
-Partition row    ``u_part0`` to ``u_part3``, each 72 x 96, placed unflipped at
-                 x = 2, 78, 154, 230 and y = 55. The 4 um gaps between them
-                 and the 1 um strips at the ends are blocked for placement.
-Route band       y from 34.6 to 55, about 20 um, the full core width. It holds
-                 the trace bus and its two stages at the ends, the core-side
-                 registers of the partition interfaces, the APB block and
-                 configuration crossing at the west end, and the
-                 ``clk_core`` trunk branches.
-SRAM row         y from 1 to 34.6. Outbound banks ``u_ob_bank0`` to
-                 ``u_ob_bank7`` in the west half, inbound banks ``u_ib_bank0``
-                 to ``u_ib_bank7`` in the east half, each with a 10 um logic
-                 gap on its west side.
-Central channel  x from 147.9 to 156.1 in the SRAM row, between the two
-                 halves. The ``clk_core`` trunk rises here from its pin.
+Die, core        455.76 x 228.96, core 453.6 x 226.8 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped along the north core
+                 edge at y = 96.12, x = 24.624, 127.008, 229.392 and 331.776.
+                 The 3.024 um gaps between them are blocked for placement.
+                 The strips of about 23.5 um at each end hold top logic.
+Route band       y from 34.70 to 96.12 (about 61 um), the full core width.
+                 It holds the trace bus and its stages, the core-side
+                 registers of the partition interfaces, the APB block and the
+                 ``clk_core`` trunk.
+SRAM row         y from 1.10 to 34.70. Each half of the core has 8 slots of
+                 28.35 um, with the macro at the east end of its slot, so its
+                 west-facing pins open onto a logic gap of about 20 um.
+                 Outbound banks are in the west half, inbound in the east.
+Trunk tracks     obstructions on M6 at y = 65.41 along the band and on M7 at
+                 x = 227.88 up from the south edge, removed by the clock tree
+                 step
 ===============  ==============================================================
 
-The core width follows from both rows. The partition row needs 4 x 72 + 3 x 4
-+ 2 x 1 = 302 um. The SRAM row needs 16 x (8.36 + 10) = 293.8 um plus the
-8.2 um central channel, also 302 um. The core height is 96 + 20.4 + 33.6 =
-150 um.
-
-SRAM row
---------
+The core width is set by area, not by the rows. The first top synthesis gave
+21,349 um2 of the top's own cells with scan, and with the SRAMs at 52% the
+top needs about 49,700 um2 beside the four partitions. The core of 453.6 x
+226.8 um at 2:1 leaves 50,510 um2.
 
 Every macro is ``fakeregfile_128x64`` (8.36 x 33.6 um, 4,494 um2 for all 16)
-in R0, so its pins face west on M4. In the west half bank b starts at x = 11
-+ 18.36b, and in the east half at x = 166.1 + 18.36b, both at y = 1. The
-10 um gap west of each macro holds its input and read registers and the hold
-buffers in front of its pins, about five buffers an input, 470 um2 in all. The
-packer and bank write arbiter sit in the west gaps, the unpacker and inbound
-fetch in the east gaps.
-
-The macro's Liberty is a single typical view, so sign-off derates it by 10% at
-every corner, and every timing or power figure that rests on it remains an
-estimate.
+in R0. The packer and outbound writer sit in the west gaps, the unpacker and
+inbound fetch in the east gaps. The macro's Liberty is a single typical view,
+so sign-off derates it by 10% at every corner, and every timing or power
+figure that rests on it remains an estimate. Every SRAM rail is joined to
+the grid by 20 or more via stacks.
 
 Route band
 ----------
 
-The band is sized by the east-to-west cut just east of ``u_part0`` (x = 76).
-
-=====================================================================  =====
-Wires across the cut (estimate)                                        Count
-=====================================================================  =====
-Trace bus                                                              272
-Write ports of the four outbound banks beyond the cut, 4 x 72          288
-Bank read data to the packer, 4 x 64                                   256
-``ib_*`` to ``u_part0`` with ``ib_ready`` and ``ib_slot_gray`` back    95
-``cfg_*`` and ``sts_*`` of ``u_part1`` to ``u_part3``                  129
-Total                                                                  1,040
-=====================================================================  =====
-
-Horizontal tracks are M4 at 48 nm and M6 at 64 nm, 36.5 tracks per um of band
-height. The M6 over the 33.6 um SRAM row adds 525 tracks, since the macros
-block only M1 to M4. The global router keeps 75% of each layer. A band of
-height H therefore offers 0.75 x (36.5 H + 525) usable tracks, 952 at H = 20.4
-um. The first four rows of the table (911 wires) fit in 20 um with 4% to
-spare. The full count needs 24 um with every track used and about 28 um at
-90% use. The band height is set from the net count across the cut after
-synthesis. Each um that it grows adds about 27 usable tracks and 1 um to the
-die height, and the die stays near 2:1 up to a height of about 160 um. The
-``clk_core`` trunk branches take their tracks first, at double spacing, and
-reduce the count available to signals by a few tracks.
+The band is sized by the east-to-west cut just east of ``u_part0``. About
+1,040 wires cross it (estimate): the trace bus (272), the write ports of the
+four outbound banks beyond the cut (288), the bank read data to the packer
+(256), ``ib_*`` of ``u_part0`` with its return signals (95), and ``cfg_*`` and
+``sts_*`` of the other three partitions (129). Horizontal tracks are M4 at 48
+nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
+row adds 525 tracks. With 75% of each layer usable, a band of height H offers
+0.75 x (36.5 H + 525) tracks, about 2,070 at 61.4 um (estimate), twice the
+count across the cut. The trunk takes its tracks first, at double spacing.
 
 Pins
 ----
@@ -535,55 +587,25 @@ Pins
 Edge   Ports                                                           Pins
 =====  ==============================================================  ====
 North  ``link<p>_*`` (141 each), ``lclk<p>`` and ``rst_link<p>_n``     572
-       above ``u_part<p>``
+       straight above the pins of ``u_part<p>``
 South  ``m_axis_*`` (292) in the west half, ``s_axis_*`` (292) in the  586
-       east half, ``clk_core`` and ``rst_core_n`` at x = 152
-West   ``trace_in`` (272) at the height of the route band, ``apb_*``   362
-       (88), ``pclk``, ``presetn``
-East   ``trace_out`` (272) at the height of the route band,            378
-       ``scan_*`` (106)
+       east half, ``clk_core`` and ``rst_core_n`` at x = 227.88
+West   ``trace_in`` (272), ``apb_*`` (88), ``pclk``, ``presetn``,      432
+       ``scan_in`` (68), ``scan_en``, ``scan_mode``
+East   ``trace_out`` (272), ``scan_out`` (68)                          340
 =====  ==============================================================  ====
 
-North and south pins are on M5, east and west pins on M4 and M6. The trace
-pins fit in the band height at two tracks apart on both layers (20.4 um gives
-212 M4 and 159 M6 places, 371 in all).
+North and south pins are on M5, east and west pins on M4 and M6, over the
+SRAM row and the route band.
 
 Utilization
 -----------
 
 Top utilization is (top standard-cell area + SRAM area) / (core area -
-partition outlines). The denominator is 45,300 - 27,648 = 17,652 um2, of which
-1,344 um2 are the blocked gaps and end strips of the partition row. On the
-first set of estimates the top reads (3,500 to 4,500 + 470 + 4,494) / 17,652
-= 48% to 54% against its 52% target. On the second set it reads about 72%.
-
-Partition outline
------------------
-
-Coordinates are in um from the partition's south-west corner, north up.
-
-===============  ======================  =====================================
-Region           Area                    Content
-===============  ======================  =====================================
-North strip      y 88 to 96              link I/O registers and framers
-Spine            x 31 to 41, y 16 to 88  clock controller, TX and RX datapath,
-                                         credit counters, ``lclk`` trunk
-Channel regions  x 0 to 31 and 41 to     two columns of ``CHANNELS / 2``
-                 72, y 16 to 88          regions, each 31 x 18 at 8 channels
-South strip      y 0 to 16               crossing buffers and core-side
-                                         registers
-===============  ======================  =====================================
-
-Channel c sits in the west column when c is even and in the east column when
-c is odd, in row floor(c / 2) counted from the north. At other sizes the row
-height is 72 / ceil(CHANNELS / 2) um.
-
-The partition has 428 pins: 143 on the north edge (``link_*``, ``lclk``,
-``rst_link_n``) and 285 on the south edge (``ob_*`` 119, ``ib_*`` 95,
-``cfg_*`` 9, ``sts_*`` 34, ``scan_*`` 26, ``clk_core``, ``rst_core_n``). Both
-edges use M5. ``lclk`` sits at the middle of the north edge and ``clk_core``
-at the middle of the south edge. Partition utilization is standard-cell area
-over outline area, 58% as planned.
+partition outlines). The denominator is 102,876 - 52,367 = 50,510 um2, of
+which 1,195 um2 are the blocked gaps. The target is 52%. From the synthesis
+at commit 9586dc9 (about 15,060 um2 of own cells, 16,450 um2 with scan) the
+top would read about 41% (estimate). It has not been placed yet.
 
 
 Clocking
@@ -602,57 +624,63 @@ Clock              Sinks                  Insertion budget          Skew
 ``pclk``           APB registers          300 ps                    50 ps (planned)
 =================  =====================  ========================  ==============
 
-Every sink of every clock is at most 595 ps from its die pin.
+Every sink of every clock is at most 595 ps from its die pin. The clock tree
+has not been built at either level, so every latency below is an estimate.
 
-clk_core trunk
---------------
-
-``clk_core`` enters at x = 152 on the south edge and rises through the
-central channel to the route band, where it splits west and east on its
-reserved tracks. Taps drop to each SRAM gap and rise to each partition's
-``clk_core`` pin at x = 38, 114, 190 and 266. The two outer partitions are
-169 um of wire from the pin and the two inner ones 93 um. Every partition pin
-is balanced to 250 ps. The partition's own tree is fixed at hardening (150
-ps), so the top balances its own sinks to 400 ps, the partition pin arrival
-plus that latency, which leaves 195 ps below the 595 ps limit.
-
-Link clock trunk
-----------------
+``clk_core`` enters at x = 227.88 on the south edge, rises on its M7 tracks
+to the middle of the route band and splits west and east on its M6 tracks.
+Taps drop to each SRAM gap and rise to each partition's ``clk_core`` pin at
+x = 74.3, 176.7, 279.1 and 381.5. The two outer partitions are about 250 um
+of wire from the die pin and the two inner ones about 147 um. Every
+partition pin is balanced to 250 ps. The partition's own tree is fixed at
+hardening (150 ps), so the top balances its own sinks to 400 ps, which
+leaves 195 ps below the 595 ps limit.
 
 Each ``lclk<p>`` enters on the north edge straight above the ``lclk`` pin of
-``u_part<p>`` (x = 38 + 76p), 1 um from it. Inside the partition the trunk
-runs down the spine from the pin at (36, 96) with four taps at the heights of
-the region rows. Each tap feeds the regional gate to its west and to its
-east, and each gate stands at the centroid of its region. The gate of channel
-c is therefore at x = 15.5 (even c) or 56.5 (odd c) and y = 88 - 18 (floor(c
-/ 2) + 0.5).
+``u_part<p>``, about 1 um from it. Inside the partition every regional gate
+gets 220 ps from the pin, the nearer ones through balance delay, so every
+channel-clock flop sees 20 + 220 + 100 = 340 ps from the die pin, 255 ps
+below the limit. A gate drives only the few channel-clock flops of its
+channel. The ungated ``lclk`` sinks are balanced to the mean arrival at the
+gated flops, 320 ps from the partition pin. The measured latencies are
+checked against these budgets at sign-off.
 
-=======  ===========  =========  =============  ===========  =============  =============
-Channel  Gate (x, y)  Spine tap  Wire from pin  Pin to gate  Gate to flops  From die pin
-=======  ===========  =========  =============  ===========  =============  =============
-0        (15.5, 79)   (36, 79)   37.5 um        220 ps       100 ps         340 ps
-1        (56.5, 79)   (36, 79)   37.5 um        220 ps       100 ps         340 ps
-2        (15.5, 61)   (36, 61)   55.5 um        220 ps       100 ps         340 ps
-3        (56.5, 61)   (36, 61)   55.5 um        220 ps       100 ps         340 ps
-4        (15.5, 43)   (36, 43)   73.5 um        220 ps       100 ps         340 ps
-5        (56.5, 43)   (36, 43)   73.5 um        220 ps       100 ps         340 ps
-6        (15.5, 25)   (36, 25)   91.5 um        220 ps       100 ps         340 ps
-7        (56.5, 25)   (36, 25)   91.5 um        220 ps       100 ps         340 ps
-=======  ===========  =========  =============  ===========  =============  =============
+Trunk plan
+----------
 
-Gate coordinates are in partition coordinates. In die coordinates add (2 +
-76p, 55) for ``u_part<p>``. Every gate gets the same 220 ps from the
-partition pin, the nearer ones through balance delay, so every region sees
-20 + 220 + 100 = 340 ps from the die pin, 255 ps below the 595 ps limit. A
-gate drives only the few channel-clock flops of its region, so the 100 ps from
-gate to flops is not at risk. The ungated ``lclk`` sinks (link I/O, framers,
-controller, credit counters, both sides of the crossing buffers on ``lclk``,
-and the region's data registers) are balanced to the mean arrival at the
-gated flops, 320 ps from the partition pin. The measured latencies are checked
-against this table at sign-off.
+Inside the partition (north up, coordinates in um from the die corner) the
+link I/O registers and framers fill a strip along the north edge above
+y = 112, and the crossing buffers and core-side registers a strip along the
+south edge below y = 20. The eight channel regions lie between them in two
+columns of four, 40.6 um wide, either side of a 16 um spine at x = 49.7 that
+holds the clock controller, the TX and RX datapaths and the credit counters.
+Each region is 23 um high. The ``lclk`` pin sits at the middle of the north
+edge. The trunk runs down the spine with four taps, at the heights of the
+region centroids, and each tap feeds the gates of the region to its west and
+to its east. Each gate stands at the centroid of its region.
 
-``pclk`` enters on the west edge next to the APB block at the west end of
-the route band and feeds only that block, so its tree is small.
+=======  ====================  ===========  ==============  ==============  ===============
+Channel  Gate location (x, y)  Spine tap    Pin to gate     Gate to flops   Die pin to flop
+=======  ====================  ===========  ==============  ==============  ===============
+0        (21.4, 100.5)         1            220 ps          100 ps          340 ps
+1        (21.4, 77.5)          2            220 ps          100 ps          340 ps
+2        (21.4, 54.5)          3            220 ps          100 ps          340 ps
+3        (21.4, 31.5)          4            220 ps          100 ps          340 ps
+4        (78.0, 100.5)         1            220 ps          100 ps          340 ps
+5        (78.0, 77.5)          2            220 ps          100 ps          340 ps
+6        (78.0, 54.5)          3            220 ps          100 ps          340 ps
+7        (78.0, 31.5)          4            220 ps          100 ps          340 ps
+=======  ====================  ===========  ==============  ==============  ===============
+
+The farthest gate is about 100 um of spine and 28 um of branch from the pin,
+which fits 220 ps on M5 with two buffer stages. The nearer gates take the
+same 220 ps through balance delay, so every channel clock arrives within the
+80 ps skew window. The placement does not yet fence the regions or fix the
+gates, so these locations and budgets are the plan that the clock tree step
+builds to; a project script will hold the routed partition to this table.
+
+``pclk`` enters on the west edge next to the APB block and feeds only that
+block, so its tree is small.
 
 Crossings
 ---------
@@ -700,7 +728,7 @@ Ports of the top
 ----------------
 
 Port budgets count from the mean clock arrival at the port registers. Every
-data port is registered, with no logic between the pin and its flop.
+port is a plain flop at the pin, except ``m_axis_tready`` (section Packer).
 
 ==============================  ==========  ============  ==========  =======
 Interface                       Edge        Clock         Outside     Inside
@@ -712,27 +740,31 @@ Interface                       Edge        Clock         Outside     Inside
 ==============================  ==========  ============  ==========  =======
 
 The inside figure is the period less the outside delay and the setup
-uncertainty. Stage 1 to stage 2 of the trace bus spans about 300 um in one
+uncertainty. Stage 1 to stage 2 of the trace bus spans about 400 um in one
 ``clk_core`` cycle.
 
-Link ports of the partition
----------------------------
+Ports of the partition
+----------------------
 
-The die pins sit 1 um above the partition pins, so the partition takes the
-same budgets. Its link ports are constrained at 650 ps outside, which leaves
-10 ps for the top-level wire.
+Every port of the partition is registered at its pin.
 
-Core-side ports of the partition
---------------------------------
+==================================  ============  ==================
+Ports                               Clock         Outside (in, out)
+==================================  ============  ==================
+``link_*``                          ``lclk``      680 ps
+``ob_*``, ``ib_*``, ``cfg_*``,      ``clk_core``  565 ps
+``sts_*``
+==================================  ============  ==================
 
-The core-side budgets are derived from the top floorplan. Both ends are
-registered, so each path is the clock-to-Q of the launching flop, the wire
-across the route band with its repeaters, and the setup of the capturing
-flop, within one ``clk_core`` period less uncertainty and the skew between
-the two ends. The partition side owns only the short wire between its pin
-and its register. After the first placement of the top, the longest route of
-each interface is measured, the partition's share is taken from it, and the
-partition's input and output delays are set to the period less that share.
+The link ports take the top's 640 ps plus 40 ps for the top's port buffer and
+the wire from the die pin down to the partition pin.
+
+Each core-side port is one register hop between the partition's pin register
+and a top register that is placed in the route band within 15 um of the pin.
+The partition keeps 40% of the 941 ps period (376 ps) for its register and
+up to 10 um of wire, so its constraints put 565 ps outside. The top takes the
+other 60% (565 ps), because its side also carries up to 100 ps of
+``clk_core`` skew between the levels and the longer wire in the band.
 
 
 Scan
@@ -746,11 +778,12 @@ regional gate's test enable is driven by ``scan_en``, so every channel clock
 runs in shift. The shift mode runs every clock at 10 ns with ``scan_en`` at
 1.
 
-A partition has 12 chains, and the top brings them out with 4 chains of its
-own (52 in all). The partition estimate of 10,400 flops needs about 11 chains
-of 1,000 (9 on ``lclk``, 2 on ``clk_core``). The top estimate of 16,000 flops
-needs about 17 chains, against the 4 that the package provides. This is an
-open point (section Open points).
+A partition has 12 chains (2 on ``clk_core``, 10 on ``lclk``). part-place-1
+stitched its 10,464 scan flops into chains of 752 to 896 flops. The top has
+68 chain ports (``TOP_SCAN_CHAINS`` = 20): partition p uses ``scan_in`` and
+``scan_out`` [p x 12 +: 12], and the top's own chains use [67:48]. The top's
+19,062 flops at commit 9586dc9 fill its 20 chains to about 950 flops each
+(estimate).
 
 
 Layers and power
@@ -759,15 +792,13 @@ Layers and power
 Partitions route on M1 to M6 and carry power on M1 rails and M5 and M6
 straps, with power pins on M6. The top routes signals up to M7 and carries
 power on M8 and M9 as well. M7 straps join the top to each partition's M6
-power pins. M5 straps cross every SRAM to reach its M4 rails (45 per supply
-net). Two straps per net across each macro give about 90 via stacks per net,
-well above the 20 that each macro needs.
+power pins. M5 straps cross every SRAM to reach its M4 rails.
 
 The static IR drop limit of 3% per rail is shared out as 0.6% inside a
 partition and 2.4% at the top, because the drops of the two levels add. A
 partition is fed at its own pins over its whole area and is estimated at
-about 0.2%. The SRAM row draws 16 x 3 mW = 48 mW in a strip of about 300 x 34
-um, the densest load of the top, so the top takes the larger share. M8 and
+about 0.2%. The SRAM row draws 16 x 3 mW = 48 mW in a strip along the south
+edge, the densest load of the top, so the top takes the larger share. M8 and
 M9 stay at full width over the SRAM row, and feed points sit above it.
 
 LVT is the main flavour, for flops, clock buffers and the port drivers. SLVT
@@ -777,53 +808,115 @@ cells stay at or below 35% of the cells at each level.
 Verification
 ============
 
-The specification and a SystemVerilog reference model come first. The
-self-checking top-level testbench is written from this specification,
-independently of the RTL, and it checks each partition where it stands in the
-top. Run a test with ``+test=NAME``.
+Testbench
+---------
+
+The self-checking top-level testbench and its reference model are written
+from this specification, independently of the RTL, and check each partition
+where it stands in the top. Run every test with ``make bench`` or one with
+``+test=NAME``. At commit 9586dc9 all twelve runs pass.
 
 ==================  ==========================================================
 Run                 Content
 ==================  ==========================================================
-``workload``        Sustained lengths 1 to 8 mixed on every channel of every
-                    link, the host within its credit, the board answering
-                    every tick with a reply of the same length. Prints
-                    ``FIGURE ob_gbps`` and ``FIGURE ib_gbps`` (link words over
-                    four links, at least 196 Gb/s each) and gives the
-                    activity for power.
+``workload``        Lengths 1 to 8 mixed on every channel of every link, the
+                    host within its credit, the board answering every tick
+                    with a reply of the same length. Prints ``FIGURE
+                    ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
+                    links, at least 196 Gb/s each) and gives the activity
+                    for power.
 ``short_in_phase``  1-unit messages on every channel, all starting in phase
-                    right after reset, rate checked both ways.
-``long_messages``   8-unit messages, rate checked both ways.
-``core_reset``      ``rst_core_n`` alone in mid-traffic, RESTART and MARK,
-                    an access on every port in the first cycle after reset.
+                    right after reset, then 2-unit messages. Both rates are
+                    checked both ways.
+``long_messages``   8-unit messages with the rate checked both ways, then a
+                    phase with random ``m_axis_tready`` that fills 16-beat
+                    bursts (at least 40 bursts of 15 or 16 beats).
+``core_reset``      ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
+                    cycles and half a cycle, with OP messages partly
+                    drained or partly received. RESTART and MARK, and an
+                    access on every port in the first cycle after reset.
 ``link_reset``      Each ``rst_link<p>_n`` alone in mid-traffic with port
-                    registers full, including a message that the packer has
-                    started. No message from before the reset is delivered
-                    after it. First-cycle accesses.
+                    registers full and messages staged in the packer while
+                    ``m_axis_tready`` is low. Staged messages arrive whole
+                    and in order, and no other message from before the
+                    reset is delivered after it. Reads and enable writes
+                    during a long reset, first-cycle accesses.
 ``apb_reset``       ``presetn`` alone in mid-traffic, reload after an odd and
                     an even number of writes, readback, first-cycle access.
 ``link_hold``       A long ``link_hold`` on link 0 while the host sends to all
                     32 channels. Links 1 to 3 keep their inbound rate.
-``tready_low``      ``m_axis_tready`` held low and released. Nothing is lost
-                    or duplicated.
-``framing_errors``  Reset pulses of 1 to 6 cycles at each word of a message,
-                    malformed headers from the board and the host, recovery.
+``tready_low``      ``m_axis_tready`` held low and released, then 8-unit
+                    messages with random ``tready`` in 16-beat bursts.
+                    Nothing is lost or duplicated.
+``framing_errors``  Malformed headers from the board, link reset pulses of
+                    half a cycle to 6 cycles at each word of a message, host
+                    bursts with malformed headers, a new ``tuser`` inside a
+                    message and a message past ``tlast``, then recovery.
 ``round_trips``     100 request and reply round trips on one channel and on
                     all. The first message to an idle channel steps. A
-                    channel whose reply is withheld holds three 1-word
-                    messages while the others keep stepping.
+                    channel whose reply is withheld holds its messages while
+                    the others keep stepping.
 ``credit_restart``  Host credit across link and core resets: credit of
                     discarded words returned, RESTART and MARK, the first
                     burst after a core reset accepted.
 ``trace_config``    Trace latency of exactly 2 cycles, channel enables,
-                    disabled channels never step, APB error responses.
+                    disabled channels never step, a host credit overrun,
+                    APB error responses.
 ==================  ==========================================================
+
+A reset pulse of half a cycle covers no clock edge. The reference model
+skips its check at the one edge that ends such a pulse, because the design
+may take either state there.
+
+The testbench has these known limits:
+
+* The host model picks channels round-robin, so the bank conflicts of the
+  unpacker under random channels are not exercised.
+* The board always answers at once. A slow board is modelled only through
+  the withheld reply.
+* For 300 ns after each reset, new messages may be lost without failing the
+  run.
+* The first access after ``presetn`` and after a core reset is accepted with
+  either outcome, as long as it is consistent.
+* The starved outbound credit of review finding 4 cannot be produced from the
+  ports, so the withheld reply stands in for it.
+
+Mutant check
+------------
+
+The sign-off mutant check inserts faults into the synthesized top and runs
+the testbench against each. At commit 7c2587f it caught 28 of 30 mutants and
+19 of 20 control mutants. At commit 9586dc9 it catches 30 of 30 (one more
+proved equivalent) and 17 of 20 control mutants, against thresholds of 85%
+and 70%. These survive:
+
+==================================  ==========================================
+Mutant                              Why no test at the ports catches it
+==================================  ==========================================
+``mce_ib_fill`` line 91, ``stray``  a foreign word inside a message needs a
+stuck at 0                          flush, which resets the crossing first
+``mce_ib_sender`` line 178,         it only moves the round-robin start of
+``pick_last[1]`` stuck at 1         partition 0's fetch, which keeps every
+                                    channel's order and rate
+``mce_unpack_parse`` line 130,      equivalent by inspection, because
+``!beat_user`` in the logic of      ``continue_ends`` is read only together
+``continue_ends``                   with ``continue_valid``
+==================================  ==========================================
+
+Protocol models
+---------------
 
 Two Murphi models in ``model/`` check the link protocol at the smallest size
 at which requests collide: the message and credit protocol of one link with
 two channels, and the clock controller's step pipeline cycle by cycle. Run
-them with ``make model``, outside CI. Their findings, the decisions taken for
-them and what each model leaves out are added here when they have run.
+them with ``make model``, outside CI. Both finish with no error. The message
+model found three faults of the core reset, and the rules in section Core
+reset are their fixes. The decisions taken while writing them are stated in
+sections What a tick hands over, Board contract and Link reset. What each
+model leaves out is listed in *Toulouse-MCE Protocol Models*.
+
+Sign-off
+--------
 
 Sign-off is the installed ``signoff`` command with one configuration per
 level (``signoff run signoff/mce_part.toml`` and ``signoff run
@@ -833,50 +926,55 @@ checkout and runs it with the project's own scripts:
 * a scan shift simulation through every chain
 * a four-state Icarus run in which no control output is unknown after reset
 * flat timing across the hierarchy
-* insertion delay and skew per clock, held against the link clock trunk
-  table
+* insertion delay and skew per clock, held against the clocking budgets
 * utilization and SLVT share at each level
 * ``scripts/check_floorplan``, which runs in CI after global placement and
   holds the placed design to utilization, keep-outs, pin sides, macro
   orientation, scan chains and routing layers.
 
-CI runs the bench, the early sign-off of each level and the flow through
-global placement of the partition.
+CI runs the bench, the mutant check, the early sign-off of each level and the
+flow through placement of the partition.
 
 Measured figures
 ----------------
 
-Every figure in this table is an estimate until it is replaced by a
-measured value. Figures that rest on the typical-only SRAM model stay
-estimates.
+Partition timing is at SS with ideal clocks, before the clock tree. Figures
+that rest on the typical-only SRAM model stay estimates.
 
-=========================================  ==============  =====================  ========
-Figure                                     Target          Estimate               Measured
-=========================================  ==============  =====================  ========
-Partition cells                            none            26,000                 not yet
-Partition cell area                        58% of outline  4,000 to 5,000 um2     not yet
-Top cells (own logic)                      none            18,000                 not yet
-Top utilization                            52%             48% to 72%             not yet
-Wires across the cut                       usable tracks   1,040                  not yet
-Stall-loop setup slack                     positive        not estimated          not yet
-``lclk`` latency, die pin to gated flops   595 ps          340 ps                 not yet
-``clk_core`` latency                       595 ps          400 ps                 not yet
-Static IR, partition and top               0.6%, 2.4%      0.2%, not estimated    not yet
-``ob_gbps`` and ``ib_gbps``                196 Gb/s        200 Gb/s               not yet
-=========================================  ==============  =====================  ========
+=====================================  ==============  =============  ==========================  ===============
+Figure                                 Target          Estimate       Measured                    Run or commit
+=====================================  ==============  =============  ==========================  ===============
+Partition cells, placed                52,000 (limit)  26,000         43,724                      part-place-1
+Partition utilization                  58% +- 3        58%            56.9%                       part-place-1
+Partition SLVT share                   35% at most     none           17.6%                       part-place-1
+Partition setup WNS, ``clk_core``      positive        none           +155.8 ps                   part-place-1
+Partition setup WNS, ``lclk``          positive        none           +303.2 ps                   part-place-1
+Stall loop (gate enable) slack         positive        none           +817 ps or more             part-place-1
+Top cells (own logic)                  36,000 (limit)  18,000         about 109,600               9586dc9
+Top utilization                        52%             41%            not yet measured
+Wires across the cut                   usable tracks   1,040          not yet measured
+``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
+flops
+``clk_core`` latency                   595 ps          400 ps         not yet measured
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     not yet measured
+``workload`` ob and ib                 196 Gb/s        200 Gb/s       196.9, 196.9 Gb/s           9586dc9
+``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           9586dc9
+``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.0, 197.1 Gb/s           9586dc9
+``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.9, 197.8 Gb/s           9586dc9
+``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.3 to 49.5 Gb/s each,     9586dc9
+while link 0 is held                                                  148.3 Gb/s together
+=====================================  ==============  =============  ==========================  ===============
+
 
 Open points
 ===========
 
-* Both levels exceed their planned outlines on the storage count (section
-  Sizes), and the route band on the full cut count (section Route band).
-  The first synthesis decides both.
-* The package gives the top 4 scan chains, while its estimated flops need
-  about 17 chains of 1,000.
-* While ``m_axis_tready`` is low, a message that the packer has started may
-  still be partly in the SRAM when the flush of a link reset ends. Its words
-  then occupy the FIFO while the partition restarts its outbound credit at
-  32, and if the packer counts them as freed the credit exceeds the FIFO for
-  good. The top must not count those words in ``ob_credit_gray`` and must
-  hold ``ob_ready`` of the partition low until they have been read.
+* The top's own logic counts about 110,000 cells without buffers against its
+  locked limit of 36,000 (the size check fails above 54,000). It must shrink
+  by half at least before the top can be signed off.
+* The flow stitches the top's own flops on chains 48 to 51 only, and its
+  constraints give port budgets to those four. Chains 52 to 67 are unused,
+  while 19,062 flops need all 20 chains of at most 1,000.
+* The clock trees, routing and parasitic extraction have not run at either
+  level, so every latency, IR and routed timing figure is still an estimate.
 * A MARK that arrives when none is awaited has no effect.
