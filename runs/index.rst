@@ -40,3 +40,13 @@ means that the stage was not reached.
      - \-
      - 7,166
      - part_place_1.rst
+   * - top-place-0
+     - c37dfdb
+     - detailed placement
+     - clk_core -1,005.6, lclk +38.8
+     - -2,087,000
+     - -14.4 (FF, before repair)
+     - \-
+     - \-
+     - 22,526
+     - top_place_0.rst

@@ -19,6 +19,10 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# write the picture, about 1000 pixels across
+# shade cell density, since single cells vanish at this scale
+gui::set_display_controls "Heat Maps/Placement Density" visible true
+
+# write the picture at the width asked for, 600 pixels by default
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]
-save_image -resolution [expr {$width / 1000.0}] $::env(PICTURE_PNG)
+set pixels [expr {[info exists ::env(PICTURE_PIXELS)] ? $::env(PICTURE_PIXELS) : 600}]
+save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
