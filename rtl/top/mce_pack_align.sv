@@ -1,4 +1,4 @@
-// Packer word select and parse
+// Packer word parse and pad removal
 
 module mce_pack_align
   import mce_pkg::*;
@@ -12,93 +12,130 @@ module mce_pack_align
   input  logic [$clog2(GLOBAL_CHANNELS)-1:0]  tag_channel,
   input  logic                                tag_inject,
   input  logic [1:0]                          tag_inject_lane,
-  input  logic [WORD_BITS-1:0]                tag_inject_word,
+  input  logic                                tag_restart,
+  input  logic [$clog2(GLOBAL_CHANNELS)-1:0]  tag_credit_channel,
+  input  logic [FIFO_POINTER_BITS-1:0]        tag_credit_words,
   input  logic                                tag_cut,
   input  logic [BANKS*WORD_BITS-1:0]          ob_rd_data,
 
-  // parsed words
-  output logic [3:0][WORD_BITS-1:0]           word_data,
-  output logic [7:0]                          unit_valid,
-  output logic [7:0]                          unit_start,
-  output logic [7:0]                          unit_long,
-  output logic [7:0]                          unit_end,
-  output logic                                drop_partial,
+  // packed units, starting at unit lane first_lane
+  output logic [7:0][UNIT_BITS:0]             unit_data,
+  output logic [2:0]                          first_lane,
+  output logic [3:0]                          unit_count,
+  output logic [3:0]                          complete_count,
+  output logic                                unit_end,
+  output logic                                cut,
   output logic [2:0]                          word_count
 );
 
-  localparam int BANK_BITS = $clog2(BANKS);
-  localparam int CHANNEL_INDEX_BITS = $clog2(GLOBAL_CHANNELS);
+  localparam int ENTRY_BITS = UNIT_BITS + 1;
 
-  logic [3:0][WORD_BITS-1:0]      lane_data;
-  logic [3:0]                     lane_valid;
-  logic [3:0]                     lane_bank;
-  logic [CHANNEL_INDEX_BITS-1:0]  lane_channel;
-  logic                           lane_cut;
-  logic [2:0]                     lane_count;
+  typedef logic [ENTRY_BITS-1:0] entry_t;
+
+  logic [2:0]                     word_total;
+  logic [3:0][3:0]                word_length;
+  logic [3:0]                     word_header;
+  logic [3:0]                     word_pad;
+  logic [3:0][1:0]                word_shift;
   logic [2:0]                     remaining;
   logic                           pad_last;
   logic [2:0]                     remaining_next;
   logic                           pad_last_next;
-  logic [3:0][WORD_BITS-1:0]      parse_data;
-  logic [7:0]                     parse_valid;
-  logic [7:0]                     parse_start;
-  logic [7:0]                     parse_long;
-  logic [7:0]                     parse_end;
+  logic [3:0][WORD_BITS-1:0]      fold_data;
+  logic [3:0][1:0]                fold_word;
+  entry_t [7:0]                   lane_entry;
+  logic [7:0]                     lane_valid;
+  logic [7:0][1:0]                lane_shift;
+  entry_t [7:0]                   half_entry;
+  logic [7:0]                     half_valid;
+  logic [7:0][1:0]                half_shift;
+  logic [WORD_BITS-1:0]           inject_word;
+  entry_t [7:0]                   packed_entry;
+  logic [3:0]                     packed_count;
+  logic [3:0]                     packed_complete;
+  logic                           packed_end;
 
-  // select the words from their banks
+  assign word_total = tag_count + 3'(tag_inject);
+
+  // build the credit or restart word
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic [BANK_BITS-1:0] bank;
-      bank = tag_bank + BANK_BITS'(lane);
-      lane_data[lane] = ob_rd_data[bank*WORD_BITS +: WORD_BITS];
-      lane_bank[lane] = 1'b1;
-      if (tag_inject && tag_inject_lane == 2'(lane)) begin
-        lane_data[lane] = tag_inject_word;
-        lane_bank[lane] = 1'b0;
-      end
-      lane_valid[lane] = 3'(lane) < tag_count + 3'(tag_inject);
+    inject_word = '0;
+    inject_word[HDR_LENGTH_LSB +: HDR_LENGTH_BITS] = 4'd1;
+    if (tag_restart) begin
+      inject_word[HDR_TYPE_LSB +: HDR_TYPE_BITS] = TYPE_RESTART;
+    end else begin
+      inject_word[HDR_TYPE_LSB +: HDR_TYPE_BITS] = TYPE_CREDIT;
+      inject_word[HDR_CHANNEL_LSB +: HDR_CHANNEL_BITS] = HDR_CHANNEL_BITS'(tag_credit_channel);
+      inject_word[UNIT_BITS +: FIFO_POINTER_BITS] = tag_credit_words;
     end
   end
 
-  assign lane_channel = tag_channel;
-  assign lane_cut = tag_cut;
-  assign lane_count = tag_count + 3'(tag_inject);
+  // Word j of the read sits in bank tag_bank + j, and only four banks are read, so bank b and
+  // b + 4 share fold position b mod 4.
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      logic [1:0] word;
+      logic [2:0] bank;
+      word = 2'(position) - tag_bank[1:0];
+      bank = tag_bank + 3'(word);
+      fold_word[position] = word;
+      fold_data[position] = ob_rd_data[position*WORD_BITS +: WORD_BITS];
+      if (bank >= 3'd4) begin
+        fold_data[position] = ob_rd_data[(position+4)*WORD_BITS +: WORD_BITS];
+      end
+      if (tag_inject && tag_inject_lane == word) begin
+        fold_data[position] = inject_word;
+      end
+    end
+    for (int word = 0; word < 4; word++) begin
+      word_length[word] = '0;
+      for (int position = 0; position < 4; position++) begin
+        if (2'(word) + tag_bank[1:0] == 2'(position)) begin
+          word_length[word] = fold_data[position][HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
+        end
+      end
+    end
+  end
 
-  // find headers, pads and message ends
+  // find headers, pads and message ends in read order
   always_comb begin
     logic [2:0] left;
     logic       pad;
-    logic [3:0] length;
     logic       last;
+    logic [1:0] pads;
+    logic [3:0] units;
     left = remaining;
     pad = pad_last;
-    parse_data = lane_data;
-    parse_valid = '0;
-    parse_start = '0;
-    parse_long = '0;
-    parse_end = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      length = lane_data[lane][HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
+    pads = '0;
+    units = '0;
+    packed_complete = '0;
+    packed_end = 1'b0;
+    word_header = '0;
+    word_pad = '0;
+    for (int word = 0; word < 4; word++) begin
+      word_shift[word] = pads;
       last = 1'b0;
-      if (lane_valid[lane]) begin
+      if (3'(word) < word_total) begin
         if (left == '0) begin
-          parse_start[2*lane] = 1'b1;
-          parse_long[2*lane] = length == 4'd8;
-          left = 3'((length + 4'd2) >> 1);
-          pad = ~length[0];
-          if (lane_bank[lane]) begin
-            parse_data[lane][HDR_CHANNEL_LSB +: HDR_CHANNEL_BITS] = HDR_CHANNEL_BITS'(lane_channel);
-          end
+          word_header[word] = 1'b1;
+          left = 3'((word_length[word] + 4'd2) >> 1);
+          pad = ~word_length[word][0];
         end
         last = left == 3'd1;
         left = left - 3'd1;
-        parse_valid[2*lane] = 1'b1;
-        parse_valid[2*lane+1] = !(last && pad);
-        parse_end[2*lane] = last && pad;
-        parse_end[2*lane+1] = last && !pad;
+        word_pad[word] = last && pad;
+        units = units + (last && pad ? 4'd1 : 4'd2);
+        if (last) begin
+          packed_complete = units;
+          packed_end = 1'b1;
+        end
+        if (last && pad) begin
+          pads = pads + 2'd1;
+        end
       end
     end
-    remaining_next = lane_cut ? 3'd0 : left;
+    packed_count = units;
+    remaining_next = tag_cut ? 3'd0 : left;
     pad_last_next = pad;
   end
 
@@ -106,24 +143,76 @@ module mce_pack_align
     if (!rst_n) begin
       remaining <= '0;
       pad_last <= 1'b0;
-      unit_valid <= '0;
-      unit_end <= '0;
-      drop_partial <= 1'b0;
-      word_count <= '0;
     end else begin
       remaining <= remaining_next;
       pad_last <= pad_last_next;
-      unit_valid <= parse_valid;
-      unit_end <= parse_end;
-      drop_partial <= lane_cut && remaining != '0;
-      word_count <= lane_count;
+    end
+  end
+
+  // split the words into units and write the global channel
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      logic [1:0]           word;
+      logic [UNIT_BITS-1:0] low;
+      logic [UNIT_BITS-1:0] high;
+      word = fold_word[position];
+      low = fold_data[position][UNIT_BITS-1:0];
+      high = fold_data[position][WORD_BITS-1:UNIT_BITS];
+      if (word_header[word] && !(tag_inject && tag_inject_lane == word)) begin
+        low[HDR_CHANNEL_LSB +: HDR_CHANNEL_BITS] = HDR_CHANNEL_BITS'(tag_channel);
+      end
+      lane_entry[2*position] = {word_header[word], low};
+      lane_entry[2*position+1] = {1'b0, high};
+      lane_valid[2*position] = 3'(word) < word_total;
+      lane_valid[2*position+1] = 3'(word) < word_total && !word_pad[word];
+      lane_shift[2*position] = word_shift[word];
+      lane_shift[2*position+1] = word_shift[word];
+    end
+  end
+
+  // Remove the pads by moving each unit down by the pads before it, one step then two.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      int above;
+      above = (lane + 1) % 8;
+      half_entry[lane] = lane_entry[lane];
+      half_valid[lane] = lane_valid[lane] && !lane_shift[lane][0];
+      half_shift[lane] = lane_shift[lane];
+      if (lane_valid[above] && lane_shift[above][0]) begin
+        half_entry[lane] = lane_entry[above];
+        half_valid[lane] = 1'b1;
+        half_shift[lane] = lane_shift[above];
+      end
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      int above;
+      above = (lane + 2) % 8;
+      packed_entry[lane] = half_entry[lane];
+      if (half_valid[above] && half_shift[above][1]) begin
+        packed_entry[lane] = half_entry[above];
+      end
+    end
+  end
+
+  // register the packed units
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      unit_count <= '0;
+      unit_end <= 1'b0;
+      cut <= 1'b0;
+      word_count <= '0;
+    end else begin
+      unit_count <= packed_count;
+      unit_end <= packed_end;
+      cut <= tag_cut;
+      word_count <= word_total;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    word_data <= parse_data;
-    unit_start <= parse_start;
-    unit_long <= parse_long;
+    unit_data <= packed_entry;
+    first_lane <= {tag_bank[1:0], 1'b0};
+    complete_count <= packed_complete;
   end
 
 endmodule

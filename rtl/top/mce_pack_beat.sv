@@ -2,18 +2,20 @@
 
 module mce_pack_beat
   import mce_pkg::*;
-(
+#(
+  parameter int STAGE_UNITS = 48
+) (
   input  logic                          clk_core,
   input  logic                          rst_n,
 
-  // parsed words
-  input  logic [3:0][WORD_BITS-1:0]     word_data,
-  input  logic [7:0]                    unit_valid,
-  input  logic [7:0]                    unit_start,
-  input  logic [7:0]                    unit_long,
-  input  logic [7:0]                    unit_end,
-  input  logic                          drop_partial,
-  output logic [6:0]                    staged_units,
+  // packed units
+  input  logic [7:0][UNIT_BITS:0]       unit_data,
+  input  logic [2:0]                    first_lane,
+  input  logic [3:0]                    unit_count,
+  input  logic [3:0]                    complete_count,
+  input  logic                          unit_end,
+  input  logic                          cut,
+  output logic [$clog2(2*STAGE_UNITS)-1:0] released_units,
 
   // host stream
   output logic [AXIS_BITS-1:0]          m_axis_tdata,
@@ -24,136 +26,172 @@ module mce_pack_beat
   input  logic                          m_axis_tready
 );
 
-  localparam int STAGE_UNITS = 64;
   localparam int STAGE_ROWS = STAGE_UNITS / AXIS_UNITS;
+  localparam int ROW_BITS = $clog2(STAGE_ROWS);
+  localparam int POSITION_BITS = $clog2(2 * STAGE_UNITS);
+  localparam int WRAP = 2 * STAGE_UNITS;
+  localparam int ENTRY_BITS = UNIT_BITS + 1;
+  localparam int START_BIT = UNIT_BITS;
 
-  logic [STAGE_ROWS-1:0][AXIS_UNITS-1:0][UNIT_BITS-1:0] stage_data;
-  logic [STAGE_UNITS-1:0]               stage_start;
-  logic [STAGE_UNITS-1:0]               stage_long;
-  logic [6:0]                           tail;
-  logic [6:0]                           complete_tail;
-  logic [6:0]                           head;
-  logic [3:0]                           beat_index;
+  typedef logic [ENTRY_BITS-1:0] entry_t;
+  typedef logic [POSITION_BITS-1:0] position_t;
+  typedef logic [ROW_BITS-1:0]      row_t;
 
-  logic [7:0][UNIT_BITS-1:0]            source_unit;
-  logic [7:0][2:0]                      source_position;
-  logic [3:0]                           source_count;
-  logic                                 source_complete;
-  logic [3:0]                           complete_count;
-  logic [7:0][UNIT_BITS-1:0]            lane_unit;
-  logic [7:0]                           lane_start;
-  logic [7:0]                           lane_long;
-  logic [7:0]                           lane_write;
+  entry_t [STAGE_ROWS-1:0][7:0]  stage;
+  position_t                     tail;
+  position_t                     complete_tail;
+  position_t                     head;
+  logic [3:0]                    beat_index;
 
-  logic [6:0]                           ready_units;
-  logic [STAGE_UNITS-1:0]               start_window;
-  logic                                 long_ahead;
-  logic [7:0][UNIT_BITS-1:0]            window_lane;
-  logic [AXIS_UNITS-1:0][UNIT_BITS-1:0] beat_units;
-  logic [3:0]                           take;
-  logic                                 beat_last;
-  logic                                 beat_ready;
-  logic                                 beat_load;
-  logic [AXIS_UNITS-1:0]                beat_keep;
+  entry_t [7:0]                  lane_entry;
+  logic [7:0]                    lane_write;
+  entry_t [7:0]                  window;
+  entry_t [8:0]                  beat_entry;
+  position_t                     ready_units;
+  logic [3:0]                    take;
+  logic                          beat_last;
+  logic                          beat_ready;
+  logic                          beat_load;
+  logic [AXIS_UNITS-1:0]         beat_keep;
 
-  // place the valid units back to back
-  always_comb begin
-    logic [3:0] count;
-    count = '0;
-    source_complete = 1'b0;
-    complete_count = '0;
-    for (int unit = 0; unit < 8; unit++) begin
-      source_unit[unit] = word_data[unit/2][(unit%2)*UNIT_BITS +: UNIT_BITS];
-      source_position[unit] = count[2:0];
-      if (unit_valid[unit]) begin
-        count = count + 4'd1;
-      end
-      if (unit_end[unit]) begin
-        source_complete = 1'b1;
-        complete_count = count;
+  // Positions count to twice the staging size, so that a full staging differs from an empty one.
+  function automatic position_t advance(input position_t position, input position_t count);
+    logic [POSITION_BITS:0] sum;
+    sum = {1'b0, position} + {1'b0, count};
+    if (sum >= (POSITION_BITS+1)'(WRAP)) begin
+      sum = sum - (POSITION_BITS+1)'(WRAP);
+    end
+    return position_t'(sum);
+  endfunction
+
+  function automatic position_t distance(input position_t later, input position_t earlier);
+    logic [POSITION_BITS:0] difference;
+    difference = {1'b0, later} - {1'b0, earlier};
+    if (difference[POSITION_BITS]) begin
+      difference = difference + (POSITION_BITS+1)'(WRAP);
+    end
+    return position_t'(difference);
+  endfunction
+
+  // find the staging row of a position, and the row after it
+  function automatic row_t row_of(input logic [POSITION_BITS-4:0] row_count);
+    logic [POSITION_BITS-4:0] row;
+    row = row_count;
+    if (row >= (POSITION_BITS-3)'(STAGE_ROWS)) begin
+      row = row - (POSITION_BITS-3)'(STAGE_ROWS);
+    end
+    return row_t'(row);
+  endfunction
+
+  function automatic row_t row_after(input row_t row);
+    return row == row_t'(STAGE_ROWS - 1) ? '0 : row + row_t'(1);
+  endfunction
+
+  // pick one lane of a staging row
+  function automatic entry_t row_entry(input int lane, input row_t row);
+    entry_t [(1 << ROW_BITS)-1:0] level;
+    level = '0;
+    for (int index = 0; index < STAGE_ROWS; index++) begin
+      level[index] = stage[index][lane];
+    end
+    for (int step = 0; step < ROW_BITS; step++) begin
+      for (int index = 0; index < ((1 << ROW_BITS) >> (step + 1)); index++) begin
+        level[index] = row[step] ? level[2*index+1] : level[2*index];
       end
     end
-    source_count = count;
-  end
+    return level[0];
+  endfunction
 
-  // rotate them onto the staging lanes
+  // rotate the units onto the staging lanes
   always_comb begin
+    logic [2:0]   turn;
+    entry_t [7:0] one;
+    entry_t [7:0] two;
+    turn = tail[2:0] - first_lane;
     for (int lane = 0; lane < 8; lane++) begin
-      lane_unit[lane] = '0;
-      lane_start[lane] = 1'b0;
-      lane_long[lane] = 1'b0;
-      lane_write[lane] = 3'(lane - int'(tail[2:0])) < source_count[2:0] || source_count[3];
-      for (int unit = 0; unit < 8; unit++) begin
-        if (unit_valid[unit] && source_position[unit] + tail[2:0] == 3'(lane)) begin
-          lane_unit[lane] = lane_unit[lane] | source_unit[unit];
-          lane_start[lane] = lane_start[lane] | unit_start[unit];
-          lane_long[lane] = lane_long[lane] | unit_long[unit];
-        end
-      end
+      one[lane] = turn[0] ? unit_data[3'(lane - 1)] : unit_data[lane];
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      two[lane] = turn[1] ? one[3'(lane - 2)] : one[lane];
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [2:0] offset;
+      offset = 3'(lane) - tail[2:0];
+      lane_entry[lane] = turn[2] ? two[3'(lane - 4)] : two[lane];
+      lane_write[lane] = 4'(offset) < unit_count;
     end
   end
 
   // write the staging rows
   always_ff @(posedge clk_core) begin
     for (int lane = 0; lane < 8; lane++) begin
-      logic [2:0] row;
-      row = tail[5:3] + 3'(lane < int'(tail[2:0]));
+      row_t row;
+      row = lane < int'(tail[2:0]) ? row_after(row_of(tail[POSITION_BITS-1:3])) : row_of(tail[POSITION_BITS-1:3]);
       if (lane_write[lane]) begin
-        stage_data[row][lane] <= lane_unit[lane];
-        stage_start[{row, 3'(lane)}] <= lane_start[lane];
-        stage_long[{row, 3'(lane)}] <= lane_long[lane];
+        stage[row][lane] <= lane_entry[lane];
       end
     end
   end
 
-  // The cut token arrives alone, so the tail can go back to the last whole message.
+  // A cut arrives without data and moves the tail back to the last whole message.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tail <= '0;
       complete_tail <= '0;
-    end else if (drop_partial) begin
+    end else if (cut) begin
       tail <= complete_tail;
     end else begin
-      tail <= tail + 7'(source_count);
-      if (source_complete) begin
-        complete_tail <= tail + 7'(complete_count);
+      tail <= advance(tail, position_t'(unit_count));
+      if (unit_end) begin
+        complete_tail <= advance(tail, position_t'(complete_count));
       end
     end
   end
 
-  assign staged_units = tail - head;
-
   // read the window at the head
-  assign ready_units = complete_tail - head;
-  assign start_window = (stage_start >> head[5:0]) | (stage_start << (STAGE_UNITS - int'(head[5:0])));
-  assign long_ahead = stage_long[head[5:0] + 6'd8];
+  assign ready_units = distance(complete_tail, head);
 
   always_comb begin
+    entry_t [7:0] one;
+    entry_t [7:0] two;
     for (int lane = 0; lane < 8; lane++) begin
-      logic [2:0] row;
-      row = head[5:3] + 3'(lane < int'(head[2:0]));
-      window_lane[lane] = stage_data[row][lane];
+      window[lane] = row_entry(lane, lane < int'(head[2:0]) ? row_after(row_of(head[POSITION_BITS-1:3])) : row_of(head[POSITION_BITS-1:3]));
     end
-    for (int unit = 0; unit < AXIS_UNITS; unit++) begin
-      beat_units[unit] = window_lane[3'(unit + int'(head[2:0]))];
+    for (int unit = 0; unit < 8; unit++) begin
+      one[unit] = head[0] ? window[3'(unit + 1)] : window[unit];
     end
+    for (int unit = 0; unit < 8; unit++) begin
+      two[unit] = head[1] ? one[3'(unit + 2)] : one[unit];
+    end
+    for (int unit = 0; unit < 8; unit++) begin
+      beat_entry[unit] = head[2] ? two[3'(unit + 4)] : two[unit];
+    end
+  end
+
+  // find the unit after the beat
+  always_comb begin
+    entry_t [7:0] row_next;
+    for (int lane = 0; lane < 8; lane++) begin
+      row_next[lane] = row_entry(lane, row_after(row_of(head[POSITION_BITS-1:3])));
+    end
+    beat_entry[8] = row_next[head[2:0]];
   end
 
   // size the beat and decide tlast
   always_comb begin
     take = 4'd8;
     beat_last = 1'b0;
-    if (ready_units <= 7'd8) begin
+    if (ready_units <= position_t'(8)) begin
       take = ready_units[3:0];
       beat_last = 1'b1;
     end else if (beat_index == 4'(AXIS_MAX_BEATS - 1)) begin
       beat_last = 1'b1;
       for (int unit = 1; unit <= 8; unit++) begin
-        if (start_window[unit]) begin
+        if (beat_entry[unit][START_BIT]) begin
           take = 4'(unit);
         end
       end
-    end else if (beat_index == 4'(AXIS_MAX_BEATS - 2) && start_window[8] && long_ahead) begin
+    end else if (beat_index == 4'(AXIS_MAX_BEATS - 2) && beat_entry[8][START_BIT] && beat_entry[8][HDR_LENGTH_LSB +: HDR_LENGTH_BITS] == 4'd8) begin
       // a 9-unit message would not fit in the last beat of the burst
       beat_last = 1'b1;
     end
@@ -167,13 +205,24 @@ module mce_pack_beat
   // The pin drives the load enable, because a registered tready cannot tell in time whether the beat left.
   assign beat_load = beat_ready && (!m_axis_tvalid || m_axis_tready);
 
+  // return staging room to the read side
+  always_comb begin
+    released_units = '0;
+    if (beat_load) begin
+      released_units = position_t'(take);
+    end
+    if (cut) begin
+      released_units = released_units + distance(tail, complete_tail);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       head <= '0;
       beat_index <= '0;
       m_axis_tvalid <= 1'b0;
     end else if (beat_load) begin
-      head <= head + 7'(take);
+      head <= advance(head, position_t'(take));
       beat_index <= beat_last ? 4'd0 : beat_index + 4'd1;
       m_axis_tvalid <= 1'b1;
     end else if (m_axis_tready) begin
@@ -184,7 +233,7 @@ module mce_pack_beat
   always_ff @(posedge clk_core) begin
     if (beat_load) begin
       for (int unit = 0; unit < AXIS_UNITS; unit++) begin
-        m_axis_tdata[unit*UNIT_BITS +: UNIT_BITS] <= beat_keep[unit] ? beat_units[unit] : '0;
+        m_axis_tdata[unit*UNIT_BITS +: UNIT_BITS] <= beat_keep[unit] ? beat_entry[unit][UNIT_BITS-1:0] : '0;
       end
     end
   end

@@ -42,7 +42,8 @@ module mce_packer
   localparam int CHANNEL_INDEX_BITS = $clog2(GLOBAL_CHANNELS);
   localparam int PARTITION_BITS = $clog2(PARTITIONS);
   localparam int BANK_BITS = $clog2(BANKS);
-  localparam int STAGE_UNITS = 64;
+  localparam int STAGE_UNITS = 48;
+  localparam int FREE_BITS = $clog2(2 * STAGE_UNITS);
   localparam int TAG_DELAY = 3;
 
   typedef logic [FIFO_POINTER_BITS-1:0] pointer_t;
@@ -51,8 +52,8 @@ module mce_packer
   // outbound pointers and credit counters
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
-  logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_count;
   logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_gray;
+  logic [OB_CREDIT_BITS-1:0]            freed_next;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic [GLOBAL_CHANNELS-1:0]           available;
 
@@ -65,10 +66,11 @@ module mce_packer
   channel_t                             next_channel;
   pointer_t                             next_read;
   pointer_t                             next_end;
-  channel_t                             last_pick;
   logic                                 pick_found;
   channel_t                             pick_channel;
   logic                                 pick_load;
+  pointer_t                             pick_read;
+  pointer_t                             pick_end;
 
   // issue decision
   logic                                 select_valid;
@@ -77,12 +79,12 @@ module mce_packer
   pointer_t                             select_end;
   pointer_t                             select_left;
   logic                                 select_flush;
+  logic                                 next_flush;
   logic                                 started;
   logic                                 restart_pending;
-  logic                                 space_ok;
-  logic [6:0]                           inflight_words;
-  logic [6:0]                           inflight_next;
-  logic [6:0]                           staged_units;
+  logic [FREE_BITS-1:0]                 free_units;
+  logic                                 room_one;
+  logic                                 room_four;
   logic                                 issue_restart;
   logic                                 issue_cut;
   logic                                 issue_data;
@@ -106,18 +108,35 @@ module mce_packer
   channel_t [TAG_DELAY-1:0]             tag_channel;
   logic [TAG_DELAY-1:0]                 tag_inject;
   logic [TAG_DELAY-1:0][1:0]            tag_inject_lane;
-  logic [TAG_DELAY-1:0][WORD_BITS-1:0]  tag_inject_word;
+  logic [TAG_DELAY-1:0]                 tag_restart;
+  channel_t [TAG_DELAY-1:0]             tag_credit_channel;
+  pointer_t [TAG_DELAY-1:0]             tag_credit_words;
   logic [TAG_DELAY-1:0]                 tag_cut;
-  logic [WORD_BITS-1:0]                 inject_word;
 
-  // parsed words
-  logic [3:0][WORD_BITS-1:0]            word_data;
-  logic [7:0]                           unit_valid;
-  logic [7:0]                           unit_start;
-  logic [7:0]                           unit_long;
-  logic [7:0]                           unit_end;
-  logic                                 drop_partial;
-  logic [2:0]                           word_count;
+  // packed units
+  logic [7:0][UNIT_BITS:0]              unit_data;
+  logic [2:0]                           first_lane;
+  logic [3:0]                           unit_count;
+  logic [3:0]                           complete_count;
+  logic                                 unit_end;
+  logic                                 unit_cut;
+  logic [2:0]                           unit_words;
+  logic [FREE_BITS-1:0]                 released_units;
+
+  // pick one pointer by channel
+  function automatic pointer_t pick_pointer(
+    input pointer_t [GLOBAL_CHANNELS-1:0] values,
+    input channel_t                       channel
+  );
+    pointer_t [GLOBAL_CHANNELS-1:0] level;
+    level = values;
+    for (int step = 0; step < CHANNEL_INDEX_BITS; step++) begin
+      for (int index = 0; index < (GLOBAL_CHANNELS >> (step + 1)); index++) begin
+        level[index] = channel[step] ? level[2*index+1] : level[2*index];
+      end
+    end
+    return level[0];
+  endfunction
 
   // find the first set bit after a position, wrapping
   function automatic logic [CHANNEL_INDEX_BITS:0] first_after(
@@ -146,7 +165,7 @@ module mce_packer
     end
   end
 
-  // A flush stops the read at once and the parser drops a cut message, so the read pointer is where the writer resumes.
+  // A flush stops the read at once and the staging drops a cut message, so the read pointer is where the writer resumes.
   assign ob_flush_ptr = ob_read_ptr;
 
   // flag channels with committed words
@@ -163,14 +182,14 @@ module mce_packer
   // pick the next grant round robin
   always_comb begin
     logic [GLOBAL_CHANNELS-1:0] request;
-    request = available;
+    request = available & ~channel_flush;
     if (current_valid) begin
       request[current_channel] = 1'b0;
     end
     if (next_valid) begin
       request[next_channel] = 1'b0;
     end
-    {pick_found, pick_channel} = first_after(request, last_pick);
+    {pick_found, pick_channel} = first_after(request, next_channel);
   end
 
   // choose the grant to read this cycle
@@ -180,6 +199,11 @@ module mce_packer
   assign select_end = current_valid ? current_end : next_end;
   assign select_left = select_end - select_read;
   assign select_flush = part_flush[select_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+  assign next_flush = part_flush[next_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+
+  // check staging room for one and for four words
+  assign room_one = free_units >= FREE_BITS'(2);
+  assign room_four = free_units >= FREE_BITS'(8);
 
   // Credit and restart words go in only at a message boundary: before a new grant or after the end of one.
   always_comb begin
@@ -190,54 +214,45 @@ module mce_packer
     inject_front = 1'b0;
     issue_count = '0;
     if (!started) begin
-      issue_restart = restart_pending && space_ok;
+      issue_restart = restart_pending && room_one;
       issue_inject = issue_restart;
     end else if (select_valid && select_flush) begin
       issue_cut = current_valid;
-    end else if (space_ok) begin
-      if (!select_valid) begin
-        issue_inject = offer_valid;
-      end else if (select_left <= pointer_t'(3)) begin
+    end else if (!select_valid) begin
+      issue_inject = offer_valid && room_one;
+    end else if (select_left <= pointer_t'(3)) begin
+      if (free_units >= FREE_BITS'({3'(select_left[1:0]) + 3'(offer_valid), 1'b0})) begin
         issue_data = 1'b1;
         issue_count = select_left[2:0];
         issue_inject = offer_valid;
-      end else if (!current_valid && offer_valid && offer_urgent) begin
-        issue_data = 1'b1;
+      end
+    end else if (room_four) begin
+      issue_data = 1'b1;
+      issue_count = 3'd4;
+      if (!current_valid && offer_valid && offer_urgent) begin
         issue_count = 3'd3;
         issue_inject = 1'b1;
         inject_front = 1'b1;
-      end else begin
-        issue_data = 1'b1;
-        issue_count = 3'd4;
       end
     end
   end
 
+  assign pick_read = pick_pointer(read_pointer, pick_channel);
+  assign pick_end = pick_pointer(commit_pointer, pick_channel);
   assign issue_end_read = select_read + pointer_t'(issue_count);
   assign grant_done = issue_end_read == select_end;
-  assign next_used = !current_valid && next_valid && (issue_data || select_flush);
+
+  // A waiting grant is dropped when its partition flushes, because the flush takes back its end pointer.
+  assign next_used = next_valid && (next_flush || (!current_valid && issue_data));
+
   assign pick_load = !next_valid || next_used;
   assign data_waiting = select_valid || available != '0;
-
-  // build the credit or restart word
-  always_comb begin
-    inject_word = '0;
-    inject_word[HDR_LENGTH_LSB +: HDR_LENGTH_BITS] = 4'd1;
-    if (!started) begin
-      inject_word[HDR_TYPE_LSB +: HDR_TYPE_BITS] = TYPE_RESTART;
-    end else begin
-      inject_word[HDR_TYPE_LSB +: HDR_TYPE_BITS] = TYPE_CREDIT;
-      inject_word[HDR_CHANNEL_LSB +: HDR_CHANNEL_BITS] = HDR_CHANNEL_BITS'(offer_channel);
-      inject_word[UNIT_BITS +: FIFO_POINTER_BITS] = offer_words;
-    end
-  end
 
   // update the grants
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       next_valid <= 1'b0;
-      last_pick <= '0;
     end else begin
       if (issue_cut) begin
         current_valid <= 1'b0;
@@ -245,10 +260,7 @@ module mce_packer
         current_valid <= !grant_done;
       end
       if (pick_load) begin
-        next_valid <= pick_found && commit_pointer[pick_channel] != read_pointer[pick_channel];
-      end
-      if (pick_load && pick_found) begin
-        last_pick <= pick_channel;
+        next_valid <= pick_found;
       end
     end
   end
@@ -259,34 +271,48 @@ module mce_packer
       current_read <= issue_end_read;
       current_end <= select_end;
     end
-    if (pick_load) begin
+    if (pick_load && pick_found) begin
       next_channel <= pick_channel;
-      next_read <= read_pointer[pick_channel];
-      next_end <= commit_pointer[pick_channel];
+      next_read <= pick_read;
+      next_end <= pick_end;
     end
   end
 
-  // advance the read pointers and the freed-word counters
+  // advance the read pointers
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       read_pointer <= '0;
-      freed_count <= '0;
+    end else begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        if (issue_data && select_channel == channel_t'(channel)) begin
+          read_pointer[channel] <= issue_end_read;
+        end
+      end
+    end
+  end
+
+  // Count the freed words one cycle after the read, in Gray code, with one adder for all channels.
+  always_comb begin
+    logic [OB_CREDIT_BITS-1:0] count;
+    logic [OB_CREDIT_BITS-1:0] gray;
+    gray = pick_pointer(freed_gray, tag_channel[0]);
+    count[OB_CREDIT_BITS-1] = gray[OB_CREDIT_BITS-1];
+    for (int bit_index = OB_CREDIT_BITS - 2; bit_index >= 0; bit_index--) begin
+      count[bit_index] = count[bit_index+1] ^ gray[bit_index];
+    end
+    count = count + OB_CREDIT_BITS'(tag_count[0]);
+    freed_next = count ^ (count >> 1);
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
       freed_gray <= '0;
     end else begin
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
-        logic read_here;
-        read_here = issue_data && select_channel == channel_t'(channel);
-        if (read_here) begin
-          read_pointer[channel] <= issue_end_read;
-        end
         if (channel_flush[channel]) begin
-          freed_count[channel] <= '0;
           freed_gray[channel] <= '0;
-        end else begin
-          if (read_here) begin
-            freed_count[channel] <= freed_count[channel] + OB_CREDIT_BITS'(issue_count);
-          end
-          freed_gray[channel] <= freed_count[channel] ^ (freed_count[channel] >> 1);
+        end else if (tag_count[0] != '0 && tag_channel[0] == channel_t'(channel)) begin
+          freed_gray[channel] <= freed_next;
         end
       end
     end
@@ -309,18 +335,18 @@ module mce_packer
     end
   end
 
-  // Leave room for every word in flight at two units each, so a stalled host never overflows the staging.
-  assign inflight_next = inflight_words + 7'(issue_count) + 7'(issue_inject) - 7'(word_count);
-
+  // Reserve two units for every word read, so that a stalled host never overflows the staging.
+  // Pads, cut units and sent units are given back.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      inflight_words <= '0;
-      space_ok <= 1'b0;
+      free_units <= FREE_BITS'(STAGE_UNITS);
     end else begin
-      inflight_words <= inflight_next;
-      space_ok <= 8'(staged_units) + 8'({inflight_words + 7'(issue_count) + 7'(issue_inject), 1'b0}) <= 8'(STAGE_UNITS - 2 * 4);
+      free_units <= free_units - FREE_BITS'({issue_count + 3'(issue_inject), 1'b0})
+                  + FREE_BITS'({unit_words, 1'b0})
+                  - FREE_BITS'(unit_count) + released_units;
     end
   end
+
 
   // drive the bank reads
   always_ff @(posedge clk_core) begin
@@ -362,7 +388,9 @@ module mce_packer
     tag_bank <= {tag_bank[TAG_DELAY-2:0], select_read[BANK_BITS-1:0] + select_channel[BANK_BITS-1:0] - BANK_BITS'(inject_front)};
     tag_channel <= {tag_channel[TAG_DELAY-2:0], select_channel};
     tag_inject_lane <= {tag_inject_lane[TAG_DELAY-2:0], inject_front ? 2'd0 : issue_count[1:0]};
-    tag_inject_word <= {tag_inject_word[TAG_DELAY-2:0], inject_word};
+    tag_restart <= {tag_restart[TAG_DELAY-2:0], !started};
+    tag_credit_channel <= {tag_credit_channel[TAG_DELAY-2:0], offer_channel};
+    tag_credit_words <= {tag_credit_words[TAG_DELAY-2:0], offer_words};
   end
 
   // host credit accounting
@@ -385,44 +413,48 @@ module mce_packer
     .offer_words       (offer_words)
   );
 
-  // word select and parse
+  // word parse and pad removal
   mce_pack_align u_align (
-    .clk_core        (clk_core),
-    .rst_n           (rst_n),
-    .tag_count       (tag_count[TAG_DELAY-1]),
-    .tag_bank        (tag_bank[TAG_DELAY-1]),
-    .tag_channel     (tag_channel[TAG_DELAY-1]),
-    .tag_inject      (tag_inject[TAG_DELAY-1]),
-    .tag_inject_lane (tag_inject_lane[TAG_DELAY-1]),
-    .tag_inject_word (tag_inject_word[TAG_DELAY-1]),
-    .tag_cut         (tag_cut[TAG_DELAY-1]),
-    .ob_rd_data      (ob_rd_data),
-    .word_data       (word_data),
-    .unit_valid      (unit_valid),
-    .unit_start      (unit_start),
-    .unit_long       (unit_long),
-    .unit_end        (unit_end),
-    .drop_partial    (drop_partial),
-    .word_count      (word_count)
+    .clk_core           (clk_core),
+    .rst_n              (rst_n),
+    .tag_count          (tag_count[TAG_DELAY-1]),
+    .tag_bank           (tag_bank[TAG_DELAY-1]),
+    .tag_channel        (tag_channel[TAG_DELAY-1]),
+    .tag_inject         (tag_inject[TAG_DELAY-1]),
+    .tag_inject_lane    (tag_inject_lane[TAG_DELAY-1]),
+    .tag_restart        (tag_restart[TAG_DELAY-1]),
+    .tag_credit_channel (tag_credit_channel[TAG_DELAY-1]),
+    .tag_credit_words   (tag_credit_words[TAG_DELAY-1]),
+    .tag_cut            (tag_cut[TAG_DELAY-1]),
+    .ob_rd_data         (ob_rd_data),
+    .unit_data          (unit_data),
+    .first_lane         (first_lane),
+    .unit_count         (unit_count),
+    .complete_count     (complete_count),
+    .unit_end           (unit_end),
+    .cut                (unit_cut),
+    .word_count         (unit_words)
   );
 
   // staging and beats
-  mce_pack_beat u_beat (
-    .clk_core      (clk_core),
-    .rst_n         (rst_n),
-    .word_data     (word_data),
-    .unit_valid    (unit_valid),
-    .unit_start    (unit_start),
-    .unit_long     (unit_long),
-    .unit_end      (unit_end),
-    .drop_partial  (drop_partial),
-    .staged_units  (staged_units),
-    .m_axis_tdata  (m_axis_tdata),
-    .m_axis_tkeep  (m_axis_tkeep),
-    .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tuser  (m_axis_tuser),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready)
+  mce_pack_beat #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_beat (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .unit_data      (unit_data),
+    .first_lane     (first_lane),
+    .unit_count     (unit_count),
+    .complete_count (complete_count),
+    .unit_end       (unit_end),
+    .cut            (unit_cut),
+    .released_units (released_units),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tkeep   (m_axis_tkeep),
+    .m_axis_tlast   (m_axis_tlast),
+    .m_axis_tuser   (m_axis_tuser),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready)
   );
 
 endmodule
