@@ -102,22 +102,23 @@ module mce_pack_beat
     return level[0];
   endfunction
 
-  // rotate the units onto the staging lanes
+  // Rotate the units onto the staging lanes. The lane numbers wrap with a modulo, because a size cast
+  // of an int stays signed, so Yosys reads an index such as 3'(lane - 1) with its top bit set as negative.
   always_comb begin
     logic [2:0]   turn;
     entry_t [7:0] one;
     entry_t [7:0] two;
     turn = tail[2:0] - first_lane;
     for (int lane = 0; lane < 8; lane++) begin
-      one[lane] = turn[0] ? unit_data[3'(lane - 1)] : unit_data[lane];
+      one[lane] = turn[0] ? unit_data[(lane + 7) % 8] : unit_data[lane];
     end
     for (int lane = 0; lane < 8; lane++) begin
-      two[lane] = turn[1] ? one[3'(lane - 2)] : one[lane];
+      two[lane] = turn[1] ? one[(lane + 6) % 8] : one[lane];
     end
     for (int lane = 0; lane < 8; lane++) begin
       logic [2:0] offset;
       offset = 3'(lane) - tail[2:0];
-      lane_entry[lane] = turn[2] ? two[3'(lane - 4)] : two[lane];
+      lane_entry[lane] = turn[2] ? two[(lane + 4) % 8] : two[lane];
       lane_write[lane] = 4'(offset) < unit_count;
     end
   end
@@ -158,13 +159,13 @@ module mce_pack_beat
       window[lane] = row_entry(lane, lane < int'(head[2:0]) ? row_after(row_of(head[POSITION_BITS-1:3])) : row_of(head[POSITION_BITS-1:3]));
     end
     for (int unit = 0; unit < 8; unit++) begin
-      one[unit] = head[0] ? window[3'(unit + 1)] : window[unit];
+      one[unit] = head[0] ? window[(unit + 1) % 8] : window[unit];
     end
     for (int unit = 0; unit < 8; unit++) begin
-      two[unit] = head[1] ? one[3'(unit + 2)] : one[unit];
+      two[unit] = head[1] ? one[(unit + 2) % 8] : one[unit];
     end
     for (int unit = 0; unit < 8; unit++) begin
-      beat_entry[unit] = head[2] ? two[3'(unit + 4)] : two[unit];
+      beat_entry[unit] = head[2] ? two[(unit + 4) % 8] : two[unit];
     end
   end
 
