@@ -433,6 +433,20 @@ buffer. A message is fully staged before the beat that holds its first unit
 is offered. The packer also returns outbound credit and sends the CREDIT and
 RESTART messages.
 
+Word position k of a read (k = 0 to 3) can only come from bank b or b + 4,
+because four consecutive words of a channel sit in four consecutive banks.
+Each position therefore picks one of two banks instead of one of eight. Pads
+are squeezed out by two small shifts, each unit moving by the number of pads
+before it. The staging is a ring of 48 units (6 rows of 8), written by one
+rotate by the fill position and read a beat at a time by a row select and one
+rotate. A read reserves 2 units a word at issue and gets the reserve back for
+pads and sent units. 48 units is the smallest ring that kept the link rate in
+the testbench, because a reserved unit stays about 6 cycles between issue and
+its beat (32 units gave 170 to 173 Gb/s). A grant that waits behind the
+current one is dropped when its partition flushes, so it never reads with an
+end pointer from before the flush. A CREDIT message carries every word that
+is pending for its channel when it is sent.
+
 ``m_axis_tready`` is the one port that reaches logic without a register. It
 drives the load enable of the ``m_axis`` output register and of the staging
 head, because an AXI4-Stream master must know in the cycle of a beat whether
