@@ -39,7 +39,7 @@ module mce_ib_fetch
   logic [PARTITIONS-1:0][BANK_ADDR_BITS-1:0]  req_addr;
   logic [PARTITIONS-1:0]                      req_granted;
   logic [BANKS-1:0]                           bank_request;
-  logic [BANKS-1:0][PART_BITS-1:0]            bank_winner;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0]     ahead;
   logic [PART_BITS-1:0]                       priority_first;
 
   // send to each partition
@@ -79,22 +79,32 @@ module mce_ib_fetch
     end
   end
 
-  // grant one read per bank
+  // order the partitions from the rotating first one
   always_comb begin
-    req_granted = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      bank_request[b] = 1'b0;
-      bank_winner[b] = '0;
-      for (int step = PARTITIONS - 1; step >= 0; step--) begin
-        logic [PART_BITS-1:0] p;
-        p = priority_first + PART_BITS'(step);
-        if (req_valid[p] && req_bank[p] == BANK_BITS'(b)) begin
-          bank_request[b] = 1'b1;
-          bank_winner[b] = p;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int q = 0; q < PARTITIONS; q++) begin
+        ahead[p][q] = PART_BITS'(q) - priority_first < PART_BITS'(p) - priority_first;
+      end
+    end
+  end
+
+  // Grant a partition unless one ahead of it asks for the same bank. Comparing the requests in
+  // pairs keeps the rotation out of the grant path.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      req_granted[p] = req_valid[p];
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (ahead[p][q] && req_valid[q] && req_bank[q] == req_bank[p]) begin
+          req_granted[p] = 1'b0;
         end
       end
-      if (bank_request[b]) begin
-        req_granted[bank_winner[b]] = 1'b1;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_request[b] = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (req_valid[p] && req_bank[p] == BANK_BITS'(b)) begin
+          bank_request[b] = 1'b1;
+        end
       end
     end
   end
@@ -110,7 +120,14 @@ module mce_ib_fetch
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_rd_addr[b] <= req_addr[bank_winner[b]];
+      logic [BANK_ADDR_BITS-1:0] address;
+      address = '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (req_granted[p] && req_bank[p] == BANK_BITS'(b)) begin
+          address = address | req_addr[p];
+        end
+      end
+      bank_rd_addr[b] <= address;
     end
   end
 

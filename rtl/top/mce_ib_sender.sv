@@ -65,6 +65,7 @@ module mce_ib_sender
   logic                                        active;
   logic [INDEX_BITS-1:0]                       engine_channel;
   logic [FIFO_POINTER_BITS-1:0]                engine_ptr;
+  logic [FIFO_POINTER_BITS-2:BANK_BITS]        engine_row_next;
   logic [WORD_COUNT_BITS-1:0]                  engine_left;
   logic                                        data_request;
   logic                                        data_granted;
@@ -183,10 +184,9 @@ module mce_ib_sender
     end
   end
 
-  // read the rest of the picked message
-  assign engine_bank = bank_of(engine_channel, engine_ptr[BANK_BITS-1:0]);
-  assign engine_addr = row_of(engine_channel, engine_ptr[FIFO_POINTER_BITS-2:BANK_BITS]);
-  assign data_request = active && ready_q && !flush && commit_ptr[engine_channel] != engine_ptr;
+  // Read the rest of the picked message. The unpacker commits whole messages, so every word of a
+  // message whose header was fetched is already committed and the engine need not check it.
+  assign data_request = active && ready_q && !flush;
   assign data_granted = data_request && req_granted;
 
   always_ff @(posedge clk) begin
@@ -199,16 +199,23 @@ module mce_ib_sender
     end
   end
 
+  // keep the bank and row of the next word in flops, off the grant path
   always_ff @(posedge clk) begin
     if (pick) begin
       engine_channel <= pick_channel;
       engine_ptr <= read_ptr[pick_channel];
       engine_left <= pick_words - WORD_COUNT_BITS'(1);
+      engine_bank <= bank_of(pick_channel, read_ptr[pick_channel][BANK_BITS-1:0]);
+      engine_addr <= row_of(pick_channel, read_ptr[pick_channel][FIFO_POINTER_BITS-2:BANK_BITS]);
     end else if (data_granted) begin
       engine_ptr <= engine_ptr + FIFO_POINTER_BITS'(1);
       engine_left <= engine_left - WORD_COUNT_BITS'(1);
+      engine_bank <= engine_bank + BANK_BITS'(1);
+      engine_addr <= row_of(engine_channel, engine_row_next);
     end
   end
+
+  assign engine_row_next = engine_ptr[FIFO_POINTER_BITS-2:BANK_BITS] + (FIFO_POINTER_BITS-1-BANK_BITS)'(&engine_ptr[BANK_BITS-1:0]);
 
   // choose the next header to fetch ahead
   always_comb begin
@@ -366,13 +373,19 @@ module mce_ib_sender
 
   assign {credit_found, credit_next} = first_after(owed_nonzero, credit_last);
 
+  // form both counts ahead, so a late grant only selects
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      owed_next[c] = credit_found && credit_next == INDEX_BITS'(c) ? '0 : owed[c];
+      logic [FIFO_POINTER_BITS-1:0] kept;
+      logic [FIFO_POINTER_BITS-1:0] kept_read;
+      kept = credit_found && credit_next == INDEX_BITS'(c) ? '0 : owed[c];
+      kept_read = kept + FIFO_POINTER_BITS'(1);
       if (flush) begin
-        owed_next[c] = owed_next[c] + commit_ptr[c] - read_ptr[c];
+        owed_next[c] = kept + commit_ptr[c] - read_ptr[c];
       end else if (channel_read[c]) begin
-        owed_next[c] = owed_next[c] + FIFO_POINTER_BITS'(1);
+        owed_next[c] = kept_read;
+      end else begin
+        owed_next[c] = kept;
       end
     end
   end

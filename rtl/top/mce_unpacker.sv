@@ -41,7 +41,7 @@ module mce_unpacker
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int MESSAGES = AXIS_UNITS / 2;
   localparam int INPUT_DEPTH = 3;
-  localparam int COMMIT_DELAY = 2;
+  localparam int COMMIT_DELAY = 1;
 
   typedef logic [FIFO_POINTER_BITS-1:0] pointer_t;
   typedef logic [CHANNEL_INDEX_BITS-1:0] channel_t;
@@ -83,29 +83,51 @@ module mce_unpacker
   logic                                 ready_seen;
   logic                                 input_accept;
   logic [3:0]                           input_units;
+  beat_t                                parse_data;
   entry_t                               parsed;
   logic                                 parse_store;
   logic                                 parse_drop;
+  logic                                 drop_event;
   entry_t [INPUT_DEPTH-1:0]             queue_entry;
   logic [1:0]                           queue_read;
   logic [1:0]                           queue_write;
   logic [2:0]                           queue_count;
   logic [2:0]                           queue_count_next;
+  entry_t                               queue_head;
+  entry_t                               head_source;
+  logic                                 head_free;
+  logic                                 head_load;
+  logic                                 head_bypass;
+  logic                                 queue_store;
+  logic                                 queue_take;
+
+  // beat at the queue head, with its channels decoded
   entry_t                               head;
+  logic                                 head_valid;
+  logic                                 head_valid_next;
+  logic [MESSAGES-1:0][GLOBAL_CHANNELS-1:0] head_channel_hot;
+  logic [MESSAGES-1:0][MESSAGES-1:0]    head_shared;
 
   // FIFO space of the head beat
   pointer_t [GLOBAL_CHANNELS-1:0]       write_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
+  pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer_copy;
+  pointer_t [GLOBAL_CHANNELS-1:0]       channel_used;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic                                 continue_flush;
   logic                                 continue_write;
   logic                                 abort_rollback;
   logic [MESSAGES-1:0]                  message_write;
+  pointer_t [MESSAGES-1:0]              message_used;
+  pointer_t [MESSAGES-1:0]              message_offset;
+  pointer_t [MESSAGES-1:0]              message_need;
   pointer_t [MESSAGES-1:0]              message_base;
+  pointer_t [MESSAGES-1:0]              message_end;
   logic                                 alloc_stall;
   logic                                 alloc_take;
   logic                                 overrun_counted;
+  logic                                 overrun_event;
   record_t [MESSAGES-1:0]               record;
   logic [AXIS_UNITS-1:0]                word_write;
   logic [AXIS_UNITS-1:0][BANK_BITS-1:0] word_bank;
@@ -113,6 +135,8 @@ module mce_unpacker
 
   // message that runs into the next beat
   channel_t                             open_channel;
+  logic [GLOBAL_CHANNELS-1:0]           open_channel_hot;
+  pointer_t                             open_used;
   pointer_t                             open_base;
   logic [WORD_COUNT_BITS-1:0]           open_words;
   logic                                 open_write;
@@ -121,6 +145,8 @@ module mce_unpacker
 
   // beat being written into the banks
   beat_t                                beat;
+  logic                                 beat_load;
+  logic [UNIT_BITS-1:0]                 last_unit;
   logic [UNIT_BITS-1:0]                 carry_unit;
   logic                                 beat_split;
   logic [AXIS_UNITS-1:0]                beat_pad;
@@ -203,27 +229,44 @@ module mce_unpacker
     .word_index      (parsed.word_index)
   );
 
-  assign parsed.data = input_data;
+  // follow the parser's decode stage
+  always_ff @(posedge clk_core) begin
+    parse_data <= input_data;
+  end
 
-  // count the dropped beats
+  assign parsed.data = parse_data;
+
+  // count the dropped beats a cycle late
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      drop_event <= 1'b0;
       host_drops <= '0;
-    end else if (input_accept && parse_drop) begin
-      host_drops <= host_drops + 1'b1;
+    end else begin
+      drop_event <= parse_drop;
+      if (drop_event) begin
+        host_drops <= host_drops + 1'b1;
+      end
     end
   end
 
-  // queue the kept beats
+  // queue the kept beats that cannot go straight to the head
+  assign head_free = !head_valid || alloc_take;
+  assign head_bypass = parse_store && queue_count == '0 && head_free;
+  assign queue_store = parse_store && !head_bypass;
+  assign queue_take = queue_count != '0 && head_free;
+  assign head_load = queue_take || head_bypass;
+
+  // The free entry at the write index takes every kept beat, so the late take stays off its enable.
   always_ff @(posedge clk_core) begin
     if (parse_store) begin
       queue_entry[queue_write] <= parsed;
     end
   end
 
-  assign queue_count_next = queue_count + 3'(parse_store) - 3'(alloc_take);
+  assign queue_count_next = queue_count + 3'(queue_store) - 3'(queue_take);
 
-  // Two beats can still arrive after tready falls: the one in the pin register and the one on the pins.
+  // Three beats can still arrive after tready falls: the ones on the pins, in the pin register and
+  // in the parser's decode stage. The head register holds one more beat than the queue.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       queue_read <= '0;
@@ -231,18 +274,72 @@ module mce_unpacker
       queue_count <= '0;
       s_axis_tready <= 1'b0;
     end else begin
-      if (parse_store) begin
+      if (queue_store) begin
         queue_write <= (queue_write == 2'(INPUT_DEPTH - 1)) ? '0 : queue_write + 2'd1;
       end
-      if (alloc_take) begin
+      if (queue_take) begin
         queue_read <= (queue_read == 2'(INPUT_DEPTH - 1)) ? '0 : queue_read + 2'd1;
       end
       queue_count <= queue_count_next;
-      s_axis_tready <= queue_count_next + 3'(s_axis_tready) <= 3'(INPUT_DEPTH - 1);
+      s_axis_tready <= queue_count_next + 3'(head_valid_next) + 3'(input_accept) + 3'(s_axis_tready) <= 3'(INPUT_DEPTH);
     end
   end
 
-  assign head = queue_entry[queue_read];
+  // move the oldest beat into the head register, or the parsed one when the queue is empty
+  assign queue_head = queue_entry[queue_read];
+  assign head_source = (queue_count != '0) ? queue_head : parsed;
+
+  assign head_valid_next = head_free ? head_load : head_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+    end
+  end
+
+  // Decode each channel and mark the earlier data messages of the same channel in the beat. A
+  // flush covers a whole channel, so it cannot split such a group.
+  always_ff @(posedge clk_core) begin
+    if (head_load) begin
+      head <= head_source;
+      for (int message = 0; message < MESSAGES; message++) begin
+        head_channel_hot[message] <= GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
+        for (int earlier = 0; earlier < MESSAGES; earlier++) begin
+          head_shared[message][earlier] <= earlier < message
+                                           && head_source.message_valid[earlier]
+                                           && head_source.message_data[earlier]
+                                           && head_source.message_channel[earlier] == head_source.message_channel[message];
+        end
+      end
+    end
+  end
+
+  // copy the read pointers, which only lag and so only make the check stricter
+  always_ff @(posedge clk_core) begin
+    read_pointer_copy <= read_pointer;
+  end
+
+  // measure the used words of every channel in parallel
+  always_comb begin
+    for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+      channel_used[channel] = write_pointer[channel] - read_pointer_copy[channel];
+    end
+  end
+
+  // add up the earlier words of each message's channel, beside the pointer selects
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      message_offset[message] = '0;
+      for (int earlier = 0; earlier < MESSAGES; earlier++) begin
+        if (head_shared[message][earlier]) begin
+          message_offset[message] = message_offset[message] + pointer_t'(head.message_words[earlier]);
+        end
+      end
+      message_need[message] = message_offset[message] + pointer_t'(head.message_words[message]);
+    end
+  end
 
   // allocate FIFO space for the messages of the head beat and check the host credit
   always_comb begin
@@ -251,31 +348,35 @@ module mce_unpacker
     abort_rollback = head.cut && open_write && !open_drop;
     alloc_stall = 1'b0;
     for (int message = 0; message < MESSAGES; message++) begin
-      channel_t   channel;
-      pointer_t   base;
-      pointer_t   used;
-      logic [2:0] words;
+      channel_t channel;
+      pointer_t start;
+      pointer_t used;
       channel = head.message_channel[message];
-      words = head.message_words[message];
       message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel];
 
+      // select the channel's pointer and fill by its one-hot code
+      start = '0;
+      used = '0;
+      for (int select = 0; select < GLOBAL_CHANNELS; select++) begin
+        if (head_channel_hot[message][select]) begin
+          start = start | write_pointer[select];
+          used = used | channel_used[select];
+        end
+      end
+
       // A new burst gives back the space of the message that it cut off.
-      base = write_pointer[channel];
       if (abort_rollback && channel == open_channel) begin
-        base = open_base;
+        start = open_base;
+        used = open_used;
       end
 
       // place the message behind earlier ones of its channel in this beat
-      for (int earlier = 0; earlier < message; earlier++) begin
-        if (message_write[earlier] && head.message_channel[earlier] == channel) begin
-          base = base + pointer_t'(head.message_words[earlier]);
-        end
-      end
-      message_base[message] = base;
+      message_used[message] = used;
+      message_base[message] = start + message_offset[message];
+      message_end[message] = start + message_need[message];
 
-      // check the credit
-      used = base - read_pointer[channel];
-      if (message_write[message] && 7'(used) + 7'(words) > 7'(FIFO_WORDS)) begin
+      // check the credit against a limit formed beside the select
+      if (message_write[message] && 7'(used) > 7'(FIFO_WORDS) - 7'(message_need[message])) begin
         alloc_stall = 1'b1;
       end
     end
@@ -322,13 +423,13 @@ module mce_unpacker
         record[lane].valid = 1'b1;
         record[lane].keep = message_write[message];
         record[lane].channel = head.message_channel[message];
-        record[lane].end_pointer = message_base[message] + pointer_t'(head.message_words[message]);
+        record[lane].end_pointer = message_end[message];
         record[lane].words = head.message_words[message];
       end
     end
   end
 
-  assign alloc_take = queue_count != '0 && !alloc_stall && beat_done;
+  assign alloc_take = head_valid && !alloc_stall && beat_done;
 
   // move the write pointers, and roll back those of a flushed partition
   always_ff @(posedge clk_core) begin
@@ -343,8 +444,8 @@ module mce_unpacker
             write_pointer[channel] <= open_base;
           end
           for (int message = 0; message < MESSAGES; message++) begin
-            if (message_write[message] && head.message_channel[message] == channel_t'(channel)) begin
-              write_pointer[channel] <= message_base[message] + pointer_t'(head.message_words[message]);
+            if (message_write[message] && head_channel_hot[message][channel]) begin
+              write_pointer[channel] <= message_end[message];
             end
           end
         end
@@ -352,16 +453,18 @@ module mce_unpacker
     end
   end
 
-  // count each overrun once
+  // count each overrun once, a cycle late
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       overrun_counted <= 1'b0;
+      overrun_event <= 1'b0;
       host_overruns <= '0;
     end else begin
-      if (queue_count != '0 && alloc_stall && !overrun_counted) begin
+      overrun_event <= head_valid && alloc_stall && !overrun_counted;
+      overrun_counted <= head_valid && alloc_stall;
+      if (overrun_event) begin
         host_overruns <= host_overruns + 1'b1;
       end
-      overrun_counted <= queue_count != '0 && alloc_stall;
     end
   end
 
@@ -371,12 +474,37 @@ module mce_unpacker
       for (int message = 0; message < MESSAGES; message++) begin
         if (head.message_valid[message] && !head.message_ends[message]) begin
           open_channel <= head.message_channel[message];
+          open_channel_hot <= head_channel_hot[message];
           open_base <= message_base[message];
           open_words <= head.message_words[message];
           open_write <= message_write[message];
           open_record <= head.message_data[message];
         end
       end
+    end
+  end
+
+  // Keep the used words below the open message in a flop. It is loaded with the message and then
+  // follows the copied read pointer a cycle late, which only makes the check stricter.
+  always_ff @(posedge clk_core) begin
+    logic     taken_open;
+    pointer_t open_read;
+    taken_open = 1'b0;
+    open_used <= '0;
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (alloc_take && head.message_valid[message] && !head.message_ends[message]) begin
+        taken_open = 1'b1;
+        open_used <= message_used[message] + message_offset[message];
+      end
+    end
+    if (!taken_open) begin
+      open_read = '0;
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        if (open_channel_hot[channel]) begin
+          open_read = open_read | read_pointer_copy[channel];
+        end
+      end
+      open_used <= open_base - open_read;
     end
   end
 
@@ -402,9 +530,19 @@ module mce_unpacker
     end
   end
 
+  // Reload the beat whenever the last one is done, taken or not, which keeps the late take off
+  // these enables. Nothing is written from a beat that was not taken, because none of it is pending.
+  assign beat_load = head_valid && beat_done;
+
   always_ff @(posedge clk_core) begin
     if (alloc_take) begin
-      carry_unit <= beat[AXIS_UNITS-1];
+      last_unit <= head.data[AXIS_UNITS-1];
+      carry_unit <= last_unit;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (beat_load) begin
       beat <= head.data;
       beat_split <= head.word_split;
       beat_pad <= head.word_pad;
@@ -466,7 +604,8 @@ module mce_unpacker
     );
   end
 
-  // A held word reaches its bank two cycles after the beat is done, so each commit waits as long.
+  // A held word reaches its bank two edges after the beat is done, one edge after the commit. That
+  // is safe because the inbound fetch reads a newly committed word three edges after it at the earliest.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       delay_record <= '0;
