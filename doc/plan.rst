@@ -456,18 +456,25 @@ Unpacker
 --------
 
 The unpacker is a pipeline. Pin registers take every ``s_axis`` signal. The
-parse stage (``mce_unpack_parse``) decodes a header in every unit, follows
-the lengths from header to header, drops malformed and cut messages and waits
-for MARK after a core reset. A queue of 3 parsed beats follows, and
-``s_axis_tready`` falls when it cannot take the beats still in flight. The
-allocation stage reserves FIFO space for the messages of the head beat and
-checks their host credit. A message beyond its credit holds the beat and is
-counted once as an overrun. The current-beat register holds the beat while
-its words are written, and each 64-bit word is read out of it by its unit
-index, with no shifter per unit. Each inbound bank has a write queue
-(``mce_unpack_queue``) that takes one word from each half of the beat per
-cycle (words starting in units 0 to 2, or 3 to 7), writes one and holds the
-other back. A message is committed 2 cycles after its last word is written.
+parse (``mce_unpack_parse``) takes two stages: the first decodes a possible
+header in every unit and records where each message's words would fall, the
+second follows the chain of headers one-hot, drops malformed and cut messages
+and waits for MARK after a core reset. Parsed beats go to a head register,
+directly when the queue behind it (3 beats) is empty, and
+``s_axis_tready`` falls when the head, the queue and the decode stage cannot
+take the beats still in flight. The allocation stage reserves FIFO space for
+the messages of the head beat and checks their host credit against a
+registered copy of each channel's used words, so it selects channels one-hot
+and never through a 32-way pointer multiplexer. A message beyond its credit
+holds the beat and is counted once as an overrun, a cycle after it is seen.
+The current-beat register holds the beat while its words are written, and
+each 64-bit word is read out of it by its unit index, with no shifter per
+unit. Each inbound bank has a write queue (``mce_unpack_queue``) that takes
+one word from each half of the beat per cycle (words starting in units 0 to
+2, or 3 to 7), writes one and holds the other back. A message is committed
+one cycle after its last word enters its queue. A held-back word reaches its
+bank one edge after that commit, which is safe because the inbound fetch
+reads a newly committed word three edges later at the earliest.
 
 The next beat is loaded once every word of the current one has been taken,
 so a bank conflict stalls the pipeline for a cycle. With random 1-unit
