@@ -21,7 +21,7 @@ PART_RESULTS = $(WORK_HOME)/results/asap7/mce_part/$(FLOW_VARIANT)
 TOP_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(FLOW_VARIANT)
 
 .PHONY: part-synth part-floorplan part-place part-check part-timing part-views part-early
-.PHONY: top-synth top-floorplan top-place top-check top-timing top-early
+.PHONY: top-synth top-floorplan top-place top-check top-timing top-early top-early-netlist
 .PHONY: flow-place flow-check clean-part clean-top
 
 # Partition
@@ -42,8 +42,15 @@ part-timing: part-place
 	$(ORFS_PART) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/report_placed.tcl \
 		MCE_REPORT_ODB=$(PART_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=report_placed
 
-# Write the abstract, one corner a session, so that each view keeps its own clock to output
+# Write the abstract, one corner a session, so that each view keeps its own clock to output.
+# The views are rewritten only when the placement is newer, so that the top is not synthesized
+# again for nothing.
+PART_VIEW_LIB = $(VIEWS_DIR)/mce_part_ss.lib
+
 part-views: part-place
+	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk $(PART_VIEW_LIB)
+
+$(PART_VIEW_LIB): $(PART_RESULTS)/3_place.odb
 	mkdir -p $(VIEWS_DIR)
 	for corner in SS TT FF; do \
 		$(ORFS_PART) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \
@@ -75,6 +82,10 @@ top-timing: top-place
 
 top-early: top-place
 	cd $(MCE_ROOT) && signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# Judge the top's constraints on its netlist, where a run has no time to place it
+top-early-netlist: top-synth
+	cd $(MCE_ROOT) && signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 # What CI runs on every landing
 flow-place: part-place

@@ -331,6 +331,51 @@ if {$level eq "top"} {
   }
   pass "SRAM row checked along the south edge"
 
+  # Via stacks from each SRAM's M4 rails up to its M5 straps, per supply
+  set stacks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach entry $srams {
+          set outline [[lindex $entry 1] getBBox]
+          if {$x >= [$outline xMin] && $x <= [$outline xMax] && $y >= [$outline yMin] && $y <= [$outline yMax]} {
+            dict incr stacks "[[lindex $entry 1] getName] [$net getName]"
+          }
+        }
+      }
+    }
+  }
+  set short {}
+  foreach entry $srams {
+    foreach supply {VDD VSS} {
+      set key "[[lindex $entry 1] getName] $supply"
+      set count [expr {[dict exists $stacks $key] ? [dict get $stacks $key] : 0}]
+      if {$count < 20} {
+        lappend short "$key $count"
+      }
+    }
+  }
+  if {[llength $short]} {
+    fail "SRAM rails with fewer than 20 via stacks: [join [lrange $short 0 5] {, }]"
+  } else {
+    pass "every SRAM rail has at least 20 via stacks to its M5 straps"
+  }
+
   # Clock trunk tracks reserved in the route band
   set reserved 0
   foreach obstruction [$block getObstructions] {

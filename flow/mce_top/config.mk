@@ -43,14 +43,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# Floorplan: about 2:1, sized around the partition abstract at 52%
-export DIE_AREA = 0 0 302.4 151.2
-export CORE_AREA = 1.08 1.08 301.32 150.12
+# Floorplan: synthesis gives 14,109 um2 of the top's own cells and 18,058 flops, so about
+# 15,900 um2 with scan and repair. With the SRAMs (4,494 um2) at 52%, the core needs 39,200 um2
+# beside the four partitions of 99.36 x 131.76 um: 427.68 x 213.84 um, 2:1, inside a 1.08 um
+# margin.
+export DIE_AREA = 0 0 429.84 216.0
+export CORE_AREA = 1.08 1.08 428.76 214.92
 export MCE_PARTITION_GAP = 3.024
 export FOOTPRINT_TCL = $(MCE_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(MCE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MCE_SCRIPTS)/macros_top.tcl
-export MACRO_ROWS_HALO_X = 1
+# Rows stop 2 um from a macro, which leaves none in the 3 um gaps between partitions.
+export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(MCE_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(MCE_SCRIPTS)/pdn_top.tcl
@@ -66,8 +70,11 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# Clock tree: free the trunk tracks that the floorplan reserved
+export PRE_CTS_TCL = $(MCE_SCRIPTS)/release_trunk.tcl
+
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
-export MCE_SCAN_PLAN = clk_core:48-50 pclk:51-51
+export MCE_SCAN_PLAN = clk_core:48-66 pclk:67-67
 export MCE_SCAN_MAX_FLOPS = 1000
 export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 

@@ -36,14 +36,21 @@ if {$placed != 16} {
 }
 puts "macros: 16 SRAMs along the south edge"
 
-# Block placement in the gaps between partitions and beside the row
+# Block placement in the gaps between partitions, and beside the row where the strip is too
+# narrow for logic
 set row_east [expr {[lindex $partition_x 3] + $partition_width}]
-set gaps [list [list [$core xMin] $row_west]]
+set gaps {}
 for {set index 0} {$index < 3} {incr index} {
   set west [expr {[lindex $partition_x $index] + $partition_width}]
   lappend gaps [list $west [lindex $partition_x [expr {$index + 1}]]]
 }
-lappend gaps [list $row_east [$core xMax]]
+set narrow [expr {round(5.0 * $dbu)}]
+if {$row_west - [$core xMin] < $narrow} {
+  lappend gaps [list [$core xMin] $row_west]
+}
+if {[$core xMax] - $row_east < $narrow} {
+  lappend gaps [list $row_east [$core xMax]]
+}
 foreach gap $gaps {
   lassign $gap west east
   if {$east > $west} {
@@ -52,8 +59,9 @@ foreach gap $gaps {
 }
 
 # Reserve tracks for the clk_core trunk before anything else is routed: five M6 tracks along the
-# middle of the route band and five M7 tracks up the die's centre line. The clock tree step
-# removes these obstructions and routes the trunk on them with double spacing.
+# middle of the route band and five M7 tracks up the die's centre line. The clock tree step must
+# remove these obstructions (release_trunk.tcl) before it routes the trunk on them with double
+# spacing.
 set m6 [[$db getTech] findLayer M6]
 set m7 [[$db getTech] findLayer M7]
 set trunk_y [expr {($band_south + $band_north) / 2}]

@@ -20,7 +20,7 @@ set partition_width [$partition_master getWidth]
 set partition_height [$partition_master getHeight]
 set partition_gap [expr {$column * round($::env(MCE_PARTITION_GAP) * $dbu / $column)}]
 set row_width [expr {4 * $partition_width + 3 * $partition_gap}]
-set row_west [expr {[$core xMin] + $column * (([$core dx] - $row_width) / 2 / $column)}]
+set row_west [expr {$column * (([$core xMin] + ([$core dx] - $row_width) / 2) / $column)}]
 set partition_y [expr {[$core yMax] - $partition_height}]
 set partition_x {}
 for {set index 0} {$index < 4} {incr index} {
