@@ -50,3 +50,13 @@ means that the stage was not reached.
      - \-
      - 22,526
      - top_place_0.rst
+   * - top-place-1
+     - 590eb34
+     - detailed placement
+     - clk_core -298.3, lclk +65.0
+     - not recorded
+     - -14.2 (FF, before repair)
+     - \-
+     - \-
+     - 16,702
+     - top_place_1.rst
