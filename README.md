@@ -30,7 +30,7 @@ Each figure names the commit or run that gave it (records in [runs/](runs/)).
 | Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, 590eb34 |
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 17 of 20 | signoff mutants, 590eb34 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, 590eb34 |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 46,055 synthesized, 43,724 placed | part-place-1 |
 | mce_part setup at placement, SS | within 5% of the period | clk_core +155.8 ps, lclk +303.2 ps | part-place-1 |
 | Gate enable slack (stall loop) | positive | +817 ps or more | part-place-1 |
