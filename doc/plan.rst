@@ -905,24 +905,33 @@ The testbench has these known limits:
 Mutant check
 ------------
 
-The sign-off mutant check inserts faults into the synthesized top and runs
-the testbench against each. At commit 7c2587f it caught 28 of 30 mutants and
-19 of 20 control mutants. At commit 9586dc9 it catches 30 of 30 (one more
-proved equivalent) and 17 of 20 control mutants, against thresholds of 85%
-and 70%. These survive:
+The sign-off mutant check inserts faults into the RTL as Yosys reads it and
+runs the testbench against each. At commit 590eb34 it catches 28 of 30
+mutants and 18 of 20 control mutants, against thresholds of 85% and 70%.
+These survive:
 
-==================================  ==========================================
-Mutant                              Why no test at the ports catches it
-==================================  ==========================================
-``mce_ib_fill`` line 91, ``stray``  a foreign word inside a message needs a
-stuck at 0                          flush, which resets the crossing first
-``mce_ib_sender`` line 178,         it only moves the round-robin start of
-``pick_last[1]`` stuck at 1         partition 0's fetch, which keeps every
-                                    channel's order and rate
-``mce_unpack_parse`` line 130,      equivalent by inspection, because
-``!beat_user`` in the logic of      ``continue_ends`` is read only together
-``continue_ends``                   with ``continue_valid``
-==================================  ==========================================
+===================================  ==========================================
+Mutant                               Why no test at the ports catches it yet
+===================================  ==========================================
+``mce_ib_fetch`` line 105, bank      a bank read granted to a partition without
+request stuck at 1                   a request reads a word nobody uses, unless
+                                     it displaces a real request; no run
+                                     produces that collision yet
+``mce_ib_fill`` line 101,            it acts only before the first inbound word
+``fill_write`` inverted              of a link, and the slot is written again
+                                     before it is marked full
+``mce_ib_fill`` line 91, ``stray``   a foreign word inside a message needs a
+stuck at 0                           flush, which resets the crossing first
+``mce_ib_sender`` line 179,          it only moves the round-robin start of
+``pick_last[1]`` stuck at 1          partition 0's fetch, which keeps every
+                                     channel's order and rate
+===================================  ==========================================
+
+The check first runs the bench on the RTL as Yosys reads it, without a
+mutant. That run found a difference between the two readings of the packer
+(indices written as ``3'(lane - 1)`` keep the sign of the integer, which
+Yosys reads as a negative index), and every index of that kind now wraps
+with a modulo instead.
 
 Protocol models
 ---------------
