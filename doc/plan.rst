@@ -523,8 +523,10 @@ Top cells (own logic)                 18,000    156,084 (141,371         first t
                                                 without buffers)         synthesis
 Top cells (own logic)                 18,000    120,891 (about 109,600   commit 9586dc9
                                                 without 11,245 buffers)
-Top flops                             16,000    24,748, then 19,062      as above
-Top area with partitions and SRAMs    none      48,119 um2               commit 9586dc9
+Top cells (own logic)                 18,000    116,277 (about 105,500   top-place-1
+                                                without 10,754 buffers)
+Top flops                             16,000    24,748, then 19,287      as above
+Top area with partitions and SRAMs    none      47,701 um2               top-place-1
 ====================================  ========  =======================  =================
 
 Most of the partition is message storage that this specification fixes:
@@ -968,7 +970,7 @@ flow through placement of the partition.
 Measured figures
 ----------------
 
-Partition timing is at SS with ideal clocks, before the clock tree. Figures
+Timing is at SS with ideal clocks, before the clock tree. Figures
 that rest on the typical-only SRAM model stay estimates.
 
 =====================================  ==============  =============  ==========================  ===============
@@ -980,31 +982,37 @@ Partition SLVT share                   35% at most     none           17.6%     
 Partition setup WNS, ``clk_core``      positive        none           +155.8 ps                   part-place-1
 Partition setup WNS, ``lclk``          positive        none           +303.2 ps                   part-place-1
 Stall loop (gate enable) slack         positive        none           +817 ps or more             part-place-1
-Top cells (own logic)                  36,000 (limit)  18,000         about 109,600               9586dc9
-Top utilization                        52%             41%            not yet measured
+Top cells (own logic)                  36,000 (limit)  18,000         about 105,500               top-place-1
+Top utilization                        52% +- 3        41%            54.3%                       top-place-1
+Top setup WNS, ``clk_core``            positive        none           -298.3 ps (packer)          top-place-1
+Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +65.0 ps or more            top-place-1
+Top SLVT share                         35% at most     none           7.0%                        top-place-1
 Wires across the cut                   usable tracks   1,040          not yet measured
 ``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
 flops
 ``clk_core`` latency                   595 ps          400 ps         not yet measured
 Static IR, partition and top           0.6%, 2.4%      0.2%, none     not yet measured
-``workload`` ob and ib                 196 Gb/s        200 Gb/s       196.9, 196.9 Gb/s           9586dc9
-``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           9586dc9
-``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.0, 197.1 Gb/s           9586dc9
-``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.9, 197.8 Gb/s           9586dc9
-``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.3 to 49.5 Gb/s each,     9586dc9
-while link 0 is held                                                  148.3 Gb/s together
+``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           590eb34
+``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
+``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
+``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.2, 197.2 Gb/s           590eb34
+``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.7 Gb/s each,     590eb34
+while link 0 is held                                                  148.6 Gb/s together
 =====================================  ==============  =============  ==========================  ===============
 
 
 Open points
 ===========
 
-* The top's own logic counts about 110,000 cells without buffers against its
+* The top's own logic counts about 105,500 cells without buffers against its
   locked limit of 36,000 (the size check fails above 54,000). It must shrink
-  by half at least before the top can be signed off.
-* The flow stitches the top's own flops on chains 48 to 51 only, and its
-  constraints give port budgets to those four. Chains 52 to 67 are unused,
-  while 19,062 flops need all 20 chains of at most 1,000.
+  by half at least before the top can be signed off. One rework (unpacker,
+  packer, queues) took it from 141,371.
+* The top misses ``clk_core`` at placement by 298.3 ps in the packer (bank
+  read address into the shared Gray increment of the credit counters), 213.8
+  ps in the unpacker (registered read pointers into the head register) and
+  207.1 ps in the inbound fetch (the registered partition flush into every
+  sender's bank address), in top-place-1.
 * The clock trees, routing and parasitic extraction have not run at either
   level, so every latency, IR and routed timing figure is still an estimate.
 * A MARK that arrives when none is awaited has no effect.
