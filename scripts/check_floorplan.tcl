@@ -224,6 +224,26 @@ if {$supply_pins == 0} {
   pass "$supply_pins supply pin shapes on $supply_layers"
 }
 
+# Supplies: every supply pin of every instance is on a supply net
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  fail "[llength $unconnected] supply pins not on a supply net: [join [lrange $unconnected 0 9] {, }]"
+} else {
+  pass "every instance supply pin is on a supply net"
+}
+
 # Macros: placed and fixed inside the core, facing their pins as planned
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 foreach inst $macros {
