@@ -35,6 +35,11 @@ enable multiplexer. CHANNELS stays at 8 because each channel's inbound refill
 loop takes 7.5 link cycles a tick, so fewer than 8 channels cannot carry
 1-unit messages at the link rate.
 
+A supply check added later found 5,164 supply pins of placement and repair
+buffers on no net in this database (``check: FAIL  5164 supply pins not on a
+supply net``). A ``global_connect`` after detailed placement now joins them,
+and the check passes on the connected database.
+
 Not run: clock tree, routing, parasitics.
 
 .. image:: images/part_place_1.png
