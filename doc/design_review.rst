@@ -9,7 +9,7 @@ A to E came from a second reading of the changed plan. Nothing was simulated
 for them.
 
 Every test or run named below is part of the testbench (``+test=NAME``) or of
-the flow. All twelve testbench runs pass at commit 9586dc9, and the figures
+the flow. All twelve testbench runs pass at commit 590eb34, and the figures
 quoted in the table come from that commit unless another run is named. Rows
 10, 11 and 13 need a routed or globally routed top and wait for the first
 full pass of the flow, so they have not been checked. Row F was found while
@@ -72,7 +72,7 @@ the unpacker was reworked, after the review.
      - Per-channel host credit in CREDIT messages on ``m_axis``, mirrored in
        ``IB_FREE_g``. ``s_axis_tready`` falls only for a bounded bank
        conflict or a credit overrun.
-     - ``link_hold`` (links 1 to 3 at 148.3 Gb/s together, longest
+     - ``link_hold`` (links 1 to 3 at 148.6 Gb/s together, longest
        ``s_axis`` stall 1 cycle)
    * - 6
      - One whole message shifted per cycle: 3-unit messages give 136 Gb/s,
@@ -81,7 +81,7 @@ the unpacker was reworked, after the review.
      - The packer reads up to 4 words of a channel, several messages where
        they fit, drops pads and fills beats across message boundaries.
      - ``short_in_phase`` (1 and 2 units), ``long_messages`` (8 units),
-       ``workload`` (lengths 1 to 8 mixed, 196.9 Gb/s both ways)
+       ``workload`` (lengths 1 to 8 mixed, 197.3 Gb/s both ways)
    * - 7
      - A link reset in the middle of a message leaves the framer reading
        payload as a header, and every later boundary is wrong. A bad header
