@@ -72,7 +72,7 @@ set_output_delay {*}$setup_clock -min 0 $apb_outputs
 
 # Scan chains
 # Each partition's chains 0 and 1 hold its clk_core flops and chains 2 to 11 its lclk flops. The
-# top's own chains 48 to 50 hold clk_core flops and chain 51 the pclk flops, as the flow stitches
+# top's own chains 48 to 66 hold clk_core flops and chain 67 the pclk flops, as the flow stitches
 # them (MCE_SCAN_PLAN in the flow configuration). The ports sit on the west and east edges, up to
 # 300 um from the partition pins, so half of each period is left to the wiring.
 foreach link {0 1 2 3} {
