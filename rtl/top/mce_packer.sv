@@ -53,7 +53,9 @@ module mce_packer
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_gray;
-  logic [OB_CREDIT_BITS-1:0]            freed_next;
+  logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_count;
+  logic [GLOBAL_CHANNELS-1:0]           freed_hit;
+  logic [2:0]                           freed_words;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic [GLOBAL_CHANNELS-1:0]           available;
 
@@ -291,28 +293,36 @@ module mce_packer
     end
   end
 
-  // Count the freed words one cycle after the read, in Gray code, with one adder for all channels.
-  always_comb begin
-    logic [OB_CREDIT_BITS-1:0] count;
-    logic [OB_CREDIT_BITS-1:0] gray;
-    gray = pick_pointer(freed_gray, tag_channel[0]);
-    count[OB_CREDIT_BITS-1] = gray[OB_CREDIT_BITS-1];
-    for (int bit_index = OB_CREDIT_BITS - 2; bit_index >= 0; bit_index--) begin
-      count[bit_index] = count[bit_index+1] ^ gray[bit_index];
+  // Count the freed words of each channel in binary, two cycles after the read, and drive the Gray
+  // count from flops. A per-channel adder keeps the read tag off a shared select.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      freed_hit <= '0;
+    end else begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        freed_hit[channel] <= tag_count[0] != '0 && tag_channel[0] == channel_t'(channel);
+      end
     end
-    count = count + OB_CREDIT_BITS'(tag_count[0]);
-    freed_next = count ^ (count >> 1);
+  end
+
+  always_ff @(posedge clk_core) begin
+    freed_words <= tag_count[0];
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      freed_count <= '0;
       freed_gray <= '0;
     end else begin
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        logic [OB_CREDIT_BITS-1:0] count;
+        count = freed_count[channel] + OB_CREDIT_BITS'(freed_words);
         if (channel_flush[channel]) begin
+          freed_count[channel] <= '0;
           freed_gray[channel] <= '0;
-        end else if (tag_count[0] != '0 && tag_channel[0] == channel_t'(channel)) begin
-          freed_gray[channel] <= freed_next;
+        end else if (freed_hit[channel]) begin
+          freed_count[channel] <= count;
+          freed_gray[channel] <= count ^ (count >> 1);
         end
       end
     end
