@@ -42,8 +42,9 @@ Each figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_top SLVT share | at most 35% | 7.0% | top-place-1 |
 | Die outline | near 2:1, partitions along the north | 429.84 x 216.0 um (1.99:1) | top-place-1 |
 
-Open items stand in [signoff/pending](signoff/pending) and
-[tb/pending](tb/pending), each with its figure.
+Open items stand in [signoff/pending](signoff/pending) and in the open points
+of the specification. Commit 574f6bd registers the packer's credit path,
+which gains about 285 ps at synthesis; it has not been placed yet.
 
 ## Tools
 
@@ -53,7 +54,7 @@ The project needs these installed tools:
   verdict SIGNOFF PASS means signed off.
 - OpenROAD-flow-scripts with Yosys (and its built-in `read_slang`) and
   OpenROAD, and the ASAP7 platform that comes with it.
-- Verilator 5 for the testbench, and Icarus Verilog for four-state runs.
+- Verilator 5 for the testbench.
 - Rumur (Debian package `rumur`) and a C compiler for `make model`.
 
 ## Use
@@ -66,4 +67,6 @@ The project needs these installed tools:
 | `make part-place`, `make top-place` | Synthesis to global placement of each level |
 | `make lint` | Verilator lint of the whole design |
 
-Build results go to `build/`, which may be a link to a cache folder.
+Build results go to `build/`, which may be a link to a cache folder. CI
+(`.ci/run`) installs make, Python and git from Debian's packages and takes the
+tools above as installed on the machine.
