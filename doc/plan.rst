@@ -1012,7 +1012,9 @@ Open points
   read address into the shared Gray increment of the credit counters), 213.8
   ps in the unpacker (registered read pointers into the head register) and
   207.1 ps in the inbound fetch (the registered partition flush into every
-  sender's bank address), in top-place-1.
+  sender's bank address), in top-place-1. Commit 574f6bd registers the
+  packer's freed-word count ahead of the credit counters, which gains about
+  285 ps on that path at synthesis. It has not been placed yet.
 * The clock trees, routing and parasitic extraction have not run at either
   level, so every latency, IR and routed timing figure is still an estimate.
 * A MARK that arrives when none is awaited has no effect.
