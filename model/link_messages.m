@@ -119,7 +119,7 @@ var
   flush: boolean;
   top_saw_flush: boolean;
 
--- Helpers
+-- Shared procedures
 
 function running(): boolean;
 begin

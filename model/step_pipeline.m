@@ -84,7 +84,7 @@ var
   board_first: boolean;
   board_stalled: boolean;
 
--- Helpers
+-- Shared procedures
 
 function reply_pending(c: channel_t): boolean;
 begin
