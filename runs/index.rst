@@ -60,3 +60,13 @@ means that the stage was not reached.
      - \-
      - 16,702
      - top_place_1.rst
+   * - top-place-2
+     - 574f6bd
+     - detailed placement
+     - clk_core -193.4, lclk +60.8
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - 16,953
+     - top_place_2.rst
