@@ -104,9 +104,9 @@ Port                 Dir  Width  Clock         Meaning
                                                gate
 ``scan_mode``        in   1      static        test mode, bypasses every reset
                                                synchronizer
-``scan_in``          in   68     chain clock   [p x 12 +: 12] for partition p,
-                                               [67:48] for the top's own 20 chains
-``scan_out``         out  68     chain clock   as ``scan_in``
+``scan_in``          in   70     chain clock   [p x 12 +: 12] for partition p,
+                                               [69:48] for the top's own 22 chains
+``scan_out``         out  70     chain clock   as ``scan_in``
 ===================  ===  =====  ============  ==========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. Chains are stitched

@@ -803,10 +803,11 @@ runs in shift. The shift mode runs every clock at 10 ns with ``scan_en`` at
 
 A partition has 12 chains (2 on ``clk_core``, 10 on ``lclk``). part-place-1
 stitched its 10,464 scan flops into chains of 752 to 896 flops. The top has
-68 chain ports (``TOP_SCAN_CHAINS`` = 20): partition p uses ``scan_in`` and
-``scan_out`` [p x 12 +: 12], and the top's own chains use [67:48]. The top's
-19,062 flops at commit 9586dc9 fill its 20 chains to about 950 flops each
-(estimate).
+70 chain ports (``TOP_SCAN_CHAINS`` = 22): partition p uses ``scan_in`` and
+``scan_out`` [p x 12 +: 12], the top's ``clk_core`` flops use [68:48] and its
+``pclk`` flops use 69. The top's 19,040 ``clk_core`` flops in top-place-2
+overfilled nineteen chains, so there are now 21 of them, about 910 flops each
+at that count.
 
 
 Layers and power
@@ -1015,396 +1016,6 @@ Open points
   fetch (142.3 ps) and every input queue of the writer (129.4 ps). In
   top-place-1 the packer's credit path had missed by 298.3 ps; commit 574f6bd
   registered it.
-* The per-channel credit counts of commit 574f6bd raised the top's own
-  ``clk_core`` flops to 19,040, one or two more per chain than nineteen chains
-  of 1,000 hold. ``TOP_SCAN_CHAINS`` must grow to at least 21, with the scan
-  plan of the flow and the top's constraints.
-
-
-Clocking
-========
-
-=================  =====================  ========================  ==============
-Clock              Sinks                  Insertion budget          Skew
-=================  =====================  ========================  ==============
-``clk_core``       top flops and SRAMs,   die pin to partition pin  100 ps over
-                   partition core sides,  250 ps, partition         both levels
-                   trace stages           internal 150 ps
-``lclk0`` to       one partition each     die pin to partition pin  80 ps within a
-``lclk3``                                 20 ps, partition pin to   partition,
-                                          gate 220 ps, gate to      channel-clock
-                                          region flops 100 ps       flops included
-``pclk``           APB registers          300 ps                    50 ps (planned)
-=================  =====================  ========================  ==============
-
-Every sink of every clock is at most 595 ps from its die pin. The clock tree
-has not been built at either level, so every latency below is an estimate.
-
-``clk_core`` enters at x = 227.88 on the south edge, rises on its M7 tracks
-to the middle of the route band and splits west and east on its M6 tracks.
-Taps drop to each SRAM gap and rise to each partition's ``clk_core`` pin at
-x = 74.3, 176.7, 279.1 and 381.5. The two outer partitions are about 250 um
-of wire from the die pin and the two inner ones about 147 um. Every
-partition pin is balanced to 250 ps. The partition's own tree is fixed at
-hardening (150 ps), so the top balances its own sinks to 400 ps, which
-leaves 195 ps below the 595 ps limit.
-
-Each ``lclk<p>`` enters on the north edge straight above the ``lclk`` pin of
-``u_part<p>``, about 1 um from it. Inside the partition every regional gate
-gets 220 ps from the pin, the nearer ones through balance delay, so every
-channel-clock flop sees 20 + 220 + 100 = 340 ps from the die pin, 255 ps
-below the limit. A gate drives only the few channel-clock flops of its
-channel. The ungated ``lclk`` sinks are balanced to the mean arrival at the
-gated flops, 320 ps from the partition pin. The measured latencies are
-checked against these budgets at sign-off.
-
-Trunk plan
-----------
-
-Inside the partition (north up, coordinates in um from the die corner) the
-link I/O registers and framers fill a strip along the north edge above
-y = 112, and the crossing buffers and core-side registers a strip along the
-south edge below y = 20. The eight channel regions lie between them in two
-columns of four, 40.6 um wide, either side of a 16 um spine at x = 49.7 that
-holds the clock controller, the TX and RX datapaths and the credit counters.
-Each region is 23 um high. The ``lclk`` pin sits at the middle of the north
-edge. The trunk runs down the spine with four taps, at the heights of the
-region centroids, and each tap feeds the gates of the region to its west and
-to its east. Each gate stands at the centroid of its region.
-
-=======  ====================  ===========  ==============  ==============  ===============
-Channel  Gate location (x, y)  Spine tap    Pin to gate     Gate to flops   Die pin to flop
-=======  ====================  ===========  ==============  ==============  ===============
-0        (21.4, 100.5)         1            220 ps          100 ps          340 ps
-1        (21.4, 77.5)          2            220 ps          100 ps          340 ps
-2        (21.4, 54.5)          3            220 ps          100 ps          340 ps
-3        (21.4, 31.5)          4            220 ps          100 ps          340 ps
-4        (78.0, 100.5)         1            220 ps          100 ps          340 ps
-5        (78.0, 77.5)          2            220 ps          100 ps          340 ps
-6        (78.0, 54.5)          3            220 ps          100 ps          340 ps
-7        (78.0, 31.5)          4            220 ps          100 ps          340 ps
-=======  ====================  ===========  ==============  ==============  ===============
-
-The farthest gate is about 100 um of spine and 28 um of branch from the pin,
-which fits 220 ps on M5 with two buffer stages. The nearer gates take the
-same 220 ps through balance delay, so every channel clock arrives within the
-80 ps skew window. The placement does not yet fence the regions or fix the
-gates, so these locations and budgets are the plan that the clock tree step
-builds to; a project script will hold the routed partition to this table.
-
-``pclk`` enters on the west edge next to the APB block and feeds only that
-block, so its tree is small.
-
-Crossings
----------
-
-``lclk`` and ``clk_core`` meet only in the partition's crossing buffers,
-credit counters, configuration and status crossings. ``pclk`` and
-``clk_core`` meet only in the configuration and status handshakes at the top.
-Every crossing is a two-flop synchronizer chain (Gray counters, level
-handshakes, reset levels) or data qualified by one. Each is bounded with
-``set_max_delay -ignore_clock_latency`` of at most one ``clk_core`` period,
-with ``set_false_path -hold``. No clock groups and no blanket false paths are
-used.
-
-
-Timing budgets
-==============
-
-Targets are at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
-
-Stall loop
-----------
-
-The path from a channel-clock flop through the credit compare, the empty and
-full flags and the registered ``link_hold`` to its gate's enable must fit one
-link cycle. The gate sees its clock 100 ps before the flops that launch into
-it.
-
-=============================================  ======
-Item (SS, estimate)                            ps
-=============================================  ======
-Link period                                    1,280
-Setup uncertainty                              -38
-Skew within the partition's link domain        -80
-Gate to region flops                           -100
-Scan flop clock to Q                           -95
-Clock gate enable setup                        -110
-5% derate on the unshared clock latency        -17
-Logic budget                                   840
-=============================================  ======
-
-The decision takes registered inputs only. The gate enable of every channel
-is its own path group and must show positive setup slack at every corner.
-
-Ports of the top
-----------------
-
-Port budgets count from the mean clock arrival at the port registers. Every
-port is a plain flop at the pin, except ``m_axis_tready`` (section Packer).
-
-==============================  ==========  ============  ==========  =======
-Interface                       Edge        Clock         Outside     Inside
-==============================  ==========  ============  ==========  =======
-``link<p>_*``                   north       ``lclk<p>``   640 ps      602 ps
-``m_axis_*``, ``s_axis_*``      south       ``clk_core``  380 ps      533 ps
-``trace_in``, ``trace_out``     west, east  ``clk_core``  470 ps      443 ps
-``apb_*``                       west        ``pclk``      4 ns (40%)  5.96 ns
-==============================  ==========  ============  ==========  =======
-
-The inside figure is the period less the outside delay and the setup
-uncertainty. Stage 1 to stage 2 of the trace bus spans about 400 um in one
-``clk_core`` cycle.
-
-Ports of the partition
-----------------------
-
-Every port of the partition is registered at its pin.
-
-==================================  ============  ==================
-Ports                               Clock         Outside (in, out)
-==================================  ============  ==================
-``link_*``                          ``lclk``      680 ps
-``ob_*``, ``ib_*``, ``cfg_*``,      ``clk_core``  565 ps
-``sts_*``
-==================================  ============  ==================
-
-The link ports take the top's 640 ps plus 40 ps for the top's port buffer and
-the wire from the die pin down to the partition pin.
-
-Each core-side port is one register hop between the partition's pin register
-and a top register that is placed in the route band within 15 um of the pin.
-The partition keeps 40% of the 941 ps period (376 ps) for its register and
-up to 10 um of wire, so its constraints put 565 ps outside. The top takes the
-other 60% (565 ps), because its side also carries up to 100 ps of
-``clk_core`` skew between the levels and the longer wire in the band.
-
-
-Scan
-====
-
-Synthesis maps every flop to a cell with a scan twin, and the flow swaps it to
-``SDFH`` and stitches chains by location after global placement. A chain has
-one clock and at most 1,000 flops, and no chain ends on the first stage of a
-synchronizer. Reset synchronizers are bypassed by ``scan_mode``. Every
-regional gate's test enable is driven by ``scan_en``, so every channel clock
-runs in shift. The shift mode runs every clock at 10 ns with ``scan_en`` at
-1.
-
-A partition has 12 chains (2 on ``clk_core``, 10 on ``lclk``). part-place-1
-stitched its 10,464 scan flops into chains of 752 to 896 flops. The top has
-68 chain ports (``TOP_SCAN_CHAINS`` = 20): partition p uses ``scan_in`` and
-``scan_out`` [p x 12 +: 12], and the top's own chains use [67:48]. The top's
-19,062 flops at commit 9586dc9 fill its 20 chains to about 950 flops each
-(estimate).
-
-
-Layers and power
-================
-
-Partitions route on M1 to M6 and carry power on M1 rails and M5 and M6
-straps, with power pins on M6. The top routes signals up to M7 and carries
-power on M8 and M9 as well. M7 straps join the top to each partition's M6
-power pins. M5 straps cross every SRAM to reach its M4 rails.
-
-The static IR drop limit of 3% per rail is shared out as 0.6% inside a
-partition and 2.4% at the top, because the drops of the two levels add. A
-partition is fed at its own pins over its whole area and is estimated at
-about 0.2%. The SRAM row draws 16 x 3 mW = 48 mW in a strip along the south
-edge, the densest load of the top, so the top takes the larger share. M8 and
-M9 stay at full width over the SRAM row, and feed points sit above it.
-
-LVT is the main flavour, for flops, clock buffers and the port drivers. SLVT
-cells stay at or below 35% of the cells at each level.
-
-
-Verification
-============
-
-Testbench
----------
-
-The self-checking top-level testbench and its reference model are written
-from this specification, independently of the RTL, and check each partition
-where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. At commit 9586dc9 all twelve runs pass.
-
-==================  ==========================================================
-Run                 Content
-==================  ==========================================================
-``workload``        Lengths 1 to 8 mixed on every channel of every link, the
-                    host within its credit, the board answering every tick
-                    with a reply of the same length. Prints ``FIGURE
-                    ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
-                    links, at least 196 Gb/s each) and gives the activity
-                    for power.
-``short_in_phase``  1-unit messages on every channel, all starting in phase
-                    right after reset, then 2-unit messages. Both rates are
-                    checked both ways.
-``long_messages``   8-unit messages with the rate checked both ways, then a
-                    phase with random ``m_axis_tready`` that fills 16-beat
-                    bursts (at least 40 bursts of 15 or 16 beats).
-``core_reset``      ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
-                    cycles and half a cycle, with OP messages partly
-                    drained or partly received. RESTART and MARK, and an
-                    access on every port in the first cycle after reset.
-``link_reset``      Each ``rst_link<p>_n`` alone in mid-traffic with port
-                    registers full and messages staged in the packer while
-                    ``m_axis_tready`` is low. Staged messages arrive whole
-                    and in order, and no other message from before the
-                    reset is delivered after it. Reads and enable writes
-                    during a long reset, first-cycle accesses.
-``apb_reset``       ``presetn`` alone in mid-traffic, reload after an odd and
-                    an even number of writes, readback, first-cycle access.
-``link_hold``       A long ``link_hold`` on link 0 while the host sends to all
-                    32 channels. Links 1 to 3 keep their inbound rate.
-``tready_low``      ``m_axis_tready`` held low and released, then 8-unit
-                    messages with random ``tready`` in 16-beat bursts.
-                    Nothing is lost or duplicated.
-``framing_errors``  Malformed headers from the board, link reset pulses of
-                    half a cycle to 6 cycles at each word of a message, host
-                    bursts with malformed headers, a new ``tuser`` inside a
-                    message and a message past ``tlast``, then recovery.
-``round_trips``     100 request and reply round trips on one channel and on
-                    all. The first message to an idle channel steps. A
-                    channel whose reply is withheld holds its messages while
-                    the others keep stepping.
-``credit_restart``  Host credit across link and core resets: credit of
-                    discarded words returned, RESTART and MARK, the first
-                    burst after a core reset accepted.
-``trace_config``    Trace latency of exactly 2 cycles, channel enables,
-                    disabled channels never step, a host credit overrun,
-                    APB error responses.
-==================  ==========================================================
-
-A reset pulse of half a cycle covers no clock edge. The reference model
-skips its check at the one edge that ends such a pulse, because the design
-may take either state there.
-
-The testbench has these known limits:
-
-* The host model picks channels round-robin, so the bank conflicts of the
-  unpacker under random channels are not exercised.
-* The board always answers at once. A slow board is modelled only through
-  the withheld reply.
-* For 300 ns after each reset, new messages may be lost without failing the
-  run.
-* The first access after ``presetn`` and after a core reset is accepted with
-  either outcome, as long as it is consistent.
-* The starved outbound credit of review finding 4 cannot be produced from the
-  ports, so the withheld reply stands in for it.
-
-Mutant check
-------------
-
-The sign-off mutant check inserts faults into the RTL as Yosys reads it and
-runs the testbench against each. At commit 590eb34 it catches 28 of 30
-mutants and 18 of 20 control mutants, against thresholds of 85% and 70%.
-These survive:
-
-===================================  ==========================================
-Mutant                               Why no test at the ports catches it yet
-===================================  ==========================================
-``mce_ib_fetch`` line 105, bank      a bank read granted to a partition without
-request stuck at 1                   a request reads a word nobody uses, unless
-                                     it displaces a real request; no run
-                                     produces that collision yet
-``mce_ib_fill`` line 101,            it acts only before the first inbound word
-``fill_write`` inverted              of a link, and the slot is written again
-                                     before it is marked full
-``mce_ib_fill`` line 91, ``stray``   a foreign word inside a message needs a
-stuck at 0                           flush, which resets the crossing first
-``mce_ib_sender`` line 179,          it only moves the round-robin start of
-``pick_last[1]`` stuck at 1          partition 0's fetch, which keeps every
-                                     channel's order and rate
-===================================  ==========================================
-
-The check first runs the bench on the RTL as Yosys reads it, without a
-mutant. That run found a difference between the two readings of the packer
-(indices written as ``3'(lane - 1)`` keep the sign of the integer, which
-Yosys reads as a negative index), and every index of that kind now wraps
-with a modulo instead.
-
-Protocol models
----------------
-
-Two Murphi models in ``model/`` check the link protocol at the smallest size
-at which requests collide: the message and credit protocol of one link with
-two channels, and the clock controller's step pipeline cycle by cycle. Run
-them with ``make model``, outside CI. Both finish with no error. The message
-model found three faults of the core reset, and the rules in section Core
-reset are their fixes. The decisions taken while writing them are stated in
-sections What a tick hands over, Board contract and Link reset. What each
-model leaves out is listed in *Toulouse-MCE Protocol Models*.
-
-Sign-off
---------
-
-Sign-off is the installed ``signoff`` command with one configuration per
-level (``signoff run signoff/mce_part.toml`` and ``signoff run
-signoff/mce_top.toml``). ``make signoff`` rebuilds both levels from a clean
-checkout and runs it with the project's own scripts:
-
-* a scan shift simulation through every chain
-* a four-state Icarus run in which no control output is unknown after reset
-* flat timing across the hierarchy
-* insertion delay and skew per clock, held against the clocking budgets
-* utilization and SLVT share at each level
-* ``scripts/check_floorplan``, which runs in CI after global placement and
-  holds the placed design to utilization, keep-outs, pin sides, macro
-  orientation, scan chains and routing layers.
-
-CI runs the bench, the mutant check, the early sign-off of each level and the
-flow through placement of the partition.
-
-Measured figures
-----------------
-
-Timing is at SS with ideal clocks, before the clock tree. Figures
-that rest on the typical-only SRAM model stay estimates.
-
-=====================================  ==============  =============  ==========================  ===============
-Figure                                 Target          Estimate       Measured                    Run or commit
-=====================================  ==============  =============  ==========================  ===============
-Partition cells, placed                52,000 (limit)  26,000         43,724                      part-place-1
-Partition utilization                  58% +- 3        58%            56.9%                       part-place-1
-Partition SLVT share                   35% at most     none           17.6%                       part-place-1
-Partition setup WNS, ``clk_core``      positive        none           +155.8 ps                   part-place-1
-Partition setup WNS, ``lclk``          positive        none           +303.2 ps                   part-place-1
-Stall loop (gate enable) slack         positive        none           +817 ps or more             part-place-1
-Top cells (own logic)                  36,000 (limit)  18,000         about 105,500               top-place-1
-Top utilization                        52% +- 3        41%            54.3%                       top-place-1
-Top setup WNS, ``clk_core``            positive        none           -193.4 ps (unpacker)        top-place-2
-Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +65.0 ps or more            top-place-1
-Top SLVT share                         35% at most     none           7.0%                        top-place-1
-Wires across the cut                   usable tracks   1,040          not yet measured
-``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
-flops
-``clk_core`` latency                   595 ps          400 ps         not yet measured
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     not yet measured
-``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           590eb34
-``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
-``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
-``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.2, 197.2 Gb/s           590eb34
-``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.7 Gb/s each,     590eb34
-while link 0 is held                                                  148.6 Gb/s together
-=====================================  ==============  =============  ==========================  ===============
-
-
-Open points
-===========
-
-* The top's own logic counts about 105,500 cells without buffers against its
-  locked limit of 36,000 (the size check fails above 54,000). It must shrink
-  by half at least before the top can be signed off. One rework (unpacker,
-  packer, queues) took it from 141,371.
-* The top misses ``clk_core`` at placement by 298.3 ps in the packer (bank
-  read address into the shared Gray increment of the credit counters), 213.8
-  ps in the unpacker (registered read pointers into the head register) and
-  207.1 ps in the inbound fetch (the registered partition flush into every
-  sender's bank address), in top-place-1. Commit 574f6bd registers the
-  packer's freed-word count ahead of the credit counters, which gains about
-  285 ps on that path at synthesis. It has not been placed yet.
 * The clock trees, routing and parasitic extraction have not run at either
   level, so every latency, IR and routed timing figure is still an estimate.
 * A MARK that arrives when none is awaited has no effect.

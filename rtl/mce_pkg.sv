@@ -63,7 +63,7 @@ package mce_pkg;
 
   // scan chains
   localparam int PART_SCAN_CHAINS = 12;
-  localparam int TOP_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = 22;
   localparam int SCAN_CHAINS = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

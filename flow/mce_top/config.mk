@@ -77,7 +77,7 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(MCE_SCRIPTS)/release_trunk.tcl
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
-export MCE_SCAN_PLAN = clk_core:48-66 pclk:67-67
+export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
 export MCE_SCAN_MAX_FLOPS = 1000
 export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 
