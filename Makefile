@@ -6,7 +6,7 @@ SIGNOFF_CORES ?= 8
 
 RTL_FILES := rtl/mce_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/part/*.sv) rtl/mce_part.sv $(wildcard rtl/top/*.sv) rtl/mce_top.sv
 
-.PHONY: help lint bench model ci ci-part-early ci-top-early
+.PHONY: help lint bench model ci signoff ci-part-early ci-top-early
 
 help:
 	@echo "targets: lint bench model ci part-synth part-place top-synth top-place"
@@ -28,6 +28,10 @@ model:
 # the checks that CI runs on every landing
 ci:
 	bash scripts/ci.sh
+
+# both levels to GDS and hand-off views, sign-off of both, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 include flow/flow.mk
 

@@ -675,32 +675,38 @@ Inside the partition (north up, coordinates in um from the die corner) the
 link I/O registers and framers fill a strip along the north edge above
 y = 112, and the crossing buffers and core-side registers a strip along the
 south edge below y = 20. The eight channel regions lie between them in two
-columns of four, 40.6 um wide, either side of a 16 um spine at x = 49.7 that
-holds the clock controller, the TX and RX datapaths and the credit counters.
-Each region is 23 um high. The ``lclk`` pin sits at the middle of the north
-edge. The trunk runs down the spine with four taps, at the heights of the
-region centroids, and each tap feeds the gates of the region to its west and
-to its east. Each gate stands at the centroid of its region.
+columns of four, 40.6 um wide, either side of a spine that holds the clock
+controller, the TX and RX datapaths and the credit counters. The ``lclk`` pin
+sits at the middle of the north edge.
 
-=======  ====================  ===========  ==============  ==============  ===============
-Channel  Gate location (x, y)  Spine tap    Pin to gate     Gate to flops   Die pin to flop
-=======  ====================  ===========  ==============  ==============  ===============
-0        (21.4, 100.5)         1            220 ps          100 ps          340 ps
-1        (21.4, 77.5)          2            220 ps          100 ps          340 ps
-2        (21.4, 54.5)          3            220 ps          100 ps          340 ps
-3        (21.4, 31.5)          4            220 ps          100 ps          340 ps
-4        (78.0, 100.5)         1            220 ps          100 ps          340 ps
-5        (78.0, 77.5)          2            220 ps          100 ps          340 ps
-6        (78.0, 54.5)          3            220 ps          100 ps          340 ps
-7        (78.0, 31.5)          4            220 ps          100 ps          340 ps
-=======  ====================  ===========  ==============  ==============  ===============
+The ungated ``lclk`` flops of the regions, the framers and the crossing
+buffers take the stock clock tree from the pin. A regional gate drives only
+the two hand-over flops of its channel (the inbound read pointer flag and the
+reply toggle), and placement puts those beside the clock controller on the
+spine, because the step decision reads them. Each gate therefore stands with
+its two flops in one column on the spine, in channel order, and the clock
+tree step fixes it there before the tree is built (``MCE_GATE_PLAN`` in the
+partition's flow configuration). The gates hang on a short branch of their
+own from the pin.
 
-The farthest gate is about 100 um of spine and 28 um of branch from the pin,
-which fits 220 ps on M5 with two buffer stages. The nearer gates take the
-same 220 ps through balance delay, so every channel clock arrives within the
-80 ps skew window. The placement does not yet fence the regions or fix the
-gates, so these locations and budgets are the plan that the clock tree step
-builds to; a project script will hold the routed partition to this table.
+=======  ====================  ==============  ==============  ===============
+Channel  Gate location (x, y)  Pin to gate     Gate to flops   Die pin to flop
+=======  ====================  ==============  ==============  ===============
+0        (40.5, 33.5)          220 ps          100 ps          340 ps
+1        (40.5, 36.2)          220 ps          100 ps          340 ps
+2        (40.5, 38.9)          220 ps          100 ps          340 ps
+3        (40.5, 41.6)          220 ps          100 ps          340 ps
+4        (40.5, 44.3)          220 ps          100 ps          340 ps
+5        (40.5, 47.0)          220 ps          100 ps          340 ps
+6        (40.5, 49.7)          220 ps          100 ps          340 ps
+7        (40.5, 52.4)          220 ps          100 ps          340 ps
+=======  ====================  ==============  ==============  ===============
+
+The budgets are upper limits at SS. The gates' branch is shorter than the
+register tree, so the channel clocks can arrive ahead of the ungated flops;
+the 80 ps skew window over all ``lclk`` sinks, channel-clock flops included,
+bounds that. Part-place-1 had left the gates and their flops at x = 39 to 41,
+y = 33 to 53, so the column costs no more than 20 um of wire to any of them.
 
 ``pclk`` enters on the west edge next to the APB block and feeds only that
 block, so its tree is small.

@@ -11,17 +11,23 @@ FLOW_VARIANT ?= base
 # DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# Each level can run as a variant of its own (PART_VARIANT, TOP_VARIANT)
+PART_VARIANT ?= $(FLOW_VARIANT)
+TOP_VARIANT ?= $(FLOW_VARIANT)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)"
-ORFS_PART = $(ORFS) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_part/config.mk
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_top/config.mk MCE_VIEWS_DIR=$(VIEWS_DIR)
+	WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_PART = $(ORFS) FLOW_VARIANT=$(PART_VARIANT) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_part/config.mk
+ORFS_TOP = $(ORFS) FLOW_VARIANT=$(TOP_VARIANT) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_top/config.mk \
+	MCE_VIEWS_DIR=$(VIEWS_DIR)
 
-PART_RESULTS = $(WORK_HOME)/results/asap7/mce_part/$(FLOW_VARIANT)
-TOP_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(FLOW_VARIANT)
+PART_RESULTS = $(WORK_HOME)/results/asap7/mce_part/$(PART_VARIANT)
+TOP_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(TOP_VARIANT)
 
-.PHONY: part-synth part-floorplan part-place part-check part-timing part-views part-early
-.PHONY: top-synth top-floorplan top-place top-check top-timing top-early top-early-netlist
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final
+.PHONY: part-check part-timing part-views part-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-check top-timing top-views top-early top-early-netlist handoff
 .PHONY: flow-place flow-check clean-part clean-top
 
 # Partition
@@ -34,6 +40,15 @@ part-floorplan: part-synth
 part-place: part-floorplan
 	$(ORFS_PART) place
 
+part-cts: part-place
+	$(ORFS_PART) cts
+
+part-route: part-cts
+	$(ORFS_PART) route
+
+part-final: part-route
+	$(ORFS_PART) finish
+
 part-check: part-place
 	$(ORFS_PART) run RUN_SCRIPT=$(MCE_ROOT)/scripts/check_floorplan.tcl \
 		MCE_CHECK_ODB=$(PART_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan
@@ -43,21 +58,29 @@ part-timing: part-place
 		MCE_REPORT_ODB=$(PART_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=report_placed
 
 # Write the abstract, one corner a session, so that each view keeps its own clock to output.
-# The views are rewritten only when the placement is newer, so that the top is not synthesized
-# again for nothing.
+# The top reads the routed partition's views, or those of its placement where a run has no time
+# to route it (PART_VIEW_STAGE = 3_place). The views are rewritten only when that database is
+# newer, so that the top is not synthesized again for nothing.
+PART_VIEW_STAGE ?= 6_final
+PART_VIEW_ODB = $(PART_RESULTS)/$(PART_VIEW_STAGE).odb
 PART_VIEW_LIB = $(VIEWS_DIR)/mce_part_ss.lib
 
-part-views: part-place
+part-views: $(if $(filter 3_place,$(PART_VIEW_STAGE)),part-place,part-final)
 	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk $(PART_VIEW_LIB)
 
-$(PART_VIEW_LIB): $(PART_RESULTS)/3_place.odb
+$(PART_VIEW_LIB): $(PART_VIEW_ODB)
 	mkdir -p $(VIEWS_DIR)
 	for corner in SS TT FF; do \
 		$(ORFS_PART) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \
 			MCE_VIEW_CORNER=$$corner MCE_VIEWS_DIR=$(VIEWS_DIR) \
-			MCE_VIEW_ODB=$(PART_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=write_views_$$corner \
+			MCE_VIEW_ODB=$(PART_VIEW_ODB) RUN_LOG_NAME_STEM=write_views_$$corner \
 			|| exit 1; \
 	done
+	if [ "$(PART_VIEW_STAGE)" = 6_final ]; then \
+		for kind in v spef sdc gds; do \
+			cp $(PART_RESULTS)/6_final.$$kind $(VIEWS_DIR)/mce_part.$$kind || exit 1; \
+		done; \
+	fi
 
 part-early: part-place
 	cd $(MCE_ROOT) && signoff run signoff/mce_part.toml --early $(PART_RESULTS)/3_place.odb
@@ -72,6 +95,15 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
+top-cts: top-place
+	$(ORFS_TOP) cts
+
+top-route: top-cts
+	$(ORFS_TOP) route
+
+top-final: top-route
+	$(ORFS_TOP) finish
+
 top-check: top-place
 	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/scripts/check_floorplan.tcl \
 		MCE_CHECK_ODB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan
@@ -79,6 +111,27 @@ top-check: top-place
 top-timing: top-place
 	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/report_placed.tcl \
 		MCE_REPORT_ODB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=report_placed
+
+# Hand-off views of the top, from its routed database
+TOP_VIEWS_DIR ?= $(MCE_ROOT)/build/handoff/mce_top
+
+top-views: top-final
+	mkdir -p $(TOP_VIEWS_DIR)
+	for corner in SS TT FF; do \
+		$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \
+			MCE_VIEW_CORNER=$$corner MCE_VIEWS_DIR=$(TOP_VIEWS_DIR) MCE_PART_VIEWS_DIR=$(VIEWS_DIR) \
+			MCE_VIEW_ODB=$(TOP_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=write_views_$$corner \
+			|| exit 1; \
+	done
+	for kind in v spef sdc gds; do \
+		cp $(TOP_RESULTS)/6_final.$$kind $(TOP_VIEWS_DIR)/mce_top.$$kind || exit 1; \
+	done
+
+# Hand-off views of both levels: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC
+handoff: part-views top-views
+	mkdir -p $(MCE_ROOT)/build/handoff/mce_part
+	cp $(VIEWS_DIR)/mce_part.* $(VIEWS_DIR)/mce_part_*.lib $(MCE_ROOT)/build/handoff/mce_part/
+	ls -l $(MCE_ROOT)/build/handoff/*
 
 top-early: top-place
 	cd $(MCE_ROOT) && signoff run signoff/mce_top.toml --early $(TOP_RESULTS)/3_place.odb

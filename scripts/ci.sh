@@ -7,27 +7,7 @@ cd "$(dirname "$0")/.."
 CORES=${CI_CORES:-8}
 OUT=build/ci
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
-
-# run one step and keep its log
-step() {
-  local name=$1
-  shift
-  local log="$OUT/$name.log"
-  local start=$SECONDS
-  echo "== $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   $name passed in $((SECONDS - start)) s"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-    tail -n 30 "$log" | sed 's/^/   | /'
-  fi
-}
+source scripts/steps.sh
 
 # check that the tools are installed
 step tools bash -c 'for tool in signoff verilator yosys openroad make python3; do command -v $tool || { echo "missing: $tool"; exit 1; }; done'
@@ -41,8 +21,6 @@ step part_check make part-check NUM_CORES="$CORES"
 
 # constraints and taps of each level before routing: the placed partition, the synthesized top
 step part_early make ci-part-early
-step top_early make ci-top-early NUM_CORES="$CORES"
+step top_early make ci-top-early NUM_CORES="$CORES" PART_VIEW_STAGE=3_place
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish

@@ -70,5 +70,16 @@ export MCE_TARGET_UTIL = 58
 export MCE_TARGET_UTIL_TOLERANCE = 3
 export MCE_TARGET_ASPECT =
 
+# Clock tree
+# Each regional gate drives only the two hand-over flops of its channel, which
+# placement puts beside the clock controller, so the gates stand in one column
+# on the spine in channel order (x:y in um, the trunk plan's table).
+export MCE_GATE_PLAN = 0:40.5:33.5 1:40.5:36.2 2:40.5:38.9 3:40.5:41.6 \
+                       4:40.5:44.3 5:40.5:47.0 6:40.5:49.7 7:40.5:52.4
+export PRE_CTS_TCL = $(MCE_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
 # Hand-off
 export SKIP_REPORT_METRICS = 1

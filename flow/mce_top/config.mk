@@ -73,8 +73,14 @@ export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
-# Clock tree: free the trunk tracks that the floorplan reserved
-export PRE_CTS_TCL = $(MCE_SCRIPTS)/release_trunk.tcl
+# Clock tree
+# The trunk tracks that the floorplan reserved are freed, and the SRAM clock
+# pins go on the register tree's leaves after the tree is built. The partitions'
+# clk_core pins enter as macro sinks with their views' internal latency.
+export PRE_CTS_TCL = $(MCE_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69

@@ -1,15 +1,25 @@
-# Partition abstract, one corner a session
+# Abstract and timing view, one corner a session
 
 set corner $::env(MCE_VIEW_CORNER)
 set views $::env(MCE_VIEWS_DIR)
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
-# Read this corner's cells and the placed or routed partition
+# Read this corner's cells, the top's macros and the placed or routed level
 foreach library $::env($libraries) {
   read_liberty $library
 }
+if {$::env(MCE_LEVEL) eq "top"} {
+  read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty $::env(MCE_PART_VIEWS_DIR)/mce_part_[string tolower $corner].lib
+}
 read_db $::env(MCE_VIEW_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Count the port budgets from the built tree, once there is one
+set stage [lindex [split [file tail $::env(MCE_VIEW_ODB)] _] 0]
+if {$stage >= 4} {
+  set ::clock_tree_built 1
+}
 
 # Read the functional constraints without port drivers. A driving cell on the clock ports would
 # be counted into every arc of the model, which hides hold at the top.
@@ -29,14 +39,15 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
-# The model carries only the partition's own clock latency
+# The model carries only the level's own clock latency
 set_clock_latency -source 0 [all_clocks]
+set design $::env(DESIGN_NAME)
 set name [string tolower $corner]
-write_timing_model -library_name mce_part_$name -cell_name mce_part $views/mce_part_$name.lib
-puts "views: wrote $views/mce_part_$name.lib"
+write_timing_model -library_name ${design}_$name -cell_name $design $views/${design}_$name.lib
+puts "views: wrote $views/${design}_$name.lib"
 
 # Write the abstract once, with the slow corner
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/mce_part.lef
-  puts "views: wrote $views/mce_part.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  puts "views: wrote $views/$design.lef"
 }

@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# Sign-off of both levels
+
+set -u
+cd "$(dirname "$0")/.."
+
+CORES=${SIGNOFF_CORES:-8}
+OUT=build/signoff_steps
+mkdir -p "$OUT"
+source scripts/steps.sh
+
+# build both levels to GDS with their hand-off views
+step handoff make handoff NUM_CORES="$CORES"
+
+# sign off each level in both modes
+step signoff_part signoff run signoff/mce_part.toml -j "$CORES"
+step signoff_top signoff run signoff/mce_top.toml -j "$CORES"
+grep -h "^SIGNOFF" "$OUT"/signoff_part.log "$OUT"/signoff_top.log
+
+# run the project's own checks on the final databases
+step reset_xcheck make reset-xcheck
+step scan_flush make scan-flush
+step physical_part make physical-part
+step physical_top make physical-top
+step flat_timing make flat-timing
+
+finish
