@@ -43,8 +43,12 @@ module mce_unpacker
   localparam int INPUT_DEPTH = 3;
   localparam int COMMIT_DELAY = 1;
 
+  // Free words are kept up to 15, above the 9 words that one beat can ask of a channel.
+  localparam int FREE_BITS = 4;
+
   typedef logic [FIFO_POINTER_BITS-1:0] pointer_t;
   typedef logic [CHANNEL_INDEX_BITS-1:0] channel_t;
+  typedef logic [FREE_BITS-1:0] free_t;
   typedef logic [AXIS_UNITS-1:0][UNIT_BITS-1:0] beat_t;
 
   // parsed beat waiting for its FIFO space
@@ -113,6 +117,8 @@ module mce_unpacker
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer_copy;
   pointer_t [GLOBAL_CHANNELS-1:0]       channel_used;
+  free_t [GLOBAL_CHANNELS-1:0]          channel_free;
+  free_t [GLOBAL_CHANNELS-1:0]          free_keep;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic                                 continue_flush;
@@ -124,6 +130,9 @@ module mce_unpacker
   pointer_t [MESSAGES-1:0]              message_need;
   pointer_t [MESSAGES-1:0]              message_base;
   pointer_t [MESSAGES-1:0]              message_end;
+  logic [MESSAGES-1:0]                  message_last;
+  free_t [MESSAGES-1:0]                 message_free_after;
+  free_t                                open_free;
   logic                                 alloc_stall;
   logic                                 alloc_take;
   logic                                 overrun_counted;
@@ -162,6 +171,18 @@ module mce_unpacker
 
   // commit delay
   record_t [COMMIT_DELAY-1:0][MESSAGES-1:0] delay_record;
+
+  // cap the free words of a channel
+  function automatic free_t free_of(input logic [6:0] used);
+    logic [6:0] free;
+    free = 7'(FIFO_WORDS) - used;
+    if (used >= 7'(FIFO_WORDS)) begin
+      free = '0;
+    end else if (free > 7'((1 << FREE_BITS) - 1)) begin
+      free = 7'((1 << FREE_BITS) - 1);
+    end
+    return free_t'(free);
+  endfunction
 
   // unpack the pointer vectors
   always_comb begin
@@ -321,10 +342,11 @@ module mce_unpacker
     read_pointer_copy <= read_pointer;
   end
 
-  // measure the used words of every channel in parallel
+  // measure the used and free words of every channel in parallel
   always_comb begin
     for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
       channel_used[channel] = write_pointer[channel] - read_pointer_copy[channel];
+      free_keep[channel] = free_of(7'(channel_used[channel]));
     end
   end
 
@@ -351,16 +373,19 @@ module mce_unpacker
       channel_t channel;
       pointer_t start;
       pointer_t used;
+      free_t    free;
       channel = head.message_channel[message];
       message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel];
 
-      // select the channel's pointer and fill by its one-hot code
+      // select the channel's pointer, fill and free words by its one-hot code
       start = '0;
       used = '0;
+      free = '0;
       for (int select = 0; select < GLOBAL_CHANNELS; select++) begin
         if (head_channel_hot[message][select]) begin
           start = start | write_pointer[select];
           used = used | channel_used[select];
+          free = free | channel_free[select];
         end
       end
 
@@ -368,16 +393,55 @@ module mce_unpacker
       if (abort_rollback && channel == open_channel) begin
         start = open_base;
         used = open_used;
+        free = open_free;
       end
 
       // place the message behind earlier ones of its channel in this beat
       message_used[message] = used;
       message_base[message] = start + message_offset[message];
       message_end[message] = start + message_need[message];
+      message_free_after[message] = free_of(7'(used) + 7'(message_need[message]));
 
-      // check the credit against a limit formed beside the select
-      if (message_write[message] && 7'(used) > 7'(FIFO_WORDS) - 7'(message_need[message])) begin
+      // check the credit against the registered free words
+      if (message_write[message] && message_need[message] > pointer_t'(free)) begin
         alloc_stall = 1'b1;
+      end
+    end
+  end
+
+  assign open_free = free_of(7'(open_used));
+
+  // find the last message of each channel in the beat
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      message_last[message] = 1'b1;
+      for (int later = message + 1; later < MESSAGES; later++) begin
+        if (head_shared[later][message] && head.message_valid[later] && head.message_data[later]) begin
+          message_last[message] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Keep the free words of every channel in flops, so that the credit check needs no subtraction
+  // behind the pointers. Both outcomes of the take are formed ahead and the take only selects.
+  // The copy lags the read pointers by two cycles, which only makes the check stricter.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      channel_free <= '1;
+    end else begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        channel_free[channel] <= free_keep[channel];
+        if (alloc_take && !channel_flush[channel]) begin
+          if (abort_rollback && channel_t'(channel) == open_channel) begin
+            channel_free[channel] <= open_free;
+          end
+          for (int message = 0; message < MESSAGES; message++) begin
+            if (message_write[message] && message_last[message] && head_channel_hot[message][channel]) begin
+              channel_free[channel] <= message_free_after[message];
+            end
+          end
+        end
       end
     end
   end
