@@ -15,7 +15,9 @@ module mce_pack_beat
   input  logic [3:0]                    complete_count,
   input  logic                          unit_end,
   input  logic                          cut,
-  output logic [$clog2(2*STAGE_UNITS)-1:0] released_units,
+  output logic [$clog2(2*STAGE_UNITS)-1:0] cut_units,
+  output logic [3:0]                    load_units,
+  output logic                          load,
 
   // host stream
   output logic [AXIS_BITS-1:0]          m_axis_tdata,
@@ -206,16 +208,17 @@ module mce_pack_beat
   // The pin drives the load enable, because a registered tready cannot tell in time whether the beat left.
   assign beat_load = beat_ready && (!m_axis_tvalid || m_axis_tready);
 
-  // return staging room to the read side
+  // Return staging room to the read side as two parts, so that the read side adds both ahead and
+  // tready only selects the sum.
   always_comb begin
-    released_units = '0;
-    if (beat_load) begin
-      released_units = position_t'(take);
-    end
+    cut_units = '0;
     if (cut) begin
-      released_units = released_units + distance(tail, complete_tail);
+      cut_units = distance(tail, complete_tail);
     end
   end
+
+  assign load_units = take;
+  assign load = beat_load;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -123,7 +123,10 @@ module mce_packer
   logic                                 unit_end;
   logic                                 unit_cut;
   logic [2:0]                           unit_words;
-  logic [FREE_BITS-1:0]                 released_units;
+  logic [FREE_BITS-1:0]                 cut_units;
+  logic [3:0]                           load_units;
+  logic                                 beat_load;
+  logic [FREE_BITS-1:0]                 free_kept;
 
   // pick one pointer by channel
   function automatic pointer_t pick_pointer(
@@ -346,14 +349,19 @@ module mce_packer
   end
 
   // Reserve two units for every word read, so that a stalled host never overflows the staging.
-  // Pads, cut units and sent units are given back.
+  // Pads, cut units and sent units are given back. The count is formed with and without the sent
+  // beat, so that m_axis_tready only selects between the two.
+  assign free_kept = free_units - FREE_BITS'({issue_count + 3'(issue_inject), 1'b0})
+                   + FREE_BITS'({unit_words, 1'b0})
+                   - FREE_BITS'(unit_count) + cut_units;
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       free_units <= FREE_BITS'(STAGE_UNITS);
+    end else if (beat_load) begin
+      free_units <= free_kept + FREE_BITS'(load_units);
     end else begin
-      free_units <= free_units - FREE_BITS'({issue_count + 3'(issue_inject), 1'b0})
-                  + FREE_BITS'({unit_words, 1'b0})
-                  - FREE_BITS'(unit_count) + released_units;
+      free_units <= free_kept;
     end
   end
 
@@ -458,7 +466,9 @@ module mce_packer
     .complete_count (complete_count),
     .unit_end       (unit_end),
     .cut            (unit_cut),
-    .released_units (released_units),
+    .cut_units      (cut_units),
+    .load_units     (load_units),
+    .load           (beat_load),
     .m_axis_tdata   (m_axis_tdata),
     .m_axis_tkeep   (m_axis_tkeep),
     .m_axis_tlast   (m_axis_tlast),
