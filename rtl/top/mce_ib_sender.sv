@@ -41,6 +41,8 @@ module mce_ib_sender
   localparam int GLOBAL_INDEX_BITS = $clog2(GLOBAL_CHANNELS);
   localparam int STAGES = 3;
 
+  logic                                        flush_local;
+  logic [CHANNELS-1:0][1:0]                    ib_free_local;
   logic                                        ready_q;
   logic [CHANNELS-1:0][SLOT_COUNT_BITS-1:0]    slot_gray_q;
   logic [CHANNELS-1:0][SLOT_COUNT_BITS-1:0]    slot_freed;
@@ -139,6 +141,22 @@ module mce_ib_sender
     return BANK_ADDR_BITS'((FIRST_CHANNEL + int'(channel)) * ROWS_PER_CHANNEL + int'(lap_row));
   endfunction
 
+  // Register the flush beside the sender, with the free slots that it loads, so that the pair
+  // keeps its alignment. The keep attribute stops synthesis from merging this copy with the
+  // writer's, which would bring back one flop driving both units across the die.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_local <= 1'b1;
+    end else begin
+      flush_local <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ib_free_local <= ib_free;
+  end
+
   // register the partition's ready and slot counters
   always_ff @(posedge clk) begin
     ready_q <= ib_ready;
@@ -156,7 +174,7 @@ module mce_ib_sender
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n || flush) begin
+      if (!rst_n || flush_local) begin
         slot_open[c] <= 1'b0;
       end else begin
         slot_open[c] <= sent[c] - slot_freed[c] < SLOT_COUNT_BITS'(IB_SLOTS);
@@ -167,7 +185,7 @@ module mce_ib_sender
   // pick the next message to send
   assign eligible = header_valid & slot_open;
   assign {pick_found, pick_channel} = first_after(eligible, pick_last);
-  assign pick = pick_found && !active && ready_q && !flush;
+  assign pick = pick_found && !active && ready_q && !flush_local;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_length
     assign header_length[c] = header_word[c][HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
@@ -186,11 +204,11 @@ module mce_ib_sender
 
   // Read the rest of the picked message. The unpacker commits whole messages, so every word of a
   // message whose header was fetched is already committed and the engine need not check it.
-  assign data_request = active && ready_q && !flush;
+  assign data_request = active && ready_q && !flush_local;
   assign data_granted = data_request && req_granted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       active <= 1'b0;
     end else if (pick) begin
       active <= pick_words > WORD_COUNT_BITS'(1);
@@ -228,10 +246,10 @@ module mce_ib_sender
 
   assign {candidate_found, candidate_next} = first_after(need, candidate_last);
   assign candidate_ptr = (FIFO_POINTER_BITS-1)'(read_ptr[candidate_next]);
-  assign prefetch_granted = candidate_valid && !data_request && req_granted && !flush;
+  assign prefetch_granted = candidate_valid && !data_request && req_granted && !flush_local;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       candidate_valid <= 1'b0;
     end else if (!candidate_valid || prefetch_granted) begin
       candidate_valid <= candidate_found;
@@ -255,7 +273,7 @@ module mce_ib_sender
   end
 
   // request one bank read a cycle
-  assign req_valid = data_request || (candidate_valid && !flush);
+  assign req_valid = data_request || (candidate_valid && !flush_local);
   assign req_bank = data_request ? engine_bank : candidate_bank;
   assign req_addr = data_request ? engine_addr : candidate_addr;
 
@@ -271,7 +289,7 @@ module mce_ib_sender
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n) begin
         read_ptr[c] <= '0;
-      end else if (flush) begin
+      end else if (flush_local) begin
         read_ptr[c] <= commit_ptr[c];
       end else if (channel_read[c]) begin
         read_ptr[c] <= read_ptr[c] + FIFO_POINTER_BITS'(1);
@@ -281,7 +299,7 @@ module mce_ib_sender
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (!rst_n || flush) begin
+      if (!rst_n || flush_local) begin
         header_valid[c] <= 1'b0;
         prefetch_pending[c] <= 1'b0;
       end else begin
@@ -312,8 +330,8 @@ module mce_ib_sender
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n) begin
         sent[c] <= '0;
-      end else if (flush) begin
-        sent[c] <= SLOT_COUNT_BITS'(IB_SLOTS) - SLOT_COUNT_BITS'(ib_free[c]);
+      end else if (flush_local) begin
+        sent[c] <= SLOT_COUNT_BITS'(IB_SLOTS) - SLOT_COUNT_BITS'(ib_free_local[c]);
       end else if (pick && pick_channel == INDEX_BITS'(c)) begin
         sent[c] <= sent[c] + SLOT_COUNT_BITS'(1);
       end
@@ -322,7 +340,7 @@ module mce_ib_sender
 
   // track each read until its data returns
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       out_valid <= '0;
       prefetch_valid <= '0;
     end else begin
@@ -347,7 +365,7 @@ module mce_ib_sender
   assign send_header = header_word[send_channel];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       ib_valid <= 1'b0;
     end else begin
       ib_valid <= out_valid[STAGES-1];
@@ -380,7 +398,7 @@ module mce_ib_sender
       logic [FIFO_POINTER_BITS-1:0] kept_read;
       kept = credit_found && credit_next == INDEX_BITS'(c) ? '0 : owed[c];
       kept_read = kept + FIFO_POINTER_BITS'(1);
-      if (flush) begin
+      if (flush_local) begin
         owed_next[c] = kept + commit_ptr[c] - read_ptr[c];
       end else if (channel_read[c]) begin
         owed_next[c] = kept_read;

@@ -46,6 +46,7 @@ module mce_ob_input
     logic [WORD_BITS-1:0]         data;
   } entry_t;
 
+  logic                                       flush_local;
   logic                                       capture_valid;
   logic                                       capture_sop;
   logic [CHANNEL_BITS-1:0]                    capture_channel;
@@ -68,9 +69,20 @@ module mce_ob_input
   logic [COMMIT_STAGES-1:0][CHANNEL_BITS-1:0] delay_channel;
   logic [COMMIT_STAGES-1:0][FIFO_POINTER_BITS-1:0] delay_end;
 
+  // Register the flush beside the queue. The keep attribute stops synthesis from merging this copy
+  // with the sender's, which would bring back one flop driving both units across the die.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_local <= 1'b1;
+    end else begin
+      flush_local <= flush;
+    end
+  end
+
   // capture beside the partition
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       capture_valid <= 1'b0;
     end else begin
       capture_valid <= part_valid;
@@ -105,7 +117,7 @@ module mce_ob_input
       if (!rst_n) begin
         write_ptr[c] <= '0;
         words_left[c] <= '0;
-      end else if (flush) begin
+      end else if (flush_local) begin
         write_ptr[c] <= flush_ptr[c];
         words_left[c] <= '0;
       end else if (capture_select[c]) begin
@@ -129,7 +141,7 @@ module mce_ob_input
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       queue_write <= '0;
       queue_read <= '0;
     end else begin
@@ -146,7 +158,7 @@ module mce_ob_input
 
   // keep room for the words in flight
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       part_ready <= 1'b0;
     end else begin
       part_ready <= (QUEUE_BITS+1)'(QUEUE_DEPTH) - queue_used - (QUEUE_BITS+1)'(capture_valid)
@@ -156,7 +168,7 @@ module mce_ob_input
 
   // present the head
   assign head = storage[queue_read[QUEUE_BITS-1:0]];
-  assign head_valid = queue_used != '0 && !flush;
+  assign head_valid = queue_used != '0 && !flush_local;
   assign head_bank = head.bank;
   assign head_addr = BANK_ADDR_BITS'((FIRST_CHANNEL + int'(head.channel)) * ROWS_PER_CHANNEL
                                      + int'(head.index[FIFO_POINTER_BITS-2:0]) / BANKS);
@@ -168,7 +180,7 @@ module mce_ob_input
   assign head_commit = head_taken && head.last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || flush_local) begin
       delay_valid <= '0;
     end else begin
       delay_valid <= {delay_valid[COMMIT_STAGES-2:0], head_commit};
@@ -184,7 +196,7 @@ module mce_ob_input
     for (int c = 0; c < CHANNELS; c++) begin
       if (!rst_n) begin
         commit_ptr[c] <= '0;
-      end else if (flush) begin
+      end else if (flush_local) begin
         commit_ptr[c] <= flush_ptr[c];
       end else if (delay_valid[COMMIT_STAGES-1] && delay_channel[COMMIT_STAGES-1] == CHANNEL_BITS'(c)) begin
         commit_ptr[c] <= delay_end[COMMIT_STAGES-1];
