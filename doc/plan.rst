@@ -318,6 +318,11 @@ While ``sts_flush[p]`` is 1 the top flushes p's channels end to end:
 * ``ob_credit_gray`` of p's channels is held at 0 and nothing is sent on
   ``ib_*``.
 
+The writer's input queue and the inbound fetch of p each register the flush
+beside their own logic, so they start and end it one cycle after the packer
+and the unpacker. The fetch registers ``sts_ib_free`` with it, so it still
+loads its slot credit from a value taken while the flush was 1.
+
 When ``sts_flush`` falls both Gray counters restart from 0, outbound credit
 restarts at 32 words, slot credit at 2 and the configuration reloads. A link
 reset never restarts the host's credit, because words sent under the old
@@ -450,7 +455,9 @@ is pending for its channel when it is sent.
 ``m_axis_tready`` is the one port that reaches logic without a register. It
 drives the load enable of the ``m_axis`` output register and of the staging
 head, because an AXI4-Stream master must know in the cycle of a beat whether
-the beat was taken. It is still timed against its 380 ps port budget.
+the beat was taken. It is still timed against its 380 ps port budget. The
+staging room count is formed both with and without the sent beat, so that
+``tready`` only selects between the two.
 
 Unpacker
 --------
@@ -464,8 +471,10 @@ directly when the queue behind it (3 beats) is empty, and
 ``s_axis_tready`` falls when the head, the queue and the decode stage cannot
 take the beats still in flight. The allocation stage reserves FIFO space for
 the messages of the head beat and checks their host credit against a
-registered copy of each channel's used words, so it selects channels one-hot
-and never through a 32-way pointer multiplexer. A message beyond its credit
+registered count of each channel's free words, capped at 15, so it selects
+channels one-hot, never through a 32-way pointer multiplexer, and does no
+subtraction in the cycle of the check. The count follows the read pointers
+two cycles late, which only makes the check stricter. A message beyond its credit
 holds the beat and is counted once as an overrun, a cycle after it is seen.
 The current-beat register holds the beat while its words are written, and
 each 64-bit word is read out of it by its unit index, with no shifter per
