@@ -111,6 +111,8 @@ module mce_unpacker
   logic                                 head_valid_next;
   logic [MESSAGES-1:0][GLOBAL_CHANNELS-1:0] head_channel_hot;
   logic [MESSAGES-1:0][MESSAGES-1:0]    head_shared;
+  logic [MESSAGES-1:0][3:0]             head_offset;
+  logic [MESSAGES-1:0][3:0]             head_need;
 
   // FIFO space of the head beat
   pointer_t [GLOBAL_CHANNELS-1:0]       write_pointer;
@@ -320,19 +322,29 @@ module mce_unpacker
     end
   end
 
-  // Decode each channel and mark the earlier data messages of the same channel in the beat. A
-  // flush covers a whole channel, so it cannot split such a group.
+  // Decode each channel, mark the earlier data messages of the same channel in the beat and add
+  // up their words. A flush covers a whole channel, so it cannot split such a group. At most 4
+  // earlier words and 9 in all fall on one channel in a beat.
   always_ff @(posedge clk_core) begin
     if (head_load) begin
       head <= head_source;
       for (int message = 0; message < MESSAGES; message++) begin
+        logic [3:0] offset;
+        offset = '0;
         head_channel_hot[message] <= GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
         for (int earlier = 0; earlier < MESSAGES; earlier++) begin
-          head_shared[message][earlier] <= earlier < message
-                                           && head_source.message_valid[earlier]
-                                           && head_source.message_data[earlier]
-                                           && head_source.message_channel[earlier] == head_source.message_channel[message];
+          logic shared;
+          shared = earlier < message
+                   && head_source.message_valid[earlier]
+                   && head_source.message_data[earlier]
+                   && head_source.message_channel[earlier] == head_source.message_channel[message];
+          head_shared[message][earlier] <= shared;
+          if (shared) begin
+            offset = offset + 4'(head_source.message_words[earlier]);
+          end
         end
+        head_offset[message] <= offset;
+        head_need[message] <= offset + 4'(head_source.message_words[message]);
       end
     end
   end
@@ -350,16 +362,11 @@ module mce_unpacker
     end
   end
 
-  // add up the earlier words of each message's channel, beside the pointer selects
+  // widen the word counts of each message's channel
   always_comb begin
     for (int message = 0; message < MESSAGES; message++) begin
-      message_offset[message] = '0;
-      for (int earlier = 0; earlier < MESSAGES; earlier++) begin
-        if (head_shared[message][earlier]) begin
-          message_offset[message] = message_offset[message] + pointer_t'(head.message_words[earlier]);
-        end
-      end
-      message_need[message] = message_offset[message] + pointer_t'(head.message_words[message]);
+      message_offset[message] = pointer_t'(head_offset[message]);
+      message_need[message] = pointer_t'(head_need[message]);
     end
   end
 
