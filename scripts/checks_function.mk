@@ -6,7 +6,7 @@ TOP_ODB ?= $(TOP_RESULTS)/3_place.odb
 NETLIST ?= $(SCAN_DIR)/mce_part.v
 PART_NETLIST ?=
 
-.PHONY: reset-xcheck scan-netlists scan-flush
+.PHONY: reset-xcheck scan-netlists scan-flush coverage
 
 # four-state reset run of mce_top in Icarus
 reset-xcheck:
@@ -27,3 +27,7 @@ scan-netlists:
 # partition's netlist too: make scan-flush NETLIST=build/scan_flush/mce_top.v PART_NETLIST=build/scan_flush/mce_part.v
 scan-flush: $(if $(filter $(SCAN_DIR)/%,$(NETLIST)),scan-netlists)
 	bash scripts/scan_flush.sh $(NETLIST) $(PART_NETLIST)
+
+# line and branch coverage of the RTL under the testbench
+coverage:
+	bash scripts/coverage.sh

@@ -35,6 +35,9 @@ step tools bash -c 'for tool in signoff verilator yosys openroad make python3; d
 # function checks of the top, which simulate the partitions where they stand
 step function signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j "$CORES" --out "$OUT/signoff_function"
 
+# line and branch coverage of the RTL under the testbench, at least 90% each
+step coverage bash scripts/coverage.sh
+
 # synthesize and place the partition, then hold it to its floorplan and scan targets
 step part_place make part-place NUM_CORES="$CORES"
 step part_check make part-check NUM_CORES="$CORES"
