@@ -1,24 +1,21 @@
 #!/usr/bin/env bash
 # Scan shift simulation through every chain
-#
-# Usage: scripts/scan_flush.sh NETLIST [PARTITION_NETLIST]
-#   NETLIST            a stitched netlist of mce_part or mce_top (write_verilog of 3_place.odb or later)
-#   PARTITION_NETLIST  the stitched mce_part netlist that the top instantiates
-#
-# Each chain is traced in the netlist from scan_out back to scan_in, through buffers, inverters,
-# SDFH flops and, at the top, the partitions' own chains. That gives its length, its clock and its
-# polarity, since the SDFH has only QN and inverts at every stage. Icarus then shifts 0011 repeated,
-# then its complement, through every chain at once with scan_mode and scan_en at 1 and every chain
-# clock at 100 MHz, and checks each scan_out at every cycle from the chain's length on. The pattern
-# of chain k is offset by k cycles, so that a chain fed from its neighbour shows.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+simulator=verilator
+threads=${SCAN_THREADS:-4}
+if [ "${1:-}" = "--icarus" ]; then
+  simulator=icarus
+  shift
+fi
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-  echo "usage: $0 NETLIST [PARTITION_NETLIST]"
+  echo "usage: $0 [--icarus] NETLIST [PARTITION_NETLIST]"
+  echo "  NETLIST is a stitched mce_part or mce_top, PARTITION_NETLIST the mce_part that a top needs"
+  echo "  --icarus runs Icarus in four states instead of Verilator, which builds on SCAN_THREADS threads"
   exit 2
 fi
 netlists=()
@@ -29,7 +26,7 @@ for netlist in "$@"; do
   fi
   netlists+=("$(realpath "$netlist")")
 done
-for tool in python3 iverilog vvp; do
+for tool in python3 iverilog vvp verilator; do
   if ! command -v $tool > /dev/null; then
     echo "SCAN FAIL: $tool is not installed"
     exit 1
@@ -100,7 +97,12 @@ EOF
   done
 done
 
-# Trace the chains and write the bench
+# Trace each chain from scan_out back to scan_in through buffers, inverters, SDFH flops and, at
+# the top, the partitions' chains, which gives its length, clock and polarity. The SDFH has only
+# QN, so a chain with an odd number of flops inverts. Then write a bench that shifts 0011 repeated,
+# then its complement, through every chain at once with scan_mode and scan_en at 1 and every chain
+# clock at 100 MHz, and checks each scan_out at every cycle from the chain's length on. The pattern
+# of chain k is offset by k cycles, so that a chain fed from its neighbour shows.
 echo "tracing the chains in ${netlists[*]}"
 python3 - "$build" "${netlists[@]}" << 'EOF'
 import re
@@ -442,7 +444,8 @@ lines += [
     "        failed++;",
     "      end",
     "      $display(\"SCAN chain %0d length %0d %s: %0d cycles checked, %0d wrong\", chain, length[chain],",
-    "               polarity[chain] ? \"inverting\" : \"plain\", checked[chain], errors[chain]);",
+    "               length[chain] == 0 ? \"broken\" : polarity[chain] ? \"inverting\" : \"plain\", checked[chain],",
+    "               errors[chain]);",
     "    end",
     "    if (failed > 0) begin",
     "      $display(\"SCAN FAIL: %0d of %0d chains\", failed, CHAINS);",
@@ -468,21 +471,37 @@ if [ ! -f "$build/scan_flush_tb.sv" ]; then
   exit 1
 fi
 
-# Compile and run
+# Compile and run. Verilator takes about 150 s for the partition on one thread and 330 s for the
+# top on four. Icarus runs the partition in about 2 minutes but did not finish elaborating the top
+# in 12 minutes.
 extra=()
 if grep -q "fakeregfile_128x64" "${netlists[0]}"; then
   extra+=(sim/fakeregfile_128x64.sv)
 fi
-echo "compiling with Icarus"
-if ! iverilog -g2012 -o "$build/scan_flush.vvp" -s scan_flush_tb "$cells" "${extra[@]}" "${netlists[@]}" \
-       "$build/scan_flush_tb.sv" > "$build/iverilog.log" 2>&1; then
-  tail -n 20 "$build/iverilog.log"
-  echo "SCAN FAIL: Icarus could not compile the bench, see $build/iverilog.log"
-  exit 1
-fi
-echo "shifting"
 start=$SECONDS
-timeout 3600 vvp -n "$build/scan_flush.vvp" > "$build/scan_flush.log" 2>&1
+if [ "$simulator" = icarus ]; then
+  echo "compiling with Icarus"
+  if ! iverilog -g2012 -o "$build/scan_flush.vvp" -s scan_flush_tb "$cells" "${extra[@]}" "${netlists[@]}" \
+         "$build/scan_flush_tb.sv" > "$build/compile.log" 2>&1; then
+    tail -n 20 "$build/compile.log"
+    echo "SCAN FAIL: Icarus could not compile the bench, see $build/compile.log"
+    exit 1
+  fi
+  run=(vvp -n "$build/scan_flush.vvp")
+else
+  echo "compiling with Verilator"
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$threads" --top-module scan_flush_tb \
+         -Mdir "$build/obj" -o scan_flush "$cells" "${extra[@]}" "${netlists[@]}" "$build/scan_flush_tb.sv" \
+         > "$build/compile.log" 2>&1; then
+    tail -n 20 "$build/compile.log"
+    echo "SCAN FAIL: Verilator could not compile the bench, see $build/compile.log"
+    exit 1
+  fi
+  run=("$build/obj/scan_flush")
+fi
+echo "compiled in $((SECONDS - start)) s, shifting"
+start=$SECONDS
+timeout 3600 "${run[@]}" > "$build/scan_flush.log" 2>&1
 status=$?
 grep '^SCAN' "$build/scan_flush.log"
 echo "ran in $((SECONDS - start)) s"
