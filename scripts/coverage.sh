@@ -1,13 +1,5 @@
 #!/usr/bin/env bash
-# Line and branch coverage of the RTL under the testbench
-#
-# Usage: scripts/coverage.sh [--min PERCENT] [RUN]...
-#   --min PERCENT  the least share of line and of branch points, 90 by default
-#   RUN            the runs to count, every run of the bench by default
-#
-# Verilator's --coverage-line gives a line point for each block and a branch point for each arm of
-# an if, ?: and case item. A point counts once however many instances share it, and only points in
-# rtl/ count.
+# Line and branch coverage of the RTL
 
 set -u
 
@@ -22,6 +14,12 @@ if [ "${1:-}" = "--min" ]; then
   minimum=$2
   shift 2
 fi
+case ${1:-} in
+  -*)
+    echo "usage: $0 [--min PERCENT] [RUN]..., 90% and every run by default"
+    exit 2
+    ;;
+esac
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -103,7 +101,9 @@ fi
 rm -rf "$build/annotated"
 verilator_coverage --annotate "$build/annotated" --annotate-min 1 "$build/merged.dat" > "$build/annotate.log" 2>&1
 
-# Count the points of rtl/ by file and list the missed ones
+# Count the points of rtl/ by file and list the missed ones. A line point stands for a block, a
+# branch point for an arm of an if or ?: or a case item. A point counts once however many instances
+# share it.
 python3 - "$build/merged.dat" "$minimum" "$build/uncovered.txt" << 'EOF'
 import collections
 import re

@@ -1,27 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset check of mce_top
-#
-# Every reset is held with the inputs idle and every clock running, then released, and from 8 cycles
-# later each control output must be 0 or 1 at every cycle of its clock for 3 us (about 3,200 clk_core
-# cycles). m_axis_tready is held at 1, so the RESTART beat that follows the core reset goes out.
-#
-# Control outputs, from the port tables of the interface document:
-#   clk_core  m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, s_axis_tready, scan_out
-#   lclk<p>   link<p>_tx_valid, link<p>_tx_sop, link<p>_tx_step
-#   pclk      apb_pready, apb_pslverr
-# Data outputs are checked only where qualified: m_axis_tdata in the kept units of a valid beat,
-# link<p>_tx_data with tx_valid, apb_prdata with pready. trace_out has no reset and is not checked.
-#
-# Icarus 13 elaborates the partition's RTL but not nine units of the top, where a variable indexes
-# an array of packed vectors inside a procedure ("Array index expressions must be constant here").
-# Yosys therefore elaborates the top (read_slang, proc, memory -nomap, bwmuxmap, no optimization)
-# with mce_part left as a black box, and Icarus runs that netlist beside the partition's RTL, the
-# SRAM model, whose contents start unknown, and the kit's clock gate cell. Note that the netlist's
-# muxes spread an unknown select, where an if in the RTL would take the else branch, so an
-# unknown here can be one that gates would show but the RTL hides.
-#
-# Usage: scripts/reset_xcheck.sh [--unit FILE]...
-#   --unit FILE  simulate FILE in place of the RTL file of the same name
 
 set -u
 
@@ -37,7 +15,7 @@ while [ $# -gt 0 ]; do
       shift 2
       ;;
     *)
-      echo "usage: $0 [--unit FILE]..."
+      echo "usage: $0 [--unit FILE]..., where FILE is simulated in place of the RTL file of its name"
       exit 2
       ;;
   esac
@@ -97,7 +75,11 @@ for unit in "${units[@]}"; do
   fi
 done
 
-# Elaborate the top with the partition as a black box
+# Elaborate the top with the partition as a black box. Icarus 13 elaborates the partition's RTL
+# but not nine units of the top, where a variable indexes an array of packed vectors inside a
+# procedure ("Array index expressions must be constant here"). So Yosys writes the top as processes
+# and muxes, without optimization, and Icarus runs that beside the partition's RTL. Note that a mux
+# spreads an unknown select where an if in the RTL would take the else branch, as gates do.
 cat > "$build/cells.v" << 'EOF'
 module ICGx1_ASAP7_75t_L (input CLK, input ENA, input SE, output GCLK);
 endmodule
@@ -147,7 +129,14 @@ if ! iverilog -g2012 -o "$build/xcheck.vvp" -s mce_xcheck_tb \
   exit 1
 fi
 
-# Run and judge by the bench's last verdict
+# Run the bench and judge by its last verdict. It holds every reset for 200 ns with the inputs idle,
+# m_axis_tready at 1 and every clock running, releases them together, and from 8 cycles later checks
+# these control outputs at every cycle of their clock for 3 us:
+#   clk_core  m_axis_tvalid, m_axis_tlast, m_axis_tuser, m_axis_tkeep, s_axis_tready, scan_out
+#   lclk<p>   link<p>_tx_valid, link<p>_tx_sop, link<p>_tx_step
+#   pclk      apb_pready, apb_pslverr
+# Data outputs count only with their qualifier: m_axis_tdata in the kept units of a valid beat,
+# link<p>_tx_data with tx_valid, apb_prdata with pready. trace_out has no reset.
 echo "running the bench"
 start=$SECONDS
 timeout 1200 vvp -n "$build/xcheck.vvp" > "$build/xcheck.log" 2>&1
