@@ -909,32 +909,167 @@ Mutant check
 ------------
 
 The sign-off mutant check inserts faults into the RTL as Yosys reads it and
-runs the testbench against each. At commit 590eb34 it catches 28 of 30
+runs the testbench against each. At commit e5cfbec it catches 28 of 30
 mutants and 18 of 20 control mutants, against thresholds of 85% and 70%.
-These survive:
+The four survivors below change nothing that a port can show, so no new
+stimulus was added for them:
 
 ===================================  ==========================================
-Mutant                               Why no test at the ports catches it yet
+Mutant                               Why no test at the ports catches it
 ===================================  ==========================================
-``mce_ib_fetch`` line 105, bank      a bank read granted to a partition without
-request stuck at 1                   a request reads a word nobody uses, unless
-                                     it displaces a real request; no run
-                                     produces that collision yet
-``mce_ib_fill`` line 101,            it acts only before the first inbound word
-``fill_write`` inverted              of a link, and the slot is written again
-                                     before it is marked full
-``mce_ib_fill`` line 91, ``stray``   a foreign word inside a message needs a
-stuck at 0                           flush, which resets the crossing first
-``mce_ib_sender`` line 179,          it only moves the round-robin start of
-``pick_last[1]`` stuck at 1          partition 0's fetch, which keeps every
-                                     channel's order and rate
+``mce_ib_fetch`` line 105, bank      the bank is read in every cycle, but the
+request stuck at 1                   address still comes from the granted
+                                     requests, and a sender uses read data only
+                                     two cycles after its own grant
+``mce_ib_fill`` line 101,            the inverted term drives the write enable
+``fill_write`` inverted              of word 0 only, where ``word_index`` is
+                                     0, which it is only before the first
+                                     inbound word after power-up, and that
+                                     slot is written again before it is full
+``mce_ib_fill`` line 91, ``stray``   a word of another channel can enter a
+stuck at 0                           message only when the fetch abandons one
+                                     on a flush, and every flush resets the
+                                     crossing, which clears the open message
+``mce_ib_sender`` line 179,          it changes the order in which partition
+``pick_last[1]`` stuck at 1          0's channels fill their slots when several
+                                     headers wait at one pick, and the link's
+                                     own round-robin and the tick order hide
+                                     that order at the ports
 ===================================  ==========================================
+
+For the last one, two orders were tried on held links in a local copy of
+the bench against a copy of the sender with the bit forced: eight messages
+committed together, and a third message for every channel queued behind
+full slots until the hold ends. In both the board saw the channels in the
+same round-robin order with and without the mutant.
 
 The check first runs the bench on the RTL as Yosys reads it, without a
 mutant. That run found a difference between the two readings of the packer
 (indices written as ``3'(lane - 1)`` keep the sign of the integer, which
 Yosys reads as a negative index), and every index of that kind now wraps
 with a modulo instead.
+
+Coverage
+--------
+
+``make coverage`` (``scripts/coverage.sh``) builds the testbench with
+Verilator's line coverage, runs its twelve runs and merges their counts. It
+reports the line points (one per block) and the branch points (each arm of
+an ``if`` and ``?:`` and each case item) of every file in ``rtl/``. A point
+counts once however many instances share it. The script fails below 90% of
+either kind, and CI runs it after the mutant check. The points that no run
+reaches are listed in ``build/coverage/uncovered.txt``.
+
+At commit e5cfbec every file reaches 100% except these:
+
+======================  ====================  ====================
+File                    Line points           Branch points
+======================  ====================  ====================
+``mce_reset_sync``      1 of 1                3 of 4
+``mce_unpack_parse``    21 of 21              32 of 36
+``mce_unpacker``        61 of 62              84 of 86
+All of ``rtl/``         454 of 455 (99.8%)    551 of 558 (98.7%)
+======================  ====================  ====================
+
+The missed arm of ``mce_reset_sync`` is the ``scan_mode`` bypass, which no
+functional run sets. Note that these points are coarse: ``trace_config``
+alone reaches 98.5% and 96.6%, because most blocks are entered in every
+cycle, so the mutant check remains the better measure of the stimulus. With
+``--min 100`` the script fails, as it must.
+
+Four-state reset run
+--------------------
+
+``make reset-xcheck`` (``scripts/reset_xcheck.sh``) simulates ``mce_top``
+in Icarus with four-state values. Every reset is held for 200 ns with the
+inputs idle and every clock running at its own period, and then all are
+released together. ``m_axis_tready`` is held at 1. From 8 cycles after the
+release, every control output must be 0 or 1 at every cycle of its clock for
+3 us, and exactly one RESTART beat must appear. The SRAM contents start
+unknown, as in silicon.
+
+=============  ==============================================================
+Clock          Control outputs
+=============  ==============================================================
+``clk_core``   ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``,
+               ``m_axis_tkeep``, ``s_axis_tready``, ``scan_out``
+``lclk<p>``    ``link<p>_tx_valid``, ``link<p>_tx_sop``, ``link<p>_tx_step``
+``pclk``       ``apb_pready``, ``apb_pslverr``
+=============  ==============================================================
+
+Data outputs are checked only where a valid qualifies them: the kept units
+of a valid ``m_axis`` beat, ``link<p>_tx_data`` with ``tx_valid`` and
+``apb_prdata`` with ``apb_pready``. ``trace_out`` has no reset and is not
+checked.
+
+Icarus 13 elaborates the partition's RTL but not nine units of the top,
+where a variable indexes an array of packed vectors inside a procedure. The
+script therefore has Yosys elaborate the top into processes and muxes, with
+``mce_part`` left as a black box, and runs that netlist with the partition's
+own RTL. Note that a mux spreads an unknown select where an ``if`` in the
+RTL would take the else branch, as gates do.
+
+At commit e5cfbec the run fails. ``m_axis_tvalid``, ``m_axis_tlast``,
+``m_axis_tuser`` and ``m_axis_tkeep`` turn unknown 25 cycles after the
+release and stay unknown. The packer's grant registers (``current_channel``,
+``current_read``, ``current_end``, ``next_channel``, ``next_read`` and
+``next_end``) have no reset, so the read tag of the RESTART word carries an
+unknown bank, and ``mce_pack_align`` cannot place the inserted word. Its
+length, the unit count and then the beat pointers of ``mce_pack_beat``
+become unknown. In silicon every bank value gives the same length, but a
+gate-level simulation shows the same unknowns. With those six registers
+reset in a local copy of the packer, the run passes and sees one RESTART
+beat. Every link, APB and ``s_axis`` output is known throughout.
+
+The run was seen to fail on ``tests/cases/reset_xcheck/mce_framer_tx.sv``, a
+copy of the framer whose ``send_valid`` has lost its reset:
+``scripts/reset_xcheck.sh --unit tests/cases/reset_xcheck/mce_framer_tx.sv``
+reports ``link<p>_tx_valid`` and ``link<p>_tx_sop`` unknown on every link.
+
+Scan shift run
+--------------
+
+``make scan-flush`` (``scripts/scan_flush.sh``) checks the chains of a
+stitched netlist. It traces each chain from ``scan_out`` back to
+``scan_in`` through buffers, inverters, ``SDFH`` flops and, at the top, the
+partitions' own chains, which gives the chain's length, clock and polarity.
+Every ``SDFH`` must lie on exactly one chain. A chain with an odd number of
+flops inverts, because the ``SDFH`` has only ``QN``. A generated bench then
+shifts 0011 repeated and then its complement through every chain at once,
+offset by the chain's index, with ``scan_mode`` and ``scan_en`` at 1 and
+every chain clock at 100 MHz, and checks every ``scan_out`` at every cycle
+after the chain's length. The flops and clock gates are modelled with
+nonblocking assignments, because the kit's UDP flops race with a gated clock
+in a zero-delay run.
+
+By default the script writes the partition's placed database as Verilog and
+checks it. For the top, give both netlists::
+
+    make scan-netlists
+    make scan-flush NETLIST=build/scan_flush/mce_top.v PART_NETLIST=build/scan_flush/mce_part.v
+
+Sign-off passes the routed netlists in the same way. Verilator is the
+default simulator, and ``--icarus`` runs the partition in four states.
+
+=================================================  ======  =================  ======
+Netlist                                            Chains  Flops per chain    Result
+=================================================  ======  =================  ======
+``mce_part``, part-place-1                         12      752 to 896         pass
+``mce_top``, top-place-2, with part-place-1        68      442 to 992         pass
+=================================================  ======  =================  ======
+
+The partition has 2 chains on ``clk_core`` and 10 on ``lclk``, and chains 1
+and 2 invert. At the top, chains 0 to 47 run through the partitions on
+``clk_core`` and ``lclk0`` to ``lclk3``, 19 chains run on ``clk_core`` and
+one on ``pclk``. top-place-2 predates the 21st ``clk_core`` chain, so the
+top with 70 chain ports has not been run, nor has any routed netlist.
+
+``tests/cases/scan_flush/break_chain.sh`` writes two broken copies of a
+netlist, and the script fails on both. In ``si_moved.v`` one flop's ``SI``
+is moved to its own ``D`` net, the trace reports chain 3 broken with 593
+flops on no chain, and the shift fails that chain. In ``se_low.v`` the same
+flop's ``SE`` is tied low, the chain still traces whole, and the shift fails
+chain 3 at every checked cycle.
 
 Protocol models
 ---------------
