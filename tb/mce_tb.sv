@@ -680,14 +680,43 @@ module mce_tb;
   // runs
 
   task automatic run_workload();
+    int start_count [PARTITIONS][CHANNELS];
     traffic(0);
     #1000.0;
     $display("FIGURE measure_start_ns %0.0f", $realtime);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        start_count[p][c] = board_received[p][c];
+      end
+    end
     measure(2000.0);
     $display("FIGURE measure_end_ns %0.0f", $realtime);
     $display("FIGURE ob_gbps %0.1f", ob_gbps);
     $display("FIGURE ib_gbps %0.1f", ib_gbps);
     check_rates("workload");
+
+    // Every channel has messages waiting, and the fetch and the link TX both serve channels
+    // round-robin, so each channel must get close to an even share of its link's inbound messages.
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int total;
+      int least;
+      total = 0;
+      least = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        int count;
+        count = board_received[p][c] - start_count[p][c];
+        total += count;
+        if (c == 0 || count < least) begin
+          least = count;
+        end
+      end
+      note($sformatf("link %0d: %0d inbound messages in the window, at least %0d on each channel", p, total,
+                     least));
+      if (4 * CHANNELS * least < 3 * total) begin
+        fail($sformatf("link %0d: a channel got %0d of %0d inbound messages, under three quarters of an even share",
+                       p, least, total));
+      end
+    end
   endtask
 
   task automatic run_short_in_phase();
