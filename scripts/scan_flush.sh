@@ -26,7 +26,9 @@ for netlist in "$@"; do
   fi
   netlists+=("$(realpath "$netlist")")
 done
-for tool in python3 iverilog vvp verilator; do
+tools=(python3 verilator)
+[ "$simulator" = icarus ] && tools=(python3 iverilog vvp)
+for tool in "${tools[@]}"; do
   if ! command -v $tool > /dev/null; then
     echo "SCAN FAIL: $tool is not installed"
     exit 1
