@@ -848,7 +848,9 @@ Run                 Content
                     with a reply of the same length. Prints ``FIGURE
                     ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
                     links, at least 196 Gb/s each) and gives the activity
-                    for power.
+                    for power. Each channel must get at least three
+                    quarters of an even share of its link's inbound
+                    messages.
 ``short_in_phase``  1-unit messages on every channel, all starting in phase
                     right after reset, then 2-unit messages. Both rates are
                     checked both ways.
@@ -909,10 +911,9 @@ Mutant check
 ------------
 
 The sign-off mutant check inserts faults into the RTL as Yosys reads it and
-runs the testbench against each. At commit e5cfbec it catches 28 of 30
-mutants and 18 of 20 control mutants, against thresholds of 85% and 70%.
-The four survivors below change nothing that a port can show, so no new
-stimulus was added for them:
+runs the testbench against each. At commit c4627f5 it catches 28 of 30
+mutants and 19 of 20 control mutants, against thresholds of 85% and 70%.
+The three survivors below change nothing that a port can show:
 
 ===================================  ==========================================
 Mutant                               Why no test at the ports catches it
@@ -930,18 +931,14 @@ request stuck at 1                   address still comes from the granted
 stuck at 0                           message only when the fetch abandons one
                                      on a flush, and every flush resets the
                                      crossing, which clears the open message
-``mce_ib_sender`` line 179,          it changes the order in which partition
-``pick_last[1]`` stuck at 1          0's channels fill their slots when several
-                                     headers wait at one pick, and the link's
-                                     own round-robin and the tick order hide
-                                     that order at the ports
 ===================================  ==========================================
 
-For the last one, two orders were tried on held links in a local copy of
-the bench against a copy of the sender with the bit forced: eight messages
-committed together, and a third message for every channel queued behind
-full slots until the hold ends. In both the board saw the channels in the
-same round-robin order with and without the mutant.
+A fourth survivor at commit e5cfbec, ``pick_last[1]`` of partition 0's fetch
+stuck at 1, made the fetch skip channels 1, 2, 5 and 6 whenever several
+headers waited at a pick. In the ``workload`` window it left one channel of
+link 0 with 21 of 522 inbound messages, where every channel of the design
+gets 62 to 66. The ``workload`` run now checks each channel's share and
+catches it.
 
 The check first runs the bench on the RTL as Yosys reads it, without a
 mutant. That run found a difference between the two readings of the packer
@@ -960,7 +957,7 @@ counts once however many instances share it. The script fails below 90% of
 either kind, and CI runs it after the mutant check. The points that no run
 reaches are listed in ``build/coverage/uncovered.txt``.
 
-At commit e5cfbec every file reaches 100% except these:
+At commit c4627f5 every file reaches 100% except these:
 
 ======================  ====================  ====================
 File                    Line points           Branch points
