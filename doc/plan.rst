@@ -838,7 +838,7 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. At commit 9586dc9 all twelve runs pass.
+``+test=NAME``. At commit c4627f5 all twelve runs pass, in 6.9 s together.
 
 ==================  ==========================================================
 Run                 Content
