@@ -1039,8 +1039,8 @@ after the chain's length. The flops and clock gates are modelled with
 nonblocking assignments, because the kit's UDP flops race with a gated clock
 in a zero-delay run.
 
-By default the script writes the partition's placed database as Verilog and
-checks it. For the top, give both netlists::
+By default ``make scan-flush`` writes the partition's placed database as
+Verilog and checks it. For the top, give both netlists::
 
     make scan-netlists
     make scan-flush NETLIST=build/scan_flush/mce_top.v PART_NETLIST=build/scan_flush/mce_part.v
