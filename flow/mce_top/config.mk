@@ -82,6 +82,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
+# Routing
+# The partition's first route (part-route-1) used M2 and M3 at 51% each and M5
+# at 8%, and its detailed router spent most of its time on M2 and M3.
+export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
+export MCE_LAYER_ADJUST = M2:0.45 M3:0.35 M4:0.2 M5:0.2 M6:0.2 M7:0.2
+
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
 export MCE_SCAN_MAX_FLOPS = 1000

@@ -270,16 +270,28 @@ module mce_packer
     end
   end
 
+  // Reset the granted channel and pointers too. The RESTART word after a reset
+  // reads its tag through them, and an unknown channel there makes the first
+  // host beat unknown in simulation.
   always_ff @(posedge clk_core) begin
-    if (issue_data) begin
-      current_channel <= select_channel;
-      current_read <= issue_end_read;
-      current_end <= select_end;
-    end
-    if (pick_load && pick_found) begin
-      next_channel <= pick_channel;
-      next_read <= pick_read;
-      next_end <= pick_end;
+    if (!rst_n) begin
+      current_channel <= '0;
+      current_read <= '0;
+      current_end <= '0;
+      next_channel <= '0;
+      next_read <= '0;
+      next_end <= '0;
+    end else begin
+      if (issue_data) begin
+        current_channel <= select_channel;
+        current_read <= issue_end_read;
+        current_end <= select_end;
+      end
+      if (pick_load && pick_found) begin
+        next_channel <= pick_channel;
+        next_read <= pick_read;
+        next_end <= pick_end;
+      end
     end
   end
 
