@@ -34,6 +34,7 @@ signoff:
 	bash scripts/signoff.sh
 
 include flow/flow.mk
+include scripts/checks_function.mk
 
 # signoff --early for CI, each into a folder of its own
 ci-part-early: part-place
