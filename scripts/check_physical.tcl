@@ -122,6 +122,9 @@ if {"clocks" ni $checks} {
 }
 
 # Read the libraries
+# The kit's Liberty files give a timing group on some output pins, which the reader ignores with
+# a warning each time.
+suppress_message STA 1212
 set libraries [setting MCE_LIBERTY]
 foreach library $libraries {
   if {![file exists $library]} {
