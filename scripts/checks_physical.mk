@@ -20,6 +20,10 @@ PHYSICAL_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
 PHYSICAL_TOP_SDC ?= $(MCE_ROOT)/constraints/mce_top_func.sdc
 PHYSICAL_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
 SLVT_LIMIT ?= 35
+PART_TARGET_UTIL ?= $(call flow_setting,mce_part,MCE_TARGET_UTIL)
+PART_TARGET_UTIL_TOLERANCE ?= $(call flow_setting,mce_part,MCE_TARGET_UTIL_TOLERANCE)
+TOP_TARGET_UTIL ?= $(call flow_setting,mce_top,MCE_TARGET_UTIL)
+TOP_TARGET_UTIL_TOLERANCE ?= $(call flow_setting,mce_top,MCE_TARGET_UTIL_TOLERANCE)
 
 FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
@@ -35,8 +39,7 @@ PHYSICAL = MCE_PHYSICAL_CHECKS="$(PHYSICAL_CHECKS)" MCE_SLVT_LIMIT=$(SLVT_LIMIT)
 physical-part:
 	MCE_LEVEL=part MCE_PHYSICAL_ODB=$(PHYSICAL_PART_ODB) MCE_PHYSICAL_SDC=$(PHYSICAL_PART_SDC) \
 	MCE_PHYSICAL_SPEF=$(PHYSICAL_PART_SPEF) MCE_LIBERTY="$(call cell_libs,SS)" \
-	MCE_TARGET_UTIL=$(call flow_setting,mce_part,MCE_TARGET_UTIL) \
-	MCE_TARGET_UTIL_TOLERANCE=$(call flow_setting,mce_part,MCE_TARGET_UTIL_TOLERANCE) \
+	MCE_TARGET_UTIL=$(PART_TARGET_UTIL) MCE_TARGET_UTIL_TOLERANCE=$(PART_TARGET_UTIL_TOLERANCE) \
 	$(PHYSICAL)
 
 # The top sees each partition through its abstract's Liberty.
@@ -44,8 +47,7 @@ physical-top:
 	MCE_LEVEL=top MCE_PHYSICAL_ODB=$(PHYSICAL_TOP_ODB) MCE_PHYSICAL_SDC=$(PHYSICAL_TOP_SDC) \
 	MCE_PHYSICAL_SPEF=$(PHYSICAL_TOP_SPEF) \
 	MCE_LIBERTY="$(call cell_libs,SS) $(SRAM_LIB) $(VIEWS_DIR)/mce_part_ss.lib" \
-	MCE_TARGET_UTIL=$(call flow_setting,mce_top,MCE_TARGET_UTIL) \
-	MCE_TARGET_UTIL_TOLERANCE=$(call flow_setting,mce_top,MCE_TARGET_UTIL_TOLERANCE) \
+	MCE_TARGET_UTIL=$(TOP_TARGET_UTIL) MCE_TARGET_UTIL_TOLERANCE=$(TOP_TARGET_UTIL_TOLERANCE) \
 	$(PHYSICAL)
 
 # One session for each mode and corner, because with several corners loaded the latencies mix.
