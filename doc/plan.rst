@@ -968,6 +968,105 @@ checkout and runs it with the project's own scripts:
 CI runs the bench, the mutant check, the early sign-off of each level and the
 flow through placement of the partition.
 
+Physical checks and flat timing
+-------------------------------
+
+Two scripts hold the layout to the targets that sign-off does not measure.
+``scripts/check_physical.tcl`` reads one level's database in OpenROAD, and
+``scripts/flat_timing.tcl`` times the top with its four partitions in OpenSTA.
+Each prints a line for every item, ends with ``PASS`` or ``FAIL`` and exits
+with status 1 on a failure or when an input is missing. Run them after
+routing with::
+
+    make -f flow/flow.mk -f scripts/checks_physical.mk physical-part physical-top flat-timing
+
+By default they read the flow's final results (``6_final.odb``, ``.v`` and
+``.spef``). To check sign-off's layout instead, point ``FLAT_TOP_NETLIST``,
+``FLAT_PART_NETLIST``, ``FLAT_TOP_SPEF`` and ``FLAT_PART_SPEF`` at its
+``OUT/layout/final.v`` and ``OUT/parasitics/CORNER.spef``, and
+``PHYSICAL_PART_ODB`` or ``PHYSICAL_TOP_ODB`` at any database. With
+``PHYSICAL_PART_SPEF`` empty the parasitics are estimated from the placement,
+and ``PHYSICAL_CHECKS=area`` leaves out the clock checks on a database that
+has no clock tree yet.
+
+The physical check measures each clock at SS with the functional constraints
+read as sign-off reads them, clocks propagated and the 5% derate applied. The
+insertion delay of a sink is the late arrival of the rising edge at its clock
+pin, counted from the level's clock pin. Skew is the spread of these
+arrivals over the sinks of one clock. A sink is a register or SRAM clock pin,
+or a partition's clock pin at the top. A clock whose pin still drives more
+than eight loads directly has no tree, and the check fails. Fill, decap and
+tap cells are left out of every count, so that a routed database is measured
+like the placed one in ``scripts/check_floorplan``.
+
+======================  ===============================================  ==================
+Item                    Measured as                                      Limit
+======================  ===============================================  ==================
+Utilization, partition  standard-cell area / core area                   58% +- 3
+Utilization, top        (standard-cell area + SRAM area) / (core area -  52% +- 3
+                        partition outlines)
+SLVT share              SLVT cells / standard cells, by count            35% at most
+Partition ``clk_core``  insertion delay, skew                            150 ps, 100 ps
+Partition ``lclk``      insertion delay, skew (channel-clock flops       320 ps, 80 ps
+                        included)
+Top ``clk_core``        insertion delay to the top's sinks, to each      400 ps, 250 ps,
+                        partition pin, skew over the top's sinks         100 ps
+Top ``lclk<p>``         insertion delay to the partition pin             20 ps
+Top ``pclk``            insertion delay, skew                            300 ps, 50 ps
+Regional gate           ``lclk`` pin to the gate's clock pin             220 ps
+Channel clock           gate's clock pin to each of its flops            100 ps
+Gate location           gate centre inside its region, a box of 40.6 x   table in section
+                        23 um around the location in the trunk plan      Trunk plan
+Gate enable             setup slack of path group ``gate_enable_<c>``    positive
+======================  ===============================================  ==================
+
+The flat timing links ``mce_top`` with the partition netlist in each of the
+four instances and reads the partition's SPEF once for each instance. It reads
+the top's functional or shift constraints, then repeats the partition's
+crossing bounds (synchronizer first stages, crossing buffer words and
+handshake vectors) for each instance, because the top's constraints reach
+only its own synchronizers. ``make flat-timing`` runs one session for each
+mode and corner (functional and shift, SS and FF). Each session reports the
+worst and total negative slack of every path group for setup and hold, lists
+the ten worst setup and hold paths through the partition pins, and fails on
+any of these:
+
+* a negative slack in any path group
+* a sink of any clock later than 595 ps from its die pin, partitions included
+* ``clk_core`` skew above 100 ps over the sinks of both levels
+* ``lclk<p>`` skew above 80 ps over the sinks of ``u_part<p>``, channel-clock
+  flops included.
+
+``tests/cases/checks_physical_fail.sh`` runs five bad inputs (a wrong
+utilization target, a low SLVT limit, a database without a clock tree, and a
+missing SPEF for each script) and passes only if each of them fails.
+
+These runs were made. The clock tree figures rest on estimated parasitics,
+and the second flat run on a clock tree built without timing repair, so
+every figure in this table is an estimate.
+
+==================================  ==========================================  ======
+Run                                 Figures                                     Result
+==================================  ==========================================  ======
+Physical, partition, part-place-1,  utilization 56.9%, SLVT 17.6% (7,688 of     PASS
+area only                           43,736 cells)
+Physical, top, top-place-2, area    utilization 55.0%, SLVT 6.3% (7,667 of      PASS
+only                                121,975 cells)
+Physical, partition, after the      utilization 62.6%, SLVT 15.1%. ``clk_core`` FAIL
+clock tree step of the flow         165.5 to 193.8 ps, skew 28.3 ps. ``lclk``
+                                    264.7 to 319.6 ps, skew 54.9 ps. Pin to
+                                    gate 185 to 215 ps, gate to flops 70 to
+                                    93 ps, enable slack +667 ps or more. Seven
+                                    of eight gates lie outside their regions.
+Flat, functional, SS, top-place-2   ``clk_core`` 300.7 to 761.7 ps, skew 461.0  FAIL
+and the partition after the clock   ps. ``lclk<p>`` 298.5 to 327.2 ps, skew
+tree, neither repaired              28.7 ps. Setup WNS ``clk_core`` -559.6 ps,
+                                    hold WNS -164.3 ps. The worst hold paths
+                                    across the boundary run from top
+                                    registers into the partitions' core-side
+                                    registers, at about -100 ps.
+==================================  ==========================================  ======
+
 Measured figures
 ----------------
 
