@@ -1042,30 +1042,30 @@ utilization target, a low SLVT limit, a database without a clock tree, and a
 missing SPEF for each script) and passes only if each of them fails.
 
 These runs were made. The clock tree figures rest on estimated parasitics,
-and the second flat run on a clock tree built without timing repair, so
-every figure in this table is an estimate.
+and the flat run on clock trees built without timing repair, so every clock
+and timing figure in this table is an estimate.
 
-==================================  ==========================================  ======
-Run                                 Figures                                     Result
-==================================  ==========================================  ======
-Physical, partition, part-place-1,  utilization 56.9%, SLVT 17.6% (7,688 of     PASS
+==================================  ============================================  ======
+Run                                 Figures                                       Result
+==================================  ============================================  ======
+Physical, partition, part-place-1,  utilization 56.9%, SLVT 17.6% (7,688 of       PASS
 area only                           43,736 cells)
-Physical, top, top-place-2, area    utilization 55.0%, SLVT 6.3% (7,667 of      PASS
+Physical, top, top-place-2, area    utilization 55.0%, SLVT 6.3% (7,667 of        PASS
 only                                121,975 cells)
-Physical, partition, after the      utilization 62.6%, SLVT 15.1%. ``clk_core`` FAIL
+Physical, partition, after the      utilization 62.6%, SLVT 15.1%. ``clk_core``   FAIL
 clock tree step of the flow         165.5 to 193.8 ps, skew 28.3 ps. ``lclk``
-                                    264.7 to 319.6 ps, skew 54.9 ps. Pin to
-                                    gate 185 to 215 ps, gate to flops 70 to
-                                    93 ps, enable slack +667 ps or more. Seven
-                                    of eight gates lie outside their regions.
-Flat, functional, SS, top-place-2   ``clk_core`` 300.7 to 761.7 ps, skew 461.0  FAIL
-and the partition after the clock   ps. ``lclk<p>`` 298.5 to 327.2 ps, skew
-tree, neither repaired              28.7 ps. Setup WNS ``clk_core`` -559.6 ps,
-                                    hold WNS -164.3 ps. The worst hold paths
-                                    across the boundary run from top
-                                    registers into the partitions' core-side
-                                    registers, at about -100 ps.
-==================================  ==========================================  ======
+                                    264.7 to 319.6 ps, skew 54.9 ps. Pin to gate
+                                    185 to 215 ps, gate to flops 70 to 93 ps,
+                                    enable slack +667 ps or more. Seven of eight
+                                    gates lie outside their regions.
+Flat, functional, SS, top-place-2   ``clk_core`` 300.7 to 761.7 ps, skew 461.0    FAIL
+and part-place-1, each with a       ps. ``lclk<p>`` 298.5 to 327.2 ps, skew 28.7
+clock tree and no repair            ps. Setup WNS ``clk_core`` -559.6 ps, hold
+                                    WNS -164.3 ps. The worst hold paths across
+                                    the boundary run from top registers into the
+                                    partitions' core-side registers, at about
+                                    -100 ps.
+==================================  ============================================  ======
 
 Measured figures
 ----------------
