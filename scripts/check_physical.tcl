@@ -50,8 +50,8 @@ puts "physical: $level from $odb_file, checks: $checks"
 read_db $odb_file
 set block [ord::get_db_block]
 
-# Sort the instances
-# Fill, decap and tap cells are left out of every count, so that a routed database reads like the
+# Sum the cell areas
+# Leave fill, decap and tap cells out of every count, so that a routed database reads like the
 # placed one that check_floorplan measures.
 set cell_area 0.0
 set slvt_area 0.0
@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 
 if {"area" in $checks} {
-  # Utilization
+  # Measure utilization
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set utilization [expr {100.0 * ($cell_area + $sram_area) / ($core_area - $partition_area)}]
@@ -101,7 +101,7 @@ if {"area" in $checks} {
     }
   }
 
-  # SLVT share, counted in cells
+  # Count the SLVT share in cells
   set limit [setting MCE_SLVT_LIMIT]
   if {$cells == 0} {
     fail "no standard cells"
@@ -122,8 +122,7 @@ if {"clocks" ni $checks} {
 }
 
 # Read the libraries
-# The kit's Liberty files give a timing group on some output pins, which the reader ignores with
-# a warning each time.
+# Silence the warning that the kit's Liberty files raise for every timing group on an output pin.
 suppress_message STA 1212
 set libraries [setting MCE_LIBERTY]
 foreach library $libraries {
@@ -134,9 +133,9 @@ foreach library $libraries {
   read_liberty $library
 }
 
-# Parasitics, then the functional constraints as sign-off reads them
-# The SDC sets its port loads after the parasitics are in, and a load set later is timed wrongly
-# until the parasitics are read again, so they are read on both sides of the SDC.
+# Read parasitics and the functional constraints as sign-off reads them
+# Load the parasitics on both sides of the SDC, because a port load that the SDC sets afterwards
+# is timed wrongly until they are read again.
 set spef_file [expr {[info exists ::env(MCE_PHYSICAL_SPEF)] ? $::env(MCE_PHYSICAL_SPEF) : ""}]
 set sdc_file [setting MCE_PHYSICAL_SDC]
 if {$spef_file ne "" && ![file exists $spef_file]} {
@@ -166,7 +165,7 @@ set_propagated_clock [all_clocks]
 load_parasitics
 
 # Walk a clock from its source to the pins where it ends
-# Returns {pin gate} pairs, gate being the nearest regional clock gate on the way, or empty.
+# Each sink comes with the regional gate that it sits behind, or none.
 proc clock_sinks {source} {
   set sinks {}
   set seen {}
@@ -210,8 +209,9 @@ proc arrival {pin} {
   return $time
 }
 
-# Budgets by level, in ps: clock name pattern, insertion delay at the level's own sinks, at a
-# partition's clock pin, and skew across the own sinks. The top sees a partition only at its pin.
+# Set the budgets by level, in ps: clock name pattern, insertion delay at the level's own sinks
+# and at a partition's clock pin, and skew across the own sinks. The top sees a partition only
+# at its pin, so its skew leaves the partitions out.
 set budgets {
   part {
     {clk_core 150 - 100}
@@ -224,7 +224,7 @@ set budgets {
   }
 }
 
-# Insertion delay and skew per clock
+# Measure insertion delay and skew per clock
 set clock_sinks_of {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -328,9 +328,9 @@ if {$level eq "top"} {
   finish
 }
 
-# Trunk plan: each regional gate's location (um from the die corner) inside its channel region
-# of 40.6 x 23 um, its latency from the lclk pin, the latency from the gate to its channel-clock
-# flops, and the slack of its enable
+# Hold each regional gate to the trunk plan
+# Locations are in um from the die corner, and a gate must lie inside its channel region of
+# 40.6 x 23 um.
 set trunk_plan {
   0 {21.4 100.5}
   1 {21.4 77.5}
@@ -369,7 +369,7 @@ foreach gate $gates {
     continue
   }
 
-  # Location
+  # Check the location
   lassign [dict get $trunk_plan $channel] plan_x plan_y
   set box [[sta::sta_to_db_inst $gate] getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -381,7 +381,7 @@ foreach gate $gates {
     fail "$message, outside its region"
   }
 
-  # Latency from the lclk pin to the gate
+  # Check the latency from the lclk pin
   set gate_time [arrival [get_pins $name/CLK]]
   if {$gate_time eq ""} {
     fail "channel $channel gate has no clock arrival"
@@ -394,7 +394,7 @@ foreach gate $gates {
     fail "$message, above $pin_to_gate_limit"
   }
 
-  # Latency from the gate to its flops
+  # Check the latency to its flops
   if {![dict exists $gated $name]} {
     fail "channel $channel gate drives no flop"
   } else {
@@ -417,7 +417,7 @@ foreach gate $gates {
     }
   }
 
-  # Enable path group
+  # Check the enable path group
   set paths [find_timing_paths -path_group gate_enable_$channel -path_delay max -group_path_count 1]
   if {![llength $paths]} {
     fail "path group gate_enable_$channel is missing or holds no path"

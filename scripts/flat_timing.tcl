@@ -52,8 +52,7 @@ if {$failures} {
 puts "flat: $sdc_file at $corner"
 
 # Read the libraries and both netlists
-# The kit's Liberty files give a timing group on some output pins, which the reader ignores with
-# a warning each time.
+# Silence the warning that the kit's Liberty files raise for every timing group on an output pin.
 suppress_msg 1212
 foreach library $libraries {
   if {![file exists $library]} {
@@ -75,15 +74,15 @@ foreach instance $partitions {
 }
 puts "flat: linked mce_top with [llength $partitions] partitions"
 
-# Constraints of the top, as sign-off reads them
+# Read the top's constraints as sign-off reads them
 unset -nocomplain ::env(MCE_FLOW)
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Crossings inside each partition
-# The top's constraints reach only its own synchronizers and handshakes, so the partition's
-# crossing bounds are repeated here for each instance, with the same names and values as in the
-# partition's own constraints.
+# Bound the crossings inside each partition
+# The top's constraints reach only its own synchronizers and handshakes. Repeat the partition's
+# crossing bounds for each instance, with the names and values of its own constraints, and keep
+# the two in step.
 proc partition_crossings {instance link_clock} {
   set sync_inputs [get_pins -quiet "$instance/*.stage1\$_*/D $instance/*.stage1\[*/D"]
   if {![llength $sync_inputs]} {
@@ -130,14 +129,14 @@ foreach instance $partitions {
 }
 set_propagated_clock [all_clocks]
 
-# Parasitics of both levels
+# Read the parasitics of both levels
 read_spef $top_spef
 foreach instance $partitions {
   read_spef -path $instance $part_spef
 }
 puts "flat: parasitics read"
 
-# Setup and hold per path group
+# Report setup and hold per path group
 proc worst {group side} {
   set paths [find_timing_paths -path_group [list $group] -path_delay $side -group_path_count 1]
   if {![llength $paths]} {
@@ -184,7 +183,7 @@ foreach side {max min} {
   }
 }
 
-# Worst paths across the partition boundary
+# List the worst paths across the partition boundary
 set boundary [get_pins -quiet [lmap instance $partitions {string cat $instance /*}]]
 foreach side {max min} {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -242,7 +241,7 @@ proc arrival {pin} {
   return $time
 }
 
-# Sort a clock's sink arrivals by level: {time pin} lists under top and each partition
+# Sort a clock's sink arrivals by level, top or partition instance
 proc arrivals_by_level {clock} {
   global partitions
   set sources [get_property $clock sources]
@@ -297,7 +296,7 @@ proc spread {entries} {
   return [list [expr {$latest - $earliest}] $earliest $latest $first_pin $last_pin]
 }
 
-# Insertion delay and skew, limits in ps
+# Check insertion delay and skew, limits in ps
 set insertion_limit 595
 set core_skew_limit 100
 set link_skew_limit 80
@@ -321,7 +320,7 @@ foreach clock [all_clocks] {
     fail "$message, above $insertion_limit"
   }
 
-  # clk_core over both levels, each lclk within its partition
+  # Check clk_core over both levels and each lclk within its partition
   if {$name eq "clk_core"} {
     set message [format "clk_core skew %.1f ps over both levels (%s to %s)" $skew $first_pin $last_pin]
     if {$skew <= $core_skew_limit} {
