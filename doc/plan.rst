@@ -1065,6 +1065,16 @@ clock tree and no repair            ps. Setup WNS ``clk_core`` -559.6 ps, hold
                                     the boundary run from top registers into the
                                     partitions' core-side registers, at about
                                     -100 ps.
+Flat, functional, FF, same inputs   ``clk_core`` 209.6 to 601.8 ps, skew 392.2    FAIL
+                                    ps. ``lclk<p>`` skew 37.2 ps. Setup WNS
+                                    ``clk_core`` -536.8 ps, hold WNS -141.0 ps.
+Flat, shift, SS, same inputs        The 16 channel-clock flops of each partition  FAIL
+                                    get no rising clock edge through their gates
+                                    while ``scan_en`` is held at 1, so their
+                                    shift paths are not timed. The reset inputs
+                                    miss their 940 ps bound into the partitions
+                                    by up to 67.5 ps through the bypassed
+                                    synchronizers.
 ==================================  ============================================  ======
 
 Measured figures
