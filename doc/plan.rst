@@ -1041,9 +1041,9 @@ any of these:
 utilization target, a low SLVT limit, a database without a clock tree, and a
 missing SPEF for each script) and passes only if each of them fails.
 
-These runs were made. The clock tree figures rest on estimated parasitics,
-and the flat run on clock trees built without timing repair, so every clock
-and timing figure in this table is an estimate.
+These runs were made. The flat runs rest on estimated parasitics of the top
+and on clock trees built without timing repair, so their figures are
+estimates.
 
 ==================================  ============================================  ======
 Run                                 Figures                                       Result
@@ -1052,11 +1052,12 @@ Physical, partition, part-place-1,  utilization 56.9%, SLVT 17.6% (7,688 of     
 area only                           43,736 cells)
 Physical, top, top-place-2, area    utilization 55.0%, SLVT 6.3% (7,667 of        PASS
 only                                121,975 cells)
-Physical, partition, after the      utilization 62.6%, SLVT 15.1%. ``clk_core``   FAIL
-clock tree step of the flow         165.5 to 193.8 ps, skew 28.3 ps. ``lclk``
-                                    264.7 to 319.6 ps, skew 54.9 ps. Pin to gate
-                                    185 to 215 ps, gate to flops 70 to 93 ps,
-                                    enable slack +667 ps or more. Seven of eight
+Physical, partition, routed by the  utilization 62.6%, SLVT 15.1% (7,696 of       FAIL
+flow, extracted parasitics          50,928 cells). ``clk_core`` 154.3 to 174.1
+                                    ps, skew 19.9 ps. ``lclk`` 238.7 to 274.8
+                                    ps, skew 36.1 ps. Pin to gate 159.9 to 189.8
+                                    ps, gate to flops 69.4 to 85.7 ps, enable
+                                    slack +668.5 ps or more. Seven of eight
                                     gates lie outside their regions.
 Flat, functional, SS, top-place-2   ``clk_core`` 300.7 to 761.7 ps, skew 461.0    FAIL
 and part-place-1, each with a       ps. ``lclk<p>`` 298.5 to 327.2 ps, skew 28.7
