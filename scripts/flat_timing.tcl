@@ -306,7 +306,8 @@ foreach clock [all_clocks] {
   set all {}
   dict for {level entries} $levels {
     lappend all {*}$entries
-    puts [format "flat: clock %s, %d sinks in %s" $name [llength $entries] $level]
+    lassign [spread $entries] skew earliest latest
+    puts [format "flat: clock %s, %d sinks in %s, %.1f to %.1f ps" $name [llength $entries] $level $earliest $latest]
   }
   if {![llength $all]} {
     fail "clock $name reaches no sink"
