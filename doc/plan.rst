@@ -1042,7 +1042,7 @@ utilization target, a low SLVT limit, a database without a clock tree, and a
 missing SPEF for each script) and passes only if each of them fails.
 
 These runs were made. The flat runs rest on estimated parasitics of the top
-and on clock trees built without timing repair, so their figures are
+and on a top clock tree built without timing repair, so their figures are
 estimates.
 
 ==================================  ============================================  ======
@@ -1076,6 +1076,13 @@ Flat, shift, SS, same inputs        The 16 channel-clock flops of each partition
                                     miss their 940 ps bound into the partitions
                                     by up to 67.5 ps through the bypassed
                                     synchronizers.
+Flat, functional, SS, top-place-2   ``clk_core`` reaches the top's sinks at       FAIL
+with a clock tree and no repair,    300.7 to 761.7 ps and the partitions' flops
+and the routed partition            at 567.7 to 636.5 ps, above 595 ps in
+                                    ``u_part0`` and ``u_part3``. ``lclk<p>``
+                                    239.9 to 276.0 ps, skew 36.1 ps. Hold WNS
+                                    -47.1 ps from the partitions' ``ob_data``
+                                    registers into the top's input queues.
 ==================================  ============================================  ======
 
 Measured figures
