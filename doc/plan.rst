@@ -1037,9 +1037,10 @@ any of these:
 * ``lclk<p>`` skew above 80 ps over the sinks of ``u_part<p>``, channel-clock
   flops included.
 
-``tests/cases/checks_physical_fail.sh`` runs five bad inputs (a wrong
-utilization target, a low SLVT limit, a database without a clock tree, and a
-missing SPEF for each script) and passes only if each of them fails.
+``tests/cases/checks_physical_fail.sh`` runs six bad inputs and passes only
+if each of them fails: a wrong utilization target, a low SLVT limit, and for
+each script a layout without a clock tree and a missing SPEF. It takes about
+15 minutes, most of it in the flat run.
 
 These runs were made. The flat runs rest on estimated parasitics of the top
 and on a top clock tree built without timing repair, so their figures are

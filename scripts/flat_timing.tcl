@@ -241,6 +241,26 @@ proc arrival {pin} {
   return $time
 }
 
+# Check that a tree drives the sinks of a clock
+proc has_tree {clock} {
+  set loads {}
+  foreach source [get_property $clock sources] {
+    set edges [[lindex [$source vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        dict set loads [get_full_name [$edge to_pin]] 1
+      }
+    }
+    $edges finish
+  }
+  if {[dict size $loads] > 8} {
+    fail "clock [get_name $clock]: its pin drives [dict size $loads] loads directly, so no tree is built"
+    return 0
+  }
+  return 1
+}
+
 # Sort a clock's sink arrivals by level, top or partition instance
 proc arrivals_by_level {clock} {
   global partitions
@@ -250,21 +270,6 @@ proc arrivals_by_level {clock} {
     return {}
   }
   set source [lindex $sources 0]
-
-  # Check that a tree drives the sinks
-  set loads {}
-  set edges [[lindex [$source vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "wire"} {
-      dict set loads [get_full_name [$edge to_pin]] 1
-    }
-  }
-  $edges finish
-  if {[dict size $loads] > 8} {
-    fail "clock [get_name $clock]: its pin drives [dict size $loads] loads directly, so no tree is built"
-    return {}
-  }
 
   set found {}
   set missing 0
@@ -302,6 +307,9 @@ set core_skew_limit 100
 set link_skew_limit 80
 foreach clock [all_clocks] {
   set name [get_name $clock]
+  if {![has_tree $clock]} {
+    continue
+  }
   set levels [arrivals_by_level $clock]
   set all {}
   dict for {level entries} $levels {
