@@ -35,6 +35,7 @@ signoff:
 
 include flow/flow.mk
 include scripts/checks_function.mk
+include scripts/checks_physical.mk
 
 # signoff --early for CI, each into a folder of its own
 ci-part-early: part-place

@@ -77,18 +77,20 @@ set_output_delay {*}$setup_clock -min 0 $apb_outputs
 # Each partition's chains 0 and 1 hold its clk_core flops and chains 2 to 11 its lclk flops. The
 # top's own chains 48 to 68 hold clk_core flops and chain 69 the pclk flops, as the flow stitches
 # them (MCE_SCAN_PLAN in the flow configuration). The ports sit on the west and east edges, up to
-# 300 um from the partition pins, so half of each period is left to the wiring.
+# 300 um from the partition pins. Scan ports carry nothing in this mode, so only 200 ps is left
+# outside the die. That also covers the partitions' link chains, whose last flops are clocked a
+# partition's tree after the lclk pin, a latency that the top's mean arrival cannot see.
+set scan_budget 200
 foreach link {0 1 2 3} {
   set base [expr {12 * $link}]
   set link_clock [at_mean_arrival lclk$link]
   foreach chain {0 1 2 3 4 5 6 7 8 9 10 11} {
     set index [expr {$base + $chain}]
+    set budget $scan_budget
     if {$chain < 2} {
       set chain_clock $core_clock
-      set budget 470
     } else {
       set chain_clock $link_clock
-      set budget 640
     }
     set_input_delay {*}$chain_clock -max $budget [get_ports "scan_in\[$index\]"]
     set_input_delay {*}$chain_clock -min 0 [get_ports "scan_in\[$index\]"]
@@ -98,9 +100,9 @@ foreach link {0 1 2 3} {
 }
 set core_scan_inputs [get_ports {scan_in[48] scan_in[49] scan_in[50] scan_in[51] scan_in[52] scan_in[53] scan_in[54] scan_in[55] scan_in[56] scan_in[57] scan_in[58] scan_in[59] scan_in[60] scan_in[61] scan_in[62] scan_in[63] scan_in[64] scan_in[65] scan_in[66] scan_in[67] scan_in[68]}]
 set core_scan_outputs [get_ports {scan_out[48] scan_out[49] scan_out[50] scan_out[51] scan_out[52] scan_out[53] scan_out[54] scan_out[55] scan_out[56] scan_out[57] scan_out[58] scan_out[59] scan_out[60] scan_out[61] scan_out[62] scan_out[63] scan_out[64] scan_out[65] scan_out[66] scan_out[67] scan_out[68]}]
-set_input_delay {*}$core_clock -max 470 $core_scan_inputs
+set_input_delay {*}$core_clock -max $scan_budget $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
-set_output_delay {*}$core_clock -max 470 $core_scan_outputs
+set_output_delay {*}$core_clock -max $scan_budget $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 set_input_delay {*}$setup_clock -max 5000 [get_ports {scan_in[69]}]
 set_input_delay {*}$setup_clock -min 0 [get_ports {scan_in[69]}]

@@ -775,10 +775,17 @@ Interface                       Edge        Clock         Outside     Inside
 ``m_axis_*``, ``s_axis_*``      south       ``clk_core``  380 ps      533 ps
 ``trace_in``, ``trace_out``     west, east  ``clk_core``  470 ps      443 ps
 ``apb_*``                       west        ``pclk``      4 ns (40%)  5.96 ns
+``scan_in``, ``scan_out``       west, east  chain clock   200 ps      shift:
+                                                                      9.6 ns
 ==============================  ==========  ============  ==========  =======
 
 The inside figure is the period less the outside delay and the setup
-uncertainty. Stage 1 to stage 2 of the trace bus spans about 400 um in one
+uncertainty. Scan ports carry nothing in the functional mode, so their
+functional budget only bounds them and leaves most of the cycle to the wire
+from a partition pin to the die edge. The partitions' ``lclk`` chains need
+that, because their last flops are clocked a partition's tree (about 250 ps)
+after the ``lclk<p>`` pin, and the top's mean arrival does not see inside the
+partition. In the shift mode every port keeps 380 ps outside of 10 ns. Stage 1 to stage 2 of the trace bus spans about 400 um in one
 ``clk_core`` cycle.
 
 Ports of the partition
@@ -1162,8 +1169,8 @@ Top ``lclk<p>``         insertion delay to the partition pin             20 ps
 Top ``pclk``            insertion delay, skew                            300 ps, 50 ps
 Regional gate           ``lclk`` pin to the gate's clock pin             220 ps
 Channel clock           gate's clock pin to each of its flops            100 ps
-Gate location           gate centre inside its region, a box of 40.6 x   table in section
-                        23 um around the location in the trunk plan      Trunk plan
+Gate location           gate centre within 1 um of the location in the   table in section
+                        trunk plan, in x and in y                        Trunk plan
 Gate enable             setup slack of path group ``gate_enable_<c>``    positive
 ======================  ===============================================  ==================
 

@@ -19,8 +19,14 @@ gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# shade cell density, since single cells vanish at this scale
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# show the clock nets of a routed database, or else shade cell density, since
+# single cells vanish at this scale
+if {[info exists ::env(PICTURE_CLOCKS)] && $::env(PICTURE_CLOCKS)} {
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # write the picture at the width asked for, 600 pixels by default
 set width [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDX]]

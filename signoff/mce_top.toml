@@ -31,12 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# scan ports in the functional mode: 470 ps on clk_core chains, 640 ps on lclk chains
+# scan ports in the functional mode, which carry nothing there: 200 ps outside the die
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
 
 # every port in the shift mode keeps at least the host streams' 380 ps
 [[timing.port]]
