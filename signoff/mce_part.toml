@@ -43,3 +43,34 @@ output_ns = [0.0, 0.470]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# clock-domain crossings between lclk and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_channel[*].u_region.slot_count", "g_channel[*].u_region.slot_gray", "u_cfg_cross.dst_req", "u_cfg_cross.src_ack", "u_core_side.credit_gray", "u_core_side.sts_flush", "u_ib_xbuf.rd_gray", "u_ib_xbuf.wr_gray", "u_ob_xbuf.rd_gray", "u_ob_xbuf.wr_gray", "u_reset_ctrl.link_cross_reset", "u_status_cross.dst_req", "u_status_cross.src_ack"]
+reason = "Gray-coded slot, credit and FIFO pointers, request and acknowledge levels of the two handshakes, and held flush and reset levels, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_link_n", "rst_core_n"]
+to = ["u_reset_ctrl.u_link_on_core_sync.stage1_n", "u_reset_ctrl.u_link_on_core_sync.stage2_n", "u_reset_ctrl.u_link_sync.stage1_n", "u_reset_ctrl.u_link_sync.stage2_n", "u_reset_ctrl.u_core_on_link_sync.stage1_n", "u_reset_ctrl.u_core_on_link_sync.stage2_n", "u_reset_ctrl.u_core_sync.stage1_n", "u_reset_ctrl.u_core_sync.stage2_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.core_seen_stages[1]", "u_reset_ctrl.link_seen_stages[1]"]
+modes = ["func"]
+reason = "the synchronized reset of one domain, held as a level, resets the other domain through that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cross.src_hold", "u_cfg_cross.src_hold"]
+to = ["u_status_cross.dst_data", "u_cfg_cross.dst_data"]
+reason = "handshake data held at the source until the acknowledge returns, loaded at the destination only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ib_xbuf.storage", "u_ob_xbuf.storage"]
+to = ["u_ib_fill.fill_data", "u_ib_fill.word_channel", "u_ib_fill.word_start", "u_core_side.ob_channel", "u_core_side.ob_data", "u_core_side.ob_sop"]
+reason = "crossing buffer words, read only below the synchronized Gray write pointer"
