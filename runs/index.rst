@@ -70,3 +70,13 @@ means that the stage was not reached.
      - \-
      - 16,953
      - top_place_2.rst
+   * - part-route-1
+     - c37dfdb
+     - routed, signed off
+     - clk_core +140.6, lclk above it
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0
+     - 7,885
+     - part_route_1.rst

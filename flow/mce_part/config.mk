@@ -57,8 +57,11 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Repair slews 10% below the limit. Part-route-1 left nine pins up to 4% over at sign-off.
+export SLEW_MARGIN = 10
 
 # Scan chains by clock and port index, as the SDC times them
 export MCE_SCAN_PLAN = clk_core:0-1 lclk:2-11

@@ -97,6 +97,7 @@ foreach entry $::env(MCE_SCAN_PLAN) {
 }
 set max_flops $::env(MCE_SCAN_MAX_FLOPS)
 set first_stages $::env(MCE_SYNC_FIRST_STAGES)
+set port_buffer [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 
 # Sort the scan flops by clock
 set flops {}
@@ -177,11 +178,23 @@ dict for {clock ports} $plan {
       error "scan: scan_out\[$port_index\] is not held by a tie cell"
     }
     set tie_net [$tied getNet]
-    $tied disconnect
-    $tied connect $net
-    if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-      odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-      odb::dbNet_destroy $tie_net
+    if {$tied eq $scan_out} {
+      # Put a buffer where the tie cell stood, so that the port has a buffer of its own
+      set tie [[lindex [$tie_net getITerms] 0] getInst]
+      lassign [$tie getLocation] x y
+      set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$port_index"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      odb::dbInst_destroy $tie
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $tie_net
+    } else {
+      $tied disconnect
+      $tied connect $net
+      if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+        odb::dbNet_destroy $tie_net
+      }
     }
     puts "scan: chain $port_index on $clock holds [llength $order] flops"
   }
