@@ -42,6 +42,7 @@ module mce_ib_sender
   localparam int STAGES = 3;
 
   logic                                        flush_local;
+  logic                                        flush_request;
   logic [CHANNELS-1:0][1:0]                    ib_free_local;
   logic                                        ready_q;
   logic [CHANNELS-1:0][SLOT_COUNT_BITS-1:0]    slot_gray_q;
@@ -69,6 +70,7 @@ module mce_ib_sender
   logic [FIFO_POINTER_BITS-1:0]                engine_ptr;
   logic [FIFO_POINTER_BITS-2:BANK_BITS]        engine_row_next;
   logic [WORD_COUNT_BITS-1:0]                  engine_left;
+  logic                                        engine_request;
   logic                                        data_request;
   logic                                        data_granted;
   logic [BANK_BITS-1:0]                        engine_bank;
@@ -157,6 +159,17 @@ module mce_ib_sender
     ib_free_local <= ib_free;
   end
 
+  // Give the bank requests a copy of their own. They reach the arbiter that all four senders share,
+  // and the pointer clears would otherwise load the same flop.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_request <= 1'b1;
+    end else begin
+      flush_request <= flush;
+    end
+  end
+
   // register the partition's ready and slot counters
   always_ff @(posedge clk) begin
     ready_q <= ib_ready;
@@ -185,7 +198,7 @@ module mce_ib_sender
   // pick the next message to send
   assign eligible = header_valid & slot_open;
   assign {pick_found, pick_channel} = first_after(eligible, pick_last);
-  assign pick = pick_found && !active && ready_q && !flush_local;
+  assign pick = pick_found && !active && ready_q && !flush_request;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_length
     assign header_length[c] = header_word[c][HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
@@ -204,7 +217,8 @@ module mce_ib_sender
 
   // Read the rest of the picked message. The unpacker commits whole messages, so every word of a
   // message whose header was fetched is already committed and the engine need not check it.
-  assign data_request = active && ready_q && !flush_local;
+  assign engine_request = active && ready_q;
+  assign data_request = engine_request && !flush_request;
   assign data_granted = data_request && req_granted;
 
   always_ff @(posedge clk) begin
@@ -246,7 +260,7 @@ module mce_ib_sender
 
   assign {candidate_found, candidate_next} = first_after(need, candidate_last);
   assign candidate_ptr = (FIFO_POINTER_BITS-1)'(read_ptr[candidate_next]);
-  assign prefetch_granted = candidate_valid && !data_request && req_granted && !flush_local;
+  assign prefetch_granted = candidate_valid && !data_request && req_granted && !flush_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_local) begin
@@ -272,10 +286,11 @@ module mce_ib_sender
     end
   end
 
-  // request one bank read a cycle
-  assign req_valid = data_request || (candidate_valid && !flush_local);
-  assign req_bank = data_request ? engine_bank : candidate_bank;
-  assign req_addr = data_request ? engine_addr : candidate_addr;
+  // Request one bank read a cycle. The bank and row are chosen without the flush, because a
+  // flushing sender makes no request and nobody compares against them then.
+  assign req_valid = data_request || (candidate_valid && !flush_request);
+  assign req_bank = engine_request ? engine_bank : candidate_bank;
+  assign req_addr = engine_request ? engine_addr : candidate_addr;
 
   // update the channel state
   always_comb begin

@@ -56,6 +56,8 @@ module mce_packer
   logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_count;
   logic [GLOBAL_CHANNELS-1:0]           freed_hit;
   logic [2:0]                           freed_words;
+  logic [PARTITIONS-1:0]                flush_grant;
+  logic [PARTITIONS-1:0]                flush_credit;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic [GLOBAL_CHANNELS-1:0]           available;
 
@@ -160,11 +162,32 @@ module mce_packer
     return {request != '0, last + CHANNEL_INDEX_BITS'(1) + offset};
   endfunction
 
+  // Register the flush beside the packer, once for the grants and once for the credit counters.
+  // The keep attribute stops synthesis from merging the copies with each other or with those of
+  // the writer, which would bring back one flop driving all of them across the die.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_grant <= '1;
+    end else begin
+      flush_grant <= part_flush;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_credit <= '1;
+    end else begin
+      flush_credit <= part_flush;
+    end
+  end
+
   // unpack the pointer vectors
   always_comb begin
     for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
       commit_pointer[channel] = ob_commit_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS];
-      channel_flush[channel] = part_flush[channel / CHANNELS];
+      channel_flush[channel] = flush_grant[channel / CHANNELS];
       ob_read_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS] = read_pointer[channel];
       ob_credit_gray[channel*OB_CREDIT_BITS +: OB_CREDIT_BITS] = freed_gray[channel];
     end
@@ -203,8 +226,8 @@ module mce_packer
   assign select_read = current_valid ? current_read : next_read;
   assign select_end = current_valid ? current_end : next_end;
   assign select_left = select_end - select_read;
-  assign select_flush = part_flush[select_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
-  assign next_flush = part_flush[next_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+  assign select_flush = flush_grant[select_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+  assign next_flush = flush_grant[next_channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
 
   // check staging room for one and for four words
   assign room_one = free_units >= FREE_BITS'(2);
@@ -332,7 +355,7 @@ module mce_packer
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
         logic [OB_CREDIT_BITS-1:0] count;
         count = freed_count[channel] + OB_CREDIT_BITS'(freed_words);
-        if (channel_flush[channel]) begin
+        if (flush_credit[channel / CHANNELS]) begin
           freed_count[channel] <= '0;
           freed_gray[channel] <= '0;
         end else if (freed_hit[channel]) begin

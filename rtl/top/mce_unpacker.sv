@@ -38,6 +38,7 @@ module mce_unpacker
 );
 
   localparam int CHANNEL_INDEX_BITS = $clog2(GLOBAL_CHANNELS);
+  localparam int PARTITION_BITS = $clog2(PARTITIONS);
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int MESSAGES = AXIS_UNITS / 2;
   localparam int INPUT_DEPTH = 3;
@@ -122,6 +123,9 @@ module mce_unpacker
   free_t [GLOBAL_CHANNELS-1:0]          channel_free;
   free_t [GLOBAL_CHANNELS-1:0]          free_keep;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
+  logic [PARTITIONS-1:0]                flush_alloc;
+  logic [PARTITIONS-1:0]                flush_pointer;
+  logic [PARTITIONS-1:0]                flush_commit;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic                                 continue_flush;
   logic                                 continue_write;
@@ -186,11 +190,41 @@ module mce_unpacker
     return free_t'(free);
   endfunction
 
+  // Register the flush beside the unpacker, once each for the allocation, the channel pointers and
+  // the commit. The keep attribute stops synthesis from merging the copies with each other or with
+  // those of the fetch, which would bring back one flop driving all of them across the die.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_alloc <= '1;
+    end else begin
+      flush_alloc <= part_flush;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_pointer <= '1;
+    end else begin
+      flush_pointer <= part_flush;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_commit <= '1;
+    end else begin
+      flush_commit <= part_flush;
+    end
+  end
+
   // unpack the pointer vectors
   always_comb begin
     for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
       read_pointer[channel] = ib_read_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS];
-      channel_flush[channel] = part_flush[channel / CHANNELS];
+      channel_flush[channel] = flush_alloc[channel / CHANNELS];
       ib_commit_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS] = commit_pointer[channel];
     end
   end
@@ -439,7 +473,7 @@ module mce_unpacker
     end else begin
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
         channel_free[channel] <= free_keep[channel];
-        if (alloc_take && !channel_flush[channel]) begin
+        if (alloc_take && !flush_pointer[channel / CHANNELS]) begin
           if (abort_rollback && channel_t'(channel) == open_channel) begin
             channel_free[channel] <= open_free;
           end
@@ -508,7 +542,7 @@ module mce_unpacker
       write_pointer <= '0;
     end else begin
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
-        if (channel_flush[channel]) begin
+        if (flush_pointer[channel / CHANNELS]) begin
           write_pointer[channel] <= commit_pointer[channel];
         end else if (alloc_take) begin
           if (abort_rollback && channel_t'(channel) == open_channel) begin
@@ -698,7 +732,8 @@ module mce_unpacker
         channel_t channel;
         logic     keep;
         channel = delay_record[COMMIT_DELAY-1][message].channel;
-        keep = delay_record[COMMIT_DELAY-1][message].keep && !channel_flush[channel];
+        keep = delay_record[COMMIT_DELAY-1][message].keep
+               && !flush_commit[channel[CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
         if (delay_record[COMMIT_DELAY-1][message].valid && keep) begin
           commit_pointer[channel] <= delay_record[COMMIT_DELAY-1][message].end_pointer;
         end
