@@ -318,10 +318,14 @@ While ``sts_flush[p]`` is 1 the top flushes p's channels end to end:
 * ``ob_credit_gray`` of p's channels is held at 0 and nothing is sent on
   ``ib_*``.
 
-The writer's input queue and the inbound fetch of p each register the flush
-beside their own logic, so they start and end it one cycle after the packer
-and the unpacker. The fetch registers ``sts_ib_free`` with it, so it still
-loads its slot credit from a value taken while the flush was 1.
+The packer, the unpacker, every input queue of the writer and every sender of
+the fetch register the flush beside their own logic, so all four units start
+and end it together, one cycle after ``u_status``. The packer keeps one copy
+for its grants and one for its credit counters, the unpacker one each for its
+allocation, its channel pointers and its commit, and each sender a second one
+for its bank requests, to avoid one flop driving a long net. The fetch
+registers ``sts_ib_free`` with the flush, so it still loads its slot credit
+from a value taken while the flush was 1.
 
 When ``sts_flush`` falls both Gray counters restart from 0, outbound credit
 restarts at 32 words, slot credit at 2 and the configuration reloads. A link
