@@ -82,9 +82,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
-# Timing repair works on the worst fifth of the failing endpoints. The first tree's repair spent
-# 35 minutes on the total slack of 2,200 endpoints without moving the worst.
+# Timing repair works on the worst fifth of the failing endpoints, and after the tree for 400
+# iterations at most. The first tree's repair spent 35 minutes on the total slack of 2,200
+# endpoints, and the second's swung between -61 and -152 ps after 400 iterations.
 export TNS_END_PERCENT = 20
+export MCE_SETUP_REPAIR_ITERATIONS = 400
 
 # Routing
 # The partition's first route (part-route-1) used M2 and M3 at 51% each and M5

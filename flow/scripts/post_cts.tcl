@@ -15,9 +15,16 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 puts "cts: constraints read again from $::env(MCE_SDC)"
 
-# Repair setup and hold at both corners
+# Repair setup, then hold, at both corners. The setup repair stops after
+# MCE_SETUP_REPAIR_ITERATIONS where that is set, because on the top it kept
+# trading the worst path between units for half an hour without gaining.
 estimate_parasitics -placement
-repair_timing_helper
+if {[env_var_exists_and_non_empty MCE_SETUP_REPAIR_ITERATIONS]} {
+  repair_timing_helper -setup -max_iterations $::env(MCE_SETUP_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 
