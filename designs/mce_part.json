@@ -49,7 +49,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=short_in_phase",
+      "+test=long_messages",
+      "+test=core_reset",
+      "+test=link_reset",
+      "+test=apb_reset",
+      "+test=link_hold",
+      "+test=tready_low",
+      "+test=framing_errors",
+      "+test=round_trips",
+      "+test=credit_restart",
+      "+test=trace_config"
     ]
   },
   "spec": "doc/plan.rst",
