@@ -130,7 +130,7 @@ package mce_ref_model;
         stale_last_beat[channel / CHANNELS] = host_m_beats;
       end
       if (entry.delivery == FORBIDDEN) begin
-        fail($sformatf("%s: %s message tag 0x%04h of global channel %0d was discarded by a reset and must not arrive",
+        fail($sformatf("%s: %s message tag 0x%04h of global channel %0d was dropped by a reset or as unexpected and must not arrive",
                        where, direction_name(direction), header_tag(got.header), channel));
       end
       if (entry.message != got) begin

@@ -1019,7 +1019,7 @@ module mce_tb;
   endtask
 
   // malformed board words, dropped and counted
-  task automatic inject_bad_words(input int partition, output int words);
+  task automatic inject_bad_words(input int partition, input int idle, output int words);
     logic [WORD_BITS-1:0] word;
     message_t unexpected;
 
@@ -1048,12 +1048,12 @@ module mce_tb;
     board_inject[partition].push_back({2'b00, 64'h0});
     board_inject[partition].push_back({2'b10, 64'h8888_8888_8888_8888});
 
-    // data and empty reply on channel 7, which has no tick outstanding
-    unexpected = message_format::host_message(7, 3, 16'h6006 + partition);
+    // data and empty reply on the idle channel, which has no tick outstanding
+    unexpected = message_format::host_message(idle, 3, 16'h6006 + partition);
     scoreboard::expect_outbound(partition, unexpected, FORBIDDEN);
     board_inject[partition].push_back({2'b11, message_format::message_word(unexpected, 0)});
     board_inject[partition].push_back({2'b10, message_format::message_word(unexpected, 1)});
-    board_inject[partition].push_back({2'b11, message_format::message_word(message_format::empty_reply(7), 0)});
+    board_inject[partition].push_back({2'b11, message_format::message_word(message_format::empty_reply(idle), 0)});
     words = 2 + 1 + 5 + 2 + 1 + 1 + 2 + 1;
   endtask
 
@@ -1065,15 +1065,27 @@ module mce_tb;
     int overruns;
     int drops_after;
     int index;
+    int idle [PARTITIONS];
     bit done;
     real start;
 
+    // Even links idle their last channel and odd links their first, so the unexpected
+    // replies reach both ends of the channel decode.
+
+    // idle one channel per link
     for (int p = 0; p < PARTITIONS; p++) begin
-      board_step_forbidden[p] = 8'h80;
+      idle[p] = (p % 2 == 0) ? CHANNELS - 1 : 0;
+      board_step_forbidden[p] = CHANNELS'(1) << idle[p];
+      if (idle[p] != CHANNELS - 1) begin
+        set_enable(p, ~(CHANNELS'(1) << idle[p]));
+      end
     end
     host_length = 0;
     host_channel_mask = '1;
-    host_generate_mask = 32'h7F7F_7F7F;
+    host_generate_mask = '1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      host_generate_mask[p * CHANNELS + idle[p]] = 1'b0;
+    end
     host_generate = 1;
     #300.0;
 
@@ -1082,7 +1094,7 @@ module mce_tb;
       read_link_errors(p, baseline[p]);
     end
     for (int p = 0; p < PARTITIONS; p++) begin
-      inject_bad_words(p, expected_words[p]);
+      inject_bad_words(p, idle[p], expected_words[p]);
     end
     #500.0;
     for (int p = 0; p < PARTITIONS; p++) begin
