@@ -962,6 +962,33 @@ link 0 with 21 of 522 inbound messages, where every channel of the design
 gets 62 to 66. The ``workload`` run now checks each channel's share and
 catches it.
 
+The partition's own check draws its mutants from ``mce_part`` alone and runs
+the same twelve runs, with each partition in its place in the top. At commit
+63b05ab it catches 27 of 30 mutants and 19 of 20 control mutants. With the
+``workload`` run alone it caught 23 of 30, so every run must stay in the
+partition's bench list. The ``framing_errors`` run idles the last channel on
+even links and the first on odd links, because a reply decode stuck open on
+channel 0 went unseen while only channel 7 got unexpected replies. These
+survivors remain:
+
+===================================  ==========================================
+Mutant                               Why no test at the ports catches it
+===================================  ==========================================
+``mce_cdc_handshake`` line 47,       the status copy is taken one lclk cycle
+``src_req_seen`` inverted in the     earlier, and while the first transfer
+status crossing                      after a reset is taken the link side
+                                     does not step, so the free slots it
+                                     carries are the same
+``mce_link_state`` line 45,          the link crossing reset ends only after
+``credit_live`` set without a        the core side's flush has reached lclk,
+noted flush                          so ``flush_noted`` is always set by then
+``mce_reset_sync`` line 25, scan     shows only while ``scan_mode`` is high,
+bypass of the core reset stuck off   which every functional run holds low
+``mce_ob_drain`` line 48, queue      the drain takes the head entry at once,
+written while idle (control)         so at most ``CHANNELS`` - 1 entries wait
+                                     and the idle write never lands on one
+===================================  ==========================================
+
 The check first runs the bench on the RTL as Yosys reads it, without a
 mutant. That run found a difference between the two readings of the packer
 (indices written as ``3'(lane - 1)`` keep the sign of the integer, which
