@@ -981,7 +981,10 @@ status crossing                      after a reset is taken the link side
                                      carries are the same
 ``mce_link_state`` line 45,          the link crossing reset ends only after
 ``credit_live`` set without a        the core side's flush has reached lclk,
-noted flush                          so ``flush_noted`` is always set by then
+noted flush                          so ``flush_noted`` is already set. This
+                                     rests on the reset timing, with about
+                                     two lclk cycles to spare after a core
+                                     reset of half a cycle, and is not proved
 ``mce_reset_sync`` line 25, scan     shows only while ``scan_mode`` is high,
 bypass of the core reset stuck off   which every functional run holds low
 ``mce_ob_drain`` line 48, queue      the drain takes the head entry at once,
