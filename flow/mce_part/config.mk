@@ -66,6 +66,7 @@ export SLEW_MARGIN = 10
 # Scan chains by clock and port index, as the SDC times them
 export MCE_SCAN_PLAN = clk_core:0-1 lclk:2-11
 export MCE_SCAN_MAX_FLOPS = 1000
+export MCE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 
 # Floorplan targets held by scripts/check_floorplan.tcl

@@ -97,6 +97,7 @@ export MCE_LAYER_ADJUST = M2:0.45 M3:0.35 M4:0.2 M5:0.2 M6:0.2 M7:0.2
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
 export MCE_SCAN_MAX_FLOPS = 1000
+export MCE_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 
 # Floorplan targets held by scripts/check_floorplan.tcl

@@ -97,7 +97,10 @@ foreach entry $::env(MCE_SCAN_PLAN) {
 }
 set max_flops $::env(MCE_SCAN_MAX_FLOPS)
 set first_stages $::env(MCE_SYNC_FIRST_STAGES)
-set port_buffer [[ord::get_db] findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+set port_buffer [[ord::get_db] findMaster $::env(MCE_PORT_BUFFER)]
+if {$port_buffer eq "NULL"} {
+  error "scan: no cell $::env(MCE_PORT_BUFFER) for the port buffers"
+}
 
 # Sort the scan flops by clock
 set flops {}
