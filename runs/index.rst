@@ -80,3 +80,13 @@ means that the stage was not reached.
      - 0
      - 7,885
      - part_route_1.rst
+   * - top-place-3
+     - d0efe8c
+     - detailed placement
+     - clk_core -131.4, lclk +58.3
+     - not recorded
+     - -6.4 (SS, before repair)
+     - \-
+     - \-
+     - 17,242
+     - top_place_3.rst
