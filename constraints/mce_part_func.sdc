@@ -34,12 +34,15 @@ set core_clock [at_mean_arrival clk_core]
 
 # Link interface, north
 # The top gives 640 ps outside the die, and its port buffer and the few microns down to this
-# edge take 40 ps more, so 680 ps of the link cycle lie outside the partition.
+# edge take 40 ps more, so 680 ps of the link cycle lie outside the partition. The top has no
+# lclk registers of its own and times these outputs from the edge at its die pin, which this
+# partition's tree reaches about 270 ps later (247 ps mean arrival in part-route-1, plus 20 ps
+# to the partition pin). The outputs therefore leave 950 ps outside, counted from that arrival.
 set link_inputs [get_ports {link_rx_data[*] link_rx_valid link_rx_sop link_hold}]
 set link_outputs [get_ports {link_tx_data[*] link_tx_valid link_tx_sop link_tx_step[*]}]
 set_input_delay {*}$link_clock -max 680 $link_inputs
 set_input_delay {*}$link_clock -min 0 $link_inputs
-set_output_delay {*}$link_clock -max 680 $link_outputs
+set_output_delay {*}$link_clock -max 950 $link_outputs
 set_output_delay {*}$link_clock -min 0 $link_outputs
 
 # Core side, south

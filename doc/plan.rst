@@ -800,13 +800,18 @@ Every port of the partition is registered at its pin.
 ==================================  ============  ==================
 Ports                               Clock         Outside (in, out)
 ==================================  ============  ==================
-``link_*``                          ``lclk``      680 ps
+``link_*``                          ``lclk``      680 ps, 950 ps
 ``ob_*``, ``ib_*``, ``cfg_*``,      ``clk_core``  565 ps
 ``sts_*``
 ==================================  ============  ==================
 
 The link ports take the top's 640 ps plus 40 ps for the top's port buffer and
-the wire from the die pin down to the partition pin.
+the wire from the die pin down to the partition pin. The top has no ``lclk``
+registers of its own, so it times the link outputs from the edge at its die
+pin, and the partition's own tree (247 ps mean arrival in part-route-1, plus
+20 ps to the partition pin) counts against them. The link outputs therefore
+leave 950 ps outside the partition in the functional mode, counted from the
+partition's mean arrival, and the inputs keep 680 ps.
 
 Each core-side port is one register hop between the partition's pin register
 and a top register that is placed in the route band within 15 um of the pin.

@@ -20,9 +20,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
-# link ports: the top's 640 ps plus the wire from the die pin to the partition pin
+# link ports: the top's 640 ps plus the wire from the die pin to the partition pin, and on the
+# outputs the partition's own lclk latency, which the top times from its die pin
 [[timing.port]]
 name = ["link_*"]
+modes = ["func"]
+input_ns = [0.0, 0.680]
+output_ns = [0.0, 0.950]
+
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
 input_ns = [0.0, 0.680]
 output_ns = [0.0, 0.680]
 
