@@ -615,6 +615,10 @@ nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
 row adds 525 tracks. With 75% of each layer usable, a band of height H offers
 0.75 x (36.5 H + 525) tracks, about 2,070 at 61.4 um (estimate), twice the
 count across the cut. The trunk takes its tracks first, at double spacing.
+The placed top of top-place-3 has 1,866 nets with pins on both sides of the
+cut (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the
+estimate and 90% of the usable tracks, because the scan chains and the wider
+unit interfaces of the reworked top cross it as well.
 
 Pins
 ----
@@ -1300,7 +1304,7 @@ Top utilization                        52% +- 3        41%            54.3%     
 Top setup WNS, ``clk_core``            positive        none           -193.4 ps (unpacker)        top-place-2
 Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +65.0 ps or more            top-place-1
 Top SLVT share                         35% at most     none           7.0%                        top-place-1
-Wires across the cut                   usable tracks   1,040          not yet measured
+Wires across the cut                   2,070 tracks    1,040          1,866 nets                  top-place-3
 ``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
 flops
 ``clk_core`` latency                   595 ps          400 ps         not yet measured

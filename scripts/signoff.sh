@@ -26,5 +26,6 @@ step scan_flush make scan-flush PART_ODB=$final_part TOP_ODB=$final_top \
 step physical_part make physical-part
 step physical_top make physical-top
 step flat_timing make flat-timing
+step cut_count make cut-count
 
 finish

@@ -34,6 +34,10 @@ expect_failure utilization_target "FAIL  utilization" \
 expect_failure slvt_limit "FAIL  SLVT" \
   "${checks[@]}" physical-part PHYSICAL_CHECKS=area PHYSICAL_PART_ODB="$part/3_place.odb" SLVT_LIMIT=10
 
+# Check that the cut count fails when the band offers too few tracks
+expect_failure cut_tracks "cut: FAIL" \
+  "${checks[@]}" cut-count CUT_ODB="$work/results/asap7/mce_top/base/3_place.odb" CUT_TRACKS=500
+
 # Check that latency checks refuse a database without a clock tree
 expect_failure no_clock_tree "no tree is built" \
   "${checks[@]}" physical-part PHYSICAL_PART_ODB="$part/3_place.odb" PHYSICAL_PART_SPEF=
