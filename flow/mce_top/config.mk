@@ -70,7 +70,8 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold repair after the tree put 13,544 buffers into the top at 15 ps of margin.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
@@ -84,9 +85,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Timing repair works on the worst fifth of the failing endpoints, and after the tree for 400
 # iterations at most. The first tree's repair spent 35 minutes on the total slack of 2,200
-# endpoints, and the second's swung between -61 and -152 ps after 400 iterations.
+# endpoints, and the second's swung between -61 and -152 ps after 400 iterations. The third
+# gained nothing after its first 200.
 export TNS_END_PERCENT = 20
-export MCE_SETUP_REPAIR_ITERATIONS = 400
+export MCE_SETUP_REPAIR_ITERATIONS = 200
 
 # Routing
 # The partition's first route (part-route-1) used M2 and M3 at 51% each and M5

@@ -25,7 +25,10 @@ if {[env_var_exists_and_non_empty MCE_SETUP_REPAIR_ITERATIONS]} {
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
-detailed_placement
+
+# Legalize with a wider search. On the top, six of 13,544 hold buffers found no
+# site within the default 27 um.
+detailed_placement -max_displacement {150 80}
 check_placement -verbose
 
 # Connect the supplies of the repair buffers
