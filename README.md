@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_2.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_place_3.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -17,34 +17,41 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off. Both levels have RTL, a passing testbench and
-protocol models, and both are placed on their floorplans. The partition meets
-timing at placement; the top misses it by about 190 ps in the unpacker and
-the packer, and its own logic is about three times the locked cell count. Clock trees, routing and sign-off have not been run.
-Each figure names the commit or run that gave it (records in [runs/](runs/)).
+The design is not signed off, and the RTL is not frozen. The partition has
+been taken to GDS and signed off whole in both modes (part-route-1): it meets
+setup and hold at every corner, with DRC, LVS and IR clean, and fails on
+slews, unbuffered scan ports and its utilization. The top is placed with the
+flush copies of every unit (top-place-3) and misses clk_core by 131 ps there;
+its own logic is about three times the locked cell count. Each figure names
+the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, 590eb34 |
-| Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, 590eb34 |
+| Outbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, d0efe8c |
+| Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, d0efe8c |
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93.3%), 18 of 20 (90%) | signoff mutants, 574f6bd |
-| mce_part cells | 52,000 locked (size check 1.5 x) | 46,055 synthesized, 43,724 placed | part-place-1 |
-| mce_part setup at placement, SS | within 5% of the period | clk_core +155.8 ps, lclk +303.2 ps | part-place-1 |
-| Gate enable slack (stall loop) | positive | +817 ps or more | part-place-1 |
-| mce_part utilization | 58% | 56.9% | part-place-1 |
-| mce_part SLVT share | at most 35% | 17.6% | part-place-1 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 117,674 synthesized, 10,845 of them buffers | top-place-2 |
-| mce_top setup at placement, SS | within 5% of the period | clk_core -193.4 ps, lclk +60.8 ps | top-place-2 |
-| mce_top utilization | 52% | 55.0% | top-place-2 |
-| mce_top SLVT share | at most 35% | 6.3% | top-place-2 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, a324b6b |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | signoff mutants, 63b05ab |
+| Line and branch coverage | at least 90% each | 99.8%, 98.7% | `scripts/coverage.sh`, f4b4fdc |
+| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a324b6b |
+| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 50,928 placed | part-route-1 |
+| mce_part setup, SS, routed | positive | +140.6 ps | part-route-1 |
+| mce_part hold, FF, routed | positive | +10.8 ps | part-route-1 |
+| Gate enable slack (stall loop) | positive | +668.5 ps or more | part-route-1 |
+| mce_part utilization | 58% +- 3 | 63.0% | part-route-1 |
+| mce_part SLVT share | at most 35% | 15.1% | part-route-1 |
+| mce_part static IR | 0.6% | 0.26% | part-route-1 |
+| mce_part clk_core, lclk latency | 150 ps, 320 ps | 151 ps, 247 ps (mean) | part-route-1 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 121,413 synthesized, about 110,100 without buffers | top-place-3 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -131.4 ps, lclk +58.3 ps | top-place-3 |
+| mce_top utilization | 52% +- 3 | 55.7% | top-place-3 |
+| mce_top SLVT share | at most 35% | 6.5% | top-place-3 |
+| Nets across the band's cut | 2,070 usable tracks | 1,866 | top-place-3 |
 | Die outline | near 2:1, partitions along the north | 429.84 x 216.0 um (1.99:1) | top-place-1 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
-of the specification. In top-place-2 the top's own clk_core flops (19,040)
-overflow its nineteen clk_core scan chains by one or two flops each, so the
-top needs a 21st scan port pair.
+of the specification.
 
 ## Tools
 
@@ -54,17 +61,22 @@ The project needs these installed tools:
   verdict SIGNOFF PASS means signed off.
 - OpenROAD-flow-scripts with Yosys (and its built-in `read_slang`) and
   OpenROAD, and the ASAP7 platform that comes with it.
-- Verilator 5 for the testbench.
+- Verilator 5 for the testbench and the coverage run, and Icarus Verilog 12
+  or later for the four-state reset check.
 - Rumur (Debian package `rumur`) and a C compiler for `make model`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, line and branch coverage, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make signoff` | Builds both levels to GDS and their hand-off views, runs `signoff run` on both, then the project's own checks: reset X check, scan shift through every chain, physical checks of both levels, flat timing and the cut count |
+| `make handoff` | Both levels to GDS, with LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC of each in `build/handoff/` |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
+| `make coverage`, `make reset-xcheck`, `make scan-flush` | The function checks of the project's own |
+| `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
-| `make part-place`, `make top-place` | Synthesis to global placement of each level |
+| `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
 | `make lint` | Verilator lint of the whole design |
 
 Build results go to `build/`, which may be a link to a cache folder. CI
