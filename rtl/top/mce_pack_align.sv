@@ -11,12 +11,16 @@ module mce_pack_align
   input  logic [$clog2(BANKS)-1:0]            tag_bank,
   input  logic [$clog2(GLOBAL_CHANNELS)-1:0]  tag_channel,
   input  logic                                tag_inject,
-  input  logic [1:0]                          tag_inject_lane,
   input  logic                                tag_restart,
   input  logic [$clog2(GLOBAL_CHANNELS)-1:0]  tag_credit_channel,
   input  logic [FIFO_POINTER_BITS-1:0]        tag_credit_words,
   input  logic                                tag_cut,
   input  logic [BANKS*WORD_BITS-1:0]          ob_rd_data,
+
+  // read tag one cycle ahead of the data
+  input  logic [$clog2(BANKS)-1:0]            early_bank,
+  input  logic                                early_inject,
+  input  logic [1:0]                          early_inject_lane,
 
   // packed units, starting at unit lane first_lane
   output logic [7:0][UNIT_BITS:0]             unit_data,
@@ -43,6 +47,10 @@ module mce_pack_align
   logic                           pad_last_next;
   logic [3:0][WORD_BITS-1:0]      fold_data;
   logic [3:0][1:0]                fold_word;
+  logic [3:0]                     fold_high;
+  logic [3:0]                     fold_inject;
+  logic [3:0][BANKS-1:0]          word_bank_hot;
+  logic [3:0]                     word_inject;
   entry_t [7:0]                   lane_entry;
   logic [7:0]                     lane_valid;
   logic [7:0][1:0]                lane_shift;
@@ -71,28 +79,62 @@ module mce_pack_align
   end
 
   // Word j of the read sits in bank tag_bank + j, and only four banks are read, so bank b and
-  // b + 4 share fold position b mod 4.
-  always_comb begin
+  // b + 4 share fold position b mod 4. Decode the rotation from the tag a cycle early, so the read
+  // data meets registered selects only.
+  always_ff @(posedge clk_core) begin
     for (int position = 0; position < 4; position++) begin
       logic [1:0] word;
       logic [2:0] bank;
-      word = 2'(position) - tag_bank[1:0];
-      bank = tag_bank + 3'(word);
-      fold_word[position] = word;
+      word = 2'(position) - early_bank[1:0];
+      bank = early_bank + 3'(word);
+      fold_word[position] <= word;
+      fold_high[position] <= bank >= 3'd4;
+    end
+    for (int word = 0; word < 4; word++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        word_bank_hot[word][bank] <= early_bank + 3'(word) == 3'(bank);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      fold_inject <= '0;
+      word_inject <= '0;
+    end else begin
+      for (int position = 0; position < 4; position++) begin
+        fold_inject[position] <= early_inject && early_inject_lane == 2'(position) - early_bank[1:0];
+      end
+      for (int word = 0; word < 4; word++) begin
+        word_inject[word] <= early_inject && early_inject_lane == 2'(word);
+      end
+    end
+  end
+
+  // fold the eight banks onto four positions
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
       fold_data[position] = ob_rd_data[position*WORD_BITS +: WORD_BITS];
-      if (bank >= 3'd4) begin
+      if (fold_high[position]) begin
         fold_data[position] = ob_rd_data[(position+4)*WORD_BITS +: WORD_BITS];
       end
-      if (tag_inject && tag_inject_lane == word) begin
+      if (fold_inject[position]) begin
         fold_data[position] = inject_word;
       end
     end
+  end
+
+  // take each word's length straight from its bank
+  always_comb begin
     for (int word = 0; word < 4; word++) begin
       word_length[word] = '0;
-      for (int position = 0; position < 4; position++) begin
-        if (2'(word) + tag_bank[1:0] == 2'(position)) begin
-          word_length[word] = fold_data[position][HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (word_bank_hot[word][bank]) begin
+          word_length[word] = word_length[word] | ob_rd_data[bank*WORD_BITS + HDR_LENGTH_LSB +: HDR_LENGTH_BITS];
         end
+      end
+      if (word_inject[word]) begin
+        word_length[word] = 4'd1;
       end
     end
   end
@@ -158,7 +200,7 @@ module mce_pack_align
       word = fold_word[position];
       low = fold_data[position][UNIT_BITS-1:0];
       high = fold_data[position][WORD_BITS-1:UNIT_BITS];
-      if (word_header[word] && !(tag_inject && tag_inject_lane == word)) begin
+      if (word_header[word] && !word_inject[word]) begin
         low[HDR_CHANNEL_LSB +: HDR_CHANNEL_BITS] = HDR_CHANNEL_BITS'(tag_channel);
       end
       lane_entry[2*position] = {word_header[word], low};

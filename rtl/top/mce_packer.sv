@@ -111,7 +111,7 @@ module mce_packer
   logic [TAG_DELAY-1:0][BANK_BITS-1:0]  tag_bank;
   channel_t [TAG_DELAY-1:0]             tag_channel;
   logic [TAG_DELAY-1:0]                 tag_inject;
-  logic [TAG_DELAY-1:0][1:0]            tag_inject_lane;
+  logic [TAG_DELAY-2:0][1:0]            tag_inject_lane;
   logic [TAG_DELAY-1:0]                 tag_restart;
   channel_t [TAG_DELAY-1:0]             tag_credit_channel;
   pointer_t [TAG_DELAY-1:0]             tag_credit_words;
@@ -440,7 +440,7 @@ module mce_packer
   always_ff @(posedge clk_core) begin
     tag_bank <= {tag_bank[TAG_DELAY-2:0], select_read[BANK_BITS-1:0] + select_channel[BANK_BITS-1:0] - BANK_BITS'(inject_front)};
     tag_channel <= {tag_channel[TAG_DELAY-2:0], select_channel};
-    tag_inject_lane <= {tag_inject_lane[TAG_DELAY-2:0], inject_front ? 2'd0 : issue_count[1:0]};
+    tag_inject_lane <= {tag_inject_lane[TAG_DELAY-3:0], inject_front ? 2'd0 : issue_count[1:0]};
     tag_restart <= {tag_restart[TAG_DELAY-2:0], !started};
     tag_credit_channel <= {tag_credit_channel[TAG_DELAY-2:0], offer_channel};
     tag_credit_words <= {tag_credit_words[TAG_DELAY-2:0], offer_words};
@@ -474,12 +474,14 @@ module mce_packer
     .tag_bank           (tag_bank[TAG_DELAY-1]),
     .tag_channel        (tag_channel[TAG_DELAY-1]),
     .tag_inject         (tag_inject[TAG_DELAY-1]),
-    .tag_inject_lane    (tag_inject_lane[TAG_DELAY-1]),
     .tag_restart        (tag_restart[TAG_DELAY-1]),
     .tag_credit_channel (tag_credit_channel[TAG_DELAY-1]),
     .tag_credit_words   (tag_credit_words[TAG_DELAY-1]),
     .tag_cut            (tag_cut[TAG_DELAY-1]),
     .ob_rd_data         (ob_rd_data),
+    .early_bank         (tag_bank[TAG_DELAY-2]),
+    .early_inject       (tag_inject[TAG_DELAY-2]),
+    .early_inject_lane  (tag_inject_lane[TAG_DELAY-2]),
     .unit_data          (unit_data),
     .first_lane         (first_lane),
     .unit_count         (unit_count),
