@@ -39,6 +39,8 @@ module mce_ib_fetch
   logic [PARTITIONS-1:0][BANK_ADDR_BITS-1:0]  req_addr;
   logic [PARTITIONS-1:0]                      req_granted;
   logic [BANKS-1:0]                           bank_request;
+  logic [PARTITIONS-1:0][BANKS-1:0]           bank_hit;
+  logic [PARTITIONS-1:0][BANKS-1:0]           bank_winner;
   logic [PARTITIONS-1:0][PARTITIONS-1:0]     ahead;
   logic [PART_BITS-1:0]                       priority_first;
 
@@ -102,8 +104,22 @@ module mce_ib_fetch
     for (int b = 0; b < BANKS; b++) begin
       bank_request[b] = 1'b0;
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (req_valid[p] && req_bank[p] == BANK_BITS'(b)) begin
-          bank_request[b] = 1'b1;
+        bank_hit[p][b] = req_valid[p] && req_bank[p] == BANK_BITS'(b);
+        bank_request[b] = bank_request[b] || bank_hit[p][b];
+      end
+    end
+  end
+
+  // Pick each bank's winner from the decoded requests again, so the row select does not wait for
+  // the pairwise bank compares of the grant.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bank_winner[p][b] = bank_hit[p][b];
+        for (int q = 0; q < PARTITIONS; q++) begin
+          if (ahead[p][q] && bank_hit[q][b]) begin
+            bank_winner[p][b] = 1'b0;
+          end
         end
       end
     end
@@ -123,7 +139,7 @@ module mce_ib_fetch
       logic [BANK_ADDR_BITS-1:0] address;
       address = '0;
       for (int p = 0; p < PARTITIONS; p++) begin
-        if (req_granted[p] && req_bank[p] == BANK_BITS'(b)) begin
+        if (bank_winner[p][b]) begin
           address = address | req_addr[p];
         end
       end
