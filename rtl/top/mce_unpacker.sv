@@ -42,6 +42,7 @@ module mce_unpacker
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int MESSAGES = AXIS_UNITS / 2;
   localparam int INPUT_DEPTH = 3;
+  localparam int STORE_DEPTH = INPUT_DEPTH + 1;
   localparam int COMMIT_DELAY = 1;
 
   // Free words are kept up to 15, above the 9 words that one beat can ask of a channel.
@@ -54,7 +55,6 @@ module mce_unpacker
 
   // parsed beat waiting for its FIFO space
   typedef struct packed {
-    beat_t                                data;
     logic                                 cut;
     logic                                 continue_valid;
     logic                                 continue_ends;
@@ -99,6 +99,10 @@ module mce_unpacker
   logic [2:0]                           queue_count;
   logic [2:0]                           queue_count_next;
   entry_t                               queue_head;
+  beat_t [STORE_DEPTH-1:0]              store_data;
+  logic [1:0]                           store_write;
+  logic [1:0]                           store_read;
+  beat_t                                head_data;
   entry_t                               head_source;
   logic                                 head_free;
   logic                                 head_load;
@@ -114,6 +118,10 @@ module mce_unpacker
   logic [MESSAGES-1:0][MESSAGES-1:0]    head_shared;
   logic [MESSAGES-1:0][3:0]             head_offset;
   logic [MESSAGES-1:0][3:0]             head_need;
+  logic                                 open_next_valid;
+  channel_t                             open_next_channel;
+  logic                                 open_move;
+  logic [MESSAGES-1:0]                  open_match;
 
   // FIFO space of the head beat
   pointer_t [GLOBAL_CHANNELS-1:0]       write_pointer;
@@ -139,6 +147,7 @@ module mce_unpacker
   logic [MESSAGES-1:0]                  message_last;
   free_t [MESSAGES-1:0]                 message_free_after;
   free_t                                open_free;
+  pointer_t                             open_used_next;
   logic                                 alloc_stall;
   logic                                 alloc_take;
   logic                                 overrun_counted;
@@ -291,8 +300,6 @@ module mce_unpacker
     parse_data <= input_data;
   end
 
-  assign parsed.data = parse_data;
-
   // count the dropped beats a cycle late
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -321,6 +328,30 @@ module mce_unpacker
   end
 
   assign queue_count_next = queue_count + 3'(queue_store) - 3'(queue_take);
+
+  // Keep the beat data in a store of its own, written in stream order and read at the head. A
+  // taken beat then moves one read index instead of loading 256 head flops from the late take.
+  always_ff @(posedge clk_core) begin
+    if (parse_store) begin
+      store_data[store_write] <= parse_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      store_write <= '0;
+      store_read <= '0;
+    end else begin
+      if (parse_store) begin
+        store_write <= store_write + 2'd1;
+      end
+      if (alloc_take) begin
+        store_read <= store_read + 2'd1;
+      end
+    end
+  end
+
+  assign head_data = store_data[store_read];
 
   // Three beats can still arrive after tready falls: the ones on the pins, in the pin register and
   // in the parser's decode stage. The head register holds one more beat than the queue.
@@ -383,6 +414,38 @@ module mce_unpacker
     end
   end
 
+  // find the message that runs on from the head beat
+  always_comb begin
+    open_next_valid = 1'b0;
+    open_next_channel = open_channel;
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head.message_valid[message] && !head.message_ends[message]) begin
+        open_next_valid = 1'b1;
+        open_next_channel = head.message_channel[message];
+      end
+    end
+  end
+
+  assign open_move = alloc_take && open_next_valid;
+
+  // Compare the head's channels with the open channel a cycle ahead, for both outcomes of the
+  // take, so the rollback check starts from flops.
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      logic source_next;
+      logic source_open;
+      logic head_next;
+      source_next = head_source.message_channel[message] == open_next_channel;
+      source_open = head_source.message_channel[message] == open_channel;
+      head_next = head.message_channel[message] == open_next_channel;
+      if (head_load) begin
+        open_match[message] <= open_move ? source_next : source_open;
+      end else if (open_move) begin
+        open_match[message] <= head_next;
+      end
+    end
+  end
+
   // copy the read pointers, which only lag and so only make the check stricter
   always_ff @(posedge clk_core) begin
     read_pointer_copy <= read_pointer;
@@ -431,7 +494,7 @@ module mce_unpacker
       end
 
       // A new burst gives back the space of the message that it cut off.
-      if (abort_rollback && channel == open_channel) begin
+      if (abort_rollback && open_match[message]) begin
         start = open_base;
         used = open_used;
         free = open_free;
@@ -449,8 +512,6 @@ module mce_unpacker
       end
     end
   end
-
-  assign open_free = free_of(7'(open_used));
 
   // find the last message of each channel in the beat
   always_comb begin
@@ -474,7 +535,7 @@ module mce_unpacker
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
         channel_free[channel] <= free_keep[channel];
         if (alloc_take && !flush_pointer[channel / CHANNELS]) begin
-          if (abort_rollback && channel_t'(channel) == open_channel) begin
+          if (abort_rollback && open_channel_hot[channel]) begin
             channel_free[channel] <= open_free;
           end
           for (int message = 0; message < MESSAGES; message++) begin
@@ -545,7 +606,7 @@ module mce_unpacker
         if (flush_pointer[channel / CHANNELS]) begin
           write_pointer[channel] <= commit_pointer[channel];
         end else if (alloc_take) begin
-          if (abort_rollback && channel_t'(channel) == open_channel) begin
+          if (abort_rollback && open_channel_hot[channel]) begin
             write_pointer[channel] <= open_base;
           end
           for (int message = 0; message < MESSAGES; message++) begin
@@ -590,27 +651,33 @@ module mce_unpacker
   end
 
   // Keep the used words below the open message in a flop. It is loaded with the message and then
-  // follows the copied read pointer a cycle late, which only makes the check stricter.
-  always_ff @(posedge clk_core) begin
+  // follows the copied read pointer a cycle late, which only makes the check stricter. Its free
+  // words are registered beside it for the rollback.
+  always_comb begin
     logic     taken_open;
     pointer_t open_read;
     taken_open = 1'b0;
-    open_used <= '0;
+    open_read = '0;
+    open_used_next = '0;
     for (int message = 0; message < MESSAGES; message++) begin
       if (alloc_take && head.message_valid[message] && !head.message_ends[message]) begin
         taken_open = 1'b1;
-        open_used <= message_used[message] + message_offset[message];
+        open_used_next = message_used[message] + message_offset[message];
       end
     end
     if (!taken_open) begin
-      open_read = '0;
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
         if (open_channel_hot[channel]) begin
           open_read = open_read | read_pointer_copy[channel];
         end
       end
-      open_used <= open_base - open_read;
+      open_used_next = open_base - open_read;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    open_used <= open_used_next;
+    open_free <= free_of(7'(open_used_next));
   end
 
   // A flush at any time while the message is open rolls back its space, so the rest of it is dropped.
@@ -641,14 +708,14 @@ module mce_unpacker
 
   always_ff @(posedge clk_core) begin
     if (alloc_take) begin
-      last_unit <= head.data[AXIS_UNITS-1];
+      last_unit <= head_data[AXIS_UNITS-1];
       carry_unit <= last_unit;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (beat_load) begin
-      beat <= head.data;
+      beat <= head_data;
       beat_split <= head.word_split;
       beat_pad <= head.word_pad;
       beat_bank <= word_bank;
