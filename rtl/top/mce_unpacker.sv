@@ -122,13 +122,19 @@ module mce_unpacker
   channel_t                             open_next_channel;
   logic                                 open_move;
   logic [MESSAGES-1:0]                  open_match;
+  logic [MESSAGES-1:0][GLOBAL_CHANNELS-1:0] source_channel_hot;
+  logic [MESSAGES-1:0]                  source_open;
+  logic [MESSAGES-1:0][MESSAGES-1:0]    source_same;
+  free_t [MESSAGES-1:0]                 source_keep;
+  free_t [MESSAGES-1:0]                 source_taken;
+  free_t [MESSAGES-1:0]                 held_keep;
+  free_t [MESSAGES-1:0]                 head_free_words;
 
   // FIFO space of the head beat
   pointer_t [GLOBAL_CHANNELS-1:0]       write_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer_copy;
   pointer_t [GLOBAL_CHANNELS-1:0]       channel_used;
-  free_t [GLOBAL_CHANNELS-1:0]          channel_free;
   free_t [GLOBAL_CHANNELS-1:0]          free_keep;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [PARTITIONS-1:0]                flush_alloc;
@@ -387,6 +393,17 @@ module mce_unpacker
     end
   end
 
+  // compare the incoming beat's channels with the open message and the head beat
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      source_channel_hot[message] = GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
+      source_open[message] = head_source.message_channel[message] == open_channel;
+      for (int other = 0; other < MESSAGES; other++) begin
+        source_same[message][other] = head_source.message_channel[message] == head.message_channel[other];
+      end
+    end
+  end
+
   // Decode each channel, mark the earlier data messages of the same channel in the beat and add
   // up their words. A flush covers a whole channel, so it cannot split such a group. At most 4
   // earlier words and 9 in all fall on one channel in a beat.
@@ -396,7 +413,7 @@ module mce_unpacker
       for (int message = 0; message < MESSAGES; message++) begin
         logic [3:0] offset;
         offset = '0;
-        head_channel_hot[message] <= GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
+        head_channel_hot[message] <= source_channel_hot[message];
         for (int earlier = 0; earlier < MESSAGES; earlier++) begin
           logic shared;
           shared = earlier < message
@@ -433,13 +450,11 @@ module mce_unpacker
   always_ff @(posedge clk_core) begin
     for (int message = 0; message < MESSAGES; message++) begin
       logic source_next;
-      logic source_open;
       logic head_next;
       source_next = head_source.message_channel[message] == open_next_channel;
-      source_open = head_source.message_channel[message] == open_channel;
       head_next = head.message_channel[message] == open_next_channel;
       if (head_load) begin
-        open_match[message] <= open_move ? source_next : source_open;
+        open_match[message] <= open_move ? source_next : source_open[message];
       end else if (open_move) begin
         open_match[message] <= head_next;
       end
@@ -481,15 +496,14 @@ module mce_unpacker
       channel = head.message_channel[message];
       message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel];
 
-      // select the channel's pointer, fill and free words by its one-hot code
+      // select the channel's pointer and fill by its one-hot code
       start = '0;
       used = '0;
-      free = '0;
+      free = head_free_words[message];
       for (int select = 0; select < GLOBAL_CHANNELS; select++) begin
         if (head_channel_hot[message][select]) begin
           start = start | write_pointer[select];
           used = used | channel_used[select];
-          free = free | channel_free[select];
         end
       end
 
@@ -525,25 +539,45 @@ module mce_unpacker
     end
   end
 
-  // Keep the free words of every channel in flops, so that the credit check needs no subtraction
-  // behind the pointers. Both outcomes of the take are formed ahead and the take only selects.
-  // The copy lags the read pointers by two cycles, which only makes the check stricter.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      channel_free <= '1;
-    end else begin
+  // Keep the free words of each head message's channel in a flop, so that the credit check needs
+  // neither a subtraction behind the pointers nor a channel select. The value is formed for a new
+  // beat after a take, for a new beat without one and for a held beat, and the take and the load
+  // only select between them. It lags the read pointers by two cycles, which only makes the check
+  // stricter.
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      source_keep[message] = '0;
+      held_keep[message] = '0;
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
-        channel_free[channel] <= free_keep[channel];
-        if (alloc_take && !flush_pointer[channel / CHANNELS]) begin
-          if (abort_rollback && open_channel_hot[channel]) begin
-            channel_free[channel] <= open_free;
-          end
-          for (int message = 0; message < MESSAGES; message++) begin
-            if (message_write[message] && message_last[message] && head_channel_hot[message][channel]) begin
-              channel_free[channel] <= message_free_after[message];
-            end
+        if (source_channel_hot[message][channel]) begin
+          source_keep[message] = source_keep[message] | free_keep[channel];
+        end
+        if (head_channel_hot[message][channel]) begin
+          held_keep[message] = held_keep[message] | free_keep[channel];
+        end
+      end
+
+      // apply the take of the current beat to the incoming one
+      source_taken[message] = source_keep[message];
+      if (!flush_pointer[head_source.message_channel[message][CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]]) begin
+        if (abort_rollback && source_open[message]) begin
+          source_taken[message] = open_free;
+        end
+        for (int other = 0; other < MESSAGES; other++) begin
+          if (message_write[other] && message_last[other] && source_same[message][other]) begin
+            source_taken[message] = message_free_after[other];
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head_load) begin
+        head_free_words[message] <= alloc_take ? source_taken[message] : source_keep[message];
+      end else begin
+        head_free_words[message] <= held_keep[message];
       end
     end
   end
