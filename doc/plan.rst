@@ -615,6 +615,10 @@ nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
 row adds 525 tracks. With 75% of each layer usable, a band of height H offers
 0.75 x (36.5 H + 525) tracks, about 2,070 at 61.4 um (estimate), twice the
 count across the cut. The trunk takes its tracks first, at double spacing.
+The placed top of top-place-3 has 1,866 nets with pins on both sides of the
+cut (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the
+estimate and 90% of the usable tracks, because the scan chains and the wider
+unit interfaces of the reworked top cross it as well.
 
 Pins
 ----
@@ -800,13 +804,18 @@ Every port of the partition is registered at its pin.
 ==================================  ============  ==================
 Ports                               Clock         Outside (in, out)
 ==================================  ============  ==================
-``link_*``                          ``lclk``      680 ps
+``link_*``                          ``lclk``      680 ps, 950 ps
 ``ob_*``, ``ib_*``, ``cfg_*``,      ``clk_core``  565 ps
 ``sts_*``
 ==================================  ============  ==================
 
 The link ports take the top's 640 ps plus 40 ps for the top's port buffer and
-the wire from the die pin down to the partition pin.
+the wire from the die pin down to the partition pin. The top has no ``lclk``
+registers of its own, so it times the link outputs from the edge at its die
+pin, and the partition's own tree (247 ps mean arrival in part-route-1, plus
+20 ps to the partition pin) counts against them. The link outputs therefore
+leave 950 ps outside the partition in the functional mode, counted from the
+partition's mean arrival, and the inputs keep 680 ps.
 
 Each core-side port is one register hop between the partition's pin register
 and a top register that is placed in the route band within 15 um of the pin.
@@ -1295,7 +1304,7 @@ Top utilization                        52% +- 3        41%            54.3%     
 Top setup WNS, ``clk_core``            positive        none           -193.4 ps (unpacker)        top-place-2
 Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +65.0 ps or more            top-place-1
 Top SLVT share                         35% at most     none           7.0%                        top-place-1
-Wires across the cut                   usable tracks   1,040          not yet measured
+Wires across the cut                   2,070 tracks    1,040          1,866 nets                  top-place-3
 ``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
 flops
 ``clk_core`` latency                   595 ps          400 ps         not yet measured
