@@ -42,6 +42,7 @@ module mce_unpacker
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int MESSAGES = AXIS_UNITS / 2;
   localparam int INPUT_DEPTH = 3;
+  localparam int STORE_DEPTH = INPUT_DEPTH + 1;
   localparam int COMMIT_DELAY = 1;
 
   // Free words are kept up to 15, above the 9 words that one beat can ask of a channel.
@@ -54,7 +55,6 @@ module mce_unpacker
 
   // parsed beat waiting for its FIFO space
   typedef struct packed {
-    beat_t                                data;
     logic                                 cut;
     logic                                 continue_valid;
     logic                                 continue_ends;
@@ -99,6 +99,10 @@ module mce_unpacker
   logic [2:0]                           queue_count;
   logic [2:0]                           queue_count_next;
   entry_t                               queue_head;
+  beat_t [STORE_DEPTH-1:0]              store_data;
+  logic [1:0]                           store_write;
+  logic [1:0]                           store_read;
+  beat_t                                head_data;
   entry_t                               head_source;
   logic                                 head_free;
   logic                                 head_load;
@@ -114,13 +118,23 @@ module mce_unpacker
   logic [MESSAGES-1:0][MESSAGES-1:0]    head_shared;
   logic [MESSAGES-1:0][3:0]             head_offset;
   logic [MESSAGES-1:0][3:0]             head_need;
+  logic                                 open_next_valid;
+  channel_t                             open_next_channel;
+  logic                                 open_move;
+  logic [MESSAGES-1:0]                  open_match;
+  logic [MESSAGES-1:0][GLOBAL_CHANNELS-1:0] source_channel_hot;
+  logic [MESSAGES-1:0]                  source_open;
+  logic [MESSAGES-1:0][MESSAGES-1:0]    source_same;
+  free_t [MESSAGES-1:0]                 source_keep;
+  free_t [MESSAGES-1:0]                 source_taken;
+  free_t [MESSAGES-1:0]                 held_keep;
+  free_t [MESSAGES-1:0]                 head_free_words;
 
   // FIFO space of the head beat
   pointer_t [GLOBAL_CHANNELS-1:0]       write_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer;
   pointer_t [GLOBAL_CHANNELS-1:0]       read_pointer_copy;
   pointer_t [GLOBAL_CHANNELS-1:0]       channel_used;
-  free_t [GLOBAL_CHANNELS-1:0]          channel_free;
   free_t [GLOBAL_CHANNELS-1:0]          free_keep;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [PARTITIONS-1:0]                flush_alloc;
@@ -139,6 +153,7 @@ module mce_unpacker
   logic [MESSAGES-1:0]                  message_last;
   free_t [MESSAGES-1:0]                 message_free_after;
   free_t                                open_free;
+  pointer_t                             open_used_next;
   logic                                 alloc_stall;
   logic                                 alloc_take;
   logic                                 overrun_counted;
@@ -291,8 +306,6 @@ module mce_unpacker
     parse_data <= input_data;
   end
 
-  assign parsed.data = parse_data;
-
   // count the dropped beats a cycle late
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -321,6 +334,30 @@ module mce_unpacker
   end
 
   assign queue_count_next = queue_count + 3'(queue_store) - 3'(queue_take);
+
+  // Keep the beat data in a store of its own, written in stream order and read at the head. A
+  // taken beat then moves one read index instead of loading 256 head flops from the late take.
+  always_ff @(posedge clk_core) begin
+    if (parse_store) begin
+      store_data[store_write] <= parse_data;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      store_write <= '0;
+      store_read <= '0;
+    end else begin
+      if (parse_store) begin
+        store_write <= store_write + 2'd1;
+      end
+      if (alloc_take) begin
+        store_read <= store_read + 2'd1;
+      end
+    end
+  end
+
+  assign head_data = store_data[store_read];
 
   // Three beats can still arrive after tready falls: the ones on the pins, in the pin register and
   // in the parser's decode stage. The head register holds one more beat than the queue.
@@ -356,6 +393,17 @@ module mce_unpacker
     end
   end
 
+  // compare the incoming beat's channels with the open message and the head beat
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      source_channel_hot[message] = GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
+      source_open[message] = head_source.message_channel[message] == open_channel;
+      for (int other = 0; other < MESSAGES; other++) begin
+        source_same[message][other] = head_source.message_channel[message] == head.message_channel[other];
+      end
+    end
+  end
+
   // Decode each channel, mark the earlier data messages of the same channel in the beat and add
   // up their words. A flush covers a whole channel, so it cannot split such a group. At most 4
   // earlier words and 9 in all fall on one channel in a beat.
@@ -365,7 +413,7 @@ module mce_unpacker
       for (int message = 0; message < MESSAGES; message++) begin
         logic [3:0] offset;
         offset = '0;
-        head_channel_hot[message] <= GLOBAL_CHANNELS'(1) << head_source.message_channel[message];
+        head_channel_hot[message] <= source_channel_hot[message];
         for (int earlier = 0; earlier < MESSAGES; earlier++) begin
           logic shared;
           shared = earlier < message
@@ -379,6 +427,36 @@ module mce_unpacker
         end
         head_offset[message] <= offset;
         head_need[message] <= offset + 4'(head_source.message_words[message]);
+      end
+    end
+  end
+
+  // find the message that runs on from the head beat
+  always_comb begin
+    open_next_valid = 1'b0;
+    open_next_channel = open_channel;
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head.message_valid[message] && !head.message_ends[message]) begin
+        open_next_valid = 1'b1;
+        open_next_channel = head.message_channel[message];
+      end
+    end
+  end
+
+  assign open_move = alloc_take && open_next_valid;
+
+  // Compare the head's channels with the open channel a cycle ahead, for both outcomes of the
+  // take, so the rollback check starts from flops.
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      logic source_next;
+      logic head_next;
+      source_next = head_source.message_channel[message] == open_next_channel;
+      head_next = head.message_channel[message] == open_next_channel;
+      if (head_load) begin
+        open_match[message] <= open_move ? source_next : source_open[message];
+      end else if (open_move) begin
+        open_match[message] <= head_next;
       end
     end
   end
@@ -418,20 +496,19 @@ module mce_unpacker
       channel = head.message_channel[message];
       message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel];
 
-      // select the channel's pointer, fill and free words by its one-hot code
+      // select the channel's pointer and fill by its one-hot code
       start = '0;
       used = '0;
-      free = '0;
+      free = head_free_words[message];
       for (int select = 0; select < GLOBAL_CHANNELS; select++) begin
         if (head_channel_hot[message][select]) begin
           start = start | write_pointer[select];
           used = used | channel_used[select];
-          free = free | channel_free[select];
         end
       end
 
       // A new burst gives back the space of the message that it cut off.
-      if (abort_rollback && channel == open_channel) begin
+      if (abort_rollback && open_match[message]) begin
         start = open_base;
         used = open_used;
         free = open_free;
@@ -450,8 +527,6 @@ module mce_unpacker
     end
   end
 
-  assign open_free = free_of(7'(open_used));
-
   // find the last message of each channel in the beat
   always_comb begin
     for (int message = 0; message < MESSAGES; message++) begin
@@ -464,25 +539,45 @@ module mce_unpacker
     end
   end
 
-  // Keep the free words of every channel in flops, so that the credit check needs no subtraction
-  // behind the pointers. Both outcomes of the take are formed ahead and the take only selects.
-  // The copy lags the read pointers by two cycles, which only makes the check stricter.
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      channel_free <= '1;
-    end else begin
+  // Keep the free words of each head message's channel in a flop, so that the credit check needs
+  // neither a subtraction behind the pointers nor a channel select. The value is formed for a new
+  // beat after a take, for a new beat without one and for a held beat, and the take and the load
+  // only select between them. It lags the read pointers by two cycles, which only makes the check
+  // stricter.
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      source_keep[message] = '0;
+      held_keep[message] = '0;
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
-        channel_free[channel] <= free_keep[channel];
-        if (alloc_take && !flush_pointer[channel / CHANNELS]) begin
-          if (abort_rollback && channel_t'(channel) == open_channel) begin
-            channel_free[channel] <= open_free;
-          end
-          for (int message = 0; message < MESSAGES; message++) begin
-            if (message_write[message] && message_last[message] && head_channel_hot[message][channel]) begin
-              channel_free[channel] <= message_free_after[message];
-            end
+        if (source_channel_hot[message][channel]) begin
+          source_keep[message] = source_keep[message] | free_keep[channel];
+        end
+        if (head_channel_hot[message][channel]) begin
+          held_keep[message] = held_keep[message] | free_keep[channel];
+        end
+      end
+
+      // apply the take of the current beat to the incoming one
+      source_taken[message] = source_keep[message];
+      if (!flush_pointer[head_source.message_channel[message][CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]]) begin
+        if (abort_rollback && source_open[message]) begin
+          source_taken[message] = open_free;
+        end
+        for (int other = 0; other < MESSAGES; other++) begin
+          if (message_write[other] && message_last[other] && source_same[message][other]) begin
+            source_taken[message] = message_free_after[other];
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head_load) begin
+        head_free_words[message] <= alloc_take ? source_taken[message] : source_keep[message];
+      end else begin
+        head_free_words[message] <= held_keep[message];
       end
     end
   end
@@ -545,7 +640,7 @@ module mce_unpacker
         if (flush_pointer[channel / CHANNELS]) begin
           write_pointer[channel] <= commit_pointer[channel];
         end else if (alloc_take) begin
-          if (abort_rollback && channel_t'(channel) == open_channel) begin
+          if (abort_rollback && open_channel_hot[channel]) begin
             write_pointer[channel] <= open_base;
           end
           for (int message = 0; message < MESSAGES; message++) begin
@@ -590,27 +685,33 @@ module mce_unpacker
   end
 
   // Keep the used words below the open message in a flop. It is loaded with the message and then
-  // follows the copied read pointer a cycle late, which only makes the check stricter.
-  always_ff @(posedge clk_core) begin
+  // follows the copied read pointer a cycle late, which only makes the check stricter. Its free
+  // words are registered beside it for the rollback.
+  always_comb begin
     logic     taken_open;
     pointer_t open_read;
     taken_open = 1'b0;
-    open_used <= '0;
+    open_read = '0;
+    open_used_next = '0;
     for (int message = 0; message < MESSAGES; message++) begin
       if (alloc_take && head.message_valid[message] && !head.message_ends[message]) begin
         taken_open = 1'b1;
-        open_used <= message_used[message] + message_offset[message];
+        open_used_next = message_used[message] + message_offset[message];
       end
     end
     if (!taken_open) begin
-      open_read = '0;
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
         if (open_channel_hot[channel]) begin
           open_read = open_read | read_pointer_copy[channel];
         end
       end
-      open_used <= open_base - open_read;
+      open_used_next = open_base - open_read;
     end
+  end
+
+  always_ff @(posedge clk_core) begin
+    open_used <= open_used_next;
+    open_free <= free_of(7'(open_used_next));
   end
 
   // A flush at any time while the message is open rolls back its space, so the rest of it is dropped.
@@ -641,14 +742,14 @@ module mce_unpacker
 
   always_ff @(posedge clk_core) begin
     if (alloc_take) begin
-      last_unit <= head.data[AXIS_UNITS-1];
+      last_unit <= head_data[AXIS_UNITS-1];
       carry_unit <= last_unit;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (beat_load) begin
-      beat <= head.data;
+      beat <= head_data;
       beat_split <= head.word_split;
       beat_pad <= head.word_pad;
       beat_bank <= word_bank;
