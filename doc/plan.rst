@@ -474,11 +474,14 @@ and waits for MARK after a core reset. Parsed beats go to a head register,
 directly when the queue behind it (3 beats) is empty, and
 ``s_axis_tready`` falls when the head, the queue and the decode stage cannot
 take the beats still in flight. The allocation stage reserves FIFO space for
-the messages of the head beat and checks their host credit against a
-registered count of each channel's free words, capped at 15, so it selects
-channels one-hot, never through a 32-way pointer multiplexer, and does no
-subtraction in the cycle of the check. The count follows the read pointers
-two cycles late, which only makes the check stricter. A message beyond its credit
+the messages of the head beat and checks their host credit against the free
+words of the head beat's channels, capped at 15, which are held in four small
+registers formed a cycle ahead for every outcome of the load and the take.
+The check therefore compares two flops and does no subtraction or channel
+select in its own cycle. The free words follow the read pointers two cycles
+late, which only makes the check stricter. Beat data waits in a four-beat
+store read by a 2-bit index, so the head register holds only the fields that
+the allocation needs. A message beyond its credit
 holds the beat and is counted once as an overrun, a cycle after it is seen.
 The current-beat register holds the beat while its words are written, and
 each 64-bit word is read out of it by its unit index, with no shifter per

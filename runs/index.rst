@@ -90,3 +90,13 @@ means that the stage was not reached.
      - \-
      - 17,242
      - top_place_3.rst
+   * - top-place-4
+     - b9e73fd
+     - detailed placement
+     - clk_core -112.2, lclk +92.4
+     - not recorded
+     - -4.3 (SS, before repair)
+     - \-
+     - \-
+     - 17,172
+     - top_place_4.rst

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_3.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_place_4.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -20,9 +20,10 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 The design is not signed off, and the RTL is not frozen. The partition has
 been taken to GDS and signed off whole in both modes (part-route-1): it meets
 setup and hold at every corner, with DRC, LVS and IR clean, and fails on
-slews, unbuffered scan ports and its utilization. The top is placed with the
-flush copies of every unit (top-place-3) and misses clk_core by 131 ps there;
-its own logic is about three times the locked cell count. Each figure names
+slews, unbuffered scan ports and its utilization. The top misses clk_core by 112 ps at
+placement (top-place-4, from 193 ps in top-place-2), and its own logic is
+about three times the locked cell count. Its first clock tree and routing
+are from the RTL of top-place-3. Each figure names
 the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
@@ -44,9 +45,9 @@ the commit or run that gave it (records in [runs/](runs/)).
 | mce_part static IR | 0.6% | 0.26% | part-route-1 |
 | mce_part clk_core, lclk latency | 150 ps, 320 ps | 151 ps, 247 ps (mean) | part-route-1 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 121,413 synthesized, about 110,100 without buffers | top-place-3 |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -131.4 ps, lclk +58.3 ps | top-place-3 |
-| mce_top utilization | 52% +- 3 | 55.7% | top-place-3 |
-| mce_top SLVT share | at most 35% | 6.5% | top-place-3 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -112.2 ps, lclk +92.4 ps | top-place-4 |
+| mce_top utilization | 52% +- 3 | 55.5% | top-place-4 |
+| mce_top SLVT share | at most 35% | 5.7% | top-place-4 |
 | Nets across the band's cut | 2,070 usable tracks | 1,866 | top-place-3 |
 | Die outline | near 2:1, partitions along the north | 429.84 x 216.0 um (1.99:1) | top-place-1 |
 
