@@ -1290,28 +1290,32 @@ and the routed partition            at 567.7 to 636.5 ps, above 595 ps in
 Measured figures
 ----------------
 
-Timing is at SS with ideal clocks, before the clock tree. Figures
-that rest on the typical-only SRAM model stay estimates.
+Timing is at SS, with ideal clocks before the clock tree and with the
+extracted layout after routing. Figures that rest on the typical-only SRAM
+model stay estimates.
 
 =====================================  ==============  =============  ==========================  ===============
 Figure                                 Target          Estimate       Measured                    Run or commit
 =====================================  ==============  =============  ==========================  ===============
-Partition cells, placed                52,000 (limit)  26,000         43,724                      part-place-1
-Partition utilization                  58% +- 3        58%            56.9%                       part-place-1
-Partition SLVT share                   35% at most     none           17.6%                       part-place-1
-Partition setup WNS, ``clk_core``      positive        none           +155.8 ps                   part-place-1
-Partition setup WNS, ``lclk``          positive        none           +303.2 ps                   part-place-1
-Stall loop (gate enable) slack         positive        none           +817 ps or more             part-place-1
-Top cells (own logic)                  36,000 (limit)  18,000         about 105,500               top-place-1
-Top utilization                        52% +- 3        41%            54.3%                       top-place-1
-Top setup WNS, ``clk_core``            positive        none           -193.4 ps (unpacker)        top-place-2
-Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +65.0 ps or more            top-place-1
-Top SLVT share                         35% at most     none           7.0%                        top-place-1
+Partition cells, placed                52,000 (limit)  26,000         50,928 (41,142 without      part-route-1
+                                                                      buffers)
+Partition utilization                  58% +- 3        58%            63.0%                       part-route-1
+Partition SLVT share                   35% at most     none           15.1%                       part-route-1
+Partition setup WNS, routed            positive        none           +140.6 ps                   part-route-1
+Partition hold WNS, routed, FF         positive        none           +10.8 ps                    part-route-1
+Stall loop (gate enable) slack         positive        none           +668.5 ps or more           part-route-1
+Top cells (own logic)                  36,000 (limit)  18,000         about 110,000               top-place-3
+Top utilization                        52% +- 3        41%            55.5%                       top-place-4
+Top setup WNS, ``clk_core``            positive        none           -112.2 ps (unpacker)        top-place-4
+Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +92.4 ps or more            top-place-4
+Top SLVT share                         35% at most     none           5.7%                        top-place-4
 Wires across the cut                   2,070 tracks    1,040          1,866 nets                  top-place-3
-``lclk`` latency, die pin to gated     595 ps          340 ps         not yet measured
+Partition ``lclk`` latency, pin to     320 ps          320 ps         238.7 to 274.8 ps           part-route-1
 flops
-``clk_core`` latency                   595 ps          400 ps         not yet measured
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     not yet measured
+Partition ``clk_core`` latency         150 ps          150 ps         154.3 to 174.1 ps           part-route-1
+``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    not yet measured (no
+die pin to any sink                                                   routed top)
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not yet measured     part-route-1
 ``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           590eb34
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
@@ -1324,17 +1328,26 @@ while link 0 is held                                                  148.6 Gb/s
 Open points
 ===========
 
-* The top's own logic counts about 105,500 cells without buffers against its
+* The top's own logic counts about 110,000 cells without buffers against its
   locked limit of 36,000 (the size check fails above 54,000). It must shrink
   by half at least before the top can be signed off. One rework (unpacker,
   packer, queues) took it from 141,371.
-* The top misses ``clk_core`` at placement by 193.4 ps in top-place-2: the
-  unpacker's allocation (registered read pointers into the open message's
-  base), the packer's staging room count behind ``m_axis_tready`` (192.7 ps)
-  and the partition flush from ``u_status``, which reaches every sender of the
-  fetch (142.3 ps) and every input queue of the writer (129.4 ps). In
-  top-place-1 the packer's credit path had missed by 298.3 ps; commit 574f6bd
-  registered it.
-* The clock trees, routing and parasitic extraction have not run at either
-  level, so every latency, IR and routed timing figure is still an estimate.
+* The top misses ``clk_core`` at placement by 112.2 ps in top-place-4: the
+  unpacker from a beat's bank into its queues' word address, and the inbound
+  fetch (55.5 ps) from one sender's registered ready into another sender's
+  read pointer through the shared arbiter. Local flush copies and registered
+  selects took it from 193.4 ps in top-place-2.
+* The top's utilization is 55.5% in top-place-4, above the 52% +- 3 band, so
+  the outline must grow when it is derived again from the frozen RTL.
+* The partition's utilization was 63.0% after routing in part-route-1, above
+  58% +- 3, most of it from 4,866 hold buffers on scan paths. The next run
+  keeps 10 ps of hold margin, which took them to 1,684 at the clock tree.
+* The partition's ``clk_core`` tree reached its flops in 154 to 174 ps in
+  part-route-1, above the 150 ps budget.
+* The partition's link outputs were built with 680 ps outside in
+  part-route-1. The top times them from its die pin, so they now leave
+  950 ps outside (section Ports of the partition); part-route-1 misses that.
+* The top's first clock tree and routing run on the RTL of top-place-3, and
+  its hold repair needed 8,859 buffers at 8 ps of margin. The top has no
+  routed database, extraction or sign-off run yet.
 * A MARK that arrives when none is awaited has no effect.
