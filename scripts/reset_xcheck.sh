@@ -29,24 +29,8 @@ done
 mkdir -p "$build"
 
 # Generate the clock gate model from the kit, as the testbench does
-cell_library=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-if [ ! -f "$cell_library" ]; then
-  echo "XCHECK FAIL: missing $cell_library"
-  exit 1
-fi
-awk '
-  /^primitive altos_latch \(/ && !udp_seen { in_udp = 1; udp_seen = 1 }
-  in_udp { print }
-  /^endprimitive/ && in_udp { in_udp = 0 }
-  /^module ICGx1_ASAP7_75t_R/ { in_cell = 1 }
-  in_cell && /specify/ { in_specify = 1 }
-  in_cell && !in_specify { print }
-  in_cell && /endspecify/ { in_specify = 0 }
-  /^endmodule/ && in_cell { in_cell = 0 }
-' "$cell_library" | sed -e 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' -e 's/delayed_\(ENA\|SE\|CLK\)/\1/g' \
-  > "$build/icg_model.v"
-if ! grep -q "module ICGx1_ASAP7_75t_L" "$build/icg_model.v"; then
-  echo "XCHECK FAIL: could not extract ICGx1_ASAP7_75t_R from $cell_library"
+if ! bash tb/icg_model.sh "$build/icg_model.v"; then
+  echo "XCHECK FAIL: no clock gate model"
   exit 1
 fi
 
