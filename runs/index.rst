@@ -100,3 +100,13 @@ means that the stage was not reached.
      - \-
      - 17,172
      - top_place_4.rst
+   * - part-route-2
+     - c37dfdb
+     - routed, SIGNOFF PASS
+     - +68.1 (link output)
+     - 0
+     - +0.06 (FF)
+     - 0
+     - 0
+     - 7,655
+     - part_route_2.rst
