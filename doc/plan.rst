@@ -1297,25 +1297,25 @@ model stay estimates.
 =====================================  ==============  =============  ==========================  ===============
 Figure                                 Target          Estimate       Measured                    Run or commit
 =====================================  ==============  =============  ==========================  ===============
-Partition cells, placed                52,000 (limit)  26,000         50,928 (41,142 without      part-route-1
+Partition cells, placed                52,000 (limit)  26,000         47,774 (41,142 without      part-route-2
                                                                       buffers)
-Partition utilization                  58% +- 3        58%            63.0%                       part-route-1
-Partition SLVT share                   35% at most     none           15.1%                       part-route-1
-Partition setup WNS, routed            positive        none           +140.6 ps                   part-route-1
-Partition hold WNS, routed, FF         positive        none           +10.8 ps                    part-route-1
-Stall loop (gate enable) slack         positive        none           +668.5 ps or more           part-route-1
+Partition utilization                  58% +- 3        58%            61.2%                       part-route-2
+Partition SLVT share                   35% at most     none           16.1%                       part-route-2
+Partition setup WNS, routed            positive        none           +68.1 ps                    part-route-2
+Partition hold WNS, routed, FF         positive        none           +0.06 ps                    part-route-2
+Stall loop (gate enable) slack         positive        none           +679.7 ps or more           part-route-2
 Top cells (own logic)                  36,000 (limit)  18,000         about 110,000               top-place-3
 Top utilization                        52% +- 3        41%            55.5%                       top-place-4
 Top setup WNS, ``clk_core``            positive        none           -112.2 ps (unpacker)        top-place-4
 Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +92.4 ps or more            top-place-4
 Top SLVT share                         35% at most     none           5.7%                        top-place-4
 Wires across the cut                   2,070 tracks    1,040          1,866 nets                  top-place-3
-Partition ``lclk`` latency, pin to     320 ps          320 ps         238.7 to 274.8 ps           part-route-1
+Partition ``lclk`` latency, pin to     320 ps          320 ps         234.5 to 271.6 ps           part-route-2
 flops
-Partition ``clk_core`` latency         150 ps          150 ps         154.3 to 174.1 ps           part-route-1
+Partition ``clk_core`` latency         150 ps          150 ps         152.7 to 174.0 ps           part-route-2
 ``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    not yet measured (no
 die pin to any sink                                                   routed top)
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not yet measured     part-route-1
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not yet measured     part-route-2
 ``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           590eb34
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
@@ -1339,14 +1339,9 @@ Open points
   selects took it from 193.4 ps in top-place-2.
 * The top's utilization is 55.5% in top-place-4, above the 52% +- 3 band, so
   the outline must grow when it is derived again from the frozen RTL.
-* The partition's utilization was 63.0% after routing in part-route-1, above
-  58% +- 3, most of it from 4,866 hold buffers on scan paths. The next run
-  keeps 10 ps of hold margin, which took them to 1,684 at the clock tree.
-* The partition's ``clk_core`` tree reached its flops in 154 to 174 ps in
-  part-route-1, above the 150 ps budget.
-* The partition's link outputs were built with 680 ps outside in
-  part-route-1. The top times them from its die pin, so they now leave
-  950 ps outside (section Ports of the partition); part-route-1 misses that.
+* The partition signs off (part-route-2), but its ``clk_core`` tree reaches
+  its flops in 153 to 174 ps, above the plan's 150 ps, and its hold slack on
+  the link inputs is only +0.06 ps at FF.
 * The top's first clock tree and routing run on the RTL of top-place-3, and
   its hold repair needed 8,859 buffers at 8 ps of margin. The top has no
   routed database, extraction or sign-off run yet.

@@ -17,10 +17,9 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The partition has
-been taken to GDS and signed off whole in both modes (part-route-1): it meets
-setup and hold at every corner, with DRC, LVS and IR clean, and fails on
-slews, unbuffered scan ports and its utilization. The top misses clk_core by 112 ps at
+The design is not signed off, and the RTL is not frozen. The partition is
+routed to GDS and signs off whole in both modes (part-route-2, SIGNOFF PASS);
+its own check still finds its clk_core tree 24 ps over the plan's budget. The top misses clk_core by 112 ps at
 placement (top-place-4, from 193 ps in top-place-2), and its own logic is
 about three times the locked cell count. Its first clock tree and routing
 are from the RTL of top-place-3. Each figure names
@@ -33,17 +32,19 @@ the commit or run that gave it (records in [runs/](runs/)).
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, a324b6b |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | signoff mutants, 63b05ab |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-2 |
 | Line and branch coverage | at least 90% each | 99.8%, 98.7% | `scripts/coverage.sh`, f4b4fdc |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a324b6b |
-| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 50,928 placed | part-route-1 |
-| mce_part setup, SS, routed | positive | +140.6 ps | part-route-1 |
-| mce_part hold, FF, routed | positive | +10.8 ps | part-route-1 |
-| Gate enable slack (stall loop) | positive | +668.5 ps or more | part-route-1 |
-| mce_part utilization | 58% +- 3 | 63.0% | part-route-1 |
-| mce_part SLVT share | at most 35% | 15.1% | part-route-1 |
-| mce_part static IR | 0.6% | 0.26% | part-route-1 |
-| mce_part clk_core, lclk latency | 150 ps, 320 ps | 151 ps, 247 ps (mean) | part-route-1 |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-2 |
+| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,774 placed | part-route-2 |
+| mce_part setup, SS, routed | positive | +68.1 ps | part-route-2 |
+| mce_part hold, FF, routed | positive | +0.06 ps | part-route-2 |
+| Gate enable slack (stall loop) | positive | +679.7 ps or more | part-route-2 |
+| mce_part utilization | 58% +- 3 | 61.2% (60.8% without taps) | part-route-2 |
+| mce_part SLVT share | at most 35% | 16.1% | part-route-2 |
+| mce_part static IR | 0.6% | 0.26% | part-route-2 |
+| mce_part clk_core, lclk latency | 150 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
+| Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 157 to 187 ps, 69 to 85 ps | part-route-2 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 121,413 synthesized, about 110,100 without buffers | top-place-3 |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -112.2 ps, lclk +92.4 ps | top-place-4 |
 | mce_top utilization | 52% +- 3 | 55.5% | top-place-4 |
