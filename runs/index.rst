@@ -110,3 +110,13 @@ means that the stage was not reached.
      - 0
      - 7,655
      - part_route_2.rst
+   * - top-route-1
+     - d0efe8c
+     - clock tree, global route unfinished
+     - clk_core -111.5 (after the tree)
+     - -165,110
+     - +8.0 (after repair)
+     - not finished
+     - \-
+     - \-
+     - top_route_1.rst
