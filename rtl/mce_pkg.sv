@@ -40,6 +40,9 @@ package mce_pkg;
   localparam int FIFO_WORDS = BANKS * ROWS_PER_CHANNEL;
   localparam int FIFO_POINTER_BITS = 6;
   localparam int BANK_QUEUE_DEPTH = 4;
+  // units of a beat in the low half of an inbound bank's write queue, which takes one word a
+  // cycle from each half
+  localparam int UNPACK_LOW_WORDS = 3;
 
   // credits
   localparam int OB_CREDIT_BITS = 6;

@@ -281,12 +281,16 @@ if {$level eq "top"} {
   if {[llength $partitions] != 4} {
     fail "[llength $partitions] partitions, not 4"
   }
+  # The partitions stand along the north core edge, below the strip of rows for the link ports'
+  # buffers
+  set inset [setting MCE_PARTITION_INSET]
   set previous ""
   foreach entry $partitions {
     set inst [lindex $entry 1]
     set box [$inst getBBox]
-    if {[microns [expr {[$core yMax] - [$box yMax]}]] > 0.6} {
-      fail "[$inst getName] is not on the north core edge"
+    if {abs([microns [expr {[$core yMax] - [$box yMax]}]] - $inset) > 0.3} {
+      fail [format "%s stands %.2f um below the north core edge, not %s" [$inst getName] \
+        [microns [expr {[$core yMax] - [$box yMax]}]] $inset]
     }
     if {$previous ne ""} {
       set gap [microns [expr {[$box xMin] - [$previous xMax]}]]

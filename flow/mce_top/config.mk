@@ -43,12 +43,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 16384
 
-# Floorplan: synthesis gives 14,109 um2 of the top's own cells and 18,058 flops, so about
-# 15,900 um2 with scan and repair. With the SRAMs (4,494 um2) at 52%, the core needs 39,200 um2
-# beside the four partitions of 99.36 x 131.76 um: 427.68 x 213.84 um, 2:1, inside a 1.08 um
-# margin.
-export DIE_AREA = 0 0 429.84 216.0
-export CORE_AREA = 1.08 1.08 428.76 214.92
+# Floorplan, derived from the placed areas of top-place-4: the top's own cells took 17,200 um2
+# and the SRAMs 4,494 um2, 55.5% of the 39,088 um2 beside the four partitions of 99.36 x 131.76 um.
+# At 50% after placement, which leaves about two points for the tree and hold repair, the core
+# needs 43,400 um2 beside the partitions: 438.48 x 218.16 um, 2:1, inside a 1.08 um margin.
+export DIE_AREA = 0 0 440.64 220.32
+export CORE_AREA = 1.08 1.08 439.56 219.24
+# The partitions sit 3.24 um below the north core edge. The strip above them keeps eight rows for
+# the buffers of the link ports, between each die pin and the partition pin straight below it. In
+# top-route-1 the partitions were flush with the core edge, so those buffers went to the side
+# columns, and their nets crossed the partitions, where only M7 is free: global routing could not
+# remove the overflow.
+export MCE_PARTITION_INSET = 3.24
 export MCE_PARTITION_GAP = 3.024
 export FOOTPRINT_TCL = $(MCE_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(MCE_SCRIPTS)/scan_swap.tcl

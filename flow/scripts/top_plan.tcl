@@ -11,7 +11,8 @@ set site [expr {round(0.054 * $dbu)}]
 set column [expr {round(0.432 * $dbu)}]
 set m4_pitch [expr {round(0.048 * $dbu)}]
 
-# Partition row along the north core edge, centred, with narrow gaps
+# Partition row along the north core edge, centred, with narrow gaps, below a strip of rows for
+# the link ports' buffers
 set partition_master [$db findMaster mce_part]
 if {$partition_master eq "NULL"} {
   error "plan: no mce_part abstract"
@@ -21,7 +22,9 @@ set partition_height [$partition_master getHeight]
 set partition_gap [expr {$column * round($::env(MCE_PARTITION_GAP) * $dbu / $column)}]
 set row_width [expr {4 * $partition_width + 3 * $partition_gap}]
 set row_west [expr {$column * (([$core xMin] + ([$core dx] - $row_width) / 2) / $column)}]
-set partition_y [expr {[$core yMax] - $partition_height}]
+set row_height [expr {round(0.27 * $dbu)}]
+set partition_inset [expr {$row_height * round($::env(MCE_PARTITION_INSET) * $dbu / $row_height)}]
+set partition_y [expr {[$core yMax] - $partition_inset - $partition_height}]
 set partition_x {}
 for {set index 0} {$index < 4} {incr index} {
   lappend partition_x [expr {$row_west + $index * ($partition_width + $partition_gap)}]

@@ -38,6 +38,10 @@ module mce_ib_fetch
   logic [PARTITIONS-1:0][BANK_BITS-1:0]       req_bank;
   logic [PARTITIONS-1:0][BANK_ADDR_BITS-1:0]  req_addr;
   logic [PARTITIONS-1:0]                      req_granted;
+  logic [PARTITIONS-1:0]                      req_engine;
+  logic [PARTITIONS-1:0][BANK_BITS-1:0]       req_engine_bank;
+  logic [PARTITIONS-1:0][BANK_BITS-1:0]       req_candidate_bank;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0]      same_bank;
   logic [BANKS-1:0]                           bank_request;
   logic [PARTITIONS-1:0][BANKS-1:0]           bank_hit;
   logic [PARTITIONS-1:0][BANKS-1:0]           bank_winner;
@@ -64,6 +68,9 @@ module mce_ib_fetch
       .req_valid      (req_valid[p]),
       .req_bank       (req_bank[p]),
       .req_addr       (req_addr[p]),
+      .req_engine         (req_engine[p]),
+      .req_engine_bank    (req_engine_bank[p]),
+      .req_candidate_bank (req_candidate_bank[p]),
       .req_granted    (req_granted[p]),
       .bank_rd_data   (bank_rd_data),
       .credit_valid   (ib_credit_valid[p]),
@@ -90,13 +97,36 @@ module mce_ib_fetch
     end
   end
 
+  // Compare each pair's banks for both sources of each request, the message engine and the
+  // header prefetch, whose banks both come from flops. The engine's request follows the partition's
+  // registered ready, so that late select only picks one of the four results.
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int q = 0; q < PARTITIONS; q++) begin
+        logic engine_engine;
+        logic engine_candidate;
+        logic candidate_engine;
+        logic candidate_candidate;
+        engine_engine = req_engine_bank[p] == req_engine_bank[q];
+        engine_candidate = req_engine_bank[p] == req_candidate_bank[q];
+        candidate_engine = req_candidate_bank[p] == req_engine_bank[q];
+        candidate_candidate = req_candidate_bank[p] == req_candidate_bank[q];
+        if (req_engine[p]) begin
+          same_bank[p][q] = req_engine[q] ? engine_engine : engine_candidate;
+        end else begin
+          same_bank[p][q] = req_engine[q] ? candidate_engine : candidate_candidate;
+        end
+      end
+    end
+  end
+
   // Grant a partition unless one ahead of it asks for the same bank. Comparing the requests in
   // pairs keeps the rotation out of the grant path.
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       req_granted[p] = req_valid[p];
       for (int q = 0; q < PARTITIONS; q++) begin
-        if (ahead[p][q] && req_valid[q] && req_bank[q] == req_bank[p]) begin
+        if (ahead[p][q] && req_valid[q] && same_bank[p][q]) begin
           req_granted[p] = 1'b0;
         end
       end

@@ -26,6 +26,9 @@ module mce_ib_sender
   output logic                                       req_valid,
   output logic [$clog2(BANKS)-1:0]                   req_bank,
   output logic [BANK_ADDR_BITS-1:0]                  req_addr,
+  output logic                                       req_engine,
+  output logic [$clog2(BANKS)-1:0]                   req_engine_bank,
+  output logic [$clog2(BANKS)-1:0]                   req_candidate_bank,
   input  logic                                       req_granted,
   input  logic [BANKS-1:0][WORD_BITS-1:0]            bank_rd_data,
 
@@ -291,6 +294,11 @@ module mce_ib_sender
   assign req_valid = data_request || (candidate_valid && !flush_request);
   assign req_bank = engine_request ? engine_bank : candidate_bank;
   assign req_addr = engine_request ? engine_addr : candidate_addr;
+
+  // both sources of the bank, for the arbiter's compares ahead of the select
+  assign req_engine = engine_request;
+  assign req_engine_bank = engine_bank;
+  assign req_candidate_bank = candidate_bank;
 
   // update the channel state
   always_comb begin

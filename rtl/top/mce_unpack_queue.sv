@@ -11,13 +11,14 @@ module mce_unpack_queue
   input  logic [AXIS_UNITS-1:0][WORD_BITS-1:0]        word_data,
   input  logic [AXIS_UNITS-1:0][BANK_ADDR_BITS-1:0]   word_addr,
   output logic [AXIS_UNITS-1:0]                       taken,
+  output logic                                        holding,
 
   output logic                                        wr_en,
   output logic [BANK_ADDR_BITS-1:0]                   wr_addr,
   output logic [WORD_BITS-1:0]                        wr_data
 );
 
-  localparam int LOW_WORDS = 3;
+  localparam int LOW_WORDS = UNPACK_LOW_WORDS;
 
   // first word of each half of the beat
   logic                      low_valid;
@@ -89,6 +90,8 @@ module mce_unpack_queue
       wr_en <= hold_valid || take_low || take_high;
     end
   end
+
+  assign holding = hold_valid;
 
   // write the oldest word, hold the other
   always_ff @(posedge clk_core) begin

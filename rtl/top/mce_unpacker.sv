@@ -189,6 +189,12 @@ module mce_unpacker
   logic [BANKS-1:0][AXIS_UNITS-1:0]     bank_taken;
   logic [AXIS_UNITS-1:0]                taken;
   logic                                 beat_done;
+  logic [BANKS-1:0][1:0]                pending_low;
+  logic [BANKS-1:0][2:0]                pending_high;
+  logic [BANKS-1:0][1:0]                load_low;
+  logic [BANKS-1:0][2:0]                load_high;
+  logic [BANKS-1:0]                     bank_holding;
+  logic [BANKS-1:0]                     bank_clears;
 
   // commit delay
   record_t [COMMIT_DELAY-1:0][MESSAGES-1:0] delay_record;
@@ -723,8 +729,52 @@ module mce_unpacker
     end
   end
 
+  // Count the words of the beat that each bank still has to take, by half of the beat. A bank's
+  // queue takes one word a cycle from the three low units, and one from the five high units
+  // unless it holds a word and takes a low one as well. So the bank takes all it has left this
+  // cycle when at most one word waits in each half, and not one in each while it holds a word.
+  // The beat is done when every bank does. These counts give that in a few gates, where the
+  // queues' own take vectors come through their priority logic.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      load_low[bank] = '0;
+      load_high[bank] = '0;
+      for (int unit = 0; unit < AXIS_UNITS; unit++) begin
+        if (word_write[unit] && word_bank[unit] == BANK_BITS'(bank)) begin
+          if (unit < UNPACK_LOW_WORDS) begin
+            load_low[bank] = load_low[bank] + 2'd1;
+          end else begin
+            load_high[bank] = load_high[bank] + 3'd1;
+          end
+        end
+      end
+      bank_clears[bank] = pending_low[bank] <= 2'd1
+                          && pending_high[bank] <= 3'd1
+                          && !(pending_low[bank] == 2'd1 && pending_high[bank] == 3'd1 && bank_holding[bank]);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      pending_low <= '0;
+      pending_high <= '0;
+    end else if (alloc_take) begin
+      pending_low <= load_low;
+      pending_high <= load_high;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (pending_low[bank] != '0) begin
+          pending_low[bank] <= pending_low[bank] - 2'd1;
+        end
+        if (pending_high[bank] != '0 && (!bank_holding[bank] || pending_low[bank] == '0)) begin
+          pending_high[bank] <= pending_high[bank] - 3'd1;
+        end
+      end
+    end
+  end
+
   // load the next beat once every word of this one is taken
-  assign beat_done = (beat_pending & ~taken) == '0;
+  assign beat_done = &bank_clears;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -804,6 +854,7 @@ module mce_unpacker
       .word_data (beat_word),
       .word_addr (beat_addr),
       .taken     (bank_taken[bank]),
+      .holding   (bank_holding[bank]),
       .wr_en     (ib_wr_en[bank]),
       .wr_addr   (ib_wr_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS]),
       .wr_data   (ib_wr_data[bank*WORD_BITS +: WORD_BITS])
