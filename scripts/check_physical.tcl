@@ -211,10 +211,11 @@ proc arrival {pin} {
 
 # Set the budgets by level, in ps: clock name pattern, insertion delay at the level's own sinks
 # and at a partition's clock pin, and skew across the own sinks. The top sees a partition only
-# at its pin, so its skew leaves the partitions out.
+# at its pin, so its skew leaves the partitions out. The specification's section Clocking gives
+# the reasons.
 set budgets {
   part {
-    {clk_core 150 - 100}
+    {clk_core 180 - 100}
     {lclk     320 - 80}
   }
   top {

@@ -2,10 +2,14 @@ include = "signoff/mce_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant of the top to judge: signoff run signoff/mce_top.toml -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mce_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mce_top/base/6_final.odb"
-gds = "build/flow/results/asap7/mce_top/base/6_final.gds"
+synth = "build/flow/results/asap7/mce_top/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mce_top/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mce_top/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
