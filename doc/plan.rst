@@ -871,6 +871,12 @@ about 0.2%. The SRAM row draws 16 x 3 mW = 48 mW in a strip along the south
 edge, the densest load of the top, so the top takes the larger share. M8 and
 M9 stay at full width over the SRAM row, and feed points sit above it.
 
+The top is fed from the chip's flip-chip bumps, not over its whole M9 grid.
+VDD and VSS bumps alternate every 21.6 um in x, each on an M9 strap of its
+rail, in five rows 50 um apart from the SRAM row (y = 18 um) northwards. Each
+rail so has a bump every 43.2 um in x. The top's sign-off configuration lists
+these points for the static IR drop.
+
 LVT is the main flavour, for flops, clock buffers and the port drivers. SLVT
 cells stay at or below 35% of the cells at each level.
 
