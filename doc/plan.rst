@@ -576,28 +576,41 @@ Coordinates are in um from the south-west corner of the die, north up.
 ===============  ==============================================================
 Region           Placement
 ===============  ==============================================================
-Die, core        455.76 x 228.96, core 453.6 x 226.8 inset by 1.08
-Partition row    ``u_part0`` to ``u_part3`` unflipped along the north core
-                 edge at y = 96.12, x = 24.624, 127.008, 229.392 and 331.776.
-                 The 3.024 um gaps between them are blocked for placement.
-                 The strips of about 23.5 um at each end hold top logic.
-Route band       y from 34.70 to 96.12 (about 61 um), the full core width.
+Die, core        440.64 x 220.32, core 438.48 x 218.16 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 84.24, 3.24 um
+                 below the north core edge, x = 16.848, 119.232, 221.616 and
+                 324.0. The 3.024 um gaps between them are blocked for
+                 placement. The columns of about 16 um at each end hold top
+                 logic.
+Port strip       eight rows (y from 217.08 to 219.24) above the partitions for
+                 the buffers of the ``link<p>_*`` ports, each between its die
+                 pin and the partition pin straight below it
+Route band       y from 34.70 to 84.24 (about 49.5 um), the full core width.
                  It holds the trace bus and its stages, the core-side
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
 SRAM row         y from 1.10 to 34.70. Each half of the core has 8 slots of
-                 28.35 um, with the macro at the east end of its slot, so its
-                 west-facing pins open onto a logic gap of about 20 um.
+                 27.4 um, with the macro at the east end of its slot, so its
+                 west-facing pins open onto a logic gap of about 19 um.
                  Outbound banks are in the west half, inbound in the east.
-Trunk tracks     obstructions on M6 at y = 65.41 along the band and on M7 at
-                 x = 227.88 up from the south edge, removed by the clock tree
-                 step
+Trunk tracks     obstructions on M6 along the band and on M7 up from the
+                 ``clk_core`` pin, removed by the clock tree step
 ===============  ==============================================================
 
-The core width is set by area, not by the rows. The first top synthesis gave
-21,349 um2 of the top's own cells with scan, and with the SRAMs at 52% the
-top needs about 49,700 um2 beside the four partitions. The core of 453.6 x
-226.8 um at 2:1 leaves 50,510 um2.
+The outline is derived from the placed areas of the RTL that is now frozen.
+In top-place-4 the top's own cells took 17,200 um2 and the SRAMs 4,494 um2,
+55.5% of the 39,088 um2 beside the partitions of the earlier 429.84 x 216.0
+um die. At 50% after placement, which leaves about two points for the clock
+tree and hold repair below the 52% target, the top needs about 43,400 um2
+beside the four partitions (52,367 um2). A core of 438.48 x 218.16 um (2:1)
+gives 43,292 um2.
+
+The port strip exists because the partitions' link pins face the north die
+edge. With the partitions flush against the core edge, the flow placed the
+link ports' buffers in the end columns, and each of their nets ran along the
+north edge over the partitions, where only M7 is free for the top. Global
+routing of top-route-1 could not remove that overflow. In the strip, all 564
+buffers sit within 5 um of their die pin (top-place-5).
 
 Every macro is ``fakeregfile_128x64`` (8.36 x 33.6 um, 4,494 um2 for all 16)
 in R0. The packer and outbound writer sit in the west gaps, the unpacker and
@@ -616,12 +629,13 @@ four outbound banks beyond the cut (288), the bank read data to the packer
 ``sts_*`` of the other three partitions (129). Horizontal tracks are M4 at 48
 nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
 row adds 525 tracks. With 75% of each layer usable, a band of height H offers
-0.75 x (36.5 H + 525) tracks, about 2,070 at 61.4 um (estimate), twice the
-count across the cut. The trunk takes its tracks first, at double spacing.
-The placed top of top-place-3 has 1,866 nets with pins on both sides of the
-cut (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the
-estimate and 90% of the usable tracks, because the scan chains and the wider
-unit interfaces of the reworked top cross it as well.
+0.75 x (36.5 H + 525) tracks, about 1,750 at the 49.5 um that the derived
+outline leaves. The trunk takes its tracks first, at double spacing. The
+placed top of top-place-3 had 1,866 nets with pins on both sides of the cut
+(``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the estimate,
+because the scan chains and the wider unit interfaces of the reworked top
+cross it as well. M2 is left out of this count, so the global route's
+congestion in the band is the measure that decides.
 
 Pins
 ----
@@ -645,10 +659,8 @@ Utilization
 -----------
 
 Top utilization is (top standard-cell area + SRAM area) / (core area -
-partition outlines). The denominator is 102,876 - 52,367 = 50,510 um2, of
-which 1,195 um2 are the blocked gaps. The target is 52%. From the synthesis
-at commit 9586dc9 (about 15,060 um2 of own cells, 16,450 um2 with scan) the
-top would read about 41% (estimate). It has not been placed yet.
+partition outlines). The denominator is 95,659 - 52,367 = 43,292 um2, of
+which 1,225 um2 are the blocked gaps. The target is 52%.
 
 
 Clocking

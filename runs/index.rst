@@ -120,3 +120,13 @@ means that the stage was not reached.
      - \-
      - \-
      - top_route_1.rst
+   * - top-place-5
+     - a1f29ee
+     - detailed placement
+     - clk_core -108.6, lclk +351.2
+     - -23,446
+     - -3.8 (SS, before repair)
+     - \-
+     - \-
+     - 17,441
+     - top_place_5.rst

@@ -315,7 +315,8 @@ if {$level eq "top"} {
           continue
         }
         set cell_box [$cell getBBox]
-        if {[$cell_box xMax] > [$previous xMax] && [$cell_box xMin] < [$box xMin] && [$cell_box yMin] >= [$box yMin]} {
+        if {[$cell_box xMax] > [$previous xMax] && [$cell_box xMin] < [$box xMin]
+            && [$cell_box yMax] > [$box yMin] && [$cell_box yMin] < [$box yMax]} {
           incr intruders
         }
       }

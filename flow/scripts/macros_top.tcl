@@ -37,7 +37,7 @@ if {$placed != 16} {
 puts "macros: 16 SRAMs along the south edge"
 
 # Block placement in the gaps between partitions, and beside the row where the strip is too
-# narrow for logic
+# narrow for logic. The rows above the partitions stay open for the link ports' buffers.
 set row_east [expr {[lindex $partition_x 3] + $partition_width}]
 set gaps {}
 for {set index 0} {$index < 3} {incr index} {
@@ -54,7 +54,7 @@ if {[$core xMax] - $row_east < $narrow} {
 foreach gap $gaps {
   lassign $gap west east
   if {$east > $west} {
-    odb::dbBlockage_create $block $west $partition_y $east [$core yMax]
+    odb::dbBlockage_create $block $west $partition_y $east [expr {$partition_y + $partition_height}]
   }
 }
 
