@@ -553,6 +553,41 @@ about 110,000 cells without buffers, is three times its locked limit of
 36,000 cells and twice the 54,000 at which the size check (1.5 x the limit)
 fails. This is an open item (section Open points).
 
+Each top-level instance of the top was synthesized alone with the flow's
+settings (slow corner, the flow's ABC script and cell list, partitions and
+SRAMs as black boxes) on the RTL of commit a1f29ee. The instances add up to
+126,355 cells and 19,690 flops, within 3.3% of the flat synthesis and equal
+in flops.
+
+================  =======  ======================  ======  ==========
+Instance          Cells    Without buffers and     Flops   Area (um2)
+                           inverters
+================  =======  ======================  ======  ==========
+``u_unpacker``    36,113   29,685                  4,866   4,481
+``u_ob_writer``   28,694   24,178                  5,780   3,760
+``u_packer``      27,434   22,764                  3,288   3,266
+``u_ib_fetch``    26,375   21,589                  3,262   3,120
+``u_cfg``         3,552    2,033                   696     430
+SRAM wrappers     2,064    1,040                   1,024   374
+``u_trace``       1,088    544                     544     182
+``u_apb``, rest   1,035    690                     230     137
+================  =======  ======================  ======  ==========
+
+Stored bits cost about five cells each (the flop, the inverter behind the
+scan flop's only output, the load-enable multiplexer and a share of the read
+select), and the four channel FIFO units hold most of the top's 19,690 flops:
+the unpacker keeps each host beat up to four times (about 2,100 flops) and
+two words in each bank's write queue, the outbound writer holds an 8-entry
+input queue per partition and a slot per partition in each bank's queue, the
+packer stages 48 units of 33 bits, and the inbound fetch holds a prefetched
+header for each of the 32 channels (1,856 flops). Trimming these (one beat
+copy, one word per bank queue, 24 staging units, one register per bank in
+the writer, headers read at pick time) is estimated to bring the top to
+about 75,000 cells, still above 54,000. At five cells a bit, 36,000 cells
+hold only 6,000 to 7,000 flops, so the locked limit needs a different
+architecture for the top's FIFO path, with about one register per pipeline
+stage, and the throughput of such a design is not yet known.
+
 Partition outline
 -----------------
 

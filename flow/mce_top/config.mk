@@ -100,6 +100,9 @@ export MCE_SETUP_REPAIR_ITERATIONS = 200
 # The partition's first route (part-route-1) used M2 and M3 at 51% each and M5
 # at 8%, and its detailed router spent most of its time on M2 and M3.
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
+# Repair on the global route in a hook of its own, with the setup repair capped
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
 export MCE_LAYER_ADJUST = M2:0.45 M3:0.35 M4:0.2 M5:0.2 M6:0.2 M7:0.2
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
