@@ -576,8 +576,9 @@ SRAM wrappers     2,064    1,040                   1,024   374
 Stored bits cost about five cells each (the flop, the inverter behind the
 scan flop's only output, the load-enable multiplexer and a share of the read
 select), and the four channel FIFO units hold most of the top's 19,690 flops:
-the unpacker keeps each host beat up to four times (about 2,100 flops) and
-two words in each bank's write queue, the outbound writer holds an 8-entry
+the unpacker holds host beats in a pin register, a parse stage, a four-entry
+store and the beat being written (about 2,100 flops) and two words in each
+bank's write queue, the outbound writer holds an 8-entry
 input queue per partition and a slot per partition in each bank's queue, the
 packer stages 48 units of 33 bits, and the inbound fetch holds a prefetched
 header for each of the 32 channels (1,856 flops). Trimming these (one beat
