@@ -597,6 +597,12 @@ The partition outline was set from its first synthesis: 6,532 um2 of cells,
 utilization. The core is 97.2 x 129.6 um inside a die of 99.36 x 131.76 um.
 The placement is not fenced into channel regions.
 
+The frozen RTL's routed partition (part-route-2) has 7,655 um2 of cells
+without taps, 60.8% of this core. At 58% it would need a core of about
+13,200 um2, 4.8% more than the present 12,597 um2. The outline stays as it
+is, because 60.8% lies inside the 58% +- 3 band and the partition signs off
+on it, and a taller partition would shrink the top's route band.
+
 The partition has 428 pins, all on M5: 143 on the north edge (``link_*``,
 ``lclk`` and ``rst_link_n`` at the middle) and 285 on the south edge
 (``ob_*`` 119, ``ib_*`` 95, ``cfg_*`` 9, ``sts_*`` 34, ``scan_*`` 26,
@@ -1385,6 +1391,19 @@ Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not
 ``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.7 Gb/s each,     590eb34
 while link 0 is held                                                  148.6 Gb/s together
 =====================================  ==============  =============  ==========================  ===============
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a1f29ee. The partition's RTL is that of commit
+c37dfdb, and the top's last changes took the unpacker's beat done flag and
+the fetch arbiter's bank compares off their long paths. Every later RTL change
+needs a reason from a report, a review or a failing test, and the record of
+the run that follows names it. The outlines derived from the frozen RTL's
+areas are those in sections Partition outline and Top outline: 99.36 x 131.76
+um for the partition (60.8% routed) and 440.64 x 220.32 um for the top
+(50.8% placed, top-place-5).
 
 
 Open points
