@@ -130,3 +130,13 @@ means that the stage was not reached.
      - \-
      - 17,441
      - top_place_5.rst
+   * - top-route-2
+     - a1f29ee
+     - clock tree, global route stopped
+     - clk_core -94.9 (after the tree)
+     - -22,013 (endpoints)
+     - +8.0 (after repair)
+     - 9,620 after 10 iterations
+     - \-
+     - 18,920
+     - top_route_2.rst
