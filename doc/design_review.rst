@@ -119,18 +119,21 @@ the unpacker was reworked, after the review.
        M6 tracks, and the trace bus takes 272. The ``clk_core`` trunk has no
        room.
      - serious
-     - Route band between the partition row and the SRAM row, now about
-       61 um high in a die of 455.76 x 228.96 um. Trunk tracks are reserved
-       on M6 and M7 before signal routing.
-     - top global route with the bus and trunk in place: no overflow on M4
-       and M6 in the band (first full pass)
+     - Route band between the partition row and the SRAM row, 60.3 um high
+       in a die of 416.88 x 231.12 um. Trunk tracks are reserved on M6 and M7
+       before signal routing.
+     - top global route with the bus and trunk in place. On the earlier 2:1
+       die with a 49.5 um band (top-route-2) it overflowed, a quarter of it
+       in the band and the rest over the SRAM row; the narrower die is the
+       fix. No overflow-free global route of the top exists yet.
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.
      - serious
-     - Route band plus M6 over the SRAM row, about 2,070 usable tracks at
-       the band's present height (estimate). Striping half the partitions over half the banks was
-       not taken, because every channel uses all eight banks.
+     - Route band plus M6 over the SRAM row, about 2,040 usable tracks at
+       the band's present height (estimate). Striping half the partitions
+       over half the banks was not taken, because every channel uses all
+       eight banks.
      - net count across the cut after synthesis, top global route
        congestion in the band (first full pass)
    * - 12
@@ -141,8 +144,8 @@ the unpacker was reworked, after the review.
      - Narrow gaps with placement blocked, the APB block in the route band,
        the outline set from measured areas.
      - ``scripts/check_floorplan`` after global placement (utilization and
-       density per region). The partition passes in part-place-1. The top
-       has not been placed.
+       density per region). The partition passes in part-place-1, the top
+       in top-place-5 (50.8%).
    * - 13
      - 48 mW of SRAMs in a 300 x 34 um strip could reach 4% against a 2.0%
        top share, while a partition fed at its pins reads about 0.2% against
@@ -151,8 +154,10 @@ the unpacker was reworked, after the review.
      - Split changed to 0.6% partition and 2.4% top. M8 and M9 at full width
        over the SRAM row, feed points above it, at least 20 via stacks per
        macro supply net.
-     - IR at both levels with 3 mW per SRAM and the real feed points (first
-       full pass)
+     - IR at both levels with 3 mW per SRAM. The partition reads 0.26%
+       (part-route-2). The top's sign-off configuration gives its bump
+       points as feed points; the top has no routed database yet, so its
+       drop is not measured.
    * - 14
      - The stall-loop budget took 50 ps clock to Q, 30 ps gate enable setup
        and no skew. At SS these are 90 to 97 ps, 62 to 109 ps and 80 ps.
