@@ -34,7 +34,9 @@ from the placement (no SPEF yet)::
     check: FAIL  clock pclk insertion delay 276.9 to 443.2 ps (latest at u_cfg.u_status.dst_data[213]$_SDFFE_PN0P_/CLK), above 300
 
 The latest ``clk_core`` sinks would be 51 ps beyond the 595 ps limit. These
-figures are estimates until the routed top is extracted.
+figures are estimates until the routed top is extracted, and high ones: the
+check estimates clock wires with the platform's 51 ohm/um, about three times
+the M5 figure by which the flow built and repaired the tree.
 
 Global routing
 --------------
