@@ -621,8 +621,9 @@ Region           Placement
 Die, core        416.88 x 231.12, core 414.72 x 229.04 inset by 1.08
 Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 95.04, 3.24 um
                  below the north core edge, x = 5.184, 107.568, 209.952 and
-                 312.336. The 3.024 um gaps between them and the 4.1 um
-                 columns at each end are blocked for placement.
+                 312.336. The 3.024 um gaps between them are blocked for
+                 placement. The 4.1 um columns at each end keep a row of
+                 about 2 um beside the macro halo.
 Port strip       eight rows (y from 217.08 to 219.24) above the partitions for
                  the buffers of the ``link<p>_*`` ports, each between its die
                  pin and the partition pin straight below it
@@ -710,7 +711,7 @@ Utilization
 
 Top utilization is (top standard-cell area + SRAM area) / (core area -
 partition outlines). The denominator is 94,987 - 52,367 = 42,620 um2, of
-which 2,277 um2 are the blocked gaps and end columns. The target is 52%.
+which 1,195 um2 are the blocked gaps. The target is 52%.
 
 
 Clocking

@@ -36,20 +36,13 @@ if {$placed != 16} {
 }
 puts "macros: 16 SRAMs along the south edge"
 
-# Block placement in the gaps between partitions, and beside the row where the strip is too
-# narrow for logic. The rows above the partitions stay open for the link ports' buffers.
-set row_east [expr {[lindex $partition_x 3] + $partition_width}]
+# Block placement in the gaps between partitions. The rows above the partitions stay open for
+# the link ports' buffers, and the narrow rows at both ends of the partition row hold their tap
+# cells, so neither is blocked.
 set gaps {}
 for {set index 0} {$index < 3} {incr index} {
   set west [expr {[lindex $partition_x $index] + $partition_width}]
   lappend gaps [list $west [lindex $partition_x [expr {$index + 1}]]]
-}
-set narrow [expr {round(5.0 * $dbu)}]
-if {$row_west - [$core xMin] < $narrow} {
-  lappend gaps [list [$core xMin] $row_west]
-}
-if {[$core xMax] - $row_east < $narrow} {
-  lappend gaps [list $row_east [$core xMax]]
 }
 foreach gap $gaps {
   lassign $gap west east
