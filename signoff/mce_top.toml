@@ -54,16 +54,16 @@ output_ns = [0.0, 0.380]
 # rows 50 um apart from the SRAM row (y = 18 um) northwards.
 [power]
 sources.VDD = [
-  ["M9", 5.68, 18.0], ["M9", 48.88, 18.0], ["M9", 92.08, 18.0], ["M9", 135.28, 18.0], ["M9", 178.48, 18.0], ["M9", 221.68, 18.0], ["M9", 264.88, 18.0], ["M9", 308.08, 18.0], ["M9", 351.28, 18.0], ["M9", 394.48, 18.0], ["M9", 437.68, 18.0],
-  ["M9", 5.68, 68.0], ["M9", 48.88, 68.0], ["M9", 92.08, 68.0], ["M9", 135.28, 68.0], ["M9", 178.48, 68.0], ["M9", 221.68, 68.0], ["M9", 264.88, 68.0], ["M9", 308.08, 68.0], ["M9", 351.28, 68.0], ["M9", 394.48, 68.0], ["M9", 437.68, 68.0],
-  ["M9", 5.68, 118.0], ["M9", 48.88, 118.0], ["M9", 92.08, 118.0], ["M9", 135.28, 118.0], ["M9", 178.48, 118.0], ["M9", 221.68, 118.0], ["M9", 264.88, 118.0], ["M9", 308.08, 118.0], ["M9", 351.28, 118.0], ["M9", 394.48, 118.0], ["M9", 437.68, 118.0],
-  ["M9", 5.68, 168.0], ["M9", 48.88, 168.0], ["M9", 92.08, 168.0], ["M9", 135.28, 168.0], ["M9", 178.48, 168.0], ["M9", 221.68, 168.0], ["M9", 264.88, 168.0], ["M9", 308.08, 168.0], ["M9", 351.28, 168.0], ["M9", 394.48, 168.0], ["M9", 437.68, 168.0],
-  ["M9", 5.68, 208.0], ["M9", 48.88, 208.0], ["M9", 92.08, 208.0], ["M9", 135.28, 208.0], ["M9", 178.48, 208.0], ["M9", 221.68, 208.0], ["M9", 264.88, 208.0], ["M9", 308.08, 208.0], ["M9", 351.28, 208.0], ["M9", 394.48, 208.0], ["M9", 437.68, 208.0],
+  ["M9", 5.68, 18.0], ["M9", 48.88, 18.0], ["M9", 92.08, 18.0], ["M9", 135.28, 18.0], ["M9", 178.48, 18.0], ["M9", 221.68, 18.0], ["M9", 264.88, 18.0], ["M9", 308.08, 18.0], ["M9", 351.28, 18.0], ["M9", 394.48, 18.0],
+  ["M9", 5.68, 68.0], ["M9", 48.88, 68.0], ["M9", 92.08, 68.0], ["M9", 135.28, 68.0], ["M9", 178.48, 68.0], ["M9", 221.68, 68.0], ["M9", 264.88, 68.0], ["M9", 308.08, 68.0], ["M9", 351.28, 68.0], ["M9", 394.48, 68.0],
+  ["M9", 5.68, 118.0], ["M9", 48.88, 118.0], ["M9", 92.08, 118.0], ["M9", 135.28, 118.0], ["M9", 178.48, 118.0], ["M9", 221.68, 118.0], ["M9", 264.88, 118.0], ["M9", 308.08, 118.0], ["M9", 351.28, 118.0], ["M9", 394.48, 118.0],
+  ["M9", 5.68, 168.0], ["M9", 48.88, 168.0], ["M9", 92.08, 168.0], ["M9", 135.28, 168.0], ["M9", 178.48, 168.0], ["M9", 221.68, 168.0], ["M9", 264.88, 168.0], ["M9", 308.08, 168.0], ["M9", 351.28, 168.0], ["M9", 394.48, 168.0],
+  ["M9", 5.68, 218.0], ["M9", 48.88, 218.0], ["M9", 92.08, 218.0], ["M9", 135.28, 218.0], ["M9", 178.48, 218.0], ["M9", 221.68, 218.0], ["M9", 264.88, 218.0], ["M9", 308.08, 218.0], ["M9", 351.28, 218.0], ["M9", 394.48, 218.0],
 ]
 sources.VSS = [
   ["M9", 24.68, 18.0], ["M9", 67.88, 18.0], ["M9", 111.08, 18.0], ["M9", 154.28, 18.0], ["M9", 197.48, 18.0], ["M9", 240.68, 18.0], ["M9", 283.88, 18.0], ["M9", 327.08, 18.0], ["M9", 370.28, 18.0], ["M9", 413.48, 18.0],
   ["M9", 24.68, 68.0], ["M9", 67.88, 68.0], ["M9", 111.08, 68.0], ["M9", 154.28, 68.0], ["M9", 197.48, 68.0], ["M9", 240.68, 68.0], ["M9", 283.88, 68.0], ["M9", 327.08, 68.0], ["M9", 370.28, 68.0], ["M9", 413.48, 68.0],
   ["M9", 24.68, 118.0], ["M9", 67.88, 118.0], ["M9", 111.08, 118.0], ["M9", 154.28, 118.0], ["M9", 197.48, 118.0], ["M9", 240.68, 118.0], ["M9", 283.88, 118.0], ["M9", 327.08, 118.0], ["M9", 370.28, 118.0], ["M9", 413.48, 118.0],
   ["M9", 24.68, 168.0], ["M9", 67.88, 168.0], ["M9", 111.08, 168.0], ["M9", 154.28, 168.0], ["M9", 197.48, 168.0], ["M9", 240.68, 168.0], ["M9", 283.88, 168.0], ["M9", 327.08, 168.0], ["M9", 370.28, 168.0], ["M9", 413.48, 168.0],
-  ["M9", 24.68, 208.0], ["M9", 67.88, 208.0], ["M9", 111.08, 208.0], ["M9", 154.28, 208.0], ["M9", 197.48, 208.0], ["M9", 240.68, 208.0], ["M9", 283.88, 208.0], ["M9", 327.08, 208.0], ["M9", 370.28, 208.0], ["M9", 413.48, 208.0],
+  ["M9", 24.68, 218.0], ["M9", 67.88, 218.0], ["M9", 111.08, 218.0], ["M9", 154.28, 218.0], ["M9", 197.48, 218.0], ["M9", 240.68, 218.0], ["M9", 283.88, 218.0], ["M9", 327.08, 218.0], ["M9", 370.28, 218.0], ["M9", 413.48, 218.0],
 ]
