@@ -140,3 +140,13 @@ means that the stage was not reached.
      - \-
      - 18,920
      - top_route_2.rst
+   * - top-place-6
+     - a1f29ee
+     - detailed placement
+     - clk_core -93.2, lclk +351.1
+     - -18,804
+     - +8.4 (SS, before repair)
+     - \-
+     - \-
+     - 17,357
+     - top_place_6.rst

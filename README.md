@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_5.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_place_6.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
