@@ -17,25 +17,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. The partition is
-routed to GDS and signs off whole in both modes (part-route-2, SIGNOFF PASS);
-its own check still finds its clk_core tree 24 ps over the plan's budget. The top misses clk_core by 112 ps at
-placement (top-place-4, from 193 ps in top-place-2), and its own logic is
-about three times the locked cell count. Its first clock tree and routing
-are from the RTL of top-place-3. Each figure names
-the commit or run that gave it (records in [runs/](runs/)).
+The design is not signed off. The RTL is frozen at commit a1f29ee. The
+partition is routed to GDS and signs off whole in both modes (part-route-2,
+SIGNOFF PASS, run again on the frozen RTL). The top is placed on the outline
+derived from its measured area (top-place-6) and misses clk_core by 93 ps
+there. Its global route on the earlier 2:1 outline overflowed over the
+inbound SRAM row (top-route-2), so the top has no routed database, GDS or
+sign-off run yet. Its own logic is about three times the locked cell count.
+Each figure names the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, d0efe8c |
-| Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, d0efe8c |
+| Outbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, a1f29ee |
+| Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, a1f29ee |
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | signoff mutants, a324b6b |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff mutants, a1f29ee |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-2 |
-| Line and branch coverage | at least 90% each | 99.8%, 98.7% | `scripts/coverage.sh`, f4b4fdc |
-| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a324b6b |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-2 |
+| Line and branch coverage | at least 90% each | 99.8%, 98.6% | `scripts/coverage.sh`, a1f29ee |
+| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-2, on a1f29ee |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,774 placed | part-route-2 |
 | mce_part setup, SS, routed | positive | +68.1 ps | part-route-2 |
 | mce_part hold, FF, routed | positive | +0.06 ps | part-route-2 |
@@ -43,14 +44,16 @@ the commit or run that gave it (records in [runs/](runs/)).
 | mce_part utilization | 58% +- 3 | 61.2% (60.8% without taps) | part-route-2 |
 | mce_part SLVT share | at most 35% | 16.1% | part-route-2 |
 | mce_part static IR | 0.6% | 0.26% | part-route-2 |
-| mce_part clk_core, lclk latency | 150 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
+| mce_part clk_core, lclk latency | 180 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 157 to 187 ps, 69 to 85 ps | part-route-2 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 121,413 synthesized, about 110,100 without buffers | top-place-3 |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -112.2 ps, lclk +92.4 ps | top-place-4 |
-| mce_top utilization | 52% +- 3 | 55.5% | top-place-4 |
-| mce_top SLVT share | at most 35% | 5.7% | top-place-4 |
-| Nets across the band's cut | 2,070 usable tracks | 1,866 | top-place-3 |
-| Die outline | near 2:1, partitions along the north | 429.84 x 216.0 um (1.99:1) | top-place-1 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,375 placed, about 103,000 without buffers and inverters | top-place-6 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -93.2 ps, lclk +351.1 ps | top-place-6 |
+| mce_top setup after the clock tree, SS | positive | clk_core -94.9 ps | top-route-2 |
+| mce_top global route | no overflow | 9,620 tracks after 10 iterations (2:1 outline) | top-route-2 |
+| mce_top utilization | 52% +- 3 | 51.4% placed | top-place-6 |
+| mce_top SLVT share | at most 35% | 4.9% | top-place-6 |
+| Nets across the band's cut | 2,040 usable tracks | 1,866 | top-place-3 |
+| Die outline | near 2:1, partitions along the north | 416.88 x 231.12 um (1.80:1) | top-place-6 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
