@@ -46,7 +46,7 @@ Each figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_part static IR | 0.6% | 0.26% | part-route-2 |
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 157 to 187 ps, 69 to 85 ps | part-route-2 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,375 placed, about 103,000 without buffers and inverters | top-place-6 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,375 placed (top-place-6), 100,967 synthesized without buffers and inverters | a1f29ee |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -93.2 ps, lclk +351.1 ps | top-place-6 |
 | mce_top setup after the clock tree, SS | positive | clk_core -94.9 ps | top-route-2 |
 | mce_top global route | no overflow | 9,620 tracks after 10 iterations (2:1 outline) | top-route-2 |
