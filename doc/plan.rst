@@ -556,8 +556,8 @@ fails. This is an open item (section Open points).
 Each top-level instance of the top was synthesized alone with the flow's
 settings (slow corner, the flow's ABC script and cell list, partitions and
 SRAMs as black boxes) on the RTL of commit a1f29ee. The instances add up to
-126,355 cells and 19,690 flops, within 3.3% of the flat synthesis and equal
-in flops.
+126,355 cells and 19,690 flops, within 3.3% of the flat synthesis (122,323
+cells, 100,967 without buffers and inverters) and equal in flops.
 
 ================  =======  ======================  ======  ==========
 Instance          Cells    Without buffers and     Flops   Area (um2)
