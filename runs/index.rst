@@ -150,3 +150,13 @@ means that the stage was not reached.
      - \-
      - 17,357
      - top_place_6.rst
+   * - top-route-3
+     - a1f29ee
+     - clock tree, global route stopped
+     - clk_core -54.0 (after the tree)
+     - -8,257 (endpoints)
+     - +8.0 (after repair)
+     - 19,313 after 10 iterations
+     - \-
+     - 18,714
+     - top_route_3.rst
