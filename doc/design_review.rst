@@ -119,18 +119,20 @@ the unpacker was reworked, after the review.
        M6 tracks, and the trace bus takes 272. The ``clk_core`` trunk has no
        room.
      - serious
-     - Route band between the partition row and the SRAM row, 60.3 um high
-       in a die of 416.88 x 231.12 um. Trunk tracks are reserved on M6 and M7
+     - Route band between the partition row and the SRAM row, 49.5 um high
+       in a die of 440.64 x 220.32 um. Trunk tracks are reserved on M6 and M7
        before signal routing.
-     - top global route with the bus and trunk in place. On the earlier 2:1
-       die with a 49.5 um band (top-route-2) it overflowed, a quarter of it
-       in the band and the rest over the SRAM row; the narrower die is the
-       fix. No overflow-free global route of the top exists yet.
+     - top global route with the bus and trunk in place. With the
+       partition's layer shares it overflowed, a quarter of it in the band
+       and the rest over the SRAM row (top-route-2), and a narrower die with
+       a 60.3 um band did worse (top-route-3). With more of each layer kept
+       for signals, 590 tracks of overflow were left after five extra
+       iterations (top-route-4).
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.
      - serious
-     - Route band plus M6 over the SRAM row, about 2,040 usable tracks at
+     - Route band plus M6 over the SRAM row, about 1,750 usable tracks at
        the band's present height (estimate). Striping half the partitions
        over half the banks was not taken, because every channel uses all
        eight banks.

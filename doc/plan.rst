@@ -618,22 +618,22 @@ Coordinates are in um from the south-west corner of the die, north up.
 ===============  ==============================================================
 Region           Placement
 ===============  ==============================================================
-Die, core        416.88 x 231.12, core 414.72 x 229.04 inset by 1.08
-Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 95.04, 3.24 um
-                 below the north core edge, x = 5.184, 107.568, 209.952 and
-                 312.336. The 3.024 um gaps between them are blocked for
-                 placement. The 4.1 um columns at each end keep a row of
-                 about 2 um beside the macro halo.
+Die, core        440.64 x 220.32, core 438.48 x 218.16 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 84.24, 3.24 um
+                 below the north core edge, x = 16.848, 119.232, 221.616 and
+                 324.0. The 3.024 um gaps between them are blocked for
+                 placement. The columns of about 16 um at each end hold top
+                 logic.
 Port strip       eight rows (y from 217.08 to 219.24) above the partitions for
                  the buffers of the ``link<p>_*`` ports, each between its die
                  pin and the partition pin straight below it
-Route band       y from 34.70 to 95.04 (about 60.3 um), the full core width.
+Route band       y from 34.70 to 84.24 (about 49.5 um), the full core width.
                  It holds the trace bus and its stages, the core-side
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
 SRAM row         y from 1.10 to 34.70. Each half of the core has 8 slots of
-                 25.92 um, with the macro at the east end of its slot, so its
-                 west-facing pins open onto a logic gap of about 17.5 um.
+                 27.4 um, with the macro at the east end of its slot, so its
+                 west-facing pins open onto a logic gap of about 19 um.
                  Outbound banks are in the west half, inbound in the east.
 Trunk tracks     obstructions on M6 along the band and on M7 up from the
                  ``clk_core`` pin, removed by the clock tree step
@@ -644,17 +644,17 @@ In top-place-4 the top's own cells took 17,200 um2 and the SRAMs 4,494 um2,
 55.5% of the 39,088 um2 beside the partitions of the earlier 429.84 x 216.0
 um die. At 50% after placement, which leaves about two points for the clock
 tree and hold repair below the 52% target, the top needs about 43,400 um2
-beside the four partitions (52,367 um2). The core is then made as narrow as
-the partition row allows, 414.72 um, and 229.04 um high (1.8:1), which gives
-42,620 um2 beside the partitions.
+beside the four partitions (52,367 um2). A core of 438.48 x 218.16 um (2:1)
+gives 43,292 um2, and the top placed at 50.8% on it (top-place-5).
 
-The narrow core puts the area into the route band. On a 2:1 core of 438.48 x
-218.16 um (top-route-2) global routing overflowed by about 10,000 tracks,
-three quarters of it over the inbound SRAMs, where the top has only M6 to
-run east to west, and the rest in the 49.5 um band. The narrow core raises
-the band to 60.3 um at nearly the same area, and the east and west pins
-stand only along the band, so that the trace bus no longer crosses the SRAM
-row.
+On this outline the first global route (top-route-2) left about 10,000
+tracks of overflow, three quarters of it over the inbound SRAMs, where the
+top has only M6 to run east to west. A core as narrow as the partition row
+allows (414.72 x 229.04 um, 1.8:1) raised the band to 60.3 um at nearly the
+same area, but took the end columns from the inbound side's logic and
+doubled the overflow in the east quarter (top-route-3). The 2:1 outline
+stays, and global routing now keeps more of each layer (section Layers and
+power).
 
 The port strip exists because the partitions' link pins face the north die
 edge. With the partitions flush against the core edge, the flow placed the
@@ -680,7 +680,7 @@ four outbound banks beyond the cut (288), the bank read data to the packer
 ``sts_*`` of the other three partitions (129). Horizontal tracks are M4 at 48
 nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
 row adds 525 tracks. With 75% of each layer usable, a band of height H offers
-0.75 x (36.5 H + 525) tracks, about 2,040 at the 60.3 um that the derived
+0.75 x (36.5 H + 525) tracks, about 1,750 at the 49.5 um that the derived
 outline leaves. The trunk takes its tracks first, at double spacing. The
 placed top of top-place-3 had 1,866 nets with pins on both sides of the cut
 (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the estimate,
@@ -710,7 +710,7 @@ Utilization
 -----------
 
 Top utilization is (top standard-cell area + SRAM area) / (core area -
-partition outlines). The denominator is 94,987 - 52,367 = 42,620 um2, of
+partition outlines). The denominator is 95,659 - 52,367 = 43,292 um2, of
 which 1,195 um2 are the blocked gaps. The target is 52%.
 
 
@@ -939,6 +939,11 @@ VDD and VSS bumps alternate every 21.6 um in x, each on an M9 strap of its
 rail, in five rows 50 um apart from the SRAM row (y = 18 um) northwards. Each
 rail so has a bump every 43.2 um in x. The top's sign-off configuration lists
 these points for the static IR drop.
+
+Global routing of the top keeps 75% of M2, 70% of M3, 95% of M4 and M6 and
+85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65% of
+M3, 80% of the rest) the top overflowed by about 10,000 tracks
+(top-route-2), and with these it kept 590 after five extra iterations.
 
 LVT is the main flavour, for flops, clock buffers and the port drivers. SLVT
 cells stay at or below 35% of the cells at each level.
@@ -1411,7 +1416,8 @@ the fetch arbiter's bank compares off their long paths. Every later RTL change
 needs a reason from a report, a review or a failing test, and the record of
 the run that follows names it. The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
-um for the partition (60.8% routed) and 416.88 x 231.12 um for the top.
+um for the partition (60.8% routed) and 440.64 x 220.32 um for the top
+(50.8% placed, top-place-5).
 
 
 Open points

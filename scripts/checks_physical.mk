@@ -63,9 +63,9 @@ flat-timing-%:
 	MCE_FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) MCE_FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	sta -no_init -exit -threads $(CHECK_THREADS) $(MCE_ROOT)/scripts/flat_timing.tcl
 
-# Nets across the route band's east-to-west cut, against its usable tracks in the 60.3 um band
+# Nets across the route band's east-to-west cut, against its usable tracks in the 49.5 um band
 CUT_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
-CUT_TRACKS ?= 2040
+CUT_TRACKS ?= 1750
 
 cut-count:
 	MCE_CUT_ODB=$(CUT_ODB) MCE_CUT_TRACKS=$(CUT_TRACKS) \

@@ -46,11 +46,11 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # Floorplan, derived from the placed areas of top-place-4: the top's own cells took 17,200 um2
 # and the SRAMs 4,494 um2, 55.5% of the 39,088 um2 beside the four partitions of 99.36 x 131.76 um.
 # At 50% after placement, which leaves about two points for the tree and hold repair, the core
-# needs 43,400 um2 beside the partitions. The core is as narrow as the partition row allows
-# (414.72 um, 1.8:1), so that the route band gets the height: top-route-2 on the 2:1 core of
-# 438.48 x 218.16 um overflowed in global routing over the SRAM row and in its 49.5 um band.
-export DIE_AREA = 0 0 416.88 231.12
-export CORE_AREA = 1.08 1.08 415.8 230.04
+# needs 43,400 um2 beside the partitions: 438.48 x 218.16 um, 2:1, inside a 1.08 um margin. A core
+# as narrow as the partition row (top-route-3) routed worse, because it took the end columns from
+# the inbound side's logic.
+export DIE_AREA = 0 0 440.64 220.32
+export CORE_AREA = 1.08 1.08 439.56 219.24
 # The partitions sit 3.24 um below the north core edge. The strip above them keeps eight rows for
 # the buffers of the link ports, between each die pin and the partition pin straight below it. In
 # top-route-1 the partitions were flush with the core edge, so those buffers went to the side
@@ -99,13 +99,15 @@ export TNS_END_PERCENT = 20
 export MCE_SETUP_REPAIR_ITERATIONS = 200
 
 # Routing
-# The partition's first route (part-route-1) used M2 and M3 at 51% each and M5
-# at 8%, and its detailed router spent most of its time on M2 and M3.
+# Global routing keeps 75% of M2, 70% of M3, 95% of M4 and M6 and 85% of M5 and M7. With 55%, 65%
+# and 80%, the top's
+# horizontal demand over the SRAM row, where only M6 runs east to west, and in the band left about
+# 10,000 tracks of overflow (top-route-2); with these figures 590 were left after five iterations.
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 # Repair on the global route in a hook of its own, with the setup repair capped
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
-export MCE_LAYER_ADJUST = M2:0.45 M3:0.35 M4:0.1 M5:0.2 M6:0.1 M7:0.2
+export MCE_LAYER_ADJUST = M2:0.25 M3:0.3 M4:0.05 M5:0.15 M6:0.05 M7:0.15
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69

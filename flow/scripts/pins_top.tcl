@@ -73,9 +73,8 @@ place_edge_pin clk_core south $middle M5
 spread $slave_stream south [expr {$middle + 2.0}] [expr {$core_east - 2.0}] M5
 puts "pins: south edge holds [expr {[llength $master_stream] + [llength $slave_stream] + 2}] pins"
 
-# West and east edges, along the route band. Pins over the SRAM row drew the
-# trace bus across the macros, where only M6 runs east to west.
-set low [expr {[ord::dbu_to_microns $band_south] + 1.0}]
+# West and east edges, over the SRAM row and the route band
+set low [expr {[ord::dbu_to_microns [$core yMin]] + 1.0}]
 set high [expr {[ord::dbu_to_microns $partition_y] - 0.5}]
 set west [concat scan_en scan_mode [port_names scan_in*] [port_names trace_in*] \
   [port_names apb_p*] pclk presetn]

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_6.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_place_5.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -19,10 +19,11 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 The design is not signed off. The RTL is frozen at commit a1f29ee. The
 partition is routed to GDS and signs off whole in both modes (part-route-2,
-SIGNOFF PASS, run again on the frozen RTL). The top is placed on the outline
-derived from its measured area (top-place-6) and misses clk_core by 93 ps
-there. Its global route on the earlier 2:1 outline overflowed over the
-inbound SRAM row (top-route-2), so the top has no routed database, GDS or
+SIGNOFF PASS, run again on the frozen RTL). The top is placed on the 2:1
+outline derived from its measured area (top-place-5) and misses clk_core by
+109 ps there and by 95 ps after its clock tree (top-route-2). Its global
+route is the present step (top-route-4): the first two attempts overflowed
+over the inbound SRAM row, so the top has no routed database, GDS or
 sign-off run yet. Its own logic is about three times the locked cell count.
 Each figure names the commit or run that gave it (records in [runs/](runs/)).
 
@@ -46,14 +47,14 @@ Each figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_part static IR | 0.6% | 0.26% | part-route-2 |
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 157 to 187 ps, 69 to 85 ps | part-route-2 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,375 placed (top-place-6), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -93.2 ps, lclk +351.1 ps | top-place-6 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,773 placed (top-place-5), 100,967 synthesized without buffers and inverters | a1f29ee |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -108.6 ps, lclk +351.2 ps | top-place-5 |
 | mce_top setup after the clock tree, SS | positive | clk_core -94.9 ps | top-route-2 |
-| mce_top global route | no overflow | 9,620 tracks after 10 iterations (2:1 outline) | top-route-2 |
-| mce_top utilization | 52% +- 3 | 51.4% placed | top-place-6 |
-| mce_top SLVT share | at most 35% | 4.9% | top-place-6 |
-| Nets across the band's cut | 2,040 usable tracks | 1,866 | top-place-3 |
-| Die outline | near 2:1, partitions along the north | 416.88 x 231.12 um (1.80:1) | top-place-6 |
+| mce_top global route | no overflow | 9,620 tracks after 10 iterations | top-route-2 |
+| mce_top utilization | 52% +- 3 | 50.8% placed, 54.1% after the clock tree | top-place-5, top-route-2 |
+| mce_top SLVT share | at most 35% | 4.9% | top-place-5 |
+| Nets across the band's cut | 1,750 usable tracks | 1,866 | top-place-3 |
+| Die outline | near 2:1, partitions along the north | 440.64 x 220.32 um (2.00:1) | top-place-5 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
