@@ -126,8 +126,8 @@ the unpacker was reworked, after the review.
        partition's layer shares it overflowed, a quarter of it in the band
        and the rest over the SRAM row (top-route-2), and a narrower die with
        a 60.3 um band did worse (top-route-3). With more of each layer kept
-       for signals, 590 tracks of overflow were left after five extra
-       iterations (top-route-4).
+       for signals the overflow was gone after 11 extra iterations
+       (top-route-4, 32.8% of the resources used).
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.

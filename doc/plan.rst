@@ -653,8 +653,8 @@ top has only M6 to run east to west. A core as narrow as the partition row
 allows (414.72 x 229.04 um, 1.8:1) raised the band to 60.3 um at nearly the
 same area, but took the end columns from the inbound side's logic and
 doubled the overflow in the east quarter (top-route-3). The 2:1 outline
-stays, and global routing now keeps more of each layer (section Layers and
-power).
+stays, and global routing now keeps more of each layer, with which the
+overflow was gone (top-route-4, section Layers and power).
 
 The port strip exists because the partitions' link pins face the north die
 edge. With the partitions flush against the core edge, the flow placed the
@@ -940,10 +940,12 @@ rail, in five rows 50 um apart from the SRAM row (y = 18 um) northwards. Each
 rail so has a bump every 43.2 um in x. The top's sign-off configuration lists
 these points for the static IR drop.
 
-Global routing of the top keeps 75% of M2, 70% of M3, 95% of M4 and M6 and
-85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65% of
-M3, 80% of the rest) the top overflowed by about 10,000 tracks
-(top-route-2), and with these it kept 590 after five extra iterations.
+Global routing of the top keeps 85% of M2, 75% of M3, 95% of M4, all of M6
+and 85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65%
+of M3, 80% of the rest) the top overflowed by about 10,000 tracks
+(top-route-2). With 75% of M2, 70% of M3 and 95% of M4 and M6 it still kept
+44 tracks after 30 extra iterations, and with the present shares the
+overflow was gone after 11 (top-route-4).
 
 LVT is the main flavour, for flops, clock buffers and the port drivers. SLVT
 cells stay at or below 35% of the cells at each level.

@@ -160,3 +160,13 @@ means that the stage was not reached.
      - \-
      - 18,714
      - top_route_3.rst
+   * - top-route-4
+     - a1f29ee
+     - global route
+     - clk_core -94.9 (after the tree)
+     - -22,013 (endpoints)
+     - +8.0 (after repair)
+     - 0
+     - \-
+     - 18,920
+     - top_route_4.rst

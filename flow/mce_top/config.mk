@@ -99,15 +99,15 @@ export TNS_END_PERCENT = 20
 export MCE_SETUP_REPAIR_ITERATIONS = 200
 
 # Routing
-# Global routing keeps 75% of M2, 70% of M3, 95% of M4 and M6 and 85% of M5 and M7. With 55%, 65%
-# and 80%, the top's
-# horizontal demand over the SRAM row, where only M6 runs east to west, and in the band left about
-# 10,000 tracks of overflow (top-route-2); with these figures 590 were left after five iterations.
+# Global routing keeps 85% of M2, 75% of M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
+# partition's 55%, 65% and 80%, the top's horizontal demand over the SRAM row, where only M6 runs
+# east to west, and in the band left about 10,000 tracks of overflow (top-route-2), and with 75%
+# of M2, 70% of M3 and 95% of M4 and M6 still 44 after 30 iterations (top-route-4).
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 # Repair on the global route in a hook of its own, with the setup repair capped
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
-export MCE_LAYER_ADJUST = M2:0.25 M3:0.3 M4:0.05 M5:0.15 M6:0.05 M7:0.15
+export MCE_LAYER_ADJUST = M2:0.15 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
