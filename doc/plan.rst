@@ -1425,20 +1425,27 @@ um for the partition (60.8% routed) and 440.64 x 220.32 um for the top
 Open points
 ===========
 
-* The top's own logic counts about 110,000 cells without buffers against its
-  locked limit of 36,000 (the size check fails above 54,000). It must shrink
-  by half at least before the top can be signed off. One rework (unpacker,
-  packer, queues) took it from 141,371.
-* The top misses ``clk_core`` at placement by 112.2 ps in top-place-4: the
-  unpacker from a beat's bank into its queues' word address, and the inbound
-  fetch (55.5 ps) from one sender's registered ready into another sender's
-  read pointer through the shared arbiter. Local flush copies and registered
-  selects took it from 193.4 ps in top-place-2.
-* The top's utilization is 55.5% in top-place-4, above the 52% +- 3 band, so
-  the outline must grow when it is derived again from the frozen RTL.
+* The top's own logic counts about 101,000 cells without buffers and
+  inverters (122,323 in all) against its locked limit of 36,000, and the
+  size check fails above 54,000. The breakdown in section Sizes shows that
+  trimming the present units leaves about 75,000, so the top's FIFO path
+  needs a different architecture, which must be reviewed like the plan.
+* The top misses ``clk_core`` by 108.6 ps at placement (top-place-5) and by
+  94.9 ps after its clock tree (top-route-2). The worst paths are the
+  unpacker's bank counts, loaded from the head beat's word bank, the
+  packer's head pointer into its output data select, and the fetch's
+  registered ready into its read pointers. The same RTL moved by 30 to
+  40 ps per unit between two outlines (top-place-6).
+* The inbound side's wires cross the SRAM row, where the top has only M6
+  east to west. Global routing needs all of M6 and 85% of M2 to finish
+  without overflow (top-route-4), and the every-partition-to-every-bank
+  traffic and the trace bus from the west edge to the east cross the whole
+  die.
 * The partition signs off (part-route-2), but its hold slack on the link
-  inputs is only +0.06 ps at FF.
-* The top's first clock tree and routing run on the RTL of top-place-3, and
-  its hold repair needed 8,859 buffers at 8 ps of margin. The top has no
-  routed database, extraction or sign-off run yet.
+  inputs is only +0.06 ps at FF. With the top's link nets now about 2 um
+  long, the top's hold repair puts about 80 ps of buffers on each link
+  input in the port strip.
+* The top has no routed database, extraction, GDS or sign-off run yet, so
+  its IR drop at the bump points, its extracted clock latency and skew and
+  the flat timing across both levels are not measured.
 * A MARK that arrives when none is awaited has no effect.
