@@ -1388,19 +1388,19 @@ Partition SLVT share                   35% at most     none           16.1%     
 Partition setup WNS, routed            positive        none           +68.1 ps                    part-route-2
 Partition hold WNS, routed, FF         positive        none           +0.06 ps                    part-route-2
 Stall loop (gate enable) slack         positive        none           +679.7 ps or more           part-route-2
-Top cells (own logic)                  36,000 (limit)  18,000         about 110,000               top-place-3
-Top utilization                        52% +- 3        41%            55.5%                       top-place-4
-Top setup WNS, ``clk_core``            positive        none           -112.2 ps (unpacker)        top-place-4
-Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +92.4 ps or more            top-place-4
-Top SLVT share                         35% at most     none           5.7%                        top-place-4
-Wires across the cut                   2,070 tracks    1,040          1,866 nets                  top-place-3
+Top cells (own logic)                  36,000 (limit)  18,000         125,773 placed              top-place-5
+Top utilization                        52% +- 3        41%            50.8%                       top-place-5
+Top setup WNS, ``clk_core``            positive        none           -94.9 ps after the tree     top-route-2
+Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +351.2 ps                   top-place-5
+Top SLVT share                         35% at most     none           4.9%                        top-place-5
+Wires across the cut                   1,750 tracks    1,040          1,866 nets                  top-place-3
 Partition ``lclk`` latency, pin to     320 ps          320 ps         234.5 to 271.6 ps           part-route-2
 flops
 Partition ``clk_core`` latency         180 ps          150 ps         152.7 to 174.0 ps           part-route-2
 ``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    not yet measured (no
 die pin to any sink                                                   routed top)
 Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not yet measured     part-route-2
-``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           590eb34
+``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           a1f29ee
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
 ``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.2, 197.2 Gb/s           590eb34
