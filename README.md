@@ -22,10 +22,10 @@ partition is routed to GDS and signs off whole in both modes (part-route-2,
 SIGNOFF PASS, run again on the frozen RTL). The top is placed on the 2:1
 outline derived from its measured area (top-place-5) and misses clk_core by
 109 ps there and by 95 ps after its clock tree (top-route-2). Its global
-route is the present step (top-route-4): the first two attempts overflowed
-over the inbound SRAM row, so the top has no routed database, GDS or
-sign-off run yet. Its own logic is about three times the locked cell count.
-Each figure names the commit or run that gave it (records in [runs/](runs/)).
+route is free of overflow once M2 and M6 keep more tracks for signals
+(top-route-4), but the top has no detailed route, GDS or sign-off run yet.
+Its own logic is about three times the locked cell count. Each figure names
+the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Each figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,773 placed (top-place-5), 100,967 synthesized without buffers and inverters | a1f29ee |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -108.6 ps, lclk +351.2 ps | top-place-5 |
 | mce_top setup after the clock tree, SS | positive | clk_core -94.9 ps | top-route-2 |
-| mce_top global route | no overflow | 9,620 tracks after 10 iterations | top-route-2 |
+| mce_top global route | no overflow | none after 11 iterations (9,620 after 10 with the partition's layer shares) | top-route-4 (top-route-2) |
 | mce_top utilization | 52% +- 3 | 50.8% placed, 54.1% after the clock tree | top-place-5, top-route-2 |
 | mce_top SLVT share | at most 35% | 4.9% | top-place-5 |
 | Nets across the band's cut | 1,750 usable tracks | 1,866 | top-place-3 |
