@@ -119,4 +119,9 @@ export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 export MCE_TARGET_UTIL = 52
 export MCE_TARGET_UTIL_TOLERANCE = 3
 
+# Finishing: the partition's layout goes into the top's GDS, and the final report's IR drop
+# analysis gets resistance for the M8 and M9 straps
+export ADDITIONAL_GDS = $(MCE_VIEWS_DIR)/mce_part.gds
+export PRE_FINAL_REPORT_TCL = $(MCE_SCRIPTS)/pre_final_report.tcl
+
 export SKIP_REPORT_METRICS = 1

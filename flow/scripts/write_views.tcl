@@ -4,6 +4,55 @@ set corner $::env(MCE_VIEW_CORNER)
 set views $::env(MCE_VIEWS_DIR)
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 
+# Add an obstruction over the outline for each routing layer that the abstract leaves open
+proc block_routing_layers {lef} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  set first [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set last [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set file [open $lef r]
+  set text [read $file]
+  close $file
+  set obs [string first "\n  OBS\n" $text]
+  if {$obs < 0} {
+    error "views: no OBS section in $lef"
+  }
+  set end [string first "\n  END\n" $text $obs]
+  if {$end < 0} {
+    error "views: the OBS section of $lef has no end"
+  }
+  set section [string range $text $obs $end]
+  set added {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set level [$layer getRoutingLevel]
+    if {$level < $first || $level > $last} {
+      continue
+    }
+    set name [$layer getName]
+    if {[regexp "LAYER $name ;" $section]} {
+      continue
+    }
+    append added [format "\n    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;" $name $width $height]
+    lappend names $name
+  }
+  if {$added eq ""} {
+    puts "views: every routing layer of $lef is blocked already"
+    return
+  }
+  set text [string replace $text $end $end "$added\n"]
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "views: blocked [join $names {, }] over the outline of the unrouted abstract"
+}
+
 # Read this corner's cells, the top's macros and the placed or routed level
 foreach library $::env($libraries) {
   read_liberty $library
@@ -50,4 +99,10 @@ puts "views: wrote $views/${design}_$name.lib"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "views: wrote $views/$design.lef"
+  # Before routing, only the power grid's layers are occupied, and the top would route over the
+  # rest. Block every routing layer of the level over the whole outline, as the routed level does,
+  # so that a top started on this abstract sees the same obstructions.
+  if {$stage < 5} {
+    block_routing_layers $views/$design.lef
+  }
 }
