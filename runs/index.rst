@@ -170,3 +170,13 @@ means that the stage was not reached.
      - \-
      - 18,920
      - top_route_4.rst
+   * - top-place-7
+     - a1f29ee
+     - detailed placement
+     - clk_core -88.3, lclk +404.1
+     - -20,513
+     - -2.4 (SS, before repair)
+     - \-
+     - \-
+     - 17,392
+     - top_place_7.rst

@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# The top, started before the partition is routed
+#
+# `make handoff` runs the partition to GDS first and then the top. This script overlaps the two
+# where a run has less time. It reads each stage's partition views as they appear:
+#   synthesis       the partition's floorplan (only the ports of the black box matter)
+#   floorplan, place the placed partition's abstract, whose routing layers write_views.tcl blocks
+#                   over the outline as the routed one's are
+#   clock tree      the views of the partition after its own tree (4_cts), for its clock latency
+#   global route    the routed partition's views, if they exist by then, else those of 4_cts
+#   detailed route  the routed partition's views
+# The top's database keeps the abstract that its floorplan read. Stages run by their do- targets,
+# because views written later would otherwise start the top again from synthesis.
+#
+# usage: flow/top_overlapped.sh VARIANT        (with `make part-final` running or done)
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+variant=${1:?flow variant of the top}
+cores=${NUM_CORES:-8}
+work=$PWD/build/flow
+part=$work/results/asap7/mce_part/base
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
+
+orfs() {
+  make --no-print-directory -C "${FLOW_HOME:-/opt/orfs/flow}" WORK_HOME="$work" DONT_USE_CELLS="$dont_use" "$@"
+}
+part_views() {
+  local odb=$1 dir=$2
+  shift 2
+  mkdir -p "$dir"
+  for corner in "$@"; do
+    orfs NUM_CORES=2 FLOW_VARIANT=base DESIGN_CONFIG="$PWD/flow/mce_part/config.mk" run \
+      RUN_SCRIPT="$PWD/flow/scripts/write_views.tcl" MCE_VIEW_CORNER="$corner" \
+      MCE_VIEWS_DIR="$dir" MCE_VIEW_ODB="$odb" RUN_LOG_NAME_STEM="write_views_$(basename "$dir")_$corner"
+  done
+}
+top() {
+  local views=$1
+  shift
+  orfs NUM_CORES="$cores" FLOW_VARIANT="$variant" DESIGN_CONFIG="$PWD/flow/mce_top/config.mk" \
+    MCE_VIEWS_DIR="$views" "$@"
+}
+wait_for() {
+  while [ ! -f "$1" ]; do
+    sleep 30
+  done
+}
+
+wait_for "$part/2_1_floorplan.odb"
+part_views "$part/2_1_floorplan.odb" build/views_fp SS
+cp build/views_fp/mce_part_ss.lib build/views_fp/mce_part_ff.lib
+top build/views_fp synth
+
+wait_for "$part/3_place.odb"
+part_views "$part/3_place.odb" build/views_place SS TT FF
+top build/views_place do-1_synth do-floorplan do-place
+
+wait_for "$part/4_cts.odb"
+part_views "$part/4_cts.odb" build/views_cts SS TT FF
+top build/views_cts do-cts
+
+grt_views=build/views_cts
+[ -f build/views/mce_part_ff.lib ] && [ build/views/mce_part_ff.lib -nt "$part/4_cts.odb" ] && grt_views=build/views
+echo "global route on $grt_views"
+top "$grt_views" do-grt
+
+wait_for "$part/6_final.odb"
+make part-views NUM_CORES="$cores"
+top build/views do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
