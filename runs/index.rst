@@ -180,3 +180,13 @@ means that the stage was not reached.
      - \-
      - 17,392
      - top_place_7.rst
+   * - part-route-3
+     - a1f29ee
+     - routed, SIGNOFF PASS
+     - +114.0 (link output)
+     - 0
+     - +7.06 (FF)
+     - 0
+     - 0
+     - 7,654
+     - part_route_3.rst

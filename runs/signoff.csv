@@ -3,16 +3,16 @@ mce_part,bench_ib_gbps,197.3
 mce_part,bench_measure_end_ns,3306
 mce_part,bench_measure_start_ns,1306
 mce_part,bench_ob_gbps,197.3
-mce_part,cell_area_um2,7654.59
+mce_part,cell_area_um2,7654.21
 mce_part,core_area_um2,12597.1
 mce_part,die_area_um2,13091.7
 mce_part,excepted_endpoints,6386
 mce_part,exceptions,20
-mce_part,hold_slack_ns,6.4e-05
+mce_part,hold_slack_ns,0.00706
 mce_part,max_delays_ns,0.94
 mce_part,period_ns,0.941176
-mce_part,power_mw,24.1674
-mce_part,setup_slack_ns,0.06812
+mce_part,power_mw,24.2534
+mce_part,setup_slack_ns,0.114027
 mce_part,synth_cells,46055
 mce_part,timed_endpoints,42328
-mce_part,wire_length_um,286342
+mce_part,wire_length_um,285985
