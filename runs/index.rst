@@ -190,3 +190,13 @@ means that the stage was not reached.
      - 0
      - 7,654
      - part_route_3.rst
+   * - top-route-5
+     - a1f29ee
+     - global route (detailed route started)
+     - clk_core -62.0 (global route, after repair)
+     - -8,674 (endpoints, after the setup repair)
+     - +6.4 (after repair)
+     - 0
+     - \-
+     - 19,055
+     - top_route_5.rst

@@ -1,0 +1,75 @@
+==============================================================
+top-route-5: the top's tree and global route on the routed views
+==============================================================
+
+``mce_top`` of top-place-7 (RTL a1f29ee, flow of commit 7cd28bc, variant
+``r5``), carried on by ``flow/top_overlapped.sh``: the clock tree on 8
+threads with the views of the partition after its own tree (``4_cts``), and
+global routing with its repair on 8 threads with the routed partition's views
+of part-route-3. The database keeps the abstract that its floorplan read,
+which is the routed partition's abstract byte for byte (part-route-3).
+
+Clock tree
+----------
+
+Repair after the tree, with the constraints read again on the built tree:
+
+* Setup: 1,590 failing endpoints before it, -46.8 ps after its 200
+  iterations (the ``pending_high`` counts of the unpacker).
+* Hold: 3,544 failing endpoints at 8 ps of margin, all repaired with 10,985
+  buffers.
+
+The tree step took 24 minutes.
+
+Global routing
+--------------
+
+Pin access took 19 minutes and global routing 15. The overflow was gone after
+12 extra iterations, with the layer shares of top-route-4::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1146945        505431           44.07%             0 /  0 /  0
+    M3             1379119        544626           39.49%             0 /  0 /  0
+    M4             1312771        492712           37.53%             0 /  0 /  0
+    M5             1182644        224856           19.01%             0 /  0 /  0
+    M6             1065305        447851           42.04%             0 /  0 /  0
+    M7              829405         27101            3.27%             0 /  0 /  0
+    Total          6916189       2242577           32.43%             0 /  0 /  0
+
+On the global route's parasitics and the routed partition's views, setup
+read -135.4 ps (``u_packer.u_beat.m_axis_tdata[231]``) before repair. The
+capped repair in ``flow/scripts/post_grt.tcl`` brought it to -58.1 ps in 200
+iterations (16 minutes), and after the incremental route the worst slacks
+were::
+
+    worst slack max -61.99
+    worst slack min 6.40
+
+Hold repair found 1,120 failing endpoints, most of them from the partitions'
+outputs into the top's registers: the routed partition launches earlier than
+the views of its tree had said, so its pins stand about 40 ps early at FF
+(``u_part2/ib_slot_gray[15]`` into ``u_ib_fetch.g_sender[2].u_sender.slot_gray_q[15]``,
+-42.2 ps on the tree's placement). It repaired all of them with 1,724
+buffers, but it took 25 minutes: its total slack stayed near -575 ps for
+about 500 of its 1,400 iterations before the last endpoints gave way.
+
+``make physical-top`` on ``5_1_grt.odb``, with parasitics estimated from the
+placement (the platform's 51 ohm/um for clock wires, no SPEF yet)::
+
+    check: ok    utilization 54.4% against 52% +- 3
+    check: ok    SLVT 11287 of 143369 cells, 7.9% against at most 35% (6.3% of the area)
+    check: FAIL  clock clk_core insertion delay 440.2 to 567.6 ps (latest at u_ib_fetch.g_sender[3].u_sender.header_word[173]$_DFFE_PP_/CLK), above 400
+    check: FAIL  clock clk_core skew 127.4 ps (u_unpacker.beat_bank[12]$_DFFE_PP_/CLK to u_ib_fetch.g_sender[3].u_sender.header_word[173]$_DFFE_PP_/CLK), above 100
+    check: FAIL  clock clk_core reaches u_part0/clk_core at 274.7 ps, above 250
+    check: FAIL  clock lclk0 reaches u_part0/lclk at 28.7 ps, above 20
+    check: FAIL  clock pclk insertion delay 289.1 to 418.7 ps (latest at u_cfg.u_status.dst_data[223]$_SDFFE_PN0P_/CLK), above 300
+
+The latest ``clk_core`` sink, estimated, is now 27 ps inside the 595 ps
+limit (top-route-2's tree reached 646.3 ps). These clock figures stay
+estimates until the routed top is extracted.
+
+``make cut-count`` on ``5_1_grt.odb``: 1,841 nets (51 of them clock nets)
+cross the line at the east edge of ``u_part0``, against 1,750 usable tracks
+(FAIL, as in top-place-3 with 1,866), while global routing left no overflow.
+
+Detailed routing started from this database on 13 threads.
