@@ -127,7 +127,8 @@ the unpacker was reworked, after the review.
        and the rest over the SRAM row (top-route-2), and a narrower die with
        a 60.3 um band did worse (top-route-3). With more of each layer kept
        for signals the overflow was gone after 11 extra iterations
-       (top-route-4, 32.8% of the resources used).
+       (top-route-4, 32.8% of the resources used), and after 12 on the
+       rebuilt top with the routed partition's views (top-route-5, 32.4%).
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.
@@ -137,7 +138,9 @@ the unpacker was reworked, after the review.
        over half the banks was not taken, because every channel uses all
        eight banks.
      - net count across the cut after synthesis, top global route
-       congestion in the band (first full pass)
+       congestion in the band. ``make cut-count`` fails: 1,866 nets in
+       top-place-3 and 1,841 on the global route of top-route-5 against
+       1,750 tracks, while that global route has no overflow.
    * - 12
      - Top utilization met only by counting the empty gaps and strips of
        the partition row, so the band itself ran at 64% to 72%. The APB

@@ -1385,21 +1385,21 @@ Partition cells, placed                52,000 (limit)  26,000         47,774 (41
                                                                       buffers)
 Partition utilization                  58% +- 3        58%            61.2%                       part-route-2
 Partition SLVT share                   35% at most     none           16.1%                       part-route-2
-Partition setup WNS, routed            positive        none           +68.1 ps                    part-route-2
-Partition hold WNS, routed, FF         positive        none           +0.06 ps                    part-route-2
-Stall loop (gate enable) slack         positive        none           +679.7 ps or more           part-route-2
-Top cells (own logic)                  36,000 (limit)  18,000         125,773 placed              top-place-5
-Top utilization                        52% +- 3        41%            50.8%                       top-place-5
-Top setup WNS, ``clk_core``            positive        none           -94.9 ps after the tree     top-route-2
-Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +351.2 ps                   top-place-5
-Top SLVT share                         35% at most     none           4.9%                        top-place-5
-Wires across the cut                   1,750 tracks    1,040          1,866 nets                  top-place-3
-Partition ``lclk`` latency, pin to     320 ps          320 ps         234.5 to 271.6 ps           part-route-2
+Partition setup WNS, routed            positive        none           +114.0 ps                   part-route-3
+Partition hold WNS, routed, FF         positive        none           +7.06 ps                    part-route-3
+Stall loop (gate enable) slack         positive        none           +704.0 ps or more           part-route-3
+Top cells (own logic)                  36,000 (limit)  18,000         125,293 placed              top-place-7
+Top utilization                        52% +- 3        41%            50.7%                       top-place-7
+Top setup WNS, ``clk_core``            positive        none           -62.0 ps, global route      top-route-5
+Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +404.1 ps                   top-place-7
+Top SLVT share                         35% at most     none           7.9%                        top-route-5
+Wires across the cut                   1,750 tracks    1,040          1,841 nets                  top-route-5
+Partition ``lclk`` latency, pin to     320 ps          320 ps         236.1 to 273.3 ps           part-route-3
 flops
-Partition ``clk_core`` latency         180 ps          150 ps         152.7 to 174.0 ps           part-route-2
-``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    not yet measured (no
-die pin to any sink                                                   routed top)
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.26%, not yet measured     part-route-2
+Partition ``clk_core`` latency         180 ps          150 ps         153.3 to 174.0 ps           part-route-3
+``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    440.2 to 567.6 ps, estimate top-route-5
+die pin to any sink                                                   before extraction
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, not yet measured     part-route-3
 ``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           a1f29ee
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
@@ -1430,22 +1430,24 @@ Open points
   size check fails above 54,000. The breakdown in section Sizes shows that
   trimming the present units leaves about 75,000, so the top's FIFO path
   needs a different architecture, which must be reviewed like the plan.
-* The top misses ``clk_core`` by 108.6 ps at placement (top-place-5) and by
-  94.9 ps after its clock tree (top-route-2). The worst paths are the
-  unpacker's bank counts, loaded from the head beat's word bank, the
-  packer's head pointer into its output data select, and the fetch's
-  registered ready into its read pointers. The same RTL moved by 30 to
-  40 ps per unit between two outlines (top-place-6).
+* The top misses ``clk_core`` by 88.3 ps at placement (top-place-7), by
+  46.8 ps after its clock tree and by 62.0 ps on its global route after
+  repair (top-route-5). The worst paths are the unpacker's pending-word
+  counts, loaded from its one-hot head channel, the packer's head pointer
+  into its output data select, and the fetch's registered ready into its
+  read pointers. The same RTL moved by 20 to 40 ps between runs
+  (top-place-5, top-place-6, top-place-7).
 * The inbound side's wires cross the SRAM row, where the top has only M6
   east to west. Global routing needs all of M6 and 85% of M2 to finish
   without overflow (top-route-4), and the every-partition-to-every-bank
   traffic and the trace bus from the west edge to the east cross the whole
   die.
-* The partition signs off (part-route-2), but its hold slack on the link
-  inputs is only +0.06 ps at FF. With the top's link nets now about 2 um
+* The partition signs off (part-route-3), but its hold slack on the link
+  inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link
   input in the port strip.
-* The top has no routed database, extraction, GDS or sign-off run yet, so
-  its IR drop at the bump points, its extracted clock latency and skew and
-  the flat timing across both levels are not measured.
+* The top's detailed route, extraction, GDS and sign-off run had not
+  finished when this was written (top-route-5 is globally routed), so its
+  IR drop at the bump points, its extracted clock latency and skew and the
+  flat timing across both levels are not measured.
 * A MARK that arrives when none is awaited has no effect.

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_5.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_place_7.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -18,14 +18,14 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Status
 
 The design is not signed off. The RTL is frozen at commit a1f29ee. The
-partition is routed to GDS and signs off whole in both modes (part-route-2,
-SIGNOFF PASS, run again on the frozen RTL). The top is placed on the 2:1
-outline derived from its measured area (top-place-5) and misses clk_core by
-109 ps there and by 95 ps after its clock tree (top-route-2). Its global
-route is free of overflow once M2 and M6 keep more tracks for signals
-(top-route-4), but the top has no detailed route, GDS or sign-off run yet.
-Its own logic is about three times the locked cell count. Each figure names
-the commit or run that gave it (records in [runs/](runs/)).
+partition is routed to GDS and signs off whole in both modes (part-route-3,
+SIGNOFF PASS, rebuilt from this repository). The top is placed on the 2:1
+outline derived from its measured area and misses clk_core by 88 ps there
+(top-place-7), by 47 ps after its clock tree and by 62 ps on its global route
+(top-route-5), which is free of overflow. Its detailed route, GDS and
+sign-off run had not finished when these figures were written. Its own logic
+is about three times the locked cell count. Each figure names the commit or
+run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,27 +34,28 @@ the commit or run that gave it (records in [runs/](runs/)).
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff mutants, a1f29ee |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-2 |
+| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-3 |
 | Line and branch coverage | at least 90% each | 99.8%, 98.6% | `scripts/coverage.sh`, a1f29ee |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-2, on a1f29ee |
-| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,774 placed | part-route-2 |
-| mce_part setup, SS, routed | positive | +68.1 ps | part-route-2 |
-| mce_part hold, FF, routed | positive | +0.06 ps | part-route-2 |
-| Gate enable slack (stall loop) | positive | +679.7 ps or more | part-route-2 |
-| mce_part utilization | 58% +- 3 | 61.2% (60.8% without taps) | part-route-2 |
-| mce_part SLVT share | at most 35% | 16.1% | part-route-2 |
-| mce_part static IR | 0.6% | 0.26% | part-route-2 |
-| mce_part clk_core, lclk latency | 180 ps, 320 ps | 152.7 to 174.0 ps, 234.5 to 271.6 ps | part-route-2 |
-| Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 157 to 187 ps, 69 to 85 ps | part-route-2 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,773 placed (top-place-5), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -108.6 ps, lclk +351.2 ps | top-place-5 |
-| mce_top setup after the clock tree, SS | positive | clk_core -94.9 ps | top-route-2 |
-| mce_top global route | no overflow | none after 11 iterations (9,620 after 10 with the partition's layer shares) | top-route-4 (top-route-2) |
-| mce_top utilization | 52% +- 3 | 50.8% placed, 54.1% after the clock tree | top-place-5, top-route-2 |
-| mce_top SLVT share | at most 35% | 4.9% | top-place-5 |
-| Nets across the band's cut | 1,750 usable tracks | 1,866 | top-place-3 |
-| Die outline | near 2:1, partitions along the north | 440.64 x 220.32 um (2.00:1) | top-place-5 |
+| Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-3, on a1f29ee |
+| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,768 routed | part-route-2, part-route-3 |
+| mce_part setup, SS, routed | positive | +114.0 ps | part-route-3 |
+| mce_part hold, FF, routed | positive | +7.06 ps | part-route-3 |
+| Gate enable slack (stall loop) | positive | +704.0 ps or more | part-route-3 |
+| mce_part utilization | 58% +- 3 | 60.8% without taps | part-route-3 |
+| mce_part SLVT share | at most 35% | 16.1% | part-route-3 |
+| mce_part static IR | 0.6% | 0.27% VDD, 0.31% VSS | part-route-3 |
+| mce_part clk_core, lclk latency | 180 ps, 320 ps | 153.3 to 174.0 ps, 236.1 to 273.3 ps | part-route-3 |
+| Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -88.3 ps, lclk +404.1 ps | top-place-7 |
+| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route | top-route-5 |
+| mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
+| mce_top utilization | 52% +- 3 | 50.7% placed, 54.4% on the global route | top-place-7, top-route-5 |
+| mce_top SLVT share | at most 35% | 4.9% placed, 7.9% on the global route | top-place-7, top-route-5 |
+| Nets across the band's cut | 1,750 usable tracks | 1,841 | top-route-5 |
+| Die outline | near 2:1, partitions along the north | 440.64 x 220.32 um (2.00:1) | top-place-7 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
@@ -83,6 +84,7 @@ The project needs these installed tools:
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
 | `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
+| `flow/top_overlapped.sh VARIANT` | The top as a flow variant of its own, started while `make part-final` routes the partition, reading each stage's partition views as they appear |
 | `make lint` | Verilator lint of the whole design |
 
 Build results go to `build/`, which may be a link to a cache folder. CI
