@@ -1446,8 +1446,10 @@ Open points
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link
   input in the port strip.
-* The top's detailed route, extraction, GDS and sign-off run had not
-  finished when this was written (top-route-5 is globally routed), so its
-  IR drop at the bump points, its extracted clock latency and skew and the
-  flat timing across both levels are not measured.
+* The top has no detailed route. On its overflow-free global route the
+  detailed router kept 24,169 violations after one optimization iteration,
+  two thirds of them on M2, where global routing was allowed 85% of the
+  tracks to clear the SRAM row (top-route-5). Its IR drop at the bump
+  points, its extracted clock latency and skew and the flat timing across
+  both levels are therefore not measured.
 * A MARK that arrives when none is awaited has no effect.

@@ -192,11 +192,11 @@ means that the stage was not reached.
      - part_route_3.rst
    * - top-route-5
      - a1f29ee
-     - global route (detailed route started)
+     - global route; detailed route stopped after one optimization iteration
      - clk_core -62.0 (global route, after repair)
      - -8,674 (endpoints, after the setup repair)
      - +6.4 (after repair)
      - 0
-     - \-
+     - 24,169 (router, after its first optimization iteration)
      - 19,055
      - top_route_5.rst

@@ -72,4 +72,32 @@ estimates until the routed top is extracted.
 cross the line at the east edge of ``u_part0``, against 1,750 usable tracks
 (FAIL, as in top-place-3 with 1,866), while global routing left no overflow.
 
-Detailed routing started from this database on 13 threads.
+Detailed routing
+----------------
+
+Detailed routing started from this database on 13 threads (peak 33 GB) and
+was stopped after its first optimization iteration, because at that rate it
+could not end within the session. Its violations, from the router's log::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    first pass, 73,618 in 54 minutes
+    EOL                  0   4162      0   1051      0    753      0     73      0     29      0      2
+    Metal Spacing      124   1935      0   3113      0   1525      0     99      0     99      0      2
+    Recheck             36   8892      0   5705      0   1397      0    331      0    117      0      5
+    Short                0   8665    344   1791     61   2188     62    334     50    907      6      9
+    eolKeepOut           0  19986      0   3622      0   3834      0    455      0    211      0      9
+    after the first optimization iteration, 24,169 in 54 minutes
+    EOL                  0   1316      0    537      0    581      0     81      0     40      0      3
+    Metal Spacing       96    600      0   1763      0    747      0     71      0     45      0      3
+    Short                0   2230    113    928     18   1433     28    159     11    153      3      3
+    eolKeepOut           0   5400      0   1789      0   3099      0    489      0    212      0      9
+
+The partition went from 17,699 to 1,888 in the same two steps (part-route-3);
+the top kept a third of its violations. Most of them are on M2 (end-of-line
+keep-outs, shorts and spacing), next M4 and M3. M2 is where global routing
+was given 85% of the tracks, against the partition's 55%, to clear the
+overflow over the SRAM row (top-route-4), so the router has little M2 left
+beside the cell pins. The first pass wired 1,315,252 um, with 1,702,865 vias.
+
+Not run: the rest of detailed routing, fill, extraction, GDS, the whole
+sign-off of the top, flat timing and the top's IR at the bump points.

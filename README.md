@@ -22,8 +22,9 @@ partition is routed to GDS and signs off whole in both modes (part-route-3,
 SIGNOFF PASS, rebuilt from this repository). The top is placed on the 2:1
 outline derived from its measured area and misses clk_core by 88 ps there
 (top-place-7), by 47 ps after its clock tree and by 62 ps on its global route
-(top-route-5), which is free of overflow. Its detailed route, GDS and
-sign-off run had not finished when these figures were written. Its own logic
+(top-route-5), which is free of overflow. Detailed routing from that global
+route kept 24,169 violations after its first optimization iteration, mostly
+on M2, and was stopped, so the top has no GDS or sign-off run yet. Its own logic
 is about three times the locked cell count. Each figure names the commit or
 run that gave it (records in [runs/](runs/)).
 
@@ -52,6 +53,7 @@ run that gave it (records in [runs/](runs/)).
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -88.3 ps, lclk +404.1 ps | top-place-7 |
 | mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route | top-route-5 |
 | mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
+| mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped | top-route-5 |
 | mce_top utilization | 52% +- 3 | 50.7% placed, 54.4% on the global route | top-place-7, top-route-5 |
 | mce_top SLVT share | at most 35% | 4.9% placed, 7.9% on the global route | top-place-7, top-route-5 |
 | Nets across the band's cut | 1,750 usable tracks | 1,841 | top-route-5 |
