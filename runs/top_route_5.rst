@@ -99,5 +99,36 @@ was given 85% of the tracks, against the partition's 55%, to clear the
 overflow over the SRAM row (top-route-4), so the router has little M2 left
 beside the cell pins. The first pass wired 1,315,252 um, with 1,702,865 vias.
 
+Where the violations sit
+------------------------
+
+A second run of the first pass alone, on 14 threads, wrote the router's DRC
+report (``DETAILED_ROUTE_ARGS = -droute_end_iter 0 -drc_report_iter_step
+1``). It again counted 73,618 violations, and its report holds 45,124
+markers. Binned by their centres (die 440.64 x 220.32 um; the partitions
+stand from y = 84.24 to 216.0 um):
+
+========================================  =======  =========================
+Region                                    Markers  Largest layers
+========================================  =======  =========================
+route band, y = 35 to 84 um               35,358   M2 19,838, M3 7,504, M4 4,916
+SRAM row, y below 35 um                   8,348    M2 4,912, M3 2,011
+partition row (gaps and end columns)      1,113    M2 745
+port strip above the partitions           305
+========================================  =======  =========================
+
+In tiles of 44 x 22 um, the band holds 700 to 2,200 markers a tile all along
+the die, and one tile stands out: x = 264 to 308 um, y = 44 to 66 um, with
+5,327. Its cells fill 516 of its 968 um2 (53%), and most of its named cells
+belong to the unpacker (184 of them, with 11 of the fetch and 20 hold
+buffers). The band carries the top's logic at about the top's utilization,
+so the violations are not a single crowded spot: M2 and M3 are short
+wherever the top's cells stand, and the unpacker's corner is the worst of it.
+
+The next try follows from this: give M2 back to the detailed router outside
+the SRAM row, where top-route-4 needed it, by a region adjustment over the
+macros alone, and spread the unpacker's cells, then judge the change by the
+first pass's count and this binning.
+
 Not run: the rest of detailed routing, fill, extraction, GDS, the whole
 sign-off of the top, flat timing and the top's IR at the bump points.
