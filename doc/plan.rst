@@ -1449,7 +1449,9 @@ Open points
 * The top has no detailed route. On its overflow-free global route the
   detailed router kept 24,169 violations after one optimization iteration,
   two thirds of them on M2, where global routing was allowed 85% of the
-  tracks to clear the SRAM row (top-route-5). Its IR drop at the bump
+  tracks to clear the SRAM row (top-route-5). Of the first pass's markers,
+  78% sit in the route band where the top's cells stand, the most in the
+  unpacker's corner, and 18% over the SRAM row. Its IR drop at the bump
   points, its extracted clock latency and skew and the flat timing across
   both levels are therefore not measured.
 * A MARK that arrives when none is awaited has no effect.
