@@ -126,9 +126,29 @@ so the violations are not a single crowded spot: M2 and M3 are short
 wherever the top's cells stand, and the unpacker's corner is the worst of it.
 
 The next try follows from this: give M2 back to the detailed router outside
-the SRAM row, where top-route-4 needed it, by a region adjustment over the
-macros alone, and spread the unpacker's cells, then judge the change by the
-first pass's count and this binning.
+the SRAM row, where top-route-4 needed it, and spread the unpacker's cells,
+then judge the change by the first pass's count and this binning.
+
+A first global routing try in that direction (``flow/scripts/grt_region_try.tcl``
+on ``5_1_grt.odb``, 14 threads, without pin access or repair) set M2 back to
+55% for signals and kept 85% over the SRAM row by a region adjustment. Its
+overflow, from the congestion reports, did not converge, and the try was
+stopped after 20 extra iterations:
+
+=================  ========  =========  ==========
+Extra iteration    Overflow  SRAM row   Route band
+=================  ========  =========  ==========
+5                  1,020     786        234
+10                 571       437        134
+15                 405       291        114
+20                 490       283        207
+=================  ========  =========  ==========
+
+Nearly all of it is horizontal. The SRAM row still overflows although its M2
+share is unchanged, so the row's horizontal demand leans on the band's M2
+as well: less M2 in the band alone does not serve. Spreading the cells in
+the band (lower density or padding) and taking wires off the SRAM row are
+the choices left to judge at the first pass.
 
 Not run: the rest of detailed routing, fill, extraction, GDS, the whole
 sign-off of the top, flat timing and the top's IR at the bump points.
