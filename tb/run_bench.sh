@@ -40,11 +40,12 @@ if [ $empty -eq 1 ]; then
   design=(rtl/mce_pkg.sv "$build/mce_top_empty.sv")
 fi
 
-# build
+# build, with BENCH_JOBS compile jobs
+jobs=${BENCH_JOBS:-4}
 echo "building the bench in $build"
 cd "$root"
 start=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --timescale 1ns/1ps \
        --top-module mce_tb -Mdir "$build/obj" -o mce_tb \
        "$build/icg_model.v" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
