@@ -232,6 +232,7 @@ module mce_board_model
     rst_link_n <= 1'b1;
     board_in_reset[partition] = 0;
     link_lossy_until[partition] = $realtime + RESET_GUARD_NS;
+    scoreboard::link_release(partition);
     note($sformatf("%s: rst_link%0d_n released", where(), partition));
     if (board_reset_probe[partition]) begin
       send_probe();

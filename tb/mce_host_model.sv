@@ -27,7 +27,9 @@ module mce_host_model
   typedef struct packed {
     logic [5:0]  channel;
     logic [15:0] tag;
+    logic [7:0]  first_unit;
     logic [7:0]  last_unit;
+    logic        started;
     logic        accepted;
   } placed_t;
 
@@ -278,6 +280,7 @@ module mce_host_model
       scoreboard::credit_spend(channel, words_of(length), channel == host_overrun_channel);
     end
     scoreboard::expect_inbound(message, delivery);
+    entry.first_unit = 8'(burst_units.size());
     burst_units.push_back(message.header);
     for (int k = 0; k < length; k++) begin
       burst_units.push_back(message.payload[k]);
@@ -285,6 +288,7 @@ module mce_host_model
     entry.channel = 6'(channel);
     entry.tag = 16'(header_tag(message.header));
     entry.last_unit = 8'(burst_units.size() - 1);
+    entry.started = 1'b0;
     entry.accepted = 1'b0;
     burst_messages.push_back(entry);
   endfunction
@@ -443,6 +447,10 @@ module mce_host_model
     s_beats++;
     boundary = AXIS_UNITS * (beat_index + 1);
     for (int i = 0; i < burst_messages.size(); i++) begin
+      if (!burst_messages[i].started && int'(burst_messages[i].first_unit) < boundary) begin
+        burst_messages[i].started = 1'b1;
+        scoreboard::mark_started(int'(burst_messages[i].channel), int'(burst_messages[i].tag));
+      end
       if (!burst_messages[i].accepted && int'(burst_messages[i].last_unit) < boundary) begin
         burst_messages[i].accepted = 1'b1;
         scoreboard::mark_accepted(int'(burst_messages[i].channel), int'(burst_messages[i].tag));

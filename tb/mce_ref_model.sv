@@ -11,6 +11,7 @@ package mce_ref_model;
   typedef struct packed {
     message_t   message;
     logic [1:0] delivery;
+    logic       started;
     logic       accepted;
     logic       stale;
   } expected_t;
@@ -23,6 +24,8 @@ package mce_ref_model;
   int stale_delivered [GLOBAL_CHANNELS];
   int stale_last_beat [PARTITIONS];
   int host_credit [GLOBAL_CHANNELS];
+  int open_at_reset [PARTITIONS];
+  int taken_at_release [PARTITIONS];
 
   // The checks are class methods so that Verilator builds each of them once instead of inlining
   // it at every call.
@@ -66,6 +69,7 @@ package mce_ref_model;
       expected_t entry;
       entry.message = link_view(host_message);
       entry.delivery = delivery;
+      entry.started = 1'b0;
       entry.accepted = 1'b0;
       entry.stale = 1'b0;
       expected[INBOUND][header_channel(host_message.header)].push_back(entry);
@@ -75,6 +79,7 @@ package mce_ref_model;
       expected_t entry;
       entry.message = host_view(partition, link_message);
       entry.delivery = delivery;
+      entry.started = 1'b1;
       entry.accepted = 1'b1;
       entry.stale = 1'b0;
       expected[OUTBOUND][global_channel(partition, header_channel(link_message.header))].push_back(entry);
@@ -88,9 +93,19 @@ package mce_ref_model;
       end
     endfunction
 
+    static function void mark_started(int channel, int tag);
+      for (int i = expected[INBOUND][channel].size() - 1; i >= 0; i--) begin
+        if (header_tag(expected[INBOUND][channel][i].message.header) == tag) begin
+          expected[INBOUND][channel][i].started = 1'b1;
+          break;
+        end
+      end
+    endfunction
+
     static function void mark_accepted(int channel, int tag);
       for (int i = expected[INBOUND][channel].size() - 1; i >= 0; i--) begin
         if (header_tag(expected[INBOUND][channel][i].message.header) == tag) begin
+          expected[INBOUND][channel][i].started = 1'b1;
           expected[INBOUND][channel][i].accepted = 1'b1;
           break;
         end
@@ -155,14 +170,20 @@ package mce_ref_model;
 
     // resets
     // A link reset discards every inbound message of the partition that the top has taken and the
-    // board has not, so none of them may arrive later. A message still in the host's hands may land
-    // before or after the flush. Outbound messages may still leave if the packer has started them.
+    // board has not, so none of them may arrive later. That includes a message of which only the
+    // first beats were taken, because the flush drops the rest of it. A message still in the host's
+    // hands may land before or after the flush. Outbound messages may still leave if the packer has
+    // started them.
     static function void link_reset(int partition);
+      open_at_reset[partition] = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         int g;
         g = global_channel(partition, c);
         for (int i = 0; i < expected[INBOUND][g].size(); i++) begin
-          if (expected[INBOUND][g][i].accepted) begin
+          if (expected[INBOUND][g][i].started && !expected[INBOUND][g][i].accepted) begin
+            open_at_reset[partition]++;
+          end
+          if (expected[INBOUND][g][i].started) begin
             expected[INBOUND][g][i].delivery = FORBIDDEN;
           end else if (expected[INBOUND][g][i].delivery == FIRM) begin
             expected[INBOUND][g][i].delivery = LOSSY;
@@ -172,6 +193,22 @@ package mce_ref_model;
           expected[OUTBOUND][g][i].stale = 1'b1;
           if (expected[OUTBOUND][g][i].delivery == FIRM) begin
             expected[OUTBOUND][g][i].delivery = LOSSY;
+          end
+        end
+      end
+    endfunction
+
+    // The flush outlasts the reset pin by the crossing into clk_core, so a message whose first beat
+    // was taken before the release is dropped as well.
+    static function void link_release(int partition);
+      taken_at_release[partition] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        int g;
+        g = global_channel(partition, c);
+        for (int i = 0; i < expected[INBOUND][g].size(); i++) begin
+          if (expected[INBOUND][g][i].started) begin
+            expected[INBOUND][g][i].delivery = FORBIDDEN;
+            taken_at_release[partition]++;
           end
         end
       end
