@@ -361,6 +361,24 @@ module mce_host_model
     note($sformatf("s_axis: error burst %0d sent", code));
   endfunction
 
+  // A scripted burst keeps the test's order, so that each message starts at a chosen unit.
+  function automatic void script_burst();
+    int channel;
+    int length;
+    int count;
+    count = 0;
+    while (host_script.size() > 0) begin
+      length = header_length(host_script[0].header);
+      if (burst_units.size() + 1 + length > BURST_UNITS) begin
+        break;
+      end
+      channel = header_channel(host_script[0].header);
+      place(host_script.pop_front(), delivery_of(channel), 1);
+      count++;
+    end
+    note($sformatf("s_axis: scripted burst of %0d messages in %0d units", count, burst_units.size()));
+  endfunction
+
   function automatic beat_t beat_at(int index);
     beat_t beat;
     int used;
@@ -397,6 +415,8 @@ module mce_host_model
       end
     end else if (host_error_bursts.size() > 0 && !forbid) begin
       error_burst(host_error_bursts.pop_front());
+    end else if (host_script.size() > 0 && !forbid) begin
+      script_burst();
     end else begin
       void'(fill_burst());
     end
@@ -606,7 +626,7 @@ module mce_host_model
     endcase
 
     // publish state
-    busy = burst_active || mark_due || expect_restart || host_error_bursts.size() > 0;
+    busy = burst_active || mark_due || expect_restart || host_error_bursts.size() > 0 || host_script.size() > 0;
     for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
       if (host_pending[g].size() > 0 && host_channel_mask[g]) begin
         busy = 1;

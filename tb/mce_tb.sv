@@ -10,6 +10,8 @@ module mce_tb;
   localparam logic [31:0] STATUS_RUNNING = 32'h0000_01F1;
   localparam real RATE_LIMIT_GBPS = 196.0;
   localparam real LINK_RATE_LIMIT_GBPS = 49.0;
+  localparam int FLUSH_ROUNDS = 88;
+  localparam int FLUSH_SHIFT_FIRST = -5;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -1270,9 +1272,101 @@ module mce_tb;
     end
   endtask
 
+  // wait until every firm message has arrived and every credit has come back
+  task automatic settle(input string label, input real limit_ns);
+    real start;
+    bit idle;
+    start = $realtime;
+    idle = 0;
+    while (!idle && $realtime - start < limit_ns) begin
+      #5.0;
+      idle = !host_busy && scoreboard::firm_pending() == 0 && scoreboard::credit_missing() == 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (board_busy[p] != 0 || $realtime < link_lossy_until[p]) begin
+          idle = 0;
+        end
+      end
+    end
+    if (!idle) begin
+      fail($sformatf("%s: traffic did not settle within %0.0f ns", label, limit_ns));
+      scoreboard::report_pending();
+    end
+  endtask
+
+  // One link reset whose flush meets host messages of the partition inside the unpacker. The
+  // first long message starts at the given unit of a beat, and the reset follows the beat that
+  // holds its header by the given number of core cycles. A negative shift puts that many beats of
+  // the next partition's messages ahead of it instead. Messages of the next partition share the
+  // beats and must arrive intact.
+  task automatic flush_round(input int round, input int partition, input int start_unit, input int shift,
+                             output int open_count);
+    int neighbour;
+    int flushed [3];
+    int base;
+    logic [31:0] data;
+
+    neighbour = ((partition + 1) % PARTITIONS) * CHANNELS + round % CHANNELS;
+    for (int k = 0; k < 3; k++) begin
+      flushed[k] = partition * CHANNELS + (round + 3 * k) % CHANNELS;
+    end
+
+    // lay out the burst
+    for (int k = 0; k < -shift; k++) begin
+      host_script_push(((partition + 1) % PARTITIONS) * CHANNELS + (round + k + 1) % CHANNELS, AXIS_UNITS - 1);
+    end
+    if (start_unit == 1) begin
+      host_script_push(neighbour, MAX_PAYLOAD_UNITS);
+    end else if (start_unit > 1) begin
+      host_script_push(neighbour, start_unit - 1);
+    end
+    host_script_push(flushed[0], MAX_PAYLOAD_UNITS);
+    host_script_push(flushed[1], 1);
+    host_script_push(neighbour, 2);
+    host_script_push(flushed[0], 7);
+    host_script_push(flushed[1], 3);
+    host_script_push(neighbour, 1);
+    host_script_push(flushed[2], MAX_PAYLOAD_UNITS);
+    host_script_push(neighbour, 4);
+
+    // reset the link the given number of cycles after the burst's first beat is taken
+    do @(negedge clk_core); while (host_script.size() > 0);
+    base = host_s_beats;
+    do @(negedge clk_core); while (host_s_beats == base);
+    repeat ((shift > 0) ? shift : 0) @(negedge clk_core);
+    board_reset_probe[partition] = 0;
+    board_reset_word[partition] = -1;
+    board_reset_cycles[partition] = 2 + round % 5;
+    wait (board_in_reset[partition] == 1);
+    open_count = open_at_reset[partition];
+    wait (board_in_reset[partition] == 0);
+
+    // check that every discarded word came back as credit and the FIFOs are empty
+    settle($sformatf("flush round %0d", round), 2000.0);
+    for (int k = 0; k < 3; k++) begin
+      apb_read(ADDR_IB_FREE + 12'(4 * flushed[k]), data);
+      if (data[5:0] != 6'(HOST_CREDIT_WORDS)) begin
+        fail($sformatf("flush round %0d: IB_FREE_%0d is %0d after the link reset", round, flushed[k], data[5:0]));
+      end
+    end
+
+    // send later messages on the flushed channels, which must arrive whole
+    host_script_push(flushed[0], MAX_PAYLOAD_UNITS);
+    host_script_push(flushed[1], 1);
+    host_script_push(flushed[2], 5);
+    settle($sformatf("flush round %0d, messages after the reset", round), 2000.0);
+    note($sformatf("flush round %0d: link %0d, long message at unit %0d, reset at %0d cycles from its first beat, %0d messages taken and dropped, %0d of them open at the reset",
+                   round, partition, start_unit, shift, taken_at_release[partition], open_count));
+  endtask
+
   task automatic run_credit_restart();
     logic [31:0] data;
     real start;
+    int drops_before;
+    int overruns_before;
+    int drops_after;
+    int overruns_after;
+    int open_count;
+    int opened;
     board_reply[0][4] = REPLY_RANDOM;
     traffic(0);
     #400.0;
@@ -1295,6 +1389,29 @@ module mce_tb;
       end
     end
     host_channel_mask = '1;
+    #400.0;
+
+    // reset links while host messages sit between allocation and commit
+    host_generate = 0;
+    settle("before the flush rounds", 3000.0);
+    read_host_errors(drops_before, overruns_before);
+    opened = 0;
+    for (int round = 0; round < FLUSH_ROUNDS; round++) begin
+      flush_round(round, (round + round / 8) % PARTITIONS, round % 8, FLUSH_SHIFT_FIRST + round / 8, open_count);
+      if (open_count > 0) begin
+        opened++;
+      end
+    end
+    read_host_errors(drops_after, overruns_after);
+    note($sformatf("%0d of %0d link resets met a host message open across beats", opened, FLUSH_ROUNDS));
+    if (opened < FLUSH_ROUNDS / 4) begin
+      fail($sformatf("only %0d of %0d link resets met a host message open across beats", opened, FLUSH_ROUNDS));
+    end
+    if (drops_after != drops_before || overruns_after != overruns_before) begin
+      fail($sformatf("HOST_ERRORS moved from %0d drops and %0d overruns to %0d and %0d over the flush rounds",
+                     drops_before, overruns_before, drops_after, overruns_after));
+    end
+    traffic(0);
     #400.0;
 
     // core reset, RESTART, MARK and the first burst behind it
@@ -1485,7 +1602,8 @@ module mce_tb;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    watchdog_ns = 30000.0;
+    // the flush rounds of credit_restart take about 45 us
+    watchdog_ns = (test_name == "credit_restart") ? 80000.0 : 30000.0;
     note($sformatf("test %s, clk_core period %0.6f ns", test_name, core_period_ns));
 
     // stop a run that hangs

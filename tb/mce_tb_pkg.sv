@@ -213,6 +213,7 @@ package mce_tb_pkg;
   real core_reset_since;
   int host_overrun_channel;
   int host_error_bursts [$];
+  message_t host_script [$];
   int host_bursts_sent;
   int host_restarts_seen;
   bit host_busy;
@@ -275,6 +276,7 @@ package mce_tb_pkg;
       host_tag_next[g] = 0;
     end
     host_error_bursts.delete();
+    host_script.delete();
     for (int p = 0; p < PARTITIONS; p++) begin
       link_lossy_until[p] = 0.0;
       board_hold[p] = 0;
@@ -305,6 +307,14 @@ package mce_tb_pkg;
     host_tag_next[channel] = (tag + 1) % 16'h8000;
     host_pending[channel].push_back(message_format::host_message(channel, length, tag));
     return tag;
+  endfunction
+
+  // queue one host message for the next scripted burst
+  function automatic void host_script_push(int channel, int length);
+    int tag;
+    tag = host_tag_next[channel];
+    host_tag_next[channel] = (tag + 1) % 16'h8000;
+    host_script.push_back(message_format::host_message(channel, length, tag));
   endfunction
 
 endpackage
