@@ -224,4 +224,6 @@ the unpacker was reworked, after the review.
      - The unpacker marks the open message as dropped once its partition
        flushes. The rest of the message is not written, nothing of it is
        committed, and its host credit is returned.
-     - ``framing_errors``, ``link_reset``
+     - ``credit_restart`` (88 link resets stepped across the allocation
+       and commit of the partition's host messages, credit, ``IB_FREE_g``
+       and later messages checked after each), ``framing_errors``

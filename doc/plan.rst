@@ -960,7 +960,7 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. At commit c4627f5 all twelve runs pass, in 6.9 s together.
+``+test=NAME``. At commit 2016e19 all twelve runs pass, in 13.3 s together.
 
 ==================  ==========================================================
 Run                 Content
@@ -1006,7 +1006,14 @@ Run                 Content
                     the others keep stepping.
 ``credit_restart``  Host credit across link and core resets: credit of
                     discarded words returned, RESTART and MARK, the first
-                    burst after a core reset accepted.
+                    burst after a core reset accepted. 88 link resets meet
+                    host messages of the partition inside the unpacker.
+                    The first long message starts at each unit of a beat,
+                    and the reset steps from 5 beats ahead of it to 5
+                    cycles after its first beat, with short messages of
+                    both partitions in the same beats. After each reset all
+                    credit is back, ``IB_FREE_g`` reads 32, later messages
+                    arrive whole and ``HOST_ERRORS`` has not moved.
 ``trace_config``    Trace latency of exactly 2 cycles, channel enables,
                     disabled channels never step, a host credit overrun,
                     APB error responses.
@@ -1015,6 +1022,11 @@ Run                 Content
 A reset pulse of half a cycle covers no clock edge. The reference model
 skips its check at the one edge that ends such a pulse, because the design
 may take either state there.
+
+After a link reset the reference model forbids every host message of the
+partition whose first beat was taken before the reset ended. The flush drops
+the rest of a message that it finds open and lasts beyond the reset pin, so
+no such message may reach the link, whole or in part.
 
 The testbench has these known limits:
 
@@ -1062,6 +1074,16 @@ headers waited at a pick. In the ``workload`` window it left one channel of
 link 0 with 21 of 522 inbound messages, where every channel of the design
 gets 62 to 66. The ``workload`` run now checks each channel's share and
 catches it.
+
+One fault of the unpacker's flush was also run against the testbench, on a
+copy of the RTL at commit 2016e19. With the flush copy for the channel
+pointers (``flush_pointer`` in ``mce_unpacker``) tied to 0, a flush no longer
+takes the write pointers back to the commit pointers. ``credit_restart`` then
+fails from its eleventh link reset on: ``IB_FREE_26`` reads 27 words, the
+credit of a dropped message comes back twice, and the dropped message reaches
+the link. ``framing_errors`` fails as well, and the other ten runs pass.
+Before ``credit_restart`` had its 88 link resets, it passed with this fault,
+and so did ``link_reset``.
 
 The partition's own check draws its mutants from ``mce_part`` alone and runs
 the same twelve runs, with each partition in its place in the top. At commit

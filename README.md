@@ -81,7 +81,7 @@ The project needs these installed tools:
 | `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, line and branch coverage, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make signoff` | Builds both levels to GDS and their hand-off views, runs `signoff run` on both, then the project's own checks: reset X check, scan shift through every chain, physical checks of both levels, flat timing and the cut count |
 | `make handoff` | Both levels to GDS, with LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC of each in `build/handoff/` |
-| `make bench` | Builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | Builds the testbench with Verilator and runs its twelve runs (`BENCH_JOBS` sets the compile jobs, 4 by default) |
 | `make coverage`, `make reset-xcheck`, `make scan-flush` | The function checks of the project's own |
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
