@@ -1047,8 +1047,9 @@ Mutant check
 The sign-off mutant check inserts faults into the RTL as Yosys reads it and
 runs the testbench against each. For the top, at commits c4627f5 and
 088506f, it catches 28 of 30 mutants and 19 of 20 control mutants, against
-thresholds of 85% and 70%. The three survivors below change nothing that a
-port can show:
+thresholds of 85% and 70%. At commit 2016e19 it catches 29 of 30 and 19 of
+20, and its two survivors are the ``mce_ib_fill`` ones below. The three
+survivors below change nothing that a port can show:
 
 ===================================  ==========================================
 Mutant                               Why no test at the ports catches it
