@@ -1294,10 +1294,10 @@ module mce_tb;
   endtask
 
   // One link reset whose flush meets host messages of the partition inside the unpacker. The
-  // first long message starts at the given unit of a beat, and the reset follows the beat that
-  // holds its header by the given number of core cycles. A negative shift puts that many beats of
-  // the next partition's messages ahead of it instead. Messages of the next partition share the
-  // beats and must arrive intact.
+  // first long message starts at the given unit of a beat, and the reset follows the burst's
+  // first beat by the given number of core cycles. A negative shift puts that many beats of the
+  // next partition's messages ahead of the partition's own instead. Messages of the next
+  // partition share the beats and must arrive intact.
   task automatic flush_round(input int round, input int partition, input int start_unit, input int shift,
                              output int open_count);
     int neighbour;
@@ -1354,7 +1354,7 @@ module mce_tb;
     host_script_push(flushed[1], 1);
     host_script_push(flushed[2], 5);
     settle($sformatf("flush round %0d, messages after the reset", round), 2000.0);
-    note($sformatf("flush round %0d: link %0d, long message at unit %0d, reset at %0d cycles from its first beat, %0d messages taken and dropped, %0d of them open at the reset",
+    note($sformatf("flush round %0d: link %0d, long message at unit %0d, reset shift %0d, %0d messages taken and dropped, %0d of them open at the reset",
                    round, partition, start_unit, shift, taken_at_release[partition], open_count));
   endtask
 
