@@ -1133,15 +1133,15 @@ counts once however many instances share it. The script fails below 90% of
 either kind, and CI runs it after the mutant check. The points that no run
 reaches are listed in ``build/coverage/uncovered.txt``.
 
-At commit c4627f5 every file reaches 100% except these:
+At commit 3b7ae9a every file reaches 100% except these:
 
 ======================  ====================  ====================
 File                    Line points           Branch points
 ======================  ====================  ====================
 ``mce_reset_sync``      1 of 1                3 of 4
 ``mce_unpack_parse``    21 of 21              32 of 36
-``mce_unpacker``        61 of 62              84 of 86
-All of ``rtl/``         454 of 455 (99.8%)    551 of 558 (98.7%)
+``mce_unpacker``        93 of 94              128 of 132
+All of ``rtl/``         510 of 511 (99.8%)    613 of 622 (98.6%)
 ======================  ====================  ====================
 
 The missed arm of ``mce_reset_sync`` is the ``scan_mode`` bypass, which no

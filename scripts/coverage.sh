@@ -45,7 +45,7 @@ bench=(tb/mce_tb_pkg.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_mo
 shopt -u nullglob
 echo "building the bench with line coverage in $build"
 start=$SECONDS
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps --coverage-line \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${BENCH_JOBS:-4}" --timescale 1ns/1ps --coverage-line \
        --top-module mce_tb -Mdir "$build/obj" -o mce_tb \
        "$build/icg_model.v" "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
