@@ -25,7 +25,7 @@ step scan_flush make scan-flush PART_ODB=$final_part TOP_ODB=$final_top \
   NETLIST=build/scan_flush/mce_top.v PART_NETLIST=build/scan_flush/mce_part.v
 step physical_part make physical-part
 step physical_top make physical-top
-step flat_timing make flat-timing
+step flat_timing make -k flat-timing
 step cut_count make cut-count
 
 finish

@@ -108,6 +108,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
 export MCE_LAYER_ADJUST = M2:0.15 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
+# Stop detailed routing after its first pass. On this floorplan it does not converge (top-route-5
+# kept 73,618 violations after the first pass and 24,169 after the first optimization iteration,
+# at 54 minutes each on 13 threads and 33 GB), and the first pass still gives a GDS, extraction
+# and sign-off figures for the rest of the top.
+export DETAILED_ROUTE_END_ITERATION = 0
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
