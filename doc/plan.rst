@@ -1413,16 +1413,18 @@ Partition hold WNS, routed, FF         positive        none           +7.06 ps  
 Stall loop (gate enable) slack         positive        none           +704.0 ps or more           part-route-3
 Top cells (own logic)                  36,000 (limit)  18,000         125,293 placed              top-place-7
 Top utilization                        52% +- 3        41%            50.7%                       top-place-7
-Top setup WNS, ``clk_core``            positive        none           -62.0 ps, global route      top-route-5
+Top setup WNS, ``clk_core``            positive        none           -106.9 ps, first routing    top-route-6
+                                                                      pass
 Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +404.1 ps                   top-place-7
 Top SLVT share                         35% at most     none           7.9%                        top-route-5
 Wires across the cut                   1,750 tracks    1,040          1,841 nets                  top-route-5
 Partition ``lclk`` latency, pin to     320 ps          320 ps         236.1 to 273.3 ps           part-route-3
 flops
 Partition ``clk_core`` latency         180 ps          150 ps         153.3 to 174.0 ps           part-route-3
-``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    440.2 to 567.6 ps, estimate top-route-5
-die pin to any sink                                                   before extraction
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, not yet measured     part-route-3
+``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    373.8 to 541.7 ps, flat,    top-route-6
+die pin to any sink                                                   first routing pass
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 7.91%                part-route-3,
+                                                                                                  top-route-6
 ``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           a1f29ee
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
@@ -1469,12 +1471,32 @@ Open points
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link
   input in the port strip.
-* The top has no detailed route. On its overflow-free global route the
-  detailed router kept 24,169 violations after one optimization iteration,
-  two thirds of them on M2, where global routing was allowed 85% of the
-  tracks to clear the SRAM row (top-route-5). Of the first pass's markers,
-  78% sit in the route band where the top's cells stand, the most in the
-  unpacker's corner, and 18% over the SRAM row. Its IR drop at the bump
-  points, its extracted clock latency and skew and the flat timing across
-  both levels are therefore not measured.
+* Detailed routing of the top does not converge. On its overflow-free
+  global route the router kept 24,169 violations after one optimization
+  iteration, two thirds of them on M2, where global routing was allowed 85%
+  of the tracks to clear the SRAM row (top-route-5). Of the first pass's
+  markers, 78% sit in the route band where the top's cells stand, the most
+  in the unpacker's corner, and 18% over the SRAM row. The flow therefore
+  stops after the first pass, and the top is finished and signed off on that
+  route (top-route-6), so its routing, DRC, LVS and slew checks fail on the
+  route's violations.
+* On that route the static IR drop at the bump points is 7.9% against 2.4%
+  (top-route-6, 325 mW at TT). It is 50 to 55 mV across the whole SRAM row
+  and 17 to 20 mV even in the port strip, although each rail has a bump
+  every 43.2 um, so the drop builds up in the grid below M8, not at the
+  bumps. Each bump is modelled as one point on its strap.
+* Flat timing over both levels (top-route-6) puts the ``clk_core`` sinks of
+  both levels at 373.8 to 541.7 ps at SS, within the 595 ps limit, but 168 ps
+  apart, because the SRAM clock pins come last and the partitions' flops
+  first. The link inputs miss setup by up to 37.2 ps from the die pin to the
+  partition's receive flops, which neither level shows alone.
+* Sign-off's comparison of the final netlist with the RTL fails because
+  synthesis merges equal registers (the keep bits of each ``m_axis`` unit,
+  equal bits of the partitions' Gray credit counts): 327 registers of the
+  RTL have no partner (top-route-6). The equivalence of the final and the
+  synthesized netlists and the gate-level bench pass.
+* Registering the unpacker's start pointers and word banks at the head load
+  took its pending-word counts off the worst path, but the next path of the
+  unpacker is nearly as long, and the placement lost 29 ps overall
+  (top-place-8), so the change was not taken into the RTL.
 * A MARK that arrives when none is awaited has no effect.

@@ -200,3 +200,23 @@ means that the stage was not reached.
      - 24,169 (router, after its first optimization iteration)
      - 19,055
      - top_route_5.rst
+   * - top-route-6
+     - a1f29ee
+     - finished on the first routing pass, SIGNOFF FAIL
+     - clk_core -106.9 (sign-off, SS)
+     - not recorded (1,109 endpoints miss)
+     - -6.5 (FF, 17 endpoints)
+     - 0
+     - 73,618 (router, first pass)
+     - 19,055
+     - top_route_6.rst
+   * - top-place-8
+     - a1f29ee with runs/patches/top_place_8_unpacker.patch
+     - detailed placement
+     - clk_core -117.1
+     - -28,297
+     - -5.0 (SS, before repair)
+     - \-
+     - \-
+     - 17,832
+     - top_place_8.rst

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_place_7.png" width="480" alt="mce_top placed: four partitions along the north edge, sixteen SRAMs along the south edge, shaded by cell density">
+<img src="runs/images/top_route_6.png" width="480" alt="mce_top on its first routing pass: four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -19,14 +19,18 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 The design is not signed off. The RTL is frozen at commit a1f29ee. The
 partition is routed to GDS and signs off whole in both modes (part-route-3,
-SIGNOFF PASS, rebuilt from this repository). The top is placed on the 2:1
-outline derived from its measured area and misses clk_core by 88 ps there
-(top-place-7), by 47 ps after its clock tree and by 62 ps on its global route
-(top-route-5), which is free of overflow. Detailed routing from that global
-route kept 24,169 violations after its first optimization iteration, mostly
-on M2, and was stopped, so the top has no GDS or sign-off run yet. Its own logic
-is about three times the locked cell count. Each figure names the commit or
-run that gave it (records in [runs/](runs/)).
+SIGNOFF PASS, rebuilt from this repository). The top misses clk_core by 88 ps
+at placement on the 2:1 outline derived from its measured area (top-place-7)
+and by 62 ps on its global route, which is free of overflow (top-route-5).
+Detailed routing of the top does not converge (73,618 violations after its
+first pass, 24,169 after one optimization iteration), so the flow stops after
+the first pass, and the top is finished, extracted and signed off on that
+dirty route (top-route-6): SIGNOFF FAIL, with the routing, DRC, LVS, slew and
+part of the slack misses coming from the route's violations, and the IR drop
+at the bump points (7.9%), the clock skew across both levels (168 ps) and the
+RTL comparison failing on their own. Its own logic is about three times the
+locked cell count. Each figure names the commit or run that gave it (records
+in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,9 +55,15 @@ run that gave it (records in [runs/](runs/)).
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -88.3 ps, lclk +404.1 ps | top-place-7 |
-| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route | top-route-5 |
+| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass | top-route-5, top-route-6 |
+| mce_top hold, FF, sign-off | positive | -6.5 ps on 17 endpoints, first routing pass | top-route-6 |
 | mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
 | mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped | top-route-5 |
+| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open | top-route-6 |
+| mce_top static IR at the bumps | 2.4% | 7.91% VDD, 7.69% VSS, at 325 mW (TT) | top-route-6 |
+| clk_core insertion, both levels | at most 595 ps | 373.8 to 541.7 ps (SS, flat) | top-route-6 |
+| clk_core skew, both levels | at most 100 ps | 168.0 ps (SS, flat) | top-route-6 |
+| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-6 |
 | mce_top utilization | 52% +- 3 | 50.7% placed, 54.4% on the global route | top-place-7, top-route-5 |
 | mce_top SLVT share | at most 35% | 4.9% placed, 7.9% on the global route | top-place-7, top-route-5 |
 | Nets across the band's cut | 1,750 usable tracks | 1,841 | top-route-5 |
