@@ -1004,16 +1004,18 @@ Run                 Content
                     all. The first message to an idle channel steps. A
                     channel whose reply is withheld holds its messages while
                     the others keep stepping.
-``credit_restart``  Host credit across link and core resets: credit of
-                    discarded words returned, RESTART and MARK, the first
-                    burst after a core reset accepted. 88 link resets meet
-                    host messages of the partition inside the unpacker.
-                    The first long message starts at each unit of a beat,
-                    and the reset steps from 5 beats ahead of it to 5
-                    cycles after its first beat, with short messages of
-                    both partitions in the same beats. After each reset all
-                    credit is back, ``IB_FREE_g`` reads 32, later messages
-                    arrive whole and ``HOST_ERRORS`` has not moved.
+``credit_restart``  Host credit across link and core resets: each link reset
+                    in turn while the others carry traffic and the host
+                    leaves gaps inside its bursts, credit of discarded words
+                    returned, RESTART and MARK, the first burst after a core
+                    reset accepted. 88 link resets meet host messages of the
+                    partition inside the unpacker. The first long message
+                    starts at each unit of a beat, and the reset steps from
+                    5 beats ahead of it to 5 cycles after its first beat,
+                    with short messages of both partitions in the same
+                    beats. After each reset all credit is back,
+                    ``IB_FREE_g`` reads 32, later messages arrive whole and
+                    ``HOST_ERRORS`` has not moved.
 ``trace_config``    Trace latency of exactly 2 cycles, channel enables,
                     disabled channels never step, a host credit overrun,
                     APB error responses.

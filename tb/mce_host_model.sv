@@ -444,9 +444,9 @@ module mce_host_model
     end
   endfunction
 
-  function automatic void drive_beat();
+  function automatic void drive_beat(bit hold_back);
     beat_t beat;
-    if (burst_active) begin
+    if (burst_active && !hold_back) begin
       beat = beat_at(beat_index);
       s_tvalid <= 1'b1;
       s_tdata <= beat.data;
@@ -538,6 +538,7 @@ module mce_host_model
 
   always @(posedge clk_core) begin
     bit probe;
+    bit gap;
     beat_t beat;
     logic [31:0] coin;
     probe = 0;
@@ -614,7 +615,14 @@ module mce_host_model
         start_burst();
       end
     end
-    drive_beat();
+
+    // Hold back a quarter of the beats for a cycle when asked, but never withdraw a beat on offer.
+    gap = 0;
+    if (host_beat_gaps && burst_active && !(s_tvalid && !s_tready)) begin
+      coin = random_next(STREAM_HOST);
+      gap = coin[1:0] == 2'b00;
+    end
+    drive_beat(gap);
 
     case (host_ready_mode)
       READY_LOW: m_tready <= 1'b0;

@@ -1371,25 +1371,30 @@ module mce_tb;
     traffic(0);
     #400.0;
 
-    // fill the inbound FIFOs of link 2, then reset it
-    board_hold[2] = 1;
-    #400.0;
-    host_channel_mask = 32'hFF00_FFFF;
-    #100.0;
-    pulse_link_reset(2, 16, 1);
-    board_hold[2] = 0;
-    #500.0;
-    for (int g = 2 * CHANNELS; g < 3 * CHANNELS; g++) begin
-      if (host_credit[g] != HOST_CREDIT_WORDS) begin
-        fail($sformatf("global channel %0d has %0d words of host credit after the link reset", g, host_credit[g]));
+    // Fill the inbound FIFOs of each link in turn, then reset it while the others run. The host
+    // leaves gaps inside its bursts, so words of a message that runs on also reach an idle unpacker.
+    host_beat_gaps = 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_hold[p] = 1;
+      #400.0;
+      host_channel_mask = ~(32'hFF << (CHANNELS * p));
+      #100.0;
+      pulse_link_reset(p, 16, 1);
+      board_hold[p] = 0;
+      #500.0;
+      for (int g = p * CHANNELS; g < (p + 1) * CHANNELS; g++) begin
+        if (host_credit[g] != HOST_CREDIT_WORDS) begin
+          fail($sformatf("global channel %0d has %0d words of host credit after the link reset", g, host_credit[g]));
+        end
+        apb_read(ADDR_IB_FREE + 12'(4 * g), data);
+        if (data[5:0] != 6'(HOST_CREDIT_WORDS)) begin
+          fail($sformatf("IB_FREE_%0d is %0d after the link reset", g, data[5:0]));
+        end
       end
-      apb_read(ADDR_IB_FREE + 12'(4 * g), data);
-      if (data[5:0] != 6'(HOST_CREDIT_WORDS)) begin
-        fail($sformatf("IB_FREE_%0d is %0d after the link reset", g, data[5:0]));
-      end
+      host_channel_mask = '1;
+      #400.0;
     end
-    host_channel_mask = '1;
-    #400.0;
+    host_beat_gaps = 0;
 
     // reset links while host messages sit between allocation and commit
     host_generate = 0;
