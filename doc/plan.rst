@@ -1049,8 +1049,8 @@ Mutant check
 The sign-off mutant check inserts faults into the RTL as Yosys reads it and
 runs the testbench against each. For the top, at commits c4627f5 and
 088506f, it catches 28 of 30 mutants and 19 of 20 control mutants, against
-thresholds of 85% and 70%. At commit 2016e19 it catches 29 of 30 and 19 of
-20, and its two survivors are the ``mce_ib_fill`` ones below. The three
+thresholds of 85% and 70%. At commits 2016e19 and a1da595 it catches 29 of 30 and 19
+of 20, and its two survivors are the ``mce_ib_fill`` ones below. The three
 survivors below change nothing that a port can show:
 
 ===================================  ==========================================
@@ -1135,15 +1135,15 @@ counts once however many instances share it. The script fails below 90% of
 either kind, and CI runs it after the mutant check. The points that no run
 reaches are listed in ``build/coverage/uncovered.txt``.
 
-At commit 3b7ae9a every file reaches 100% except these:
+At commit a1da595 every file reaches 100% except these:
 
 ======================  ====================  ====================
 File                    Line points           Branch points
 ======================  ====================  ====================
 ``mce_reset_sync``      1 of 1                3 of 4
-``mce_unpack_parse``    21 of 21              32 of 36
-``mce_unpacker``        93 of 94              128 of 132
-All of ``rtl/``         510 of 511 (99.8%)    613 of 622 (98.6%)
+``mce_unpack_parse``    21 of 21              34 of 36
+``mce_unpacker``        93 of 94              129 of 132
+All of ``rtl/``         510 of 511 (99.8%)    616 of 622 (99.0%)
 ======================  ====================  ====================
 
 The missed arm of ``mce_reset_sync`` is the ``scan_mode`` bypass, which no
