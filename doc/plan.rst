@@ -1049,7 +1049,7 @@ Mutant check
 The sign-off mutant check inserts faults into the RTL as Yosys reads it and
 runs the testbench against each. For the top, at commits c4627f5 and
 088506f, it catches 28 of 30 mutants and 19 of 20 control mutants, against
-thresholds of 85% and 70%. At commits 2016e19 and a1da595 it catches 29 of 30 and 19
+thresholds of 85% and 70%. At commits 2016e19 and ad2c3a8 it catches 29 of 30 and 19
 of 20, and its two survivors are the ``mce_ib_fill`` ones below. The three
 survivors below change nothing that a port can show:
 
@@ -1135,7 +1135,7 @@ counts once however many instances share it. The script fails below 90% of
 either kind, and CI runs it after the mutant check. The points that no run
 reaches are listed in ``build/coverage/uncovered.txt``.
 
-At commit a1da595 every file reaches 100% except these:
+At commit ad2c3a8 every file reaches 100% except these:
 
 ======================  ====================  ====================
 File                    Line points           Branch points

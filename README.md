@@ -38,9 +38,9 @@ in [runs/](runs/)).
 | Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, a1f29ee |
 | Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
 | Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff mutants, a1f29ee |
+| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, bench of ad2c3a8 on the RTL of a1f29ee |
 | Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-3 |
-| Line and branch coverage | at least 90% each | 99.8%, 98.6% | `scripts/coverage.sh`, a1f29ee |
+| Line and branch coverage | at least 90% each | 99.8%, 99.0% | `scripts/coverage.sh`, ad2c3a8 |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
 | Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
 | mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-3, on a1f29ee |
