@@ -129,8 +129,12 @@ come last (``u_ob_bank4.u_macro/wclk`` at 541.7 ps) and the partitions'
 flops first (373.8 ps). Each partition's lclk skew is 37.3 ps at SS (limit
 80). The link inputs miss setup by up to 37.2 ps from the die pin to the
 partition's receive flops (``link1_rx_data[33]``), which neither level sees
-alone. The 16 lclk sinks without an arrival in shift mode were not traced in
-this run.
+alone. The 16 lclk sinks of each partition without an arrival in shift mode are
+the flops on the regional gates' outputs (``reserve_toggle`` and
+``read_pointer`` of each channel region, on ``channel_clock``). ``scan_en``
+holds the gates' test enable at 1 there, and OpenSTA passes no rising edge
+through the kit's ICG in that state, so the flat check cannot time them in
+that mode; in the functional mode they have arrivals.
 
 .. image:: images/top_route_6.png
    :width: 500
