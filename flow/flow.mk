@@ -28,7 +28,7 @@ TOP_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(TOP_VARIANT)
 .PHONY: part-check part-timing part-views part-early
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: top-check top-timing top-views top-early top-early-netlist handoff
-.PHONY: flow-place flow-check clean-part clean-top
+.PHONY: flow-place flow-check clean-part clean-top top-ir-estimate
 
 # Partition
 part-synth:
@@ -104,11 +104,16 @@ top-route: top-cts
 top-final: top-route
 	$(ORFS_TOP) finish
 
-top-check: top-place
+# The report and check targets read a database that is already built and build nothing
+# themselves: through top-place they would reach part-final, whose GDS merge can rewrite the
+# partition's signed-off layout.
+top-check:
+	test -f $(TOP_RESULTS)/3_place.odb || { echo "top-check: no $(TOP_RESULTS)/3_place.odb; run make top-place"; exit 1; }
 	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/scripts/check_floorplan.tcl \
 		MCE_CHECK_ODB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_floorplan
 
-top-timing: top-place
+top-timing:
+	test -f $(TOP_RESULTS)/3_place.odb || { echo "top-timing: no $(TOP_RESULTS)/3_place.odb; run make top-place"; exit 1; }
 	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/report_placed.tcl \
 		MCE_REPORT_ODB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=report_placed
 
@@ -149,3 +154,18 @@ clean-part:
 
 clean-top:
 	$(ORFS_TOP) clean_all
+
+# Static IR estimate of a candidate grid on a placed top (flow/scripts/ir_estimate.tcl), to compare
+# grids before a run: make top-ir-estimate TOP_VARIANT=r5 IR_PDN=flow/scripts/pdn_top.tcl IR_PADS=1
+IR_PDN ?= $(MCE_ROOT)/flow/scripts/pdn_top.tcl
+IR_PADS ?= 1
+IR_ACTIVITY ?= 0.2
+IR_DIR = $(MCE_ROOT)/build/ir_estimate/$(TOP_VARIANT)
+
+top-ir-estimate:
+	test -f $(TOP_RESULTS)/3_place.odb || { echo "top-ir-estimate: no $(TOP_RESULTS)/3_place.odb"; exit 1; }
+	mkdir -p $(IR_DIR)
+	python3 $(MCE_ROOT)/scripts/bump_points.py --lines $(if $(filter 1,$(IR_PADS)),,--centres) > $(IR_DIR)/points.txt
+	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+		MCE_IR_ODB=$(TOP_RESULTS)/3_place.odb MCE_IR_SDC=$(TOP_RESULTS)/3_place.sdc \
+		MCE_IR_PDN=$(abspath $(IR_PDN)) MCE_IR_POINTS=$(IR_DIR)/points.txt MCE_IR_ACTIVITY=$(IR_ACTIVITY)
