@@ -935,10 +935,28 @@ edge, the densest load of the top, so the top takes the larger share. M8 and
 M9 stay at full width over the SRAM row, and feed points sit above it.
 
 The top is fed from the chip's flip-chip bumps, not over its whole M9 grid.
-VDD and VSS bumps alternate every 21.6 um in x, each on an M9 strap of its
-rail, in five rows 50 um apart from the SRAM row (y = 18 um) northwards. Each
-rail so has a bump every 43.2 um in x. The top's sign-off configuration lists
-these points for the static IR drop.
+VDD and VSS bumps alternate every 21.6 um in x, each centred on an M9 strap
+of its rail, in five rows 50 um apart from the SRAM row (y = 18 um)
+northwards. Each rail so has a bump every 43.2 um in x. Each bump's pad is a
+16 um square, and its feed points are the M9 straps of its rail under the
+pad, a point every 1.6 um along each of them. ``scripts/bump_points.py``
+writes these points into ``signoff/mce_top.bumps.toml``, which the top's
+sign-off configuration includes.
+
+M8 and M9 carry only power, as a pair of 1.6 um straps every 5.4 um on each
+(30% of each layer for each rail); the pitch divides the bumps' 21.6 um, so
+every pad stands over three straps of its rail. The first routed top
+(top-route-6) had a pair every 21.6 um and one feed point per bump, and read
+7.91% at sign-off: the drop lay in the straps between the bumps, 50 to 55 mV
+over the whole SRAM row and 17 to 20 mV even in the port strip. An estimate
+on the placed top of top-route-5 compared the grids before the next run
+(top-ir-1, ``flow/scripts/ir_estimate.tcl``: OpenROAD's grid analysis with
+the kit's layer resistances, 145 mW from a uniform activity of 0.2, against
+sign-off's 325 mW from the workload). With one point per bump the old grid
+read 2.46% and the new 0.77%; with the 16 um pads 1.35% and 0.50%. Sign-off
+read 3.2 times the estimate on the old grid with one point per bump; at that
+ratio only the new grid with the pads stays below the 2.4% share (about
+1.6%).
 
 Global routing of the top keeps 85% of M2, 75% of M3, 95% of M4, all of M6
 and 85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65%

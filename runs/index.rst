@@ -220,3 +220,13 @@ means that the stage was not reached.
      - \-
      - 17,832
      - top_place_8.rst
+   * - top-ir-1
+     - a1f29ee
+     - static IR estimate of four grids on top-route-5's placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top_ir_1.rst
