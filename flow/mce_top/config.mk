@@ -42,6 +42,9 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 16384
+# Equal registers stay apart, so that every RTL register keeps its partner in the netlist for the
+# comparison with the RTL (top-route-6 lost 327 to merging)
+export SYNTH_SCRIPT = $(MCE_SCRIPTS)/synth_keep_registers.tcl
 
 # Floorplan, derived from the placed areas of top-place-4: the top's own cells took 17,200 um2
 # and the SRAMs 4,494 um2, 55.5% of the 39,088 um2 beside the four partitions of 99.36 x 131.76 um.
@@ -78,8 +81,10 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
-# Hold repair after the tree put 13,544 buffers into the top at 15 ps of margin.
-export HOLD_SLACK_MARGIN = 8
+# Hold repair after the tree put 13,544 buffers into the top at 15 ps of margin. At 8 ps, sign-off
+# of the first routed top still found 17 endpoints up to 6.5 ps short at FF (top-route-6), and
+# flat timing reads hold inside a block some ps worse than the block alone: 12 ps.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
