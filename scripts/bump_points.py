@@ -1,27 +1,19 @@
 #!/usr/bin/env python3
-"""Write the top's static IR feed points: the M9 straps under each flip-chip bump pad.
-
-The chip's bump plan over this block (doc/plan.rst, section Layers and power): VDD and VSS bumps
-alternate every 21.6 um in x, each centred on an M9 strap of its own net, in five rows 50 um apart
-from y = 18 um. Each bump's pad is a 16 um square. The top's grid has a pair of 1.6 um M9 straps
-every 5.4 um (flow/scripts/pdn_top.tcl), so a pad stands over three straps of its net. The
-feed points of a bump are points every 1.6 um along each of those straps, as far as the pad and
-the strap reach.
+"""Feed points of the top's static IR drop
 
 Usage: scripts/bump_points.py > signoff/mce_top.bumps.toml
-       scripts/bump_points.py --lines [--centres] > FILE    (NET X Y lines for flow/scripts/ir_estimate.tcl;
-                                                    --centres gives one point at each bump's centre)
+       scripts/bump_points.py --lines [--centres] > FILE
 """
 
 import sys
 
-# Bump plan
+# Bump plan: VDD and VSS bumps alternate every 21.6 um, with 16 um pads
 BUMP_PITCH_X = 43.2          # between two bumps of one net
 BUMP_FIRST_X = {"VDD": 5.68, "VSS": 24.68}
 BUMP_ROWS_Y = [18.0, 68.0, 118.0, 168.0, 218.0]
 PAD = 16.0
 
-# M9 straps of the grid: centres of each net, their width and their extent in y
+# M9 straps: a pair every 5.4 um, so that each pad stands over three straps of its net
 STRAP_PITCH = 5.4
 STRAP_FIRST_X = {"VDD": 5.68, "VSS": 3.08}
 STRAP_WIDTH = 1.6

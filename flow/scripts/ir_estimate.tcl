@@ -1,18 +1,8 @@
-# Static IR estimate of a power grid on a placed top, to compare grids before a run
-#
-# Reads a placed database, replaces its grid by the one that MCE_IR_PDN builds, and solves both
-# rails from feed points on M9 (MCE_IR_POINTS: lines 'NET X Y' in um from scripts/bump_points.py
-# --lines). Each point is a 1.6 um square, clipped to its net's M9 straps; a point on no strap of
-# its net is dropped and counted. Cell power comes from OpenSTA at the typical corner with a
-# uniform activity (MCE_IR_ACTIVITY), each SRAM draws 3 mW and each partition its own run's
-# 24.25 mW. The layer resistances are those of the kit's extraction rules for M1 to M9 and their
-# vias. The figures serve only to compare grids: sign-off's power comes from a simulated workload.
-#
-# Run through the flow, for example:
-#   make -C $FLOW_HOME DESIGN_CONFIG=flow/mce_top/config.mk FLOW_VARIANT=r5 run \
-#     RUN_SCRIPT=flow/scripts/ir_estimate.tcl MCE_IR_ODB=... MCE_IR_SDC=... MCE_IR_PDN=... \
-#     MCE_IR_POINTS=... MCE_IR_ACTIVITY=0.2
+# Static IR estimate of a grid on a placed top
 
+# The figures only compare grids: the power comes from a uniform activity, not from a workload.
+
+# Check the settings
 foreach name {MCE_IR_ODB MCE_IR_SDC MCE_IR_PDN MCE_IR_POINTS MCE_IR_ACTIVITY MCE_VIEWS_DIR} {
   if {![info exists ::env($name)]} {
     error "ir_estimate: $name is not set"

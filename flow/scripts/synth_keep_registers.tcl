@@ -1,14 +1,9 @@
-# Synthesis that keeps equal registers apart
-#
-# The stock synthesis merges registers that load the same value (the keep bits of each m_axis
-# unit, equal bits of the partitions' Gray credit counts, the fetch senders' equal candidate
-# fields), so that RTL registers lose their partner in the netlist and the comparison of the final
-# netlist with the RTL cannot pair them. Yosys keeps flip-flops apart when its opt passes run with
-# -keepdc, since no register here has a defined initial value. This script defines opt, opt_merge
-# and synth with that option and then runs the flow's own synthesis script unchanged. The
-# procedures are defined before the flow's preamble imports Yosys's commands, and the import
-# leaves existing commands alone.
+# Synthesis with equal registers kept apart
 
+# Yosys merges registers that load the same value, and the comparison with the RTL then finds no
+# partner for the merged ones. Its opt passes keep flip-flops apart with -keepdc, since no register
+# here has an initial value. These procedures are defined before the flow's preamble imports
+# Yosys's commands, which leaves existing commands alone, and the flow's script then runs as it is.
 proc opt {args} {
   yosys opt -keepdc {*}$args
 }
@@ -17,8 +12,7 @@ proc opt_merge {args} {
   yosys opt_merge -keepdc {*}$args
 }
 
-# The steps of Yosys's synth command (help synth, Yosys 0.69), by label, with every opt step
-# through the procedure above
+# Run synth's steps by label, as Yosys 0.69 lists them, with each opt step through the above
 proc synth {args} {
   set top ""
   set flatten 0
