@@ -12,6 +12,7 @@ module mce_tb;
   localparam real LINK_RATE_LIMIT_GBPS = 49.0;
   localparam int FLUSH_ROUNDS = 88;
   localparam int FLUSH_SHIFT_FIRST = -5;
+  localparam int OVERRUN_ROUNDS = 8;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -501,6 +502,23 @@ module mce_tb;
     end
     if ((status & STATUS_RUNNING) != STATUS_RUNNING) begin
       fail($sformatf("STATUS is %08h, not running after %0.0f ns", status, limit_ns));
+    end
+  endtask
+
+  // Wait until LINK_ERRORS_p reads without pslverr, which it does only after the partition's flush
+  // has ended. The first 60 ns are skipped because pclk may not have seen the flush yet.
+  task automatic wait_flush_end(input int partition, input real limit_ns);
+    logic [31:0] data;
+    bit error;
+    real start;
+    #60.0;
+    start = $realtime;
+    error = 1;
+    while (error && $realtime - start < limit_ns) begin
+      apb_access(0, ADDR_LINK_ERRORS + 12'(4 * partition), 32'h0, 4'h0, data, error);
+    end
+    if (error) begin
+      fail($sformatf("LINK_ERRORS_%0d still answered with pslverr %0.0f ns after its link reset", partition, limit_ns));
     end
   endtask
 
@@ -1358,6 +1376,113 @@ module mce_tb;
                    round, partition, start_unit, shift, taken_at_release[partition], open_count));
   endtask
 
+  // One link reset while a host credit overrun holds the unpacker. The overrun channel is disabled
+  // with its FIFO full, and a long message of the reset partition is open across the beat that
+  // stalls, so the rest of it waits behind the overrun. When the overrun channel belongs to another
+  // partition the stall outlasts the flush, and the rest must still be dropped.
+  task automatic overrun_round(input int round, input int partition, input int stalled_partition,
+                               input int start_unit, output int stall_cycles, output int held_count);
+    int stalled;
+    int opened;
+    int held;
+    int held_tag;
+    int held_before;
+    int neighbour;
+    int waited;
+    logic [31:0] data;
+
+    stalled = stalled_partition * CHANNELS + (round + 5) % CHANNELS;
+    opened = partition * CHANNELS + round % CHANNELS;
+    if (opened == stalled) begin
+      opened = partition * CHANNELS + (round + 1) % CHANNELS;
+    end
+    held = partition * CHANNELS + (round + 3) % CHANNELS;
+    neighbour = ((partition + 2) % PARTITIONS) * CHANNELS;
+
+    // disable the overrun channel and fill its FIFO with 1-word messages
+    set_enable(stalled_partition, ~(CHANNELS'(1) << (stalled % CHANNELS)));
+    #250.0;
+    for (int n = 0; n < 2 * HOST_CREDIT_WORDS; n++) begin
+      void'(host_push(stalled, 1));
+    end
+    #600.0;
+    host_pending[stalled].delete();
+    if (host_credit[stalled] != 0) begin
+      fail($sformatf("overrun round %0d: global channel %0d kept %0d words of host credit with its FIFO full",
+                     round, stalled, host_credit[stalled]));
+    end
+
+    // lay out the burst: the open message, the overrun, a message of the reset partition behind it
+    // and enough others that s_axis_tready must fall
+    host_overrun_channel = stalled;
+    host_script_push(neighbour + round % CHANNELS, start_unit - 1);
+    host_script_push(opened, MAX_PAYLOAD_UNITS);
+    host_script_push(stalled, MAX_PAYLOAD_UNITS);
+    held_tag = host_tag_next[held];
+    held_before = delivered[INBOUND][held];
+    host_script_push(held, 2);
+    for (int k = 0; k < 10; k++) begin
+      host_script_push(neighbour + k % CHANNELS, MAX_PAYLOAD_UNITS);
+    end
+
+    // reset the link once s_axis has stalled
+    waited = 0;
+    while (host_stall_now < 30 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (host_stall_now < 30) begin
+      fail($sformatf("overrun round %0d: s_axis did not stall on the overrun of global channel %0d", round, stalled));
+    end
+    board_reset_probe[partition] = 0;
+    board_reset_word[partition] = -1;
+    board_reset_cycles[partition] = 2 + round % 5;
+    wait (board_in_reset[partition] == 1);
+    wait (board_in_reset[partition] == 0);
+
+    // Accept either outcome for the message of the reset partition behind another partition's
+    // overrun, and count it. It is still in the unpacker when the flush ends, and the design then
+    // delivers it, although no message from before a link reset may reach the board after it.
+    if (stalled_partition != partition) begin
+      scoreboard::set_delivery(INBOUND, held, held_tag, LOSSY);
+    end
+    wait_flush_end(partition, 1000.0);
+    stall_cycles = host_stall_now;
+
+    // The flush drops the overrun message of its own partition, so s_axis resumes. Another
+    // partition's overrun still holds it.
+    if (stalled_partition == partition && stall_cycles > 0) begin
+      fail($sformatf("overrun round %0d: s_axis still stalled %0d cycles after the flush dropped the overrun message",
+                     round, stall_cycles));
+    end
+    if (stalled_partition != partition && stall_cycles == 0) begin
+      fail($sformatf("overrun round %0d: s_axis resumed while global channel %0d was still full", round, stalled));
+    end
+
+    // enable the channel, then check that every credit came back and the FIFOs are empty
+    set_enable(stalled_partition, '1);
+    wait (host_script.size() == 0);
+    host_overrun_channel = -1;
+    settle($sformatf("overrun round %0d", round), 3000.0);
+    held_count = delivered[INBOUND][held] - held_before;
+    for (int k = 0; k < 3; k++) begin
+      int channel;
+      channel = (k == 0) ? opened : (k == 1) ? stalled : held;
+      apb_read(ADDR_IB_FREE + 12'(4 * channel), data);
+      if (data[5:0] != 6'(HOST_CREDIT_WORDS)) begin
+        fail($sformatf("overrun round %0d: IB_FREE_%0d is %0d after the link reset", round, channel, data[5:0]));
+      end
+    end
+
+    // send later messages on the three channels, which must arrive whole
+    host_script_push(opened, MAX_PAYLOAD_UNITS);
+    host_script_push(stalled, MAX_PAYLOAD_UNITS);
+    host_script_push(held, 1);
+    settle($sformatf("overrun round %0d, messages after the reset", round), 2000.0);
+    note($sformatf("overrun round %0d: link %0d reset, overrun on global channel %0d of link %0d, open message at unit %0d, s_axis still stalled %0d cycles after the flush, %0d held message delivered",
+                   round, partition, stalled, stalled_partition, start_unit, stall_cycles, held_count));
+  endtask
+
   task automatic run_credit_restart();
     logic [31:0] data;
     real start;
@@ -1367,6 +1492,9 @@ module mce_tb;
     int overruns_after;
     int open_count;
     int opened;
+    int stall_cycles;
+    int held_count;
+    int held_total;
     board_reply[0][4] = REPLY_RANDOM;
     traffic(0);
     #400.0;
@@ -1415,6 +1543,25 @@ module mce_tb;
     if (drops_after != drops_before || overruns_after != overruns_before) begin
       fail($sformatf("HOST_ERRORS moved from %0d drops and %0d overruns to %0d and %0d over the flush rounds",
                      drops_before, overruns_before, drops_after, overruns_after));
+    end
+
+    // reset links while a host credit overrun holds the unpacker, on the reset link and on the next
+    held_total = 0;
+    for (int round = 0; round < OVERRUN_ROUNDS; round++) begin
+      overrun_round(round, round % PARTITIONS, (round + round / PARTITIONS) % PARTITIONS, 2 + round % 5, stall_cycles,
+                    held_count);
+      if (round >= PARTITIONS) begin
+        held_total += held_count;
+      end
+    end
+    note($sformatf("%0d of %0d messages taken before their link reset and held behind another link's overrun reached the board",
+                   held_total, OVERRUN_ROUNDS - PARTITIONS));
+    note($sformatf("%0d CREDIT messages returned more than %0d words after an overrun", host_credits_above_fifo,
+                   HOST_CREDIT_WORDS));
+    read_host_errors(drops_after, overruns_after);
+    if (drops_after != drops_before || overruns_after != overruns_before + OVERRUN_ROUNDS) begin
+      fail($sformatf("HOST_ERRORS moved from %0d drops and %0d overruns to %0d and %0d over %0d overrun rounds",
+                     drops_before, overruns_before, drops_after, overruns_after, OVERRUN_ROUNDS));
     end
     traffic(0);
     #400.0;
