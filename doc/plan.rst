@@ -1064,8 +1064,12 @@ partition's overrun until the flush has ended reaches the board, in 4 of 4
 rounds, although no message from before a link reset may reach either side
 after it (section Link reset). A flush that finds a full FIFO and drops its
 overrun message returns 37 words in one CREDIT message, where section Message
-header of *Toulouse-MCE Interface* allows 1 to 32. With either check strict,
-``credit_restart`` fails.
+header of *Toulouse-MCE Interface* allows 1 to 32. The run
+``credit_restart_strict`` is ``credit_restart`` with both rules checked. It
+stands outside the twelve runs, so that the mutant and netlist runs keep a
+bench that passes, and it fails (``bash tb/run_bench.sh
+credit_restart_strict``, first error ``malformed CREDIT ch 5 ... payload
+37``). The design is not changed for either outcome yet.
 
 The testbench has these known limits:
 

@@ -158,7 +158,7 @@ module mce_host_model
         // A flush that drops an overrun message returns its words on top of the full FIFO, so the
         // payload can pass 32 by as much as the host overran.
         credit_limit = HOST_CREDIT_WORDS;
-        if (channel < GLOBAL_CHANNELS && host_credit[channel] < 0) begin
+        if (channel < GLOBAL_CHANNELS && host_credit[channel] < 0 && !strict_overrun) begin
           credit_limit = HOST_CREDIT_WORDS - host_credit[channel];
         end
         if (channel >= GLOBAL_CHANNELS || length != 1 || message.payload[0] < 1

@@ -1443,7 +1443,7 @@ module mce_tb;
     // Accept either outcome for the message of the reset partition behind another partition's
     // overrun, and count it. It is still in the unpacker when the flush ends, and the design then
     // delivers it, although no message from before a link reset may reach the board after it.
-    if (stalled_partition != partition) begin
+    if (stalled_partition != partition && !strict_overrun) begin
       scoreboard::set_delivery(INBOUND, held, held_tag, LOSSY);
     end
     wait_flush_end(partition, 1000.0);
@@ -1755,7 +1755,7 @@ module mce_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     // the flush rounds of credit_restart take about 45 us
-    watchdog_ns = (test_name == "credit_restart") ? 80000.0 : 30000.0;
+    watchdog_ns = (test_name == "credit_restart" || test_name == "credit_restart_strict") ? 80000.0 : 30000.0;
     note($sformatf("test %s, clk_core period %0.6f ns", test_name, core_period_ns));
 
     // stop a run that hangs
@@ -1776,6 +1776,7 @@ module mce_tb;
     endcase
     start_up(startup_enable);
 
+    strict_overrun = test_name == "credit_restart_strict";
     case (test_name)
       "workload": run_workload();
       "short_in_phase": run_short_in_phase();
@@ -1788,6 +1789,7 @@ module mce_tb;
       "framing_errors": run_framing_errors();
       "round_trips": run_round_trips();
       "credit_restart": run_credit_restart();
+      "credit_restart_strict": run_credit_restart();
       "trace_config": run_trace_config();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

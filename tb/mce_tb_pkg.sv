@@ -214,6 +214,8 @@ package mce_tb_pkg;
   real core_reset_since;
   int host_overrun_channel;
   int host_credits_above_fifo;
+  // credit_restart_strict fails the two overrun outcomes that credit_restart only counts
+  bit strict_overrun;
   int host_error_bursts [$];
   message_t host_script [$];
   int host_bursts_sent;
