@@ -230,3 +230,13 @@ means that the stage was not reached.
      - \-
      - \-
      - top_ir_1.rst
+   * - top-place-9
+     - a1f29ee, synthesis with runs/patches/top_place_9_keep_registers.patch
+     - detailed placement
+     - clk_core -271.8
+     - -101,398
+     - -3.4 (SS, before repair)
+     - \-
+     - \-
+     - 17,746
+     - top_place_9.rst

@@ -42,9 +42,6 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 16384
-# Equal registers stay apart, so that every RTL register keeps its partner in the netlist for the
-# comparison with the RTL (top-route-6 lost 327 to merging)
-export SYNTH_SCRIPT = $(MCE_SCRIPTS)/synth_keep_registers.tcl
 
 # Floorplan, derived from the placed areas of top-place-4: the top's own cells took 17,200 um2
 # and the SRAMs 4,494 um2, 55.5% of the 39,088 um2 beside the four partitions of 99.36 x 131.76 um.
