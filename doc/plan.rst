@@ -1546,11 +1546,13 @@ Open points
   stops after the first pass, and the top is finished and signed off on that
   route (top-route-6), so its routing, DRC, LVS and slew checks fail on the
   route's violations.
-* On that route the static IR drop at the bump points is 7.9% against 2.4%
-  (top-route-6, 325 mW at TT). It is 50 to 55 mV across the whole SRAM row
-  and 17 to 20 mV even in the port strip, although each rail has a bump
-  every 43.2 um, so the drop builds up in the grid below M8, not at the
-  bumps. Each bump is modelled as one point on its strap.
+* On that route the static IR drop at the bump points was 7.9% against 2.4%
+  (top-route-6, 325 mW at TT), 50 to 55 mV across the whole SRAM row and 17
+  to 20 mV even in the port strip. The grid estimates of top-ir-1 put the
+  drop in the M8 and M9 straps between the bumps and in the single feed
+  point of each bump, so the top now has a pair of M8 and M9 straps every
+  5.4 um, and each bump feeds its rail through the straps under its 16 um
+  pad (section Layers and power).
 * Flat timing over both levels (top-route-6) puts the ``clk_core`` sinks of
   both levels at 373.8 to 541.7 ps at SS, within the 595 ps limit, but 168 ps
   apart, because the SRAM clock pins come last and the partitions' flops
@@ -1558,11 +1560,19 @@ Open points
   partition's receive flops, which neither level shows alone.
 * Sign-off's comparison of the final netlist with the RTL fails because
   synthesis merges equal registers (the keep bits of each ``m_axis`` unit,
-  equal bits of the partitions' Gray credit counts): 327 registers of the
-  RTL have no partner (top-route-6). The equivalence of the final and the
+  equal bits of the partitions' Gray credit counts) and loses the names of
+  some others: 327 registers of the RTL have no partner (top-route-6).
+  Keeping equal registers apart in synthesis left 35 without a partner, but
+  the check still failed and the placed top lost 183 ps (top-place-9), so
+  the stock synthesis stays. The equivalence of the final and the
   synthesized netlists and the gate-level bench pass.
 * Registering the unpacker's start pointers and word banks at the head load
   took its pending-word counts off the worst path, but the next path of the
   unpacker is nearly as long, and the placement lost 29 ps overall
   (top-place-8), so the change was not taken into the RTL.
+* After a host credit overrun, a link reset can let a message of the reset
+  partition reach the board after the reset, and its flush can return 37
+  words in one CREDIT message (section Testbench). The run
+  ``credit_restart_strict`` fails on both, and the design is not changed
+  for them yet.
 * A MARK that arrives when none is awaited has no effect.
