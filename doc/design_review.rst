@@ -160,11 +160,11 @@ the unpacker was reworked, after the review.
        over the SRAM row, feed points above it, at least 20 via stacks per
        macro supply net.
      - IR at both levels with 3 mW per SRAM. The partition reads 0.26%
-       (part-route-2). The top, fed at its bump points, reads 7.91% on
-       VDD and 7.69% on VSS at 325 mW on its first routing pass
-       (top-route-6), 50 to 55 mV across the SRAM row and 17 to 20 mV
-       even in the north port strip, so the miss is in the grid below M8
-       and stays open.
+       (part-route-2). The top, fed at one point per bump, read 7.91% on
+       VDD and 7.69% on VSS at 325 mW (top-route-6), with the drop in the
+       M8 and M9 straps between the bumps (top-ir-1). With a pair of M8
+       and M9 straps every 5.4 um and each bump fed through the straps
+       under its 16 um pad it reads 1.45% and 1.68% (top-route-7).
    * - 14
      - The stall-loop budget took 50 ps clock to Q, 30 ps gate enable setup
        and no skew. At SS these are 90 to 97 ps, 62 to 109 ps and 80 ps.

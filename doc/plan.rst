@@ -1479,18 +1479,18 @@ Partition hold WNS, routed, FF         positive        none           +7.06 ps  
 Stall loop (gate enable) slack         positive        none           +704.0 ps or more           part-route-3
 Top cells (own logic)                  36,000 (limit)  18,000         125,293 placed              top-place-7
 Top utilization                        52% +- 3        41%            50.7%                       top-place-7
-Top setup WNS, ``clk_core``            positive        none           -106.9 ps, first routing    top-route-6
-                                                                      pass
+Top setup WNS, ``clk_core``            positive        none           -106.9 ps and -192.9 ps,    top-route-6,
+                                                                      first routing pass          top-route-7
 Top setup WNS, ``lclk0`` to ``lclk3``  positive        none           +404.1 ps                   top-place-7
 Top SLVT share                         35% at most     none           7.9%                        top-route-5
 Wires across the cut                   1,750 tracks    1,040          1,841 nets                  top-route-5
 Partition ``lclk`` latency, pin to     320 ps          320 ps         236.1 to 273.3 ps           part-route-3
 flops
 Partition ``clk_core`` latency         180 ps          150 ps         153.3 to 174.0 ps           part-route-3
-``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    373.8 to 541.7 ps, flat,    top-route-6
+``lclk`` and ``clk_core`` latency,     595 ps          340, 400 ps    399.3 to 530.0 ps, flat,    top-route-7
 die pin to any sink                                                   first routing pass
-Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 7.91%                part-route-3,
-                                                                                                  top-route-6
+Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 1.68%                part-route-3,
+                                                                                                  top-route-7
 ``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           a1f29ee
 ``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
@@ -1546,18 +1546,17 @@ Open points
   stops after the first pass, and the top is finished and signed off on that
   route (top-route-6), so its routing, DRC, LVS and slew checks fail on the
   route's violations.
-* On that route the static IR drop at the bump points was 7.9% against 2.4%
-  (top-route-6, 325 mW at TT), 50 to 55 mV across the whole SRAM row and 17
-  to 20 mV even in the port strip. The grid estimates of top-ir-1 put the
-  drop in the M8 and M9 straps between the bumps and in the single feed
-  point of each bump, so the top now has a pair of M8 and M9 straps every
-  5.4 um, and each bump feeds its rail through the straps under its 16 um
-  pad (section Layers and power).
-* Flat timing over both levels (top-route-6) puts the ``clk_core`` sinks of
-  both levels at 373.8 to 541.7 ps at SS, within the 595 ps limit, but 168 ps
-  apart, because the SRAM clock pins come last and the partitions' flops
-  first. The link inputs miss setup by up to 37.2 ps from the die pin to the
-  partition's receive flops, which neither level shows alone.
+* The static IR drop at the bump points was 7.9% against 2.4% on the first
+  routed top (top-route-6). The grid estimates of top-ir-1 put the drop in
+  the M8 and M9 straps between the bumps and in the single feed point of
+  each bump. With a pair of M8 and M9 straps every 5.4 um, and each bump
+  feeding its rail through the straps under its 16 um pad, the top reads
+  1.45% on VDD and 1.68% on VSS (top-route-7), so this point is closed.
+* Flat timing over both levels puts the ``clk_core`` sinks of both levels
+  at 399.3 to 530.0 ps at SS, within the 595 ps limit, but 130.6 ps apart
+  (top-route-7; 168.0 ps in top-route-6), because the SRAM clock pins come
+  last and the partitions' flops first. The top's tree alone spreads over
+  121.5 ps (top-route-7).
 * Sign-off's comparison of the final netlist with the RTL fails because
   synthesis merges equal registers (the keep bits of each ``m_axis`` unit,
   equal bits of the partitions' Gray credit counts) and loses the names of

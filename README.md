@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_6.png" width="480" alt="mce_top on its first routing pass: four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_7.png" width="480" alt="mce_top on its first routing pass: four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -21,16 +21,19 @@ The design is not signed off. The RTL is frozen at commit a1f29ee. The
 partition is routed to GDS and signs off whole in both modes (part-route-3,
 SIGNOFF PASS, rebuilt from this repository). The top misses clk_core by 88 ps
 at placement on the 2:1 outline derived from its measured area (top-place-7)
-and by 62 ps on its global route, which is free of overflow (top-route-5).
-Detailed routing of the top does not converge (73,618 violations after its
-first pass, 24,169 after one optimization iteration), so the flow stops after
-the first pass, and the top is finished, extracted and signed off on that
-dirty route (top-route-6): SIGNOFF FAIL, with the routing, DRC, LVS, slew and
-part of the slack misses coming from the route's violations, and the IR drop
-at the bump points (7.9%), the clock skew across both levels (168 ps) and the
-RTL comparison failing on their own. Its own logic is about three times the
-locked cell count. Each figure names the commit or run that gave it (records
-in [runs/](runs/)).
+and by 62 to 83 ps on its global route, which is free of overflow
+(top-route-5, top-route-7). Detailed routing of the top does not converge
+(about 73,500 violations after its first pass, 24,169 after one
+optimization iteration), so the flow stops after the first pass, and the
+top is finished, extracted and signed off on that dirty route. On the
+latest (top-route-7) the static IR drop at the bumps passes (1.68%) on the
+new M8 and M9 grid, and the clk_core skew across both levels is 131 ps;
+routing, DRC, LVS, slew, clocks, part of the slack and the RTL comparison
+fail. Its own logic is about three times the locked cell count. After a
+host credit overrun a link reset can break two rules of the specification,
+which the run `credit_restart_strict` shows (outside the twelve bench runs).
+Each figure names the commit or run that gave it (records in
+[runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,17 +58,17 @@ in [runs/](runs/)).
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -88.3 ps, lclk +404.1 ps | top-place-7 |
-| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass | top-route-5, top-route-6 |
-| mce_top hold, FF, sign-off | positive | -6.5 ps on 17 endpoints, first routing pass | top-route-6 |
+| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-5, top-route-6; top-route-7 |
+| mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
 | mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
-| mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped | top-route-5 |
+| mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped; 73,357 after the first pass | top-route-5; top-route-7 |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open | top-route-6 |
-| mce_top static IR at the bumps | 2.4% | 7.91% VDD, 7.69% VSS, at 325 mW (TT) | top-route-6 |
-| clk_core insertion, both levels | at most 595 ps | 373.8 to 541.7 ps (SS, flat) | top-route-6 |
-| clk_core skew, both levels | at most 100 ps | 168.0 ps (SS, flat) | top-route-6 |
-| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-6 |
-| mce_top utilization | 52% +- 3 | 50.7% placed, 54.4% on the global route | top-place-7, top-route-5 |
-| mce_top SLVT share | at most 35% | 4.9% placed, 7.9% on the global route | top-place-7, top-route-5 |
+| mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
+| clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
+| clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6) | top-route-7 |
+| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-7 |
+| mce_top utilization | 52% +- 3 | 50.7% placed, 54.8% routed | top-place-7, top-route-7 |
+| mce_top SLVT share | at most 35% | 4.9% placed, 7.8% routed | top-place-7, top-route-7 |
 | Nets across the band's cut | 1,750 usable tracks | 1,841 | top-route-5 |
 | Die outline | near 2:1, partitions along the north | 440.64 x 220.32 um (2.00:1) | top-place-7 |
 
