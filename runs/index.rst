@@ -240,3 +240,13 @@ means that the stage was not reached.
      - \-
      - 17,746
      - top_place_9.rst
+   * - top-route-7
+     - a1f29ee
+     - finished on the first routing pass, sign-off of layout and timing checks
+     - clk_core -192.9 (sign-off, SS); -82.9 on the global route
+     - -53,364 (flat, SS)
+     - -0.09 (FF, 1 endpoint)
+     - 0
+     - 73,357 (router, first pass)
+     - 19,216
+     - top_route_7.rst
