@@ -19,7 +19,7 @@ Placed clk_core WNS, TNS       -88.3, -20,513 ps     -100.4, -27,617 ps
 After the tree and its repair  -46.8 ps              -50.2 ps
 Hold buffers after the tree    10,985 (8 ps)         13,615 (12 ps)
 Global route overflow          0                     0
-After global route repair      -62.0 ps             -82.9 ps, 1,322 more
+After global route repair      -62.0 ps              -82.9 ps, 1,322 more
                                                      hold buffers
 First routing pass             73,618 violations     73,357 violations
                                                      (43.5 min, 33.2 GB)
