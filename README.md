@@ -62,7 +62,7 @@ Each figure names the commit or run that gave it (records in
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
 | mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
 | mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped; 73,357 after the first pass | top-route-5; top-route-7 |
-| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open | top-route-6 |
+| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
 | clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6) | top-route-7 |
