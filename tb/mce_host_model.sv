@@ -128,7 +128,6 @@ module mce_host_model
     int channel;
     int length;
     logic [3:0] kind;
-    int credit_limit;
     message = '0;
     header = message_units[0];
     message.header = header;
@@ -155,21 +154,14 @@ module mce_host_model
         end
       end
       TYPE_CREDIT: begin
-        // A flush that drops an overrun message returns its words on top of the full FIFO, so the
-        // payload can pass 32 by as much as the host overran.
-        credit_limit = HOST_CREDIT_WORDS;
-        if (channel < GLOBAL_CHANNELS && host_credit[channel] < 0 && !strict_overrun) begin
-          credit_limit = HOST_CREDIT_WORDS - host_credit[channel];
-        end
+        // A flush that drops an overrun message on top of a full FIFO has more than 32 words to
+        // return, and must still split them.
         if (channel >= GLOBAL_CHANNELS || length != 1 || message.payload[0] < 1
-            || message.payload[0] > 32'(credit_limit)) begin
+            || message.payload[0] > 32'(HOST_CREDIT_WORDS)) begin
           fail($sformatf("m_axis: malformed CREDIT %s payload %0d", message_format::describe(message), message.payload[0]));
         end else if (mark_due) begin
           fail($sformatf("m_axis: CREDIT for channel %0d between RESTART and MARK", channel));
         end else if (!expect_restart) begin
-          if (message.payload[0] > HOST_CREDIT_WORDS) begin
-            host_credits_above_fifo++;
-          end
           scoreboard::credit_return(channel, int'(message.payload[0]));
         end
       end

@@ -1379,13 +1379,13 @@ module mce_tb;
   // One link reset while a host credit overrun holds the unpacker. The overrun channel is disabled
   // with its FIFO full, and a long message of the reset partition is open across the beat that
   // stalls, so the rest of it waits behind the overrun. When the overrun channel belongs to another
-  // partition the stall outlasts the flush, and the rest must still be dropped.
+  // partition the stall outlasts the flush, and the rest must still be dropped, as must the message
+  // of the reset partition that waits behind the overrun.
   task automatic overrun_round(input int round, input int partition, input int stalled_partition,
                                input int start_unit, output int stall_cycles, output int held_count);
     int stalled;
     int opened;
     int held;
-    int held_tag;
     int held_before;
     int neighbour;
     int waited;
@@ -1418,7 +1418,6 @@ module mce_tb;
     host_script_push(neighbour + round % CHANNELS, start_unit - 1);
     host_script_push(opened, MAX_PAYLOAD_UNITS);
     host_script_push(stalled, MAX_PAYLOAD_UNITS);
-    held_tag = host_tag_next[held];
     held_before = delivered[INBOUND][held];
     host_script_push(held, 2);
     for (int k = 0; k < 10; k++) begin
@@ -1440,12 +1439,6 @@ module mce_tb;
     wait (board_in_reset[partition] == 1);
     wait (board_in_reset[partition] == 0);
 
-    // Accept either outcome for the message of the reset partition behind another partition's
-    // overrun, and count it. It is still in the unpacker when the flush ends, and the design then
-    // delivers it, although no message from before a link reset may reach the board after it.
-    if (stalled_partition != partition && !strict_overrun) begin
-      scoreboard::set_delivery(INBOUND, held, held_tag, LOSSY);
-    end
     wait_flush_end(partition, 1000.0);
     stall_cycles = host_stall_now;
 
@@ -1556,8 +1549,6 @@ module mce_tb;
     end
     note($sformatf("%0d of %0d messages taken before their link reset and held behind another link's overrun reached the board",
                    held_total, OVERRUN_ROUNDS - PARTITIONS));
-    note($sformatf("%0d CREDIT messages returned more than %0d words after an overrun", host_credits_above_fifo,
-                   HOST_CREDIT_WORDS));
     read_host_errors(drops_after, overruns_after);
     if (drops_after != drops_before || overruns_after != overruns_before + OVERRUN_ROUNDS) begin
       fail($sformatf("HOST_ERRORS moved from %0d drops and %0d overruns to %0d and %0d over %0d overrun rounds",
@@ -1776,7 +1767,6 @@ module mce_tb;
     endcase
     start_up(startup_enable);
 
-    strict_overrun = test_name == "credit_restart_strict";
     case (test_name)
       "workload": run_workload();
       "short_in_phase": run_short_in_phase();
@@ -1789,6 +1779,7 @@ module mce_tb;
       "framing_errors": run_framing_errors();
       "round_trips": run_round_trips();
       "credit_restart": run_credit_restart();
+      // the former name of credit_restart, kept for scripts that still use it
       "credit_restart_strict": run_credit_restart();
       "trace_config": run_trace_config();
       default: fail($sformatf("unknown test %s", test_name));

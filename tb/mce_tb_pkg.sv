@@ -213,9 +213,6 @@ package mce_tb_pkg;
   bit host_core_in_reset;
   real core_reset_since;
   int host_overrun_channel;
-  int host_credits_above_fifo;
-  // credit_restart_strict fails the two overrun outcomes that credit_restart only counts
-  bit strict_overrun;
   int host_error_bursts [$];
   message_t host_script [$];
   int host_bursts_sent;
@@ -266,7 +263,6 @@ package mce_tb_pkg;
     host_core_in_reset = 1;
     core_reset_since = 0.0;
     host_overrun_channel = -1;
-    host_credits_above_fifo = 0;
     host_bursts_sent = 0;
     host_restarts_seen = 0;
     host_busy = 0;

@@ -47,6 +47,7 @@ module mce_pack_credit
   logic                                       any_urgent;
   logic                                       pick_found;
   logic [CHANNEL_INDEX_BITS-1:0]              pick_channel;
+  count_t                                     offer_count;
 
   // decode a channel number to one flag per channel
   function automatic logic [GLOBAL_CHANNELS-1:0] decode(
@@ -156,7 +157,8 @@ module mce_pack_credit
     end
   end
 
-  // A take returns every pending word, so the count restarts from this cycle's events.
+  // A take returns at most a full FIFO of 32 words, and the rest stays pending. The count stays
+  // below 64 even with an overrun message dropped on top of a full FIFO, so the rest is its low bits.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       pending <= '0;
@@ -165,7 +167,10 @@ module mce_pack_credit
         count_t base;
         count_t fetched;
         count_t dropped;
-        base = taken_hit[channel] ? '0 : pending[channel];
+        base = pending[channel];
+        if (taken_hit[channel]) begin
+          base = pending[channel][FIFO_POINTER_BITS-1] ? {1'b0, pending[channel][FIFO_POINTER_BITS-2:0]} : '0;
+        end
         fetched = fetch_hit[channel] ? fetch_words[channel / CHANNELS] : '0;
         dropped = '0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -219,6 +224,8 @@ module mce_pack_credit
     end
   end
 
-  assign offer_words = pick_count(pending, offer_channel);
+  // cap the offer at one full FIFO
+  assign offer_count = pick_count(pending, offer_channel);
+  assign offer_words = offer_count[FIFO_POINTER_BITS-1] ? count_t'(FIFO_WORDS) : offer_count;
 
 endmodule

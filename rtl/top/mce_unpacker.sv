@@ -110,6 +110,13 @@ module mce_unpacker
   logic                                 queue_store;
   logic                                 queue_take;
 
+  // messages of a flushed partition that wait ahead of the allocation
+  logic [MESSAGES-1:0]                  parsed_drop;
+  logic [INPUT_DEPTH-1:0][MESSAGES-1:0] queue_drop;
+  logic [INPUT_DEPTH-1:0][MESSAGES-1:0] queue_drop_now;
+  logic [MESSAGES-1:0]                  source_drop;
+  logic [MESSAGES-1:0]                  head_drop;
+
   // beat at the queue head, with its channels decoded
   entry_t                               head;
   logic                                 head_valid;
@@ -140,6 +147,8 @@ module mce_unpacker
   logic [PARTITIONS-1:0]                flush_alloc;
   logic [PARTITIONS-1:0]                flush_pointer;
   logic [PARTITIONS-1:0]                flush_commit;
+  logic [PARTITIONS-1:0]                flush_hold;
+  logic [PARTITIONS-1:0]                flush_recent;
   logic [GLOBAL_CHANNELS-1:0]           channel_flush;
   logic                                 continue_flush;
   logic                                 continue_write;
@@ -238,6 +247,19 @@ module mce_unpacker
       flush_commit <= '1;
     end else begin
       flush_commit <= part_flush;
+    end
+  end
+
+  // A fourth copy marks the beats that wait ahead of the allocation. The recent form adds the
+  // cycle before, so a beat counts as flushed from the pin register on.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      flush_hold <= '1;
+      flush_recent <= '1;
+    end else begin
+      flush_hold <= part_flush;
+      flush_recent <= part_flush | flush_hold;
     end
   end
 
@@ -385,6 +407,39 @@ module mce_unpacker
     end
   end
 
+  // Mark the messages of a partition that flushes while they wait ahead of the allocation. A beat
+  // held behind another partition's overrun can outlast the flush, and its messages must still go.
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      parsed_drop[message] = flush_recent[parsed.message_channel[message][CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+      for (int entry = 0; entry < INPUT_DEPTH; entry++) begin
+        queue_drop_now[entry][message] = queue_drop[entry][message]
+                                         || flush_hold[queue_entry[entry].message_channel[message][CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+      end
+      source_drop[message] = (queue_count != '0) ? queue_drop_now[queue_read][message] : parsed_drop[message];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int entry = 0; entry < INPUT_DEPTH; entry++) begin
+      if (parse_store && queue_write == 2'(entry)) begin
+        queue_drop[entry] <= parsed_drop;
+      end else begin
+        queue_drop[entry] <= queue_drop_now[entry];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head_load) begin
+        head_drop[message] <= source_drop[message];
+      end else begin
+        head_drop[message] <= head_drop[message] || flush_hold[head.message_channel[message][CHANNEL_INDEX_BITS-1 -: PARTITION_BITS]];
+      end
+    end
+  end
+
   // move the oldest beat into the head register, or the parsed one when the queue is empty
   assign queue_head = queue_entry[queue_read];
   assign head_source = (queue_count != '0) ? queue_head : parsed;
@@ -500,7 +555,7 @@ module mce_unpacker
       pointer_t used;
       free_t    free;
       channel = head.message_channel[message];
-      message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel];
+      message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel] && !head_drop[message];
 
       // select the channel's pointer and fill by its one-hot code
       start = '0;
