@@ -314,7 +314,9 @@ While ``sts_flush[p]`` is 1 the top flushes p's channels end to end:
   remaining words is returned.
 * Host messages for p's channels are dropped and their credit is returned,
   including the rest of a message that was open across beats when the flush
-  began.
+  began. A message that waits in the unpacker ahead of its allocation while
+  the flush lasts is dropped as well, even when another partition's credit
+  overrun holds it there until after the flush has ended.
 * ``ob_credit_gray`` of p's channels is held at 0 and nothing is sent on
   ``ib_*``.
 
@@ -322,7 +324,8 @@ The packer, the unpacker, every input queue of the writer and every sender of
 the fetch register the flush beside their own logic, so all four units start
 and end it together, one cycle after ``u_status``. The packer keeps one copy
 for its grants and one for its credit counters, the unpacker one each for its
-allocation, its channel pointers and its commit, and each sender a second one
+allocation, its channel pointers, its commit and the beats that wait ahead of
+the allocation, and each sender a second one
 for its bank requests, to avoid one flop driving a long net. The fetch
 registers ``sts_ib_free`` with the flush, so it still loads its slot credit
 from a value taken while the flush was 1.
@@ -453,8 +456,10 @@ pads and sent units. 48 units is the smallest ring that kept the link rate in
 the testbench, because a reserved unit stays about 6 cycles between issue and
 its beat (32 units gave 170 to 173 Gb/s). A grant that waits behind the
 current one is dropped when its partition flushes, so it never reads with an
-end pointer from before the flush. A CREDIT message carries every word that
-is pending for its channel when it is sent.
+end pointer from before the flush. A CREDIT message carries the words that
+are pending for its channel when it is sent, up to 32. More can be pending
+only after a flush has dropped an overrun message on top of a full FIFO (37
+words at most), and the rest then goes in the next CREDIT message.
 
 ``m_axis_tready`` is the one port that reaches logic without a register. It
 drives the load enable of the ``m_axis`` output register and of the staging
@@ -497,10 +502,21 @@ so a bank conflict stalls the pipeline for a cycle. With random 1-unit
 messages at the full host rate about 20% of cycles see such a conflict
 (estimate from a model of the queue), and ``s_axis_tready`` can fall for
 single cycles. The longest stall seen in the testbench is 1 cycle
-(``link_hold``, commit 9586dc9). A flush of a partition while one of its
-messages is open across beats drops the rest of that message and returns its
-credit. ``IB_FREE_g`` is computed combinationally from the pointers and
-reaches APB through the status snapshot.
+(``link_hold``, commit 9586dc9). ``IB_FREE_g`` is computed
+combinationally from the pointers and reaches APB through the status
+snapshot.
+
+A flush of a partition while one of its messages is open across beats drops
+the rest of that message and returns its credit. A beat can also wait ahead
+of the allocation for longer than a flush, because a credit overrun holds
+the head beat until the overrun channel has room. Every message in the queue
+and in the head register therefore carries a drop flag, which is set in any
+cycle in which its partition flushes. A parsed beat enters with the flag
+already set when the partition flushed in that cycle or the one before, which
+covers its cycles in the pin register and the decode stage. The allocation
+treats a flagged message like one of a partition that flushes now: it
+reserves no space, and the message's credit is returned from the commit
+stage like that of any other dropped message.
 
 Inbound fetch and trace
 -----------------------
@@ -978,7 +994,7 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. At commit 0ff770d all twelve runs pass, in 14.6 s together.
+``+test=NAME``. At commit f7149fe all twelve runs pass, in 9.6 s together.
 
 ==================  ==========================================================
 Run                 Content
@@ -1039,10 +1055,12 @@ Run                 Content
                     reset partition open across the stalled beat. The
                     overrun is on the reset partition in four of them and
                     on the next partition in the other four, where the
-                    stall outlasts the flush. The open message never
-                    arrives, ``s_axis`` resumes during the flush only when
-                    the overrun is on the reset partition, each overrun
-                    counts once, and all credit comes back.
+                    stall outlasts the flush. Neither the open message nor
+                    a message of the reset partition held behind the
+                    overrun arrives, ``s_axis`` resumes during the flush
+                    only when the overrun is on the reset partition, each
+                    overrun counts once, all credit comes back and no
+                    CREDIT message carries more than 32 words.
 ``trace_config``    Trace latency of exactly 2 cycles, channel enables,
                     disabled channels never step, a host credit overrun,
                     APB error responses.
@@ -1057,19 +1075,20 @@ partition whose first beat was taken before the reset ended. The flush drops
 the rest of a message that it finds open and lasts beyond the reset pin, so
 no such message may reach the link, whole or in part.
 
-Two outcomes of ``credit_restart``'s overrun rounds break a rule of this
-specification. The testbench accepts them and counts them, and both stand as
-open items. A message of the reset partition that waits behind another
-partition's overrun until the flush has ended reaches the board, in 4 of 4
-rounds, although no message from before a link reset may reach either side
-after it (section Link reset). A flush that finds a full FIFO and drops its
-overrun message returns 37 words in one CREDIT message, where section Message
-header of *Toulouse-MCE Interface* allows 1 to 32. The run
-``credit_restart_strict`` is ``credit_restart`` with both rules checked. It
-stands outside the twelve runs, so that the mutant and netlist runs keep a
-bench that passes, and it fails (``bash tb/run_bench.sh
-credit_restart_strict``, first error ``malformed CREDIT ch 5 ... payload
-37``). The design is not changed for either outcome yet.
+Up to commit a467e69 two outcomes of the overrun rounds broke a rule of this
+specification, and ``credit_restart`` only counted them. A message of the
+reset partition that waited behind another partition's overrun until the
+flush had ended reached the board, in 4 of 4 rounds, although no message from
+before a link reset may reach either side after it (section Link reset). A
+flush that found a full FIFO and dropped its overrun message returned 37
+words in one CREDIT message, where section Message header of *Toulouse-MCE
+Interface* allows 1 to 32. The run ``credit_restart_strict`` checked both
+rules and failed (first error ``malformed CREDIT ch 5 ... payload 37``).
+Both are fixed at commit f7149fe, in the unpacker's drop flags and the
+packer's 32-word cap (sections Unpacker and Packer). ``credit_restart`` now
+checks both rules and passes, and ``credit_restart_strict`` is another name
+for the same run. With only the cap in place the run fails in the four rounds
+with the overrun on another partition, on the held message.
 
 The testbench has these known limits:
 
@@ -1507,7 +1526,10 @@ The RTL is frozen at commit a1f29ee. The partition's RTL is that of commit
 c37dfdb, and the top's last changes took the unpacker's beat done flag and
 the fetch arbiter's bank compares off their long paths. Every later RTL change
 needs a reason from a report, a review or a failing test, and the record of
-the run that follows names it. The outlines derived from the frozen RTL's
+the run that follows names it. Commit f7149fe changed the unpacker and the
+packer's credit return for the two overrun outcomes that
+``credit_restart_strict`` failed on (section Testbench). No placement has
+been run on it yet. The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
 um for the partition (60.8% routed) and 440.64 x 220.32 um for the top
 (50.8% placed, top-place-5).
@@ -1569,9 +1591,4 @@ Open points
   took its pending-word counts off the worst path, but the next path of the
   unpacker is nearly as long, and the placement lost 29 ps overall
   (top-place-8), so the change was not taken into the RTL.
-* After a host credit overrun, a link reset can let a message of the reset
-  partition reach the board after the reset, and its flush can return 37
-  words in one CREDIT message (section Testbench). The run
-  ``credit_restart_strict`` fails on both, and the design is not changed
-  for them yet.
 * A MARK that arrives when none is awaited has no effect.

@@ -29,9 +29,7 @@ top is finished, extracted and signed off on that dirty route. On the
 latest (top-route-7) the static IR drop at the bumps passes (1.68%) on the
 new M8 and M9 grid, and the clk_core skew across both levels is 131 ps;
 routing, DRC, LVS, slew, clocks, part of the slack and the RTL comparison
-fail. Its own logic is about three times the locked cell count. After a
-host credit overrun a link reset can break two rules of the specification,
-which the run `credit_restart_strict` shows (outside the twelve bench runs).
+fail. Its own logic is about three times the locked cell count.
 Each figure names the commit or run that gave it (records in
 [runs/](runs/)).
 
