@@ -250,3 +250,23 @@ means that the stage was not reached.
      - 73,357 (router, first pass)
      - 19,216
      - top_route_7.rst
+   * - part-route-4
+     - a467e69
+     - routed, SIGNOFF PASS, rebuilt on a new machine
+     - +114.0 (link output)
+     - 0
+     - +7.06 (FF)
+     - 0
+     - 0
+     - 7,654
+     - part_route_4.rst
+   * - top-place-10
+     - a467e69
+     - detailed placement, taller band (cut count only)
+     - not reported
+     - not reported
+     - \-
+     - \-
+     - \-
+     - not reported
+     - top_place_10.rst
