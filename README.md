@@ -17,7 +17,7 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a1f29ee. The
+The design is not signed off. The RTL is frozen at commit a1f29ee, with one later change (f7149fe, for the failing run credit_restart_strict) whose top has not been placed yet. The
 partition is routed to GDS and signs off whole in both modes (part-route-3,
 SIGNOFF PASS, rebuilt from this repository). The top misses clk_core by 88 ps
 at placement on the 2:1 outline derived from its measured area (top-place-7)
@@ -44,7 +44,7 @@ Each figure names the commit or run that gave it (records in
 | Line and branch coverage | at least 90% each | 99.8%, 99.0% | `scripts/coverage.sh`, ad2c3a8 |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
 | Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | part-route-3, on a1f29ee |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on a new machine | part-route-4, on a467e69 |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,768 routed | part-route-2, part-route-3 |
 | mce_part setup, SS, routed | positive | +114.0 ps | part-route-3 |
 | mce_part hold, FF, routed | positive | +7.06 ps | part-route-3 |
