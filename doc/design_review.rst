@@ -119,8 +119,8 @@ the unpacker was reworked, after the review.
        M6 tracks, and the trace bus takes 272. The ``clk_core`` trunk has no
        room.
      - serious
-     - Route band between the partition row and the SRAM row, 49.5 um high
-       in a die of 440.64 x 220.32 um. Trunk tracks are reserved on M6 and M7
+     - Route band between the partition row and the SRAM row, 58.2 um high
+       in a die of 440.64 x 228.96 um. Trunk tracks are reserved on M6 and M7
        before signal routing.
      - top global route with the bus and trunk in place. With the
        partition's layer shares it overflowed, a quarter of it in the band

@@ -634,16 +634,16 @@ Coordinates are in um from the south-west corner of the die, north up.
 ===============  ==============================================================
 Region           Placement
 ===============  ==============================================================
-Die, core        440.64 x 220.32, core 438.48 x 218.16 inset by 1.08
-Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 84.24, 3.24 um
+Die, core        440.64 x 228.96, core 438.48 x 226.80 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 92.88, 3.24 um
                  below the north core edge, x = 16.848, 119.232, 221.616 and
                  324.0. The 3.024 um gaps between them are blocked for
                  placement. The columns of about 16 um at each end hold top
                  logic.
-Port strip       eight rows (y from 217.08 to 219.24) above the partitions for
+Port strip       eight rows (y from 225.72 to 227.88) above the partitions for
                  the buffers of the ``link<p>_*`` ports, each between its die
                  pin and the partition pin straight below it
-Route band       y from 34.70 to 84.24 (about 49.5 um), the full core width.
+Route band       y from 34.70 to 92.88 (about 58.2 um), the full core width.
                  It holds the trace bus and its stages, the core-side
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
@@ -662,6 +662,9 @@ um die. At 50% after placement, which leaves about two points for the clock
 tree and hold repair below the 52% target, the top needs about 43,400 um2
 beside the four partitions (52,367 um2). A core of 438.48 x 218.16 um (2:1)
 gives 43,292 um2, and the top placed at 50.8% on it (top-place-5).
+The route band then proved too low for the nets that cross it (section Route
+band), and the core was made 8.64 um taller, all of it in the band: 438.48 x
+226.80 um (1.93:1), 47,080 um2 beside the partitions.
 
 On this outline the first global route (top-route-2) left about 10,000
 tracks of overflow, three quarters of it over the inbound SRAMs, where the
@@ -696,13 +699,14 @@ four outbound banks beyond the cut (288), the bank read data to the packer
 ``sts_*`` of the other three partitions (129). Horizontal tracks are M4 at 48
 nm and M6 at 64 nm, 36.5 tracks per um of band height, and M6 over the SRAM
 row adds 525 tracks. With 75% of each layer usable, a band of height H offers
-0.75 x (36.5 H + 525) tracks, about 1,750 at the 49.5 um that the derived
-outline leaves. The trunk takes its tracks first, at double spacing. The
+0.75 x (36.5 H + 525) tracks, about 1,750 at the 49.5 um that the first
+derived outline left. The trunk takes its tracks first, at double spacing. The
 placed top of top-place-3 had 1,866 nets with pins on both sides of the cut
 (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the estimate,
 because the scan chains and the wider unit interfaces of the reworked top
-cross it as well. M2 is left out of this count, so the global route's
-congestion in the band is the measure that decides.
+cross it as well, and top-place-10 had 1,969. The band is therefore 58.2 um
+high, which gives 1,985 tracks. M2 is left out of this count, so the global
+route's congestion in the band is the measure that decides.
 
 Pins
 ----
@@ -726,7 +730,7 @@ Utilization
 -----------
 
 Top utilization is (top standard-cell area + SRAM area) / (core area -
-partition outlines). The denominator is 95,659 - 52,367 = 43,292 um2, of
+partition outlines). The denominator is 99,447 - 52,367 = 47,080 um2, of
 which 1,195 um2 are the blocked gaps. The target is 52%.
 
 
@@ -1531,8 +1535,9 @@ packer's credit return for the two overrun outcomes that
 ``credit_restart_strict`` failed on (section Testbench). No placement has
 been run on it yet. The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
-um for the partition (60.8% routed) and 440.64 x 220.32 um for the top
-(50.8% placed, top-place-5).
+um for the partition (60.8% routed) and 440.64 x 228.96 um for the top,
+whose route band grew by 8.64 um after top-place-10 counted the nets across
+its cut.
 
 
 Open points

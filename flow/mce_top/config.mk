@@ -48,9 +48,11 @@ export SYNTH_MEMORY_MAX_BITS = 16384
 # At 50% after placement, which leaves about two points for the tree and hold repair, the core
 # needs 43,400 um2 beside the partitions: 438.48 x 218.16 um, 2:1, inside a 1.08 um margin. A core
 # as narrow as the partition row (top-route-3) routed worse, because it took the end columns from
-# the inbound side's logic.
-export DIE_AREA = 0 0 440.64 220.32
-export CORE_AREA = 1.08 1.08 439.56 219.24
+# the inbound side's logic. The core is 8.64 um taller than that, all of it in the route band,
+# because 1,969 nets cross the band's east-to-west cut and 218.16 um left 1,750 tracks for them
+# (top-place-10).
+export DIE_AREA = 0 0 440.64 228.96
+export CORE_AREA = 1.08 1.08 439.56 227.88
 # The partitions sit 3.24 um below the north core edge. The strip above them keeps eight rows for
 # the buffers of the link ports, between each die pin and the partition pin straight below it. In
 # top-route-1 the partitions were flush with the core edge, so those buffers went to the side
@@ -110,11 +112,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
 export MCE_LAYER_ADJUST = M2:0.15 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
-# Stop detailed routing after its first pass. On this floorplan it does not converge (top-route-5
-# kept 73,618 violations after the first pass and 24,169 after the first optimization iteration,
-# at 54 minutes each on 13 threads and 33 GB), and the first pass still gives a GDS, extraction
-# and sign-off figures for the rest of the top.
-export DETAILED_ROUTE_END_ITERATION = 0
+# Stop detailed routing after 30 iterations at most. The first pass leaves about 0.5 violations
+# a cell at both levels (17,699 in the partition, 73,618 in top-route-5), and the partition was
+# clean after seven; the top's first optimization iteration took 73,618 down to 24,169.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Scan chains of the top's own flops by clock and port index; ports 0 to 47 belong to the partitions
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69

@@ -2,8 +2,10 @@
 
 # The tree builder puts SRAMs and partitions on one macro tree, which clocks the
 # SRAMs far ahead of the flops that read them. Their clock pins are taken off
-# before the tree is built, and each is then put on the nearest leaf buffer of
-# the register tree.
+# before the tree is built, and each is then put on the input net of the
+# nearest leaf buffer of the register tree. On a leaf's output the SRAM clock
+# pins came last of all clk_core sinks (530 ps against 408 ps for the first
+# flop in top-route-7).
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -62,10 +64,12 @@ proc reconnect_sram_clocks {} {
         set distance $d
       }
     }
-    $iterm connect [[$best findITerm Y] getNet]
+    set tap [[$best findITerm A] getNet]
+    $iterm connect $tap
     incr count
-    puts [format "sram clocks: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best getName] [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "sram clocks: %s/%s on %s ahead of %s, %.1f um away" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$tap getName] [$best getName] \
+      [expr {$distance / double([$block getDbUnitsPerMicron])}]]
   }
-  puts "sram clocks: put $count SRAM clock pins on leaf buffers"
+  puts "sram clocks: put $count SRAM clock pins ahead of leaf buffers"
 }
