@@ -49,23 +49,23 @@ wait_for() {
 }
 
 wait_for "$part/2_1_floorplan.odb"
-part_views "$part/2_1_floorplan.odb" build/views_fp SS
+part_views "$part/2_1_floorplan.odb" "$PWD/build/views_fp" SS
 cp build/views_fp/mce_part_ss.lib build/views_fp/mce_part_ff.lib
-top build/views_fp synth
+top "$PWD/build/views_fp" synth
 
 wait_for "$part/3_place.odb"
-part_views "$part/3_place.odb" build/views_place SS TT FF
-top build/views_place do-1_synth do-floorplan do-place
+part_views "$part/3_place.odb" "$PWD/build/views_place" SS TT FF
+top "$PWD/build/views_place" do-1_synth do-floorplan do-place
 
 wait_for "$part/4_cts.odb"
-part_views "$part/4_cts.odb" build/views_cts SS TT FF
-top build/views_cts do-cts
+part_views "$part/4_cts.odb" "$PWD/build/views_cts" SS TT FF
+top "$PWD/build/views_cts" do-cts
 
-grt_views=build/views_cts
-[ -f build/views/mce_part_ff.lib ] && [ build/views/mce_part_ff.lib -nt "$part/4_cts.odb" ] && grt_views=build/views
+grt_views=$PWD/build/views_cts
+[ -f build/views/mce_part_ff.lib ] && [ build/views/mce_part_ff.lib -nt "$part/4_cts.odb" ] && grt_views=$PWD/build/views
 echo "global route on $grt_views"
 top "$grt_views" do-grt
 
 wait_for "$part/6_final.odb"
 make part-views NUM_CORES="$cores"
-top build/views do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+top "$PWD/build/views" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
