@@ -270,3 +270,13 @@ means that the stage was not reached.
      - \-
      - not reported
      - top_place_10.rst
+   * - top-route-8
+     - f7149fe
+     - global route stopped with overflow (taller die)
+     - clk_core -121.8 placed, -20.7 after the tree
+     - -11,146 placed
+     - -14.1 (FF, before repair)
+     - 2,258 after 15 rounds
+     - \-
+     - 17,350 placed
+     - top_route_8.rst

@@ -51,6 +51,15 @@ foreach gap $gaps {
   }
 }
 
+# Keep the global placer out of the SRAM row. Over a macro only M6 runs east to west, and with
+# logic in the gaps between the inbound banks global routing still overflowed there by 2,258
+# after 15 of its 30 rounds (top-route-8). The blockage is soft, so that the repair buffers of
+# the SRAM pins can still be legalized beside them.
+set sram_row [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_south]
+$sram_row setSoft
+puts [format "macros: soft placement blockage over the SRAM row up to y = %.2f" \
+  [ord::dbu_to_microns $band_south]]
+
 # Reserve tracks for the clk_core trunk before anything else is routed: five M6 tracks along the
 # middle of the route band and five M7 tracks up the die's centre line. The clock tree step must
 # remove these obstructions (release_trunk.tcl) before it routes the trunk on them with double
