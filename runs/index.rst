@@ -280,3 +280,13 @@ means that the stage was not reached.
      - \-
      - 17,350 placed
      - top_route_8.rst
+   * - top-route-9
+     - f7149fe
+     - clock tree stopped (SRAM row blocked for placement)
+     - clk_core -967.8 placed, -672.9 in the tree's repair
+     - -647,024 placed
+     - -9.4 (FF, before repair)
+     - \-
+     - \-
+     - 17,854 placed
+     - top_route_9.rst

@@ -51,14 +51,23 @@ foreach gap $gaps {
   }
 }
 
-# Keep the global placer out of the SRAM row. Over a macro only M6 runs east to west, and with
-# logic in the gaps between the inbound banks global routing still overflowed there by 2,258
-# after 15 of its 30 rounds (top-route-8). The blockage is soft, so that the repair buffers of
-# the SRAM pins can still be legalized beside them.
-set sram_row [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_south]
-$sram_row setSoft
-puts [format "macros: soft placement blockage over the SRAM row up to y = %.2f" \
-  [ord::dbu_to_microns $band_south]]
+# Keep the global placer out of the SRAM row where MCE_SRAM_ROW_BLOCKAGE asks for it: over the
+# inbound half (inbound) or the whole row (all). Over a macro only M6 runs east to west, and with
+# logic in the gaps between the inbound banks, global routing still overflowed there by 2,258
+# after 15 of its 30 rounds (top-route-8). Over the whole row, the band took every cell and the
+# placed slack fell to -967.8 ps (top-route-9). The blockage is soft, so that repair buffers can
+# still be legalized beside the macros.
+if {[env_var_exists_and_non_empty MCE_SRAM_ROW_BLOCKAGE]} {
+  switch $::env(MCE_SRAM_ROW_BLOCKAGE) {
+    all { set blockage_west [$core xMin] }
+    inbound { set blockage_west [expr {[$core xMin] + $half_width}] }
+    default { error "macros: MCE_SRAM_ROW_BLOCKAGE must be all or inbound" }
+  }
+  set sram_row [odb::dbBlockage_create $block $blockage_west [$core yMin] [$core xMax] $band_south]
+  $sram_row setSoft
+  puts [format "macros: soft placement blockage over the SRAM row from x = %.2f up to y = %.2f" \
+    [ord::dbu_to_microns $blockage_west] [ord::dbu_to_microns $band_south]]
+}
 
 # Reserve tracks for the clk_core trunk before anything else is routed: five M6 tracks along the
 # middle of the route band and five M7 tracks up the die's centre line. The clock tree step must
