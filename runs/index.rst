@@ -270,6 +270,16 @@ means that the stage was not reached.
      - \-
      - not reported
      - top_place_10.rst
+   * - part-route-5
+     - f1ae260
+     - routed, SIGNOFF PASS, rebuilt on another new machine
+     - +114.0 (link output)
+     - 0
+     - +7.06 (FF)
+     - 0
+     - 0
+     - 7,654
+     - part_route_5.rst
    * - top-route-8
      - f7149fe
      - global route stopped with overflow (taller die)
