@@ -42,6 +42,8 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 941
 export ADDER_MAP_FILE =
 export SYNTH_MEMORY_MAX_BITS = 16384
+# Flip-flops are never merged, so that each keeps its RTL name for the comparison with the RTL
+export SYNTH_SCRIPT = $(MCE_SCRIPTS)/synth_registers.tcl
 
 # Floorplan, derived from the placed areas of top-place-4: the top's own cells took 17,200 um2
 # and the SRAMs 4,494 um2, 55.5% of the 39,088 um2 beside the four partitions of 99.36 x 131.76 um.
