@@ -300,3 +300,13 @@ means that the stage was not reached.
      - \-
      - 17,854 placed
      - top_route_9.rst
+   * - top-route-10
+     - f7149fe, registers kept apart in synthesis (r14)
+     - clock tree; inbound half of the SRAM row blocked (r13) placed only
+     - clk_core -100.4 placed, -25.1 after the tree (r13: -475.1 placed)
+     - -11,484 placed
+     - -14.6 (FF, before repair)
+     - \-
+     - \-
+     - 17,550 placed
+     - top_route_10.rst

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_7.png" width="480" alt="mce_top on its first routing pass: four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_7.png" width="480" alt="mce_top on its first routing pass (top-route-7): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -17,21 +17,26 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a1f29ee, with one later change (f7149fe, for the failing run credit_restart_strict) whose top has not been placed yet. The
-partition is routed to GDS and signs off whole in both modes (part-route-3,
-SIGNOFF PASS, rebuilt from this repository). The top misses clk_core by 88 ps
-at placement on the 2:1 outline derived from its measured area (top-place-7)
-and by 62 to 83 ps on its global route, which is free of overflow
-(top-route-5, top-route-7). Detailed routing of the top does not converge
-(about 73,500 violations after its first pass, 24,169 after one
-optimization iteration), so the flow stops after the first pass, and the
-top is finished, extracted and signed off on that dirty route. On the
-latest (top-route-7) the static IR drop at the bumps passes (1.68%) on the
-new M8 and M9 grid, and the clk_core skew across both levels is 131 ps;
-routing, DRC, LVS, slew, clocks, part of the slack and the RTL comparison
-fail. Its own logic is about three times the locked cell count.
-Each figure names the commit or run that gave it (records in
-[runs/](runs/)).
+The design is not signed off. The RTL is frozen at commit a1f29ee, with one
+later change (f7149fe) for the failing run credit_restart_strict. The
+partition is routed to GDS and signs off whole in both modes (SIGNOFF PASS,
+rebuilt from this repository on two new machines, part-route-4 and
+part-route-5).
+
+The top has been finished and signed off only on the frozen RTL of a1f29ee,
+on the first pass of detailed routing (top-route-7). There its static IR
+drop at the bumps passes (1.68%) and the clk_core skew across both levels is
+131 ps; routing, DRC, LVS, slew, clocks, part of the slack and the RTL
+comparison fail. On the RTL of f7149fe and a die 8.64 um taller, the top
+misses clk_core by 100 to 122 ps at placement and by 20.7 ps after the clock
+tree and its repair, but global routing overflows over the inbound SRAMs
+(top-route-8). Keeping logic out of all or half of the SRAM row with a
+placement blockage cost 350 to 850 ps of placed slack, and neither variant
+was routed (top-route-9, top-route-10). Synthesis now keeps
+every register apart, with which the RTL comparison passes on the
+synthesized netlist at the same placed slack (top-route-10). The top's own
+logic is about three times the locked cell count. Each figure names the
+commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +49,7 @@ Each figure names the commit or run that gave it (records in
 | Line and branch coverage | at least 90% each | 99.8%, 99.0% | `scripts/coverage.sh`, ad2c3a8 |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
 | Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on a new machine | part-route-4, on a467e69 |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on two new machines | part-route-4 on a467e69, part-route-5 on f1ae260 |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,768 routed | part-route-2, part-route-3 |
 | mce_part setup, SS, routed | positive | +114.0 ps | part-route-3 |
 | mce_part hold, FF, routed | positive | +7.06 ps | part-route-3 |
@@ -55,20 +60,20 @@ Each figure names the commit or run that gave it (records in
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 153.3 to 174.0 ps, 236.1 to 273.3 ps | part-route-3 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -88.3 ps, lclk +404.1 ps | top-place-7 |
-| mce_top setup after the clock tree, SS | positive | clk_core -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-5, top-route-6; top-route-7 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -121.8 ps and -100.4 ps with registers kept apart (-88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-8, top-route-10 (top-place-7) |
+| mce_top setup after the clock tree, SS | positive | clk_core -20.7 ps after the tree on f7149fe (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-5, top-route-6; top-route-7 |
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
-| mce_top global route | no overflow | none after 12 iterations (9,620 after 10 with the partition's layer shares) | top-route-5 (top-route-2) |
+| mce_top global route | no overflow | 2,258 after 15 rounds over the inbound SRAMs, stopped (top-route-8); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-8, top-route-5 |
 | mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped; 73,357 after the first pass | top-route-5; top-route-7 |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
 | clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6) | top-route-7 |
 | lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-7 |
-| mce_top utilization | 52% +- 3 | 50.7% placed, 54.8% routed | top-place-7, top-route-7 |
+| mce_top utilization | 52% +- 3 | 46.5% placed on the taller die (top-route-8); 50.7% placed, 54.8% routed on the lower one | top-route-8, top-place-7, top-route-7 |
 | mce_top SLVT share | at most 35% | 4.9% placed, 7.8% routed | top-place-7, top-route-7 |
-| Nets across the band's cut | 1,750 usable tracks | 1,841 | top-route-5 |
-| Die outline | near 2:1, partitions along the north | 440.64 x 220.32 um (2.00:1) | top-place-7 |
+| Nets across the band's cut | 1,985 usable tracks in the 58.2 um band | 2,111 placed (1,841 on a1f29ee against 1,750 in the 49.5 um band, top-route-5) | top-route-8 |
+| Die outline | near 2:1, partitions along the north | 440.64 x 228.96 um (1.92:1), 8.64 um taller than the outline derived from the area, for the route band | top-route-8 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
