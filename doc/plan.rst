@@ -1554,12 +1554,21 @@ Open points
   counts, loaded from its one-hot head channel, the packer's head pointer
   into its output data select, and the fetch's registered ready into its
   read pointers. The same RTL moved by 20 to 40 ps between runs
-  (top-place-5, top-place-6, top-place-7).
+  (top-place-5, top-place-6, top-place-7). On the RTL of f7149fe and the
+  taller die the fetch's path leads, at -121.8 and -100.4 ps placed, and the
+  tree's repair leaves -20.7 and -25.1 ps (top-route-8, top-route-10).
 * The inbound side's wires cross the SRAM row, where the top has only M6
   east to west. Global routing needs all of M6 and 85% of M2 to finish
   without overflow (top-route-4), and the every-partition-to-every-bank
   traffic and the trace bus from the west edge to the east cross the whole
-  die.
+  die. On the RTL of f7149fe and the taller die, global routing overflowed
+  over the inbound SRAMs (2,258 after 15 rounds, top-route-8): the placer
+  put about 3,900 um2 of logic into the gaps of the SRAM row, and every net
+  between two gaps crosses the macros between them on M6. A soft placement
+  blockage over the whole row, or over its inbound half, keeps that logic in
+  the band, but the placed slack then falls to -967.8 or -475.1 ps
+  (top-route-9, top-route-10), so the band has no room for it at this
+  size.
 * The partition signs off (part-route-3), but its hold slack on the link
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link
@@ -1584,14 +1593,14 @@ Open points
   (top-route-7; 168.0 ps in top-route-6), because the SRAM clock pins come
   last and the partitions' flops first. The top's tree alone spreads over
   121.5 ps (top-route-7).
-* Sign-off's comparison of the final netlist with the RTL fails because
-  synthesis merges equal registers (the keep bits of each ``m_axis`` unit,
-  equal bits of the partitions' Gray credit counts) and loses the names of
-  some others: 327 registers of the RTL have no partner (top-route-6).
-  Keeping equal registers apart in synthesis left 35 without a partner, but
-  the check still failed and the placed top lost 183 ps (top-place-9), so
-  the stock synthesis stays. The equivalence of the final and the
-  synthesized netlists and the gate-level bench pass.
+* Sign-off's comparison of the final netlist with the RTL failed because
+  synthesis merged equal registers (the keep bits of each ``m_axis`` unit,
+  equal bits of the partitions' Gray credit counts), and the registers that
+  read them lost their partners too: 327 registers of the RTL had no
+  partner (top-route-6). The top is now synthesized with every flop kept
+  apart (``flow/scripts/synth_registers.tcl``), and the check passes on the
+  synthesized netlist at the same placed slack (top-route-10). No top
+  synthesized this way has been routed yet.
 * Registering the unpacker's start pointers and word banks at the head load
   took its pending-word counts off the worst path, but the next path of the
   unpacker is nearly as long, and the placement lost 29 ps overall
