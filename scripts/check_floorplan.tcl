@@ -254,8 +254,13 @@ foreach inst $macros {
   if {$status ni {FIRM LOCKED COVER}} {
     fail "$name is $status, not fixed"
   }
-  if {$orient ne "R0"} {
-    fail "$name faces $orient, not R0"
+  set allowed R0
+  if {[info exists ::env(MCE_SRAM_PAIRS)] && $::env(MCE_SRAM_PAIRS) ne "" &&
+      [regexp {ib_bank[1357]\.} $name]} {
+    set allowed MY
+  }
+  if {$orient ne $allowed} {
+    fail "$name faces $orient, not $allowed"
   }
   if {[$box xMin] < [lindex $core_box 0] || [$box yMin] < [lindex $core_box 1] ||
       [$box xMax] > [lindex $core_box 2] || [$box yMax] > [lindex $core_box 3]} {

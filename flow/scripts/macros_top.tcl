@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
     error "macros: cannot tell the bank of $name"
   }
   set slot [expr {($direction eq "ib" ? 8 : 0) + $bank}]
-  $inst setOrient R0
+  $inst setOrient [lindex $sram_orient $slot]
   $inst setLocation [lindex $sram_x $slot] $sram_y
   $inst setPlacementStatus FIRM
   incr placed

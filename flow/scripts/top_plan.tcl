@@ -39,10 +39,29 @@ set sram_y [expr {$m4_pitch * (([$core yMin] + $m4_pitch - 1) / $m4_pitch)}]
 set half_width [expr {[$core dx] / 2}]
 set slot [expr {$half_width / 8}]
 set sram_x {}
+set sram_orient {}
 foreach half {0 1} {
   for {set index 0} {$index < 8} {incr index} {
     set east [expr {[$core xMin] + $half * $half_width + ($index + 1) * $slot}]
     lappend sram_x [expr {$site * (($east - $sram_width) / $site)}]
+    lappend sram_orient R0
+  }
+}
+
+# Pair the inbound banks back to back where MCE_SRAM_PAIRS is inbound: the west macro of each
+# pair faces west and the east one, mirrored, faces east, so that the inbound half has four
+# gaps twice as wide. Nets between two gaps cross the macros on M6 alone, and with eight gaps
+# global routing overflowed over the inbound banks (top-route-8).
+if {[env_var_exists_and_non_empty MCE_SRAM_PAIRS]} {
+  if {$::env(MCE_SRAM_PAIRS) ne "inbound"} {
+    error "plan: MCE_SRAM_PAIRS must be inbound"
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set west [expr {[$core xMin] + $half_width + $pair * 2 * $slot + $slot - $sram_width}]
+    set west [expr {$site * ($west / $site)}]
+    lset sram_x [expr {8 + 2 * $pair}] $west
+    lset sram_x [expr {9 + 2 * $pair}] [expr {$west + $sram_width}]
+    lset sram_orient [expr {9 + 2 * $pair}] MY
   }
 }
 
