@@ -339,7 +339,7 @@ if {$level eq "top"} {
   }
   set half [expr {([$core xMin] + [$core xMax]) / 2}]
   set previous ""
-  foreach entry $srams {
+  foreach entry $srams next [lrange $srams 1 end] {
     set inst [lindex $entry 1]
     set box [$inst getBBox]
     set name [$inst getName]
@@ -352,10 +352,18 @@ if {$level eq "top"} {
     if {[string match *ib_bank* $name] && [$box xMin] < $half} {
       fail "$name is an inbound bank in the west half"
     }
-    set west_edge [expr {$previous eq "" ? [$core xMin] : [$previous xMax]}]
-    set gap [microns [expr {[$box xMin] - $west_edge}]]
+    # measure the logic gap on the side that the pins face
+    if {[$inst getOrient] eq "MY"} {
+      set east_edge [expr {$next eq "" ? [$core xMax] : [[[lindex $next 1] getBBox] xMin]}]
+      set gap [microns [expr {$east_edge - [$box xMax]}]]
+      set side east
+    } else {
+      set west_edge [expr {$previous eq "" ? [$core xMin] : [$previous xMax]}]
+      set gap [microns [expr {[$box xMin] - $west_edge}]]
+      set side west
+    }
     if {$gap < 8.0} {
-      fail [format "logic gap of %.2f um west of %s, below 8" $gap $name]
+      fail [format "logic gap of %.2f um %s of %s, below 8" $gap $side $name]
     }
     set previous $box
   }
