@@ -648,9 +648,13 @@ Route band       y from 34.70 to 92.88 (about 58.2 um), the full core width.
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
 SRAM row         y from 1.10 to 34.70. Each half of the core has 8 slots of
-                 27.4 um, with the macro at the east end of its slot, so its
-                 west-facing pins open onto a logic gap of about 19 um.
-                 Outbound banks are in the west half, inbound in the east.
+                 27.4 um. Outbound banks are in the west half, each at the
+                 east end of its slot, so that its west-facing pins open onto
+                 a logic gap of about 19 um. Inbound banks are in the east
+                 half, in four back-to-back pairs centred on every second
+                 slot boundary: the west macro of a pair faces west, the east
+                 one is mirrored (MY) and faces east, and the gaps between
+                 pairs are about 38 um wide.
 Trunk tracks     obstructions on M6 along the band and on M7 up from the
                  ``clk_core`` pin, removed by the clock tree step
 ===============  ==============================================================
@@ -682,9 +686,15 @@ north edge over the partitions, where only M7 is free for the top. Global
 routing of top-route-1 could not remove that overflow. In the strip, all 564
 buffers sit within 5 um of their die pin (top-place-5).
 
-Every macro is ``fakeregfile_128x64`` (8.36 x 33.6 um, 4,494 um2 for all 16)
-in R0. The packer and outbound writer sit in the west gaps, the unpacker and
-inbound fetch in the east gaps. The macro's Liberty is a single typical view,
+Every macro is ``fakeregfile_128x64`` (8.36 x 33.6 um, 4,494 um2 for all 16),
+in R0 except the east macro of each inbound pair (MY). The packer and
+outbound writer sit in the west gaps, the unpacker and inbound fetch in the
+east gaps. Over a macro only M6 runs east to west, so every net between two
+gaps crosses the macros between them on M6. With eight inbound gaps the
+placer put about 3,900 um2 of logic into the row, and global routing
+overflowed over the inbound banks by 2,258 after 15 rounds (top-route-8).
+The pairs halve the number of gaps, and the overflow fell to 125 after 10
+rounds (top-route-11). The macro's Liberty is a single typical view,
 so sign-off derates it by 10% at every corner, and every timing or power
 figure that rests on it remains an estimate. Every SRAM rail is joined to
 the grid by 20 or more via stacks.
@@ -1568,7 +1578,9 @@ Open points
   blockage over the whole row, or over its inbound half, keeps that logic in
   the band, but the placed slack then falls to -967.8 or -475.1 ps
   (top-route-9, top-route-10), so the band has no room for it at this
-  size.
+  size. Pairing the inbound banks back to back leaves the logic in the row
+  but halves the gaps, and the overflow fell to 125 after 10 rounds
+  (top-route-11).
 * The partition signs off (part-route-3), but its hold slack on the link
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link

@@ -310,3 +310,13 @@ means that the stage was not reached.
      - \-
      - 17,550 placed
      - top_route_10.rst
+   * - top-route-11
+     - f7149fe, registers kept apart in synthesis
+     - global route, inbound banks in back-to-back pairs
+     - clk_core -70.8 placed, -36.3 after the tree
+     - -6,852 placed
+     - -14.5 (FF, before repair)
+     - 102 after 15 rounds (2,258 in top-route-8)
+     - \-
+     - 17,475 placed
+     - top_route_11.rst

@@ -62,6 +62,10 @@ export CORE_AREA = 1.08 1.08 439.56 227.88
 # remove the overflow.
 export MCE_PARTITION_INSET = 3.24
 export MCE_PARTITION_GAP = 3.024
+# The inbound banks stand in back-to-back pairs, whose four gaps are twice as wide as eight. With
+# eight gaps global routing overflowed over the inbound banks by 2,258 after 15 rounds
+# (top-route-8), and with four by 125 after 10 (top-route-11).
+export MCE_SRAM_PAIRS = inbound
 export FOOTPRINT_TCL = $(MCE_SCRIPTS)/pins_top.tcl
 export POST_FLOORPLAN_TCL = $(MCE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(MCE_SCRIPTS)/macros_top.tcl

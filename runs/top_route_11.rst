@@ -1,0 +1,47 @@
+===============================================================
+top-route-11: the inbound banks in back-to-back pairs
+===============================================================
+
+``mce_top`` with the register-keeping synthesis of top-route-10 (RTL
+f7149fe), flow variant ``r15`` at commit bc4cf7a, 7 threads, on the
+partition views of part-route-5. The inbound banks stand in four
+back-to-back pairs (``MCE_SRAM_PAIRS=inbound``): the west macro of each pair
+faces west, the east one is mirrored and faces east, so the inbound half
+has four gaps of about 38 um and two of 19 um at its ends, in place of
+eight of 19 um. A second run, ``r16`` (6 threads), placed the stock netlist
+of top-route-8 on the same floorplan.
+
+Results
+-------
+
+=============================  ===================  ===================  ===================
+Stage                          top-route-8 (r10)    r15, pairs,          r16, pairs,
+                               eight gaps           registers apart      stock netlist
+=============================  ===================  ===================  ===================
+Cells in the SRAM row, placed  28,766 (3,912 um2)   33,272 (4,543 um2)   not counted
+Setup SS clk_core, placed      -121.8 ps            -70.8 ps             -105.3 ps
+Total negative slack, placed   -11,146 ps           -6,852 ps            -9,550 ps
+Setup after the tree           -20.7 ps             -36.3 ps (323        not run
+                                                    endpoints, -2,915)
+Hold buffers at 12 ps          10,945               11,665               not run
+Overflow after 5 rounds        3,766                469                  not run
+Overflow after 10 rounds       2,945                125                  not run
+Overflow after 15 rounds       2,258                102                  not run
+=============================  ===================  ===================  ===================
+
+The row holds as much logic as before, but the nets between the gaps cross
+half as many macro boundaries, and the global route's overflow after five
+rounds fell to an eighth. What remains lies in a narrow column at x = 349
+to 352 um, the west edge of the third pair, from the row up into the band
+to y = 85 um, one or two tracks over capacity in each cell. Placed timing
+is better on both netlists, by 16.5 ps on the stock one, and within the
+spread that the same netlist showed between runs.
+
+``make top-check MCE_SRAM_PAIRS=inbound`` passes every floorplan and scan
+item except utilization (46.8% placed against 52% +- 3); without the
+setting, the check fails on the four mirrored banks.
+
+The pairs are now the top's floorplan (``flow/mce_top/config.mk``).
+
+.. image:: images/top_route_11.png
+   :width: 500
