@@ -27,13 +27,16 @@ Hold buffers at 12 ps          10,945               11,665               not run
 Overflow after 5 rounds        3,766                469                  not run
 Overflow after 10 rounds       2,945                125                  not run
 Overflow after 15 rounds       2,258                102                  not run
+Overflow after 20 rounds       stopped              100                  not run
 =============================  ===================  ===================  ===================
 
 The row holds as much logic as before, but the nets between the gaps cross
 half as many macro boundaries, and the global route's overflow after five
 rounds fell to an eighth. What remains lies in a narrow column at x = 349
 to 352 um, the west edge of the third pair, from the row up into the band
-to y = 85 um, one or two tracks over capacity in each cell. Placed timing
+to y = 85 um, one or two tracks over capacity in each cell, and it stayed
+there from the 15th round on, so the route will not end without overflow on
+this placement. Its cause in that column was not found in this run. Placed timing
 is better on both netlists, by 16.5 ps on the stock one, and within the
 spread that the same netlist showed between runs.
 
