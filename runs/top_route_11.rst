@@ -36,7 +36,10 @@ rounds fell to an eighth. What remains lies in a narrow column at x = 349
 to 352 um, the west edge of the third pair, from the row up into the band
 to y = 85 um, one or two tracks over capacity in each cell, and it stayed
 there from the 15th round on, so the route will not end without overflow on
-this placement. Its cause in that column was not found in this run. Placed timing
+this placement. The column holds a dense part of the unpacker: within
+x = 348 to 353 um and y = 27 to 86 um stand 137 of its flops, 137 OA22x2
+cells of a wide select and about 200 placement buffers, so the demand there
+is local to the unpacker's placement, not to the macros. Placed timing
 is better on both netlists, by 16.5 ps on the stock one, and within the
 spread that the same netlist showed between runs.
 
