@@ -49,5 +49,17 @@ setting, the check fails on the four mirrored banks.
 
 The pairs are now the top's floorplan (``flow/mce_top/config.mk``).
 
+Global route with more horizontal capacity
+------------------------------------------
+
+From ``4_cts.odb`` of ``r15``, a global route (variant ``r17``, 14 threads)
+kept 90% of M2 and all of M4 in place of 85% and 95%
+(``MCE_LAYER_ADJUST="M2:0.10 M3:0.25 M4:0.0 M5:0.15 M6:0.0 M7:0.15"``). The
+overflow went 202, 30, 13 and 14 after 5, 10, 15 and 20 rounds, all of it
+in 14 cells at x = 308 to 352 um, most at the north-west corner of the
+third pair's west macro (x = 348.8 um, y = 33 to 35 um) and above it in
+the unpacker's column. It stalled there too, so neither route was carried
+into detailed routing, and the layer settings of the flow are unchanged.
+
 .. image:: images/top_route_11.png
    :width: 500
