@@ -33,8 +33,10 @@ tree and its repair, but global routing overflows over the inbound SRAMs
 (top-route-8). Keeping logic out of all or half of the SRAM row with a
 placement blockage cost 350 to 850 ps of placed slack (top-route-9,
 top-route-10). With the inbound banks in back-to-back pairs instead, the
-overflow after 15 rounds fell to 102 and the placed slack rose to -70.8 ps
-(top-route-11); that route was not carried further. Synthesis now keeps
+overflow fell to 100 and the placed slack rose to -70.8 ps (top-route-11).
+With more of M2 and M4 kept for global routing, 14 tracks of overflow
+remained at one corner of an inbound pair, so that route was not carried
+into detailed routing either. Synthesis now keeps
 every register apart, with which the RTL comparison passes on the
 synthesized netlist at the same placed slack (top-route-10). The top's own
 logic is about three times the locked cell count. Each figure names the
@@ -65,7 +67,7 @@ commit or run that gave it (records in [runs/](runs/)).
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -70.8 ps with the inbound banks paired (-121.8 ps before; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-11 (top-route-8, top-place-7) |
 | mce_top setup after the clock tree, SS | positive | clk_core -20.7 ps after the tree on f7149fe (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-5, top-route-6; top-route-7 |
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
-| mce_top global route | no overflow | 102 after 15 rounds with the inbound banks paired (2,258 before, top-route-8); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-11, top-route-5 |
+| mce_top global route | no overflow | 100 after 20 rounds with the inbound banks paired, 14 with more of M2 and M4 kept, both stalled (2,258 after 15 before, top-route-8); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-11, top-route-5 |
 | mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped; 73,357 after the first pass | top-route-5; top-route-7 |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
