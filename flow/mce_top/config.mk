@@ -83,6 +83,14 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
+# Two of every five rows stay closed to cells at the pin edges that face the gap between the
+# second and third inbound pairs (bank 3's east edge at x = 310.9 um, bank 4's west edge at
+# x = 348.9 um), from the SRAM row up into the route band. Without it, global routing stalled at
+# an overflow of 100 there, one or two tracks over in each cell beside a dense part of the
+# unpacker (top-route-11); with it, the same netlist routed globally without overflow after 17
+# rounds (top-route-12).
+export PRE_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/place_relief.tcl
+export MCE_PLACE_RELIEF = {305 25 316 60 40} {344 25 356 88 40}
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
