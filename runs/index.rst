@@ -320,3 +320,13 @@ means that the stage was not reached.
      - \-
      - 17,475 placed
      - top_route_11.rst
+   * - top-route-12
+     - f7149fe, registers kept apart in synthesis
+     - detailed route; two of five rows closed at the inbound pin edges (r19)
+     - clk_core -70.7 placed, -19.8 after the tree, -111.7 on the global route
+     - -11,208 placed
+     - +7.06 (FF, global route)
+     - 0 after 17 rounds
+     - 90,177 after the first pass
+     - 17,490 placed
+     - top_route_12.rst

@@ -1,0 +1,93 @@
+===============================================================
+top-route-12: closed rows at the inbound pin edges
+===============================================================
+
+``mce_top`` of RTL f7149fe with the register-keeping synthesis, on the
+floorplan of top-route-11 (inbound banks in back-to-back pairs), from that
+run's ``3_2_place_iop.odb`` and on the partition views of part-route-5. The
+flow is that of commit a508184: before global placement,
+``flow/scripts/place_relief.tcl`` closes two of every five rows (hard row
+blockages, end caps and taps left open) in the regions that
+``MCE_PLACE_RELIEF`` names.
+
+Diagnosis
+---------
+
+In top-route-11 the global route stalled at an overflow of 100 (and of 14
+with more of M2 and M4 kept), almost all horizontal, one or two tracks over
+in each cell. A count of the placed nets that cross a vertical line below
+the partitions found the most at x = 330 to 350 um (3,442 and 3,117 nets),
+in the gap between the second and third inbound pairs and at bank 4's west
+edge, where the unpacker stands; at x = 200 um the count is 1,264. Over a
+macro only M6 runs east to west, so every net from that gap to the east
+must climb into the band or cross the macros on M6, and the cells beside the
+macros' pin edges (bank 3's east edge at x = 310.9 um, bank 4's west edge
+at x = 348.9 um) used the tracks that those nets need. The placed density
+there was no higher than elsewhere (about 60% in 4 x 8 um bins), so the
+fix lowers the density at those two edges, from inside the SRAM row up into
+the band, and leaves the rest of the placement to the placer.
+
+Runs
+----
+
+All four come from the same netlist, floorplan and I/O placement. The
+placements ran at 7 threads, as top-route-11 did.
+
+===============================  ==============  ==============  ==============  ==============
+Stage                            r18             r19             r20             top-route-11
+                                 bank 4 edge     both edges      r18's tree,     (r15)
+                                                                 more M2, M4
+===============================  ==============  ==============  ==============  ==============
+Closed rows                      92 pieces in    143 pieces in   as r18          none
+                                 x 344-356,      x 305-316 and
+                                 y 25-88 um      x 344-356
+Setup SS clk_core, placed        -74.4 ps        -70.7 ps        as r18          -70.8 ps
+Total negative slack, placed     -8,381 ps       -11,208 ps      as r18          -6,852 ps
+Setup after the tree             -23.4 ps        -19.8 ps        as r18          -36.3 ps
+                                 (144 endpts)    (34 endpts)                     (323 endpts)
+Hold buffers at 12 ps            10,744          11,975          as r18          11,665
+Overflow after 5 rounds          311             243             105             469
+Overflow after 10 rounds         47              27              13              125
+Overflow after 15 rounds         16              1               0 (15 rounds)   102
+Overflow at the end              0 after 26      0 after 17      0 after 15      100 after 20,
+                                                                                 stalled
+===============================  ==============  ==============  ==============  ==============
+
+``r20`` is a global route of r18's tree with 90% of M2 and all of M4 kept
+(the layer settings of top-route-11's second route); it was stopped after
+its route converged. ``r18`` was stopped there too. ``r19`` keeps the
+flow's layer settings and became the top's flow (``flow/mce_top/config.mk``,
+commit a508184). ``make top-check`` on r19 passes every floorplan and scan
+item except utilization (46.8% placed against 52% +- 3).
+
+Timing on the global route
+--------------------------
+
+After the global route, the repair hook (``post_grt.tcl``) found 1,765
+endpoints failing at SS on the global route's parasitics, worst -216.4 ps;
+200 setup iterations and the hold repair (797 buffers) left -111.7 ps
+setup and +7.06 ps hold after legalization and the incremental route. On
+the same database with placement parasitics the worst is -38.7 ps (TNS
+-417 ps): ``m_axis_tready`` into the ``m_axis_tdata`` registers of the
+packer's beat stage, where the port's budget leaves 561 ps for a fan-out to
+256 registers along the south edge (a long wire of 58 ps on the way), then
+the packer's own paths (-20.9 ps) and the trace outputs (-18.4 ps).
+
+Detailed routing
+----------------
+
+Detailed routing of r19 ran at 12 threads, up to 30 iterations
+(``DETAILED_ROUTE_END_ITERATION``). The first pass took 44 minutes and 34.0 GB
+at its peak, and left 90,177 violations (73,357 in top-route-7), most of
+them on M2: end-of-line keep-out 22,905, shorts 11,734, recheck 9,537, end
+of line 5,105 and spacing 2,498; then M3 (17,048 in all) and M4 (14,590).
+
+Sign-off, function checks
+-------------------------
+
+``signoff run signoff/mce_top.toml -D variant=r19 --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/top_r19_function``
+(SIGNOFF PARTIAL, as ``--only`` gives): all five pass. The bench passes its
+20 items with 197.3 Gb/s each way on the workload; mutants 29 of 30 and 19 of
+20 are caught, and the survivors are the two of ``signoff/pending``
+(``mce_ib_fill.sv:101`` and ``mce_ib_fill.sv:91``).
