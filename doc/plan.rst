@@ -694,7 +694,13 @@ gaps crosses the macros between them on M6. With eight inbound gaps the
 placer put about 3,900 um2 of logic into the row, and global routing
 overflowed over the inbound banks by 2,258 after 15 rounds (top-route-8).
 The pairs halve the number of gaps, and the overflow fell to 125 after 10
-rounds (top-route-11). The macro's Liberty is a single typical view,
+rounds (top-route-11), but stalled at 100 beside the unpacker, at the two pin
+edges that face the gap between the second and third pairs. The nets that
+cross a vertical line below the partitions are most there (3,442 at
+x = 330 um, against 1,264 at x = 200 um). The flow therefore closes two of
+every five rows at those two edges, from inside the SRAM row up into the
+band (``MCE_PLACE_RELIEF``), and the global route then ends without
+overflow after 17 rounds at the same placed slack (top-route-12). The macro's Liberty is a single typical view,
 so sign-off derates it by 10% at every corner, and every timing or power
 figure that rests on it remains an estimate. Every SRAM rail is joined to
 the grid by 20 or more via stacks.
@@ -1580,7 +1586,9 @@ Open points
   (top-route-9, top-route-10), so the band has no room for it at this
   size. Pairing the inbound banks back to back leaves the logic in the row
   but halves the gaps, and the overflow fell to 125 after 10 rounds
-  (top-route-11).
+  (top-route-11). With two of every five rows closed at the pin edges
+  beside the unpacker, the global route ends without overflow
+  (top-route-12).
 * The partition signs off (part-route-3), but its hold slack on the link
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link

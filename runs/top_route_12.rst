@@ -82,6 +82,32 @@ at its peak, and left 90,177 violations (73,357 in top-route-7), most of
 them on M2: end-of-line keep-out 22,905, shorts 11,734, recheck 9,537, end
 of line 5,105 and spacing 2,498; then M3 (17,048 in all) and M4 (14,590).
 
+Clock tree, estimated
+---------------------
+
+``make physical-top`` on r19's ``5_1_grt.odb`` with parasitics estimated
+from the placement (no SPEF: an estimate, not the routed figure), the
+SRAM clock pins on the input nets of their nearest leaf buffers:
+
+=========================================  ===============  ==============
+Item                                       Estimate         Limit
+=========================================  ===============  ==============
+clk_core insertion, the top's own sinks    401.8-577.0 ps   400 ps (plan)
+clk_core skew, the top's own sinks         175.1 ps         100 ps
+clk_core at the partitions' pins           241.5-258.3 ps   250 ps
+lclk at each partition pin                 28.7 ps          20 ps
+pclk insertion                             322.9-452.0 ps   300 ps
+pclk skew                                  129.1 ps         50 ps
+Utilization                                50.2%            52% +- 3
+SLVT share                                 7.5%             35%
+=========================================  ===============  ==============
+
+The latest clk_core sink is ``u_unpacker.store_data[480]``: on its way the
+level-8 buffer ``clkbuf_8_175__f_clk_core_regs`` drives ten leaf buffers
+over 113.6 fF at 199.9 ps slew, and the leaf buffer after it takes
+156.5 ps. The earliest is ``u_packer.u_beat.stage[255]``. The tree's
+leaf-driving nets, not the SRAM pins, now set the skew.
+
 Sign-off, function checks
 -------------------------
 

@@ -34,9 +34,13 @@ tree and its repair, but global routing overflows over the inbound SRAMs
 placement blockage cost 350 to 850 ps of placed slack (top-route-9,
 top-route-10). With the inbound banks in back-to-back pairs instead, the
 overflow fell to 100 and the placed slack rose to -70.8 ps (top-route-11).
-With more of M2 and M4 kept for global routing, 14 tracks of overflow
-remained at one corner of an inbound pair, so that route was not carried
-into detailed routing either. Synthesis now keeps
+With two of every five rows closed at the pin edges beside the unpacker,
+where that overflow stalled, the global route ends without overflow after
+17 rounds (top-route-12); its repair leaves -111.7 ps of setup on the global
+route's parasitics. Detailed routing of that route left 90,177 violations
+after its first pass and 36,836 after the first optimization iteration, and
+was still running when these figures were written, so the top of f7149fe
+has no GDS yet. Synthesis now keeps
 every register apart, with which the RTL comparison passes on the
 synthesized netlist at the same placed slack (top-route-10). The top's own
 logic is about three times the locked cell count. Each figure names the
@@ -64,11 +68,11 @@ commit or run that gave it (records in [runs/](runs/)).
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 153.3 to 174.0 ps, 236.1 to 273.3 ps | part-route-3 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -70.8 ps with the inbound banks paired (-121.8 ps before; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-11 (top-route-8, top-place-7) |
-| mce_top setup after the clock tree, SS | positive | clk_core -20.7 ps after the tree on f7149fe (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-5, top-route-6; top-route-7 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -70.7 ps with the inbound banks paired and rows closed at their pin edges, -70.8 ps without the closed rows (-121.8 ps before the pairs; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-12, top-route-11 (top-route-8, top-place-7) |
+| mce_top setup after the clock tree, SS | positive | clk_core -19.8 ps after the tree and -111.7 ps on the global route after its repair, on f7149fe with closed rows (top-route-12); -20.7 ps after the tree (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-12, top-route-8; top-route-5, top-route-6; top-route-7 |
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
-| mce_top global route | no overflow | 100 after 20 rounds with the inbound banks paired, 14 with more of M2 and M4 kept, both stalled (2,258 after 15 before, top-route-8); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-11, top-route-5 |
-| mce_top detailed route | no violation | 73,618 after the first pass, 24,169 after one optimization iteration, stopped; 73,357 after the first pass | top-route-5; top-route-7 |
+| mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
+| mce_top detailed route | no violation | 90,177 after the first pass and 36,836 after one optimization iteration on the route of f7149fe (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
