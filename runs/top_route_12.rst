@@ -108,6 +108,28 @@ over 113.6 fF at 199.9 ps slew, and the leaf buffer after it takes
 156.5 ps. The earliest is ``u_packer.u_beat.stage[255]``. The tree's
 leaf-driving nets, not the SRAM pins, now set the skew.
 
+Each SRAM's 25 fF clock pins (two of them) loaded that net. A trial
+(``clock_tree_synthesis`` with the flow's arguments on r19's
+``3_place.odb``, one thread, no repair, then ``make physical-top`` with
+placement parasitics) compared the two ways of hanging the SRAM clocks:
+
+=========================================  ================  ================
+Item (estimated)                           pins on a leaf's  a BUFx12 for each
+                                           input net         SRAM beside it
+=========================================  ================  ================
+clk_core insertion, the top's own sinks    401.8-577.0 ps    401.8-474.6 ps
+clk_core skew, the top's own sinks         175.1 ps          72.7 ps
+Latest sink                                u_unpacker.       u_packer.u_beat.
+                                           store_data[480]   stage[270]
+=========================================  ================  ================
+
+The first column equals the figure on r19's global-route database, so the
+trial repeats the flow's tree. ``flow/scripts/sram_clocks.tcl`` now puts
+each SRAM's clock pins on a buffer of its own (``MCE_SRAM_CLOCK_BUFFER``,
+BUFx12), 2.5 um outside the macro on its pin side and fed from the input
+net of the nearest leaf buffer. The route of top-route-12 still carries the
+earlier tree; no routed top has the new one yet.
+
 Sign-off, function checks
 -------------------------
 

@@ -108,6 +108,8 @@ export PRE_CTS_TCL = $(MCE_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Each SRAM's two clock pins (25 fF each) hang on a buffer of their own beside the macro
+export MCE_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 
 # Timing repair works on the worst fifth of the failing endpoints, and after the tree for 400
 # iterations at most. The first tree's repair spent 35 minutes on the total slack of 2,200
