@@ -1598,10 +1598,13 @@ Open points
   iteration, two thirds of them on M2, where global routing was allowed 85%
   of the tracks to clear the SRAM row (top-route-5). Of the first pass's
   markers, 78% sit in the route band where the top's cells stand, the most
-  in the unpacker's corner, and 18% over the SRAM row. The flow therefore
-  stops after the first pass, and the top is finished and signed off on that
-  route (top-route-6), so its routing, DRC, LVS and slew checks fail on the
-  route's violations.
+  in the unpacker's corner, and 18% over the SRAM row. The top was finished
+  and signed off on its first pass (top-route-6, top-route-7), so its
+  routing, DRC, LVS and slew checks fail on the route's violations. The flow
+  now lets the router iterate up to 30 times. On the overflow-free global
+  route of f7149fe it left 90,177 violations after the first pass and 36,836
+  after the first optimization iteration (59 minutes at 12 threads), again
+  most on M2 (top-route-12); that route was not finished.
 * The static IR drop at the bump points was 7.9% against 2.4% on the first
   routed top (top-route-6). The grid estimates of top-ir-1 put the drop in
   the M8 and M9 straps between the bumps and in the single feed point of
@@ -1612,7 +1615,13 @@ Open points
   at 399.3 to 530.0 ps at SS, within the 595 ps limit, but 130.6 ps apart
   (top-route-7; 168.0 ps in top-route-6), because the SRAM clock pins come
   last and the partitions' flops first. The top's tree alone spreads over
-  121.5 ps (top-route-7).
+  121.5 ps (top-route-7). Each SRAM's two clock pins load 25 fF each; hung
+  on a leaf buffer's input net, four of them slowed every leaf behind that
+  net by about 150 ps (175.1 ps of spread, estimated on top-route-12's
+  global route). Each SRAM now has a clock buffer of its own beside its pins,
+  fed from the nearest leaf's input net, and a tree built that way on the
+  same placement spans 401.8 to 474.6 ps (72.7 ps, placement parasitics).
+  No routed top has that tree yet.
 * Sign-off's comparison of the final netlist with the RTL failed because
   synthesis merged equal registers (the keep bits of each ``m_axis`` unit,
   equal bits of the partitions' Gray credit counts), and the registers that
