@@ -129,6 +129,9 @@ the unpacker was reworked, after the review.
        for signals the overflow was gone after 11 extra iterations
        (top-route-4, 32.8% of the resources used), and after 12 on the
        rebuilt top with the routed partition's views (top-route-5, 32.4%).
+       On the RTL of f7149fe and the 58.2 um band it ended after 17 rounds
+       with the inbound banks paired and rows closed at their pin edges
+       beside the unpacker (top-route-12, 31.7%).
    * - 11
      - About 870 wires cross from east to west at x = 75 um against 667 to
        833 usable tracks.
