@@ -53,6 +53,11 @@ Overflow at the end              0 after 26      0 after 17      0 after 15     
                                                                                  stalled
 ===============================  ==============  ==============  ==============  ==============
 
+``make cut-count TOP_VARIANT=r19`` on the global route: 2,309 nets (72 of
+them clock nets) cross the line at u_part0's east edge against the 1,985
+usable tracks that the check assumes, FAIL, while that route has no
+overflow.
+
 ``r20`` is a global route of r18's tree with 90% of M2 and all of M4 kept
 (the layer settings of top-route-11's second route); it was stopped after
 its route converged. ``r18`` was stopped there too. ``r19`` keeps the
