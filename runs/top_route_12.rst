@@ -144,3 +144,9 @@ lock,design,bench,coverage,mutants -j 3 --out build/signoff/top_r19_function``
 20 items with 197.3 Gb/s each way on the workload; mutants 29 of 30 and 19 of
 20 are caught, and the survivors are the two of ``signoff/pending``
 (``mce_ib_fill.sv:101`` and ``mce_ib_fill.sv:91``).
+
+.. image:: images/top_route_12.png
+   :width: 500
+
+Placement density of r19 (``scripts/layout_picture_run.tcl`` on
+``3_place.odb``).
