@@ -327,6 +327,6 @@ means that the stage was not reached.
      - -11,208 placed
      - +7.06 (FF, global route)
      - 0 after 17 rounds
-     - 90,177 after the first pass
+     - 90,177 after the first pass, 35,221 after two iterations, stopped
      - 17,490 placed
      - top_route_12.rst

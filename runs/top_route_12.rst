@@ -87,6 +87,30 @@ at its peak, and left 90,177 violations (73,357 in top-route-7), most of
 them on M2: end-of-line keep-out 22,905, shorts 11,734, recheck 9,537, end
 of line 5,105 and spacing 2,498; then M3 (17,048 in all) and M4 (14,590).
 
+==========================  ===========  ==========  ===================================
+Iteration                   Violations   Minutes     Largest kinds
+==========================  ===========  ==========  ===================================
+first pass                  90,177       44          M2 eolKeepOut 22,905, M2 short 11,734
+1st optimization            36,836       59          M2 eolKeepOut 7,866, M4 eolKeepOut 5,342
+2nd optimization            35,221       49          M2 eolKeepOut 6,939, M4 eolKeepOut 5,290
+==========================  ===========  ==========  ===================================
+
+The second optimization iteration took 4% off, so the run was stopped
+there as not converging; it wrote no database and no marker file (the
+router writes them every fifth iteration). The violations stay where the
+cells stand, on M2 to M4: end-of-line keep-outs, shorts and cut spacing,
+the signature of pin access in rows that are too full, not of the
+east-to-west demand that global routing had to clear. The top's cells
+stand at about 63% in the placer's own terms (23,902 um2 of movable cells
+in 37,852 um2 of white space), against 58% in the partition, which
+routed clean in seven iterations.
+
+A global route of r19's tree that kept 70% of M2 in place of 85% (``r22``,
+2 threads, no repair) overflowed by 969 and 408 after 5 and 10 rounds,
+against r19's 243 and 27 (it was still running when this record was
+written), so at this density the top has no M2 to give back to pin access
+without a wider die or fewer cells.
+
 Clock tree, estimated
 ---------------------
 
@@ -133,7 +157,10 @@ trial repeats the flow's tree. ``flow/scripts/sram_clocks.tcl`` now puts
 each SRAM's clock pins on a buffer of its own (``MCE_SRAM_CLOCK_BUFFER``,
 BUFx12), 2.5 um outside the macro on its pin side and fed from the input
 net of the nearest leaf buffer. The route of top-route-12 still carries the
-earlier tree; no routed top has the new one yet.
+earlier tree. The flow with the new hook (``r23``, from r19's placement, 2
+threads) gave -23.4 ps after the tree and its repair (111 endpoints, TNS
+-897 ps, 11,799 hold buffers), and on its ``4_cts.odb`` the same check
+reads the same 401.8 to 474.6 ps and 72.7 ps; no routed top has it yet.
 
 Sign-off, function checks
 -------------------------
