@@ -38,9 +38,12 @@ With two of every five rows closed at the pin edges beside the unpacker,
 where that overflow stalled, the global route ends without overflow after
 17 rounds (top-route-12); its repair leaves -111.7 ps of setup on the global
 route's parasitics. Detailed routing of that route left 90,177 violations
-after its first pass and 36,836 after the first optimization iteration, and
-was still running when these figures were written, so the top of f7149fe
-has no GDS yet. Synthesis now keeps
+after its first pass, 36,836 and 35,221 after two optimization iterations,
+most of them pin-access kinds on M2 to M4, and was stopped as not
+converging, so the top of f7149fe has no GDS yet. Each SRAM now has a clock
+buffer of its own, with which the top's clk_core sinks are estimated to
+spread over 72.7 ps in place of 175.1 ps (placement parasitics, r23 of
+top-route-12). Synthesis now keeps
 every register apart, with which the RTL comparison passes on the
 synthesized netlist at the same placed slack (top-route-10). The top's own
 logic is about three times the locked cell count. Each figure names the
@@ -76,7 +79,7 @@ commit or run that gave it (records in [runs/](runs/)).
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
-| clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6) | top-route-7 |
+| clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6); the top's own sinks estimated at 72.7 ps with a clock buffer for each SRAM, on a tree that is not routed | top-route-7; top-route-12 (estimate) |
 | lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-7 |
 | mce_top utilization | 52% +- 3 | 46.5% placed on the taller die (top-route-8); 50.7% placed, 54.8% routed on the lower one | top-route-8, top-place-7, top-route-7 |
 | mce_top SLVT share | at most 35% | 4.9% placed, 7.8% routed | top-place-7, top-route-7 |
