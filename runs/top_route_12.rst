@@ -106,10 +106,10 @@ in 37,852 um2 of white space), against 58% in the partition, which
 routed clean in seven iterations.
 
 A global route of r19's tree that kept 70% of M2 in place of 85% (``r22``,
-2 threads, no repair) overflowed by 969 and 408 after 5 and 10 rounds,
-against r19's 243 and 27 (it was still running when this record was
-written), so at this density the top has no M2 to give back to pin access
-without a wider die or fewer cells.
+2 threads, no repair) overflowed by 969, 408 and 384 after 5, 10 and 15
+rounds, against r19's 243, 27 and 1, and was stopped as stalled, so at
+this density the top has no M2 to give back to pin access without a wider
+die or fewer cells.
 
 Clock tree, estimated
 ---------------------
