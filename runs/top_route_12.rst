@@ -160,7 +160,9 @@ net of the nearest leaf buffer. The route of top-route-12 still carries the
 earlier tree. The flow with the new hook (``r23``, from r19's placement, 2
 threads) gave -23.4 ps after the tree and its repair (111 endpoints, TNS
 -897 ps, 11,799 hold buffers), and on its ``4_cts.odb`` the same check
-reads the same 401.8 to 474.6 ps and 72.7 ps; no routed top has it yet.
+reads the same 401.8 to 474.6 ps and 72.7 ps. Its global route (6
+threads) ended without overflow after 15 rounds (243, 28 and 3 after 5, 10
+and 15); no routed top has the new tree yet.
 
 Sign-off, function checks
 -------------------------
