@@ -162,7 +162,11 @@ threads) gave -23.4 ps after the tree and its repair (111 endpoints, TNS
 -897 ps, 11,799 hold buffers), and on its ``4_cts.odb`` the same check
 reads the same 401.8 to 474.6 ps and 72.7 ps. Its global route (6
 threads) ended without overflow after 15 rounds (243, 28 and 3 after 5, 10
-and 15); no routed top has the new tree yet.
+and 15). Its repair on the global route went from -180.7 to -126.2 ps of
+setup (r19: -216.4 to -90.8 ps), and after the hold repair (893 buffers),
+legalization and the incremental route the hook read -190.75 ps setup and
++2.70 ps hold (r19: -111.7 and +7.06); those worst paths were not read. No
+routed top has the new tree yet.
 
 Sign-off, function checks
 -------------------------
