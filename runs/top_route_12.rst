@@ -165,8 +165,11 @@ threads) ended without overflow after 15 rounds (243, 28 and 3 after 5, 10
 and 15). Its repair on the global route went from -180.7 to -126.2 ps of
 setup (r19: -216.4 to -90.8 ps), and after the hold repair (893 buffers),
 legalization and the incremental route the hook read -190.75 ps setup and
-+2.70 ps hold (r19: -111.7 and +7.06); those worst paths were not read. No
-routed top has the new tree yet.
++2.70 ps hold (r19: -111.7 and +7.06). With placement parasitics the same
+database reads -33.8 ps (TNS -503 ps) on the same paths as r19
+(``m_axis_tready`` into the tdata registers, the packer's ``next_read``),
+so the difference lies in the global route's wires, which were not read.
+No routed top has the new tree yet.
 
 Sign-off, function checks
 -------------------------
