@@ -169,7 +169,12 @@ legalization and the incremental route the hook read -190.75 ps setup and
 database reads -33.8 ps (TNS -503 ps) on the same paths as r19
 (``m_axis_tready`` into the tdata registers, the packer's ``next_read``),
 so the difference lies in the global route's wires, which were not read.
-No routed top has the new tree yet.
+Its first pass of detailed routing (12 threads, started with
+``-droute_end_iter 1`` to get the marker file, 48 minutes) left 89,943
+violations, as r19's 90,177; the router then went on into its first
+optimization iteration (the setting counts that iteration too), and the run
+was stopped at the session's end, so it wrote no database and no marker
+file. No routed top has the new tree yet.
 
 Sign-off, function checks
 -------------------------
