@@ -120,7 +120,7 @@ the unpacker was reworked, after the review.
        room.
      - serious
      - Route band between the partition row and the SRAM row, 58.2 um high
-       in a die of 440.64 x 228.96 um. Trunk tracks are reserved on M6 and M7
+       in a die of 440.64 x 239.76 um (228.96 um up to top-route-13). Trunk tracks are reserved on M6 and M7
        before signal routing.
      - top global route with the bus and trunk in place. With the
        partition's layer shares it overflowed, a quarter of it in the band

@@ -634,16 +634,16 @@ Coordinates are in um from the south-west corner of the die, north up.
 ===============  ==============================================================
 Region           Placement
 ===============  ==============================================================
-Die, core        440.64 x 228.96, core 438.48 x 226.80 inset by 1.08
-Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 92.88, 3.24 um
+Die, core        440.64 x 239.76, core 438.48 x 237.60 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 103.68, 3.24 um
                  below the north core edge, x = 16.848, 119.232, 221.616 and
                  324.0. The 3.024 um gaps between them are blocked for
                  placement. The columns of about 16 um at each end hold top
                  logic.
-Port strip       eight rows (y from 225.72 to 227.88) above the partitions for
+Port strip       eight rows (y from 236.52 to 238.68) above the partitions for
                  the buffers of the ``link<p>_*`` ports, each between its die
                  pin and the partition pin straight below it
-Route band       y from 34.70 to 92.88 (about 58.2 um), the full core width.
+Route band       y from 34.70 to 103.68 (about 69.0 um), the full core width.
                  It holds the trace bus and its stages, the core-side
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
@@ -668,7 +668,10 @@ beside the four partitions (52,367 um2). A core of 438.48 x 218.16 um (2:1)
 gives 43,292 um2, and the top placed at 50.8% on it (top-place-5).
 The route band then proved too low for the nets that cross it (section Route
 band), and the core was made 8.64 um taller, all of it in the band: 438.48 x
-226.80 um (1.93:1), 47,080 um2 beside the partitions.
+226.80 um (1.93:1), 47,080 um2 beside the partitions. Detailed routing on
+that core did not converge (section Route band), and the core grew by another
+10.8 um, again all of it in the band: 438.48 x 237.60 um (1.85:1), 51,816 um2
+beside the partitions (top-route-13).
 
 On this outline the first global route (top-route-2) left about 10,000
 tracks of overflow, three quarters of it over the inbound SRAMs, where the
@@ -720,9 +723,20 @@ derived outline left. The trunk takes its tracks first, at double spacing. The
 placed top of top-place-3 had 1,866 nets with pins on both sides of the cut
 (``make cut-count``, ``scripts/report_cut.tcl``), 80% more than the estimate,
 because the scan chains and the wider unit interfaces of the reworked top
-cross it as well, and top-place-10 had 1,969. The band is therefore 58.2 um
-high, which gives 1,985 tracks. M2 is left out of this count, so the global
-route's congestion in the band is the measure that decides.
+cross it as well, and top-place-10 had 1,969. The band was therefore made
+58.2 um high, which gives 1,985 tracks. M2 is left out of this count, so the
+global route's congestion in the band was taken as the measure that decides.
+
+On that band the global route of top-route-12 ended without overflow, with
+2,309 nets across the cut, but detailed routing did not converge: 90,177
+violations after the first pass, 36,836 and 35,221 after two optimization
+iterations, where the partition went from 17,699 to 1,888 in its first
+iteration. The first pass's markers (top-route-13) lie all over the band
+and the SRAM row, about eight in each 4 x 4 um tile whatever the cell
+density there, and more than half of them on M2: the global route had given
+M2 more of its tracks than the cells' pins leave. The band is now 69.0 um
+high (0.75 x (36.5 x 69.0 + 525) = 2,279 tracks), and the global route keeps
+75% of M2 in place of 85%.
 
 Pins
 ----
@@ -1551,9 +1565,10 @@ packer's credit return for the two overrun outcomes that
 ``credit_restart_strict`` failed on (section Testbench). No placement has
 been run on it yet. The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
-um for the partition (60.8% routed) and 440.64 x 228.96 um for the top,
+um for the partition (60.8% routed) and 440.64 x 239.76 um for the top,
 whose route band grew by 8.64 um after top-place-10 counted the nets across
-its cut.
+its cut, and by 10.8 um more after detailed routing on the lower band did not
+converge (top-route-13).
 
 
 Open points

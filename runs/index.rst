@@ -330,3 +330,13 @@ means that the stage was not reached.
      - 90,177 after the first pass, 35,221 after two iterations, stopped
      - 17,490 placed
      - top_route_12.rst
+   * - top-route-13
+     - f7149fe, registers kept apart in synthesis
+     - r24: first detailed pass, GDS, whole sign-off; r25: die 10.8 um taller, 75% of M2
+     - r24 clk_core -293.9 at sign-off; r25 -51.0 on the global route
+     - r24 -97,948 (flat, SS)
+     - r24 -17.1 (FF, sign-off)
+     - r25 0 after 10 rounds
+     - r24 89,943 after the first pass; r25 62,599, 14,620, 13,701 after iterations 0 to 2
+     - 19,122 (r24, sign-off)
+     - top_route_13.rst

@@ -52,9 +52,12 @@ export SYNTH_SCRIPT = $(MCE_SCRIPTS)/synth_registers.tcl
 # as narrow as the partition row (top-route-3) routed worse, because it took the end columns from
 # the inbound side's logic. The core is 8.64 um taller than that, all of it in the route band,
 # because 1,969 nets cross the band's east-to-west cut and 218.16 um left 1,750 tracks for them
-# (top-place-10).
-export DIE_AREA = 0 0 440.64 228.96
-export CORE_AREA = 1.08 1.08 439.56 227.88
+# (top-place-10). A further 10.8 um went into the band after detailed routing of the 228.96 um
+# die did not converge (35,221 violations after two iterations, top-route-12): its first pass
+# left its markers all over the band and the SRAM row, about eight per 4 x 4 um tile whatever
+# the cell density there, most of them on M2, and 2,309 nets crossed the cut (top-route-13).
+export DIE_AREA = 0 0 440.64 239.76
+export CORE_AREA = 1.08 1.08 439.56 238.68
 # The partitions sit 3.24 um below the north core edge. The strip above them keeps eight rows for
 # the buffers of the link ports, between each die pin and the partition pin straight below it. In
 # top-route-1 the partitions were flush with the core edge, so those buffers went to the side
@@ -122,12 +125,14 @@ export MCE_SETUP_REPAIR_ITERATIONS = 200
 # Global routing keeps 85% of M2, 75% of M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
 # partition's 55%, 65% and 80%, the top's horizontal demand over the SRAM row, where only M6 runs
 # east to west, and in the band left about 10,000 tracks of overflow (top-route-2), and with 75%
-# of M2, 70% of M3 and 95% of M4 and M6 still 44 after 30 iterations (top-route-4).
+# of M2, 70% of M3 and 95% of M4 and M6 still 44 after 30 iterations (top-route-4). On the
+# taller die the top keeps 75% of M2, which routed globally without overflow after 10 rounds,
+# where 70% on the lower die stalled at 384 after 15 (top-route-13, top-route-12).
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 # Repair on the global route in a hook of its own, with the setup repair capped
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
-export MCE_LAYER_ADJUST = M2:0.15 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
+export MCE_LAYER_ADJUST = M2:0.25 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
 # Stop detailed routing after 30 iterations at most. The first pass leaves about 0.5 violations
 # a cell at both levels (17,699 in the partition, 73,618 in top-route-5), and the partition was
 # clean after seven; the top's first optimization iteration took 73,618 down to 24,169.

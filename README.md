@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_7.png" width="480" alt="mce_top on its first routing pass (top-route-7): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_13.png" width="480" alt="mce_top of f7149fe on its first routing pass (r24 of top-route-13): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -43,7 +43,14 @@ most of them pin-access kinds on M2 to M4, and was stopped as not
 converging, so the top of f7149fe has no GDS yet. Each SRAM now has a clock
 buffer of its own, with which the top's clk_core sinks are estimated to
 spread over 72.7 ps in place of 175.1 ps (placement parasitics, r23 of
-top-route-12). Synthesis now keeps
+top-route-12). The top of f7149fe was finished on that first pass (r24 of top-route-13):
+its whole sign-off in both modes ends SIGNOFF FAIL only on a stale pending
+row, now removed, with size, routing, drc, lvs, slack, clocks and
+electrical open and IR drop passing. The first pass's markers lie all over
+the band and the SRAM row, mostly on M2, so the band is now 10.8 um taller
+and global routing keeps 75% of M2: on that die (r25) the first pass left
+62,599 violations and two optimization iterations 13,701, against 89,943 and
+35,221, and that run had not finished at the time of the record. Synthesis now keeps
 every register apart, with which the RTL comparison passes on the
 synthesized netlist at the same placed slack (top-route-10). The top's own
 logic is about three times the locked cell count. Each figure names the
@@ -75,16 +82,16 @@ commit or run that gave it (records in [runs/](runs/)).
 | mce_top setup after the clock tree, SS | positive | clk_core -19.8 ps after the tree and -111.7 ps on the global route after its repair, on f7149fe with closed rows (top-route-12); -20.7 ps after the tree (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-12, top-route-8; top-route-5, top-route-6; top-route-7 |
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
 | mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
-| mce_top detailed route | no violation | 90,177 after the first pass, 36,836 and 35,221 after two optimization iterations on the route of f7149fe, stopped as not converging (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
-| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
-| mce_top static IR at the bumps | 2.4% | 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
+| mce_top detailed route | no violation | 62,599 after the first pass, 14,620 and 13,701 after two optimization iterations on the 239.76 um die with 75% of M2 (r25, not finished); 89,943 after the first pass on the 228.96 um die (r24); 90,177 after the first pass, 36,836 and 35,221 after two optimization iterations on the route of f7149fe, stopped as not converging (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
+| mce_top sign-off | SIGNOFF PASS | r24 (first routing pass): SIGNOFF FAIL on a stale pending row (rtl, removed); size, routing, drc, lvs, slack, clocks, electrical open, ir passes (top-route-13). Earlier: SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
+| mce_top static IR at the bumps | 2.4% | 1.72% VDD, 1.63% VSS at 325.1 mW on r24 (top-route-13); 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
-| clk_core skew, both levels | at most 100 ps | 130.6 ps (SS, flat; 168.0 ps in top-route-6); the top's own sinks estimated at 72.7 ps with a clock buffer for each SRAM, on a tree that is not routed | top-route-7; top-route-12 (estimate) |
+| clk_core skew, both levels | at most 100 ps | 131.1 ps at SS, 104.1 at FF (flat, r24 of top-route-13; SRAM rclk last at 497.0 ps); 130.6 ps (SS, flat; 168.0 ps in top-route-6); the top's own sinks estimated at 72.7 ps with a clock buffer for each SRAM, on a tree that is not routed | top-route-7; top-route-12 (estimate) |
 | lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-7 |
-| mce_top utilization | 52% +- 3 | 46.5% placed on the taller die (top-route-8); 50.7% placed, 54.8% routed on the lower one | top-route-8, top-place-7, top-route-7 |
+| mce_top utilization | 52% +- 3 | 50.2% routed on r24 (top-route-13); 46.5% placed on the taller die (top-route-8); 50.7% placed, 54.8% routed on the lower one | top-route-8, top-place-7, top-route-7 |
 | mce_top SLVT share | at most 35% | 4.9% placed, 7.8% routed | top-place-7, top-route-7 |
-| Nets across the band's cut | 1,985 usable tracks in the 58.2 um band | 2,111 placed (1,841 on a1f29ee against 1,750 in the 49.5 um band, top-route-5) | top-route-8 |
-| Die outline | near 2:1, partitions along the north | 440.64 x 228.96 um (1.92:1), 8.64 um taller than the outline derived from the area, for the route band | top-route-8 |
+| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band (1,985 in 58.2 um) | 2,306 on r24's route (58.2 um band, FAIL against 1,985, top-route-13); 2,111 placed (1,841 on a1f29ee against 1,750 in the 49.5 um band, top-route-5) | top-route-8 |
+| Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1) in the flow, 19.44 um taller than the outline derived from the area, all of it in the route band; r24 has 440.64 x 228.96 | top-route-13, top-route-8 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
