@@ -50,10 +50,17 @@ Hold buffers after the tree         11,799 (r23)          11,456, and 1,508
 Detailed route, first pass          89,943 (64 min)       62,599
 After optimization iteration 1      (r19: 36,836)         14,620
 After optimization iteration 2      (r19: 35,221)         13,701
+After optimization iteration 9      \-                    369
 ==================================  ====================  ====================
 
-r25's detailed routing was still running at the time of this record
-(iteration 3); it has no finished database, so no sign-off stands on it.
+r25's detailed routing went on converging: 2,182, 1,186, 709, 589, 559,
+433 and 369 violations after iterations 3 to 9 (about 4 to 10 minutes each
+from iteration 3). It was still running when the session ended, so r25 has
+no finished database and no sign-off stands on it. After iteration 9
+(``5_route_drc.rpt-9.rpt``) all 369 markers lie in the route band, 190 on
+M2, 83 on M4 and 78 on M3, most of them at x = 292 to 312 um, y = 40 to
+72 um, beside the unpacker and bank 3's east pin edge, where top-route-12's
+global route had stalled too.
 
 Sign-off of r24
 ---------------
