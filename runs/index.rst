@@ -337,6 +337,6 @@ means that the stage was not reached.
      - r24 -97,948 (flat, SS)
      - r24 -17.1 (FF, sign-off)
      - r25 0 after 10 rounds
-     - r24 89,943 after the first pass; r25 62,599 after the first pass, 14,620 after iteration 1, 369 after iteration 9, not finished
+     - r24 89,943 after the first pass; r25 62,599 after the first pass, 14,620 after iteration 1, 369 after iteration 9, 9 after iteration 20, not finished
      - 19,122 (r24, sign-off)
      - top_route_13.rst

@@ -51,11 +51,13 @@ Detailed route, first pass          89,943 (64 min)       62,599
 After optimization iteration 1      (r19: 36,836)         14,620
 After optimization iteration 2      (r19: 35,221)         13,701
 After optimization iteration 9      \-                    369
+After optimization iteration 20     \-                    9
 ==================================  ====================  ====================
 
 r25's detailed routing went on converging: 2,182, 1,186, 709, 589, 559,
 433 and 369 violations after iterations 3 to 9 (about 4 to 10 minutes each
-from iteration 3). It was still running when the session ended, so r25 has
+from iteration 3), then 181, 115, 59, 45, 40, 27, 27, 27, 12, 9 and 9 after
+iterations 10 to 20. It was still running when the session ended, so r25 has
 no finished database and no sign-off stands on it. After iteration 9
 (``5_route_drc.rpt-9.rpt``) all 369 markers lie in the route band, 190 on
 M2, 83 on M4 and 78 on M3, most of them at x = 292 to 312 um, y = 40 to

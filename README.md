@@ -82,7 +82,7 @@ commit or run that gave it (records in [runs/](runs/)).
 | mce_top setup after the clock tree, SS | positive | clk_core -19.8 ps after the tree and -111.7 ps on the global route after its repair, on f7149fe with closed rows (top-route-12); -20.7 ps after the tree (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-12, top-route-8; top-route-5, top-route-6; top-route-7 |
 | mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
 | mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
-| mce_top detailed route | no violation | 62,599 after the first pass, 14,620 after one optimization iteration and 369 after nine on the 239.76 um die with 75% of M2 (r25, not finished); 89,943 after the first pass on the 228.96 um die (r24); 90,177 after the first pass, 36,836 and 35,221 after two optimization iterations on the route of f7149fe, stopped as not converging (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
+| mce_top detailed route | no violation | 62,599 after the first pass, 14,620 after one optimization iteration 369 after nine and 9 after twenty on the 239.76 um die with 75% of M2 (r25, not finished); 89,943 after the first pass on the 228.96 um die (r24); 90,177 after the first pass, 36,836 and 35,221 after two optimization iterations on the route of f7149fe, stopped as not converging (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
 | mce_top sign-off | SIGNOFF PASS | r24 (first routing pass): SIGNOFF FAIL on a stale pending row (rtl, removed); size, routing, drc, lvs, slack, clocks, electrical open, ir passes (top-route-13). Earlier: SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.72% VDD, 1.63% VSS at 325.1 mW on r24 (top-route-13); 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
 | clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
