@@ -117,19 +117,51 @@ top-timing:
 	$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/report_placed.tcl \
 		MCE_REPORT_ODB=$(TOP_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=report_placed
 
-# Hand-off views of the top, from its routed database
+# ECO of the finished top (TOP_VARIANT) in a variant of its own (TOP_ECO_VARIANT): repair of the
+# last slew, setup and hold misses and of the router's last violations on the extracted layout
+# (flow/scripts/eco_top.tcl), then the flow's finish and GDS. This is the top's last stage, which
+# sign-off, the hand-off views and the own checks read. The ECO's folder gets links to the earlier
+# results, which no later step writes, and the routed database under names of its own, so that
+# the source stays as it is. Like the check targets, it builds nothing before it.
+TOP_ECO_VARIANT ?= $(TOP_VARIANT)_eco
+TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(TOP_ECO_VARIANT)
+ORFS_TOP_ECO = $(ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_top/config.mk \
+	MCE_VIEWS_DIR=$(VIEWS_DIR)
+ECO_SETUP_ITERATIONS ?= 100
+.PHONY: top-eco
+
+top-eco:
+	for kind in odb sdc spef; do \
+		test -f $(TOP_RESULTS)/6_final.$$kind || { echo "top-eco: no $(TOP_RESULTS)/6_final.$$kind; run make top-final"; exit 1; }; \
+	done
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	for file in $(TOP_RESULTS)/[1-4]_* $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/mem.json \
+		$(TOP_RESULTS)/clock_period.txt; do \
+		ln $$file $(TOP_ECO_RESULTS)/ || exit 1; \
+	done
+	for kind in odb sdc spef; do \
+		ln $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/eco_source.$$kind || exit 1; \
+	done
+	cp $(WORK_HOME)/reports/asap7/mce_top/$(TOP_VARIANT)/5_route_drc.rpt $(TOP_ECO_RESULTS)/eco_source_drc.rpt
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_top.tcl \
+		MCE_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_TOP_ECO) do-finish do-gds
+
+# Hand-off views of the top, from its routed database after the ECO
 TOP_VIEWS_DIR ?= $(MCE_ROOT)/build/handoff/mce_top
 
 top-views: top-final
+	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk top-eco
 	mkdir -p $(TOP_VIEWS_DIR)
 	for corner in SS TT FF; do \
-		$(ORFS_TOP) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \
+		$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \
 			MCE_VIEW_CORNER=$$corner MCE_VIEWS_DIR=$(TOP_VIEWS_DIR) MCE_PART_VIEWS_DIR=$(VIEWS_DIR) \
-			MCE_VIEW_ODB=$(TOP_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=write_views_$$corner \
+			MCE_VIEW_ODB=$(TOP_ECO_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=write_views_$$corner \
 			|| exit 1; \
 	done
 	for kind in v spef sdc gds; do \
-		cp $(TOP_RESULTS)/6_final.$$kind $(TOP_VIEWS_DIR)/mce_top.$$kind || exit 1; \
+		cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_VIEWS_DIR)/mce_top.$$kind || exit 1; \
 	done
 
 # Hand-off views of both levels: GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC

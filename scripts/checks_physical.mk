@@ -11,23 +11,23 @@ cell_libs = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(
 # Targets of the flow configuration
 flow_setting = $(shell sed -n 's/^export $(2) *= *//p' $(MCE_ROOT)/flow/$(1)/config.mk)
 
-# Inputs, by default the flow's final results
+# Inputs, by default the flow's final results: the top's after its ECO
 PHYSICAL_CHECKS ?= area clocks
 PHYSICAL_PART_ODB ?= $(PART_RESULTS)/6_final.odb
 PHYSICAL_PART_SDC ?= $(MCE_ROOT)/constraints/mce_part_func.sdc
 PHYSICAL_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
-PHYSICAL_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+PHYSICAL_TOP_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 PHYSICAL_TOP_SDC ?= $(MCE_ROOT)/constraints/mce_top_func.sdc
-PHYSICAL_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+PHYSICAL_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
 SLVT_LIMIT ?= 35
 PART_TARGET_UTIL ?= $(call flow_setting,mce_part,MCE_TARGET_UTIL)
 PART_TARGET_UTIL_TOLERANCE ?= $(call flow_setting,mce_part,MCE_TARGET_UTIL_TOLERANCE)
 TOP_TARGET_UTIL ?= $(call flow_setting,mce_top,MCE_TARGET_UTIL)
 TOP_TARGET_UTIL_TOLERANCE ?= $(call flow_setting,mce_top,MCE_TARGET_UTIL_TOLERANCE)
 
-FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_NETLIST ?= $(TOP_ECO_RESULTS)/6_final.v
 FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_ECO_RESULTS)/6_final.spef
 FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
 
 PHYSICAL = MCE_PHYSICAL_CHECKS="$(PHYSICAL_CHECKS)" MCE_SLVT_LIMIT=$(SLVT_LIMIT) \

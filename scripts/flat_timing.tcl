@@ -74,6 +74,14 @@ foreach instance $partitions {
 }
 puts "flat: linked mce_top with [llength $partitions] partitions"
 
+# Read the parasitics of both levels, ahead of the constraints: the port budgets count from the
+# registers' mean clock arrival, which is taken while the SDC is read
+read_spef $top_spef
+foreach instance $partitions {
+  read_spef -path $instance $part_spef
+}
+puts "flat: parasitics read"
+
 # Read the top's constraints as sign-off reads them
 unset -nocomplain ::env(MCE_FLOW)
 set ::clock_tree_built 1
@@ -128,13 +136,6 @@ foreach instance $partitions {
   partition_crossings $instance lclk$link
 }
 set_propagated_clock [all_clocks]
-
-# Read the parasitics of both levels
-read_spef $top_spef
-foreach instance $partitions {
-  read_spef -path $instance $part_spef
-}
-puts "flat: parasitics read"
 
 # Report setup and hold per path group
 proc worst {group side} {

@@ -20,7 +20,7 @@ grep -h "^SIGNOFF" "$OUT"/signoff_part.log "$OUT"/signoff_top.log
 # run the project's own checks on the final databases
 step reset_xcheck make reset-xcheck
 final_part=build/flow/results/asap7/mce_part/base/6_final.odb
-final_top=build/flow/results/asap7/mce_top/base/6_final.odb
+final_top=build/flow/results/asap7/mce_top/base_eco/6_final.odb
 step scan_flush make scan-flush PART_ODB=$final_part TOP_ODB=$final_top \
   NETLIST=build/scan_flush/mce_top.v PART_NETLIST=build/scan_flush/mce_part.v
 step physical_part make physical-part

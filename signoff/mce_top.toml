@@ -4,9 +4,10 @@ include = ["signoff/mce_top.limits.toml", "signoff/mce_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
-# the flow variant of the top to judge: signoff run signoff/mce_top.toml -D variant=NAME
+# the flow variant of the top to judge, by default the flow's last stage, the ECO of the base
+# variant: signoff run signoff/mce_top.toml -D variant=NAME
 [vars]
-variant = "base"
+variant = "base_eco"
 
 [files]
 synth = "build/flow/results/asap7/mce_top/$variant/1_2_yosys.v"

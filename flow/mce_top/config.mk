@@ -142,6 +142,10 @@ export DETAILED_ROUTE_END_ITERATION = 30
 export MCE_SCAN_PLAN = clk_core:48-68 pclk:69-69
 export MCE_SCAN_MAX_FLOPS = 1000
 export MCE_PORT_BUFFER = BUFx2_ASAP7_75t_L
+# Each scan_in port gets a buffer as its chain is stitched. In r25 of top-route-14 hold repair
+# left scan_in[54] without one, which sign-off's port buffer check failed. The partition, signed
+# off without these buffers, keeps its chains as they are.
+export MCE_SCAN_IN_BUFFERS = 1
 export MCE_SYNC_FIRST_STAGES = *.stage1$$_* *.stage1[*
 
 # Floorplan targets held by scripts/check_floorplan.tcl

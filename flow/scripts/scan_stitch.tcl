@@ -97,6 +97,7 @@ foreach entry $::env(MCE_SCAN_PLAN) {
 }
 set max_flops $::env(MCE_SCAN_MAX_FLOPS)
 set first_stages $::env(MCE_SYNC_FIRST_STAGES)
+source $::env(MCE_SCRIPTS)/port_buffer.tcl
 set port_buffer [[ord::get_db] findMaster $::env(MCE_PORT_BUFFER)]
 if {$port_buffer eq "NULL"} {
   error "scan: no cell $::env(MCE_PORT_BUFFER) for the port buffers"
@@ -171,6 +172,12 @@ dict for {clock ports} $plan {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$port_index\]"]
       $scan_in connect $net
+    }
+    # Where the level asks for it (MCE_SCAN_IN_BUFFERS), the port drives a buffer
+    # of its own, as every other input does. Without it the port meets the first
+    # flop wherever hold repair adds no buffer (scan_in[54] in top-route-14).
+    if {[env_var_equals MCE_SCAN_IN_BUFFERS 1]} {
+      set net [buffer_input_port $block $scan_in $port_buffer "scan_in_buffer_$port_index"]
     }
     foreach inst $order {
       [$inst findITerm SI] connect $net
