@@ -340,3 +340,13 @@ means that the stage was not reached.
      - r24 89,943 after the first pass; r25 62,599 after the first pass, 14,620 after iteration 1, 369 after iteration 9, 9 after iteration 20, not finished
      - 19,122 (r24, sign-off)
      - top_route_13.rst
+   * - top-route-14
+     - f7149fe, registers kept apart in synthesis
+     - r25: detailed route to its end, GDS, sign-off; r25e: ECO on r25's extracted layout, stopped in routing
+     - r25 clk_core -164.3 at sign-off; r25e -37.1 after its repair (new nets without parasitics)
+     - r25 -26,543 (flat, SS)
+     - r25 -27.2 (FF, sign-off); r25e +12.0 after repair
+     - r25 0 after 10 rounds
+     - r25 1 short after 30 iterations; r25e 31,513 after the ECO's first pass, stopped
+     - 19,008 (r25, own check)
+     - top_route_14.rst

@@ -196,6 +196,11 @@ close $report
 puts "eco: $marked more nets lose their wires for the router's violations"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The repaired and legalized database with its guides, before the router, which
+# took longer than a session in r25e (31,513 violations after its first pass)
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+write_guides $::env(RESULTS_DIR)/5_4_eco_route.guide
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
 detailed_route {*}$route_args
