@@ -1619,7 +1619,11 @@ Open points
   now lets the router iterate up to 30 times. On the overflow-free global
   route of f7149fe it left 90,177 violations after the first pass and 36,836
   after the first optimization iteration (59 minutes at 12 threads), again
-  most on M2 (top-route-12); that route was not finished.
+  most on M2 (top-route-12); that route was not finished. On the die
+  10.8 um taller, with 75% of M2 for global routing, the router converged:
+  62,599 violations after its first pass, 369 after nine iterations and one
+  short (VSS against a signal on M4) after thirty, in 4 h 35 min at 11
+  threads (r25, top-route-13 and top-route-14).
 * The static IR drop at the bump points was 7.9% against 2.4% on the first
   routed top (top-route-6). The grid estimates of top-ir-1 put the drop in
   the M8 and M9 straps between the bumps and in the single feed point of
@@ -1636,15 +1640,23 @@ Open points
   global route). Each SRAM now has a clock buffer of its own beside its pins,
   fed from the nearest leaf's input net, and a tree built that way on the
   same placement spans 401.8 to 474.6 ps (72.7 ps, placement parasitics).
-  No routed top has that tree yet.
+  Routed and extracted (r25, top-route-14), the top's own sinks span 375.3
+  to 520.9 ps (145.6 ps): every leaf after 480 ps stands in or beside the
+  gap between the second and third inbound SRAM pairs, where the
+  unpacker's queue registers and the inbound bank wrappers sit at the SRAM
+  pins, and the tree's routed wires into that gap come out slower than its
+  estimate. Those sinks need a driver of their own inside the gap.
+* The top's utilization reads 45.4% on the taller die (r25), below the
+  planned 52% +- 3: the band's height is set by the 2,320 nets across its
+  cut, not by the cells' area.
 * Sign-off's comparison of the final netlist with the RTL failed because
   synthesis merged equal registers (the keep bits of each ``m_axis`` unit,
   equal bits of the partitions' Gray credit counts), and the registers that
   read them lost their partners too: 327 registers of the RTL had no
   partner (top-route-6). The top is now synthesized with every flop kept
   apart (``flow/scripts/synth_registers.tcl``), and the check passes on the
-  synthesized netlist at the same placed slack (top-route-10). No top
-  synthesized this way has been routed yet.
+  synthesized netlist at the same placed slack (top-route-10), and on the
+  final netlist of the first top synthesized so (r24, top-route-13).
 * Registering the unpacker's start pointers and word banks at the head load
   took its pending-word counts off the worst path, but the next path of the
   unpacker is nearly as long, and the placement lost 29 ps overall

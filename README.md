@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_13.png" width="480" alt="mce_top of f7149fe on its first routing pass (r24 of top-route-13): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_14.png" width="480" alt="mce_top of f7149fe routed to one short (r25 of top-route-14): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -23,38 +23,20 @@ partition is routed to GDS and signs off whole in both modes (SIGNOFF PASS,
 rebuilt from this repository on two new machines, part-route-4 and
 part-route-5).
 
-The top has been finished and signed off only on the frozen RTL of a1f29ee,
-on the first pass of detailed routing (top-route-7). There its static IR
-drop at the bumps passes (1.68%) and the clk_core skew across both levels is
-131 ps; routing, DRC, LVS, slew, clocks, part of the slack and the RTL
-comparison fail. On the RTL of f7149fe and a die 8.64 um taller, the top
-misses clk_core by 100 to 122 ps at placement and by 20.7 ps after the clock
-tree and its repair, but global routing overflows over the inbound SRAMs
-(top-route-8). Keeping logic out of all or half of the SRAM row with a
-placement blockage cost 350 to 850 ps of placed slack (top-route-9,
-top-route-10). With the inbound banks in back-to-back pairs instead, the
-overflow fell to 100 and the placed slack rose to -70.8 ps (top-route-11).
-With two of every five rows closed at the pin edges beside the unpacker,
-where that overflow stalled, the global route ends without overflow after
-17 rounds (top-route-12); its repair leaves -111.7 ps of setup on the global
-route's parasitics. Detailed routing of that route left 90,177 violations
-after its first pass, 36,836 and 35,221 after two optimization iterations,
-most of them pin-access kinds on M2 to M4, and was stopped as not
-converging, so the top of f7149fe has no GDS yet. Each SRAM now has a clock
-buffer of its own, with which the top's clk_core sinks are estimated to
-spread over 72.7 ps in place of 175.1 ps (placement parasitics, r23 of
-top-route-12). The top of f7149fe was finished on that first pass (r24 of top-route-13):
-its whole sign-off in both modes ends SIGNOFF FAIL only on a stale pending
-row, now removed, with size, routing, drc, lvs, slack, clocks and
-electrical open and IR drop passing. The first pass's markers lie all over
-the band and the SRAM row, mostly on M2, so the band is now 10.8 um taller
-and global routing keeps 75% of M2: on that die (r25) the first pass left
-62,599 violations and two optimization iterations 13,701, against 89,943 and
-35,221, and that run had not finished at the time of the record. Synthesis now keeps
-every register apart, with which the RTL comparison passes on the
-synthesized netlist at the same placed slack (top-route-10). The top's own
-logic is about three times the locked cell count. Each figure names the
-commit or run that gave it (records in [runs/](runs/)).
+The top of f7149fe routes on the committed flow (die 440.64 x 239.76 um,
+69.0 um route band, 75% of M2 for global routing): global routing ends
+without overflow, and detailed routing converges to one short after 30
+iterations (r25 of top-route-14; on the 228.96 um die it stalled at 35,221,
+top-route-12). Sign-off of r25 in both modes: SIGNOFF_VERDICT_R25. Its timing
+misses setup by 164.3 ps at SS and hold by 27.2 ps at FF, and 536 pins exceed
+the slew limit. Most of that is clock skew: the top's own clk_core sinks
+spread 145.6 ps, every late one in and beside the gap between two inbound SRAM
+pairs. An ECO stage on the extracted layout (`make top-eco`) repaired setup
+to -37.1 ps and hold to +12.0 ps on r25, but its routing did not finish in
+the session (31,513 violations after its first pass, r25e), so no ECO'd top
+is signed off yet. The top's own logic is about three times the locked cell
+count, and its utilization (45.4%) lies below the planned 52% +- 3. Each
+figure names the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -79,18 +61,18 @@ commit or run that gave it (records in [runs/](runs/)).
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
 | mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -70.7 ps with the inbound banks paired and rows closed at their pin edges, -70.8 ps without the closed rows (-121.8 ps before the pairs; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-12, top-route-11 (top-route-8, top-place-7) |
-| mce_top setup after the clock tree, SS | positive | clk_core -19.8 ps after the tree and -111.7 ps on the global route after its repair, on f7149fe with closed rows (top-route-12); -20.7 ps after the tree (top-route-8); on a1f29ee -46.8 ps after the tree, -62.0 ps on the global route, -106.9 ps at sign-off on the first routing pass; -50.2, -82.9 and -192.9 ps | top-route-12, top-route-8; top-route-5, top-route-6; top-route-7 |
-| mce_top hold, FF, sign-off | positive | -0.09 ps on 1 endpoint, first routing pass (-6.5 ps on 17 in top-route-6) | top-route-7 |
+| mce_top setup after the clock tree, SS | positive | clk_core -51.0 ps on the global route after repair, -164.3 ps at sign-off routed (r25), -37.1 ps after the ECO's repair with the new nets unextracted (r25e); on the lower die -293.9 ps at sign-off on the first routing pass (r24); -19.8 ps after the tree (top-route-12) | top-route-14, top-route-13, top-route-12 |
+| mce_top hold, FF, sign-off | positive | -27.2 ps on 150 endpoints (s_axis_tdata into the unpacker's input registers), routed (r25); +12.0 ps after the ECO's repair, before its routing (r25e) | top-route-14 |
 | mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
-| mce_top detailed route | no violation | 62,599 after the first pass, 14,620 after one optimization iteration 369 after nine and 9 after twenty on the 239.76 um die with 75% of M2 (r25, not finished); 89,943 after the first pass on the 228.96 um die (r24); 90,177 after the first pass, 36,836 and 35,221 after two optimization iterations on the route of f7149fe, stopped as not converging (top-route-12); 73,618 and 24,169 on a1f29ee (top-route-5); 73,357 after the first pass (top-route-7) | top-route-12; top-route-5; top-route-7 |
+| mce_top detailed route | no violation | 1 short (VSS against a signal on M4) after 30 iterations on the 239.76 um die with 75% of M2 (r25, 4 h 35 min at 11 threads); 89,943 after the first pass on the 228.96 um die (r24); 35,221 after two optimization iterations there, stopped as not converging (top-route-12) | top-route-14; top-route-13; top-route-12 |
 | mce_top sign-off | SIGNOFF PASS | r24 (first routing pass): SIGNOFF FAIL on a stale pending row (rtl, removed); size, routing, drc, lvs, slack, clocks, electrical open, ir passes (top-route-13). Earlier: SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
 | mce_top static IR at the bumps | 2.4% | 1.72% VDD, 1.63% VSS at 325.1 mW on r24 (top-route-13); 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
-| clk_core insertion, both levels | at most 595 ps | 399.3 to 530.0 ps (SS, flat) | top-route-7 |
-| clk_core skew, both levels | at most 100 ps | 131.1 ps at SS, 104.1 at FF (flat, r24 of top-route-13; SRAM rclk last at 497.0 ps); 130.6 ps (SS, flat; 168.0 ps in top-route-6); the top's own sinks estimated at 72.7 ps with a clock buffer for each SRAM, on a tree that is not routed | top-route-7; top-route-12 (estimate) |
-| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat) | top-route-7 |
-| mce_top utilization | 52% +- 3 | 50.2% routed on r24 (top-route-13); 46.5% placed on the taller die (top-route-8); 50.7% placed, 54.8% routed on the lower one | top-route-8, top-place-7, top-route-7 |
-| mce_top SLVT share | at most 35% | 4.9% placed, 7.8% routed | top-place-7, top-route-7 |
-| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band (1,985 in 58.2 um) | 2,306 on r24's route (58.2 um band, FAIL against 1,985, top-route-13); 2,111 placed (1,841 on a1f29ee against 1,750 in the 49.5 um band, top-route-5) | top-route-8 |
+| clk_core insertion, both levels | at most 595 ps | 358.3 to 520.9 ps (SS, flat, r25) | top-route-14 |
+| clk_core skew, both levels | at most 100 ps | 162.6 ps at SS (flat, r25), the top's own sinks 145.6 ps, all late ones in and beside the gap between the second and third inbound SRAM pairs; 131.1 ps on r24 | top-route-14; top-route-13 |
+| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat, r25) | top-route-14 |
+| mce_top utilization | 52% +- 3 | 45.4% routed on the 239.76 um die (r25, FAIL); 50.2% routed on the 228.96 um die (r24) | top-route-14, top-route-13 |
+| mce_top SLVT share | at most 35% | 7.3% routed (r25) | top-route-14 |
+| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,320 on r25's global route (FAIL); 2,306 on r24's route against 1,985 in the 58.2 um band | top-route-14, top-route-13 |
 | Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1) in the flow, 19.44 um taller than the outline derived from the area, all of it in the route band; r24 has 440.64 x 228.96 | top-route-13, top-route-8 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
@@ -120,6 +102,7 @@ The project needs these installed tools:
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
 | `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
+| `make top-eco` | The top's last stage: repair of slew, setup and hold on the finished top's extracted layout, routing of the changed nets, then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read |
 | `flow/top_overlapped.sh VARIANT` | The top as a flow variant of its own, started while `make part-final` routes the partition, reading each stage's partition views as they appear |
 | `make lint` | Verilator lint of the whole design |
 
