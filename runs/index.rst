@@ -344,7 +344,7 @@ means that the stage was not reached.
      - f7149fe, registers kept apart in synthesis
      - r25: detailed route to its end, GDS, sign-off; r25e: ECO on r25's extracted layout, stopped in routing
      - r25 clk_core -164.3 at sign-off; r25e -37.1 after its repair (new nets without parasitics)
-     - r25 -26,543 (flat, SS)
+     - r25 -26,512 (flat, SS)
      - r25 -27.2 (FF, sign-off); r25e +12.0 after repair
      - r25 0 after 10 rounds
      - r25 1 short after 30 iterations; r25e 31,513 after the ECO's first pass, stopped

@@ -56,6 +56,30 @@ that chain. The stitch now puts a buffer on each scan_in port of the top
 (``MCE_SCAN_IN_BUFFERS``), and the ECO buffers any input port that meets
 logic.
 
+Whole sign-off of r25
+---------------------
+
+``signoff run signoff/mce_top.toml -D variant=r25 -j 8 --record --out
+build/signoff/top_r25`` took 2 h 13 min (the routing check alone 7,395 s).
+Verdict::
+
+    SIGNOFF OPEN mce_top (not signed off): 22 passed; open: size, routing, drc, lvs, slack, clocks, electrical
+
+Every open check is on its pending row, and routing, DRC and LVS fail only on
+the router's one short::
+
+    routing  fail shorts: 1 shorts: VSS to net30595 on M4 at 309.180 66.966 um
+    drc      fail rule/M4.AUX.3: 2 of 'M4 may not bend' at (309.13, 66.96), (309.23, 66.96)
+             (216 of the die's 1080 windows drawn)
+    lvs      fail shorts: 1 shorts: VSS to net30595
+    size     fail cells: 1.1127e+05 cells (at most 54000), buffers and ties aside
+    ir       drop/VDD 1.7051 % (at most 2.4), drop/VSS 1.6649 %, at 323.5 mW
+    slack, clocks, electrical: as in the timing-only run above
+
+bench, gatesim, mutants, coverage, equiv, rtl, structure, crossings, power,
+ir, corners, parasitics, sdc, constrained, exceptions, grid, macros and
+placement pass. ``runs/signoff.csv`` now holds r25's figures.
+
 Own checks on r25
 -----------------
 
@@ -72,6 +96,28 @@ Own checks on r25
 
 The taller die lowers utilization to 45.4%; the band's height is set by the
 nets across the east-to-west cut, not by area.
+
+``make -k flat-timing TOP_VARIANT=r25 TOP_ECO_VARIANT=r25`` (both levels'
+final netlists and SPEF, one corner a session, the SPEF now read before the
+SDC; read after it, as in earlier records, the FF hold read -35.0 ps):
+
+=========  ====================  ===============================  ====================
+Run        Setup WNS             Hold WNS                         clk_core skew
+=========  ====================  ===============================  ====================
+func, SS   clk_core -164.3 ps    clk_core -11.8 ps                162.6 ps (FAIL)
+           (lclk +32.2 or more)
+func, FF   clk_core +147.1 ps    clk_core -31.5 ps, TNS -2,555.5  128.6 ps (FAIL)
+                                 (lclk +7.4)
+shift, SS  met                   -11.8 ps                         162.6 ps (FAIL)
+shift, FF  met                   as func, FF                      as func, FF
+=========  ====================  ===============================  ====================
+
+lclk skew is 37.3 ps within each partition at SS. In the shift mode the 16
+flops of each partition behind the regional gates have no arrival, as
+listed (``shift-lclk-arrival``). The flat port budgets count
+from the mean arrival over both levels' registers, the partitions' earlier
+ones among them, so the flat FF hold on the host inputs reads worse than
+sign-off's (-27.2 ps).
 
 ``make cut-count TOP_VARIANT=r25`` (r25's global route)::
 
@@ -127,7 +173,10 @@ new cells and rerouted nets meet the routed fabric. Its first optimization
 iteration ran at about 34 minutes, so the ECO could not be routed and signed
 off in the session, and it was stopped to give the machine to the whole
 sign-off of r25. The ECO now writes its repaired database and guides
-(``5_4_eco_placed.odb``, ``5_4_eco_route.guide``) before routing.
+(``5_4_eco_placed.odb``, ``5_4_eco_route.guide``) before routing; run again
+with that change after the sign-off, it gave the same figures (setup -37.1
+ps, hold +12.0 ps, 1,126 cells added or resized, 2,322 nets stripped) and
+wrote both files before its router started.
 
 Decisions
 ---------

@@ -27,13 +27,14 @@ The top of f7149fe routes on the committed flow (die 440.64 x 239.76 um,
 69.0 um route band, 75% of M2 for global routing): global routing ends
 without overflow, and detailed routing converges to one short after 30
 iterations (r25 of top-route-14; on the 228.96 um die it stalled at 35,221,
-top-route-12). Sign-off of r25 in both modes: SIGNOFF_VERDICT_R25. Its timing
+top-route-12). Sign-off of r25 in both modes ends SIGNOFF OPEN: 22 checks pass, and
+size, routing, drc, lvs, slack, clocks and electrical are open, routing, DRC
+and LVS only on that one short; static IR drop passes (1.71% VDD, 1.66% VSS). Its timing
 misses setup by 164.3 ps at SS and hold by 27.2 ps at FF, and 536 pins exceed
-the slew limit. Most of that is clock skew: the top's own clk_core sinks
-spread 145.6 ps, every late one in and beside the gap between two inbound SRAM
-pairs. An ECO stage on the extracted layout (`make top-eco`) repaired setup
-to -37.1 ps and hold to +12.0 ps on r25, but its routing did not finish in
-the session (31,513 violations after its first pass, r25e), so no ECO'd top
+the slew limit. The worst setup path carries 156.7 ps of clock skew: the
+top's own clk_core sinks spread 145.6 ps, every late one in and beside the gap
+between two inbound SRAM pairs. An ECO stage on the extracted layout (`make top-eco`) repaired setup
+to -37.1 ps and hold to +12.0 ps on r25, but its routing has not finished (31,513 violations after its first pass, r25e), so no ECO'd top
 is signed off yet. The top's own logic is about three times the locked cell
 count, and its utilization (45.4%) lies below the planned 52% +- 3. Each
 figure names the commit or run that gave it (records in [runs/](runs/)).
@@ -65,8 +66,8 @@ figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_top hold, FF, sign-off | positive | -27.2 ps on 150 endpoints (s_axis_tdata into the unpacker's input registers), routed (r25); +12.0 ps after the ECO's repair, before its routing (r25e) | top-route-14 |
 | mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
 | mce_top detailed route | no violation | 1 short (VSS against a signal on M4) after 30 iterations on the 239.76 um die with 75% of M2 (r25, 4 h 35 min at 11 threads); 89,943 after the first pass on the 228.96 um die (r24); 35,221 after two optimization iterations there, stopped as not converging (top-route-12) | top-route-14; top-route-13; top-route-12 |
-| mce_top sign-off | SIGNOFF PASS | r24 (first routing pass): SIGNOFF FAIL on a stale pending row (rtl, removed); size, routing, drc, lvs, slack, clocks, electrical open, ir passes (top-route-13). Earlier: SIGNOFF FAIL: 18 checks pass; routing, drc, lvs, electrical, clocks, ir, rtl, structure and crossings fail; size and slack open. On top-route-7 only the layout and timing checks ran: ir passes, slack, clocks, electrical and drc stay open | top-route-6, top-route-7 |
-| mce_top static IR at the bumps | 2.4% | 1.72% VDD, 1.63% VSS at 325.1 mW on r24 (top-route-13); 1.45% VDD, 1.68% VSS, at 325 mW (TT), M8/M9 pair every 5.4 um, 16 um pads (7.91%, 7.69% before) | top-route-7 (top-route-6) |
+| mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN on r25, routed to one short: 22 checks pass; size, routing, drc, lvs (the one short), slack, clocks, electrical open (top-route-14). Earlier: SIGNOFF FAIL on the first routing pass of r24 on a stale pending row (top-route-13) | top-route-14, top-route-13 |
+| mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.66% VSS at 323.5 mW (r25, top-route-14); 1.72% and 1.63% on r24 | top-route-14, top-route-13 |
 | clk_core insertion, both levels | at most 595 ps | 358.3 to 520.9 ps (SS, flat, r25) | top-route-14 |
 | clk_core skew, both levels | at most 100 ps | 162.6 ps at SS (flat, r25), the top's own sinks 145.6 ps, all late ones in and beside the gap between the second and third inbound SRAM pairs; 131.1 ps on r24 | top-route-14; top-route-13 |
 | lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat, r25) | top-route-14 |
