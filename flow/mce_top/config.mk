@@ -110,7 +110,15 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(MCE_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
+# The SDC is read again once parasitics are estimated, after the tree and on the global route,
+# so that the port budgets count from the same register as at sign-off (sdc_parasitics.tcl)
+export MCE_SDC_WITH_PARASITICS = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The ECO on the routed top (eco_top.tcl) first swaps to SLVT the clk_core buffers whose every sink
+# arrives after the median and whose latest comes more than 20 ps after it (clock_balance.tcl). The
+# routed top of r25 had its late sinks in the gap between the second and third inbound SRAM pairs,
+# up to 140 ps after the median, where the placed tree had been balanced to 72.7 ps (top-route-14).
+export MCE_ECO_CLOCK_BALANCE = clk_core 20
 # Each SRAM's two clock pins (25 fF each) hang on a buffer of their own beside the macro
 export MCE_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 

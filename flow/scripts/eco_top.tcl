@@ -67,6 +67,20 @@ foreach inst [$block getInsts] {
   set inst_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Clock latency first: the late subtrees of each clock named in
+# MCE_ECO_CLOCK_BALANCE (clock and margin in ps) get SLVT buffers, which keep
+# their wires (clock_balance.tcl). The constraints are read again after it, so
+# that the port budgets count from the balanced tree's mean.
+if {[env_var_exists_and_non_empty MCE_ECO_CLOCK_BALANCE]} {
+  source $::env(MCE_SCRIPTS)/clock_balance.tcl
+  foreach {clock margin} $::env(MCE_ECO_CLOCK_BALANCE) {
+    balance_clock_latency $clock $margin
+  }
+  read_sdc $::env(MCE_SDC)
+  set_propagated_clock [all_clocks]
+  eco_report "clock balanced"
+}
+
 # The repairs, with the fillers out of the way
 remove_fillers
 global_route -start_incremental

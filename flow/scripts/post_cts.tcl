@@ -15,6 +15,9 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 puts "cts: constraints read again from $::env(MCE_SDC)"
 
+source $::env(MCE_SCRIPTS)/sdc_parasitics.tcl
+mce_read_sdc_with_parasitics -placement
+
 # Repair setup, then hold, at both corners. The setup repair stops after
 # MCE_SETUP_REPAIR_ITERATIONS where that is set, because on the top it kept
 # trading the worst path between units for half an hour without gaining.

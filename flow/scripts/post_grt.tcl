@@ -7,6 +7,8 @@
 global_route -start_incremental
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+source $::env(MCE_SCRIPTS)/sdc_parasitics.tcl
+mce_read_sdc_with_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(MCE_SETUP_REPAIR_ITERATIONS)
 repair_timing_helper -hold
