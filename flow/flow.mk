@@ -128,7 +128,7 @@ TOP_ECO_RESULTS = $(WORK_HOME)/results/asap7/mce_top/$(TOP_ECO_VARIANT)
 ORFS_TOP_ECO = $(ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) DESIGN_CONFIG=$(MCE_ROOT)/flow/mce_top/config.mk \
 	MCE_VIEWS_DIR=$(VIEWS_DIR)
 ECO_SETUP_ITERATIONS ?= 100
-.PHONY: top-eco
+.PHONY: top-eco top-eco-route
 
 top-eco:
 	for kind in odb sdc spef; do \
@@ -146,6 +146,12 @@ top-eco:
 	cp $(WORK_HOME)/reports/asap7/mce_top/$(TOP_VARIANT)/5_route_drc.rpt $(TOP_ECO_RESULTS)/eco_source_drc.rpt
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_top.tcl \
 		MCE_ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) RUN_LOG_NAME_STEM=5_4_eco
+	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk top-eco-route
+
+# The ECO's routing, finish and GDS, from the repaired database that top-eco writes
+top-eco-route:
+	test -f $(TOP_ECO_RESULTS)/5_4_eco_placed.odb || { echo "top-eco-route: no $(TOP_ECO_RESULTS)/5_4_eco_placed.odb; run make top-eco"; exit 1; }
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS_TOP_ECO) do-finish do-gds
 
 # Hand-off views of the top, from its routed database after the ECO

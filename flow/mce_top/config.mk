@@ -118,7 +118,8 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # arrives after the median and whose latest comes more than 20 ps after it (clock_balance.tcl). The
 # routed top of r25 had its late sinks in the gap between the second and third inbound SRAM pairs,
 # up to 140 ps after the median, where the placed tree had been balanced to 72.7 ps (top-route-14).
-export MCE_ECO_CLOCK_BALANCE = clk_core 20
+# pclk gets the same at 15 ps: its sinks spread 80.8 ps in r25, against 50.
+export MCE_ECO_CLOCK_BALANCE = clk_core 20 pclk 15
 # Each SRAM's two clock pins (25 fF each) hang on a buffer of their own beside the macro
 export MCE_SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 

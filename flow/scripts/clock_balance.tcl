@@ -181,3 +181,4 @@ proc balance_clock_latency {clock margin {rounds 12}} {
   puts "clock balance: $swapped clock buffers of $clock swapped to SLVT"
   return $swapped
 }
+

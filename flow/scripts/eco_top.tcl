@@ -2,8 +2,9 @@
 #
 # Runs in the ECO's own variant, whose results folder holds a finished variant's
 # routed and extracted database as eco_source.odb, .sdc and .spef (make top-eco),
-# and writes 5_route.odb and 5_route.sdc, from which the flow's finish and GDS
-# steps run as usual.
+# and writes 5_4_eco_placed.odb, the repaired database with its global routes,
+# which eco_route.tcl routes into 5_route.odb and 5_route.sdc, from which the
+# flow's finish and GDS steps run as usual.
 # Timing is repaired on the extracted parasitics of the layout itself, at each
 # corner of the flow. Cells that the repair leaves alone are locked while the
 # new and resized ones are legalized, and only the nets whose pins changed lose
@@ -210,21 +211,8 @@ close $report
 puts "eco: $marked more nets lose their wires for the router's violations"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The repaired and legalized database with its guides, before the router, which
-# took longer than a session in r25e (31,513 violations after its first pass)
+# The repaired and legalized database with its global routes, from which
+# eco_route.tcl routes. The router took longer than a session in r25e (31,513
+# violations after its first pass), so it can start again from here.
 write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 write_guides $::env(RESULTS_DIR)/5_4_eco_route.guide
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-detailed_route {*}$route_args
-if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
-}
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
