@@ -780,8 +780,9 @@ Clock              Sinks                  Insertion budget          Skew
 ``pclk``           APB registers          300 ps                    50 ps (planned)
 =================  =====================  ========================  ==============
 
-Every sink of every clock is at most 595 ps from its die pin. The clock tree
-has not been built at either level, so every latency below is an estimate.
+Every sink of every clock is at most 595 ps from its die pin. The latencies
+below are the plan's; the measured ones stand in section Open points and in
+the run records.
 
 ``clk_core`` enters at x = 227.88 on the south edge, rises on its M7 tracks
 to the middle of the route band and splits west and east on its M6 tracks.
@@ -1608,7 +1609,7 @@ Open points
   inputs is only +7.06 ps at FF (+0.06 ps in part-route-2). With the top's link nets now about 2 um
   long, the top's hold repair puts about 80 ps of buffers on each link
   input in the port strip.
-* Detailed routing of the top does not converge. On its overflow-free
+* Detailed routing of the top did not converge until top-route-14. On its overflow-free
   global route the router kept 24,169 violations after one optimization
   iteration, two thirds of them on M2, where global routing was allowed 85%
   of the tracks to clear the SRAM row (top-route-5). Of the first pass's
@@ -1623,7 +1624,10 @@ Open points
   10.8 um taller, with 75% of M2 for global routing, the router converged:
   62,599 violations after its first pass, 369 after nine iterations and one
   short (VSS against a signal on M4) after thirty, in 4 h 35 min at 11
-  threads (r25, top-route-13 and top-route-14).
+  threads (r25, top-route-13 and top-route-14). Rebuilt on a new machine
+  with the constraints read again after parasitics, the same floorplan
+  routed without a violation after 19 iterations, in 1 h 40 min at 14
+  threads, and routing, DRC and LVS pass at sign-off (r26, top-route-15).
 * The static IR drop at the bump points was 7.9% against 2.4% on the first
   routed top (top-route-6). The grid estimates of top-ir-1 put the drop in
   the M8 and M9 straps between the bumps and in the single feed point of
@@ -1645,10 +1649,23 @@ Open points
   gap between the second and third inbound SRAM pairs, where the
   unpacker's queue registers and the inbound bank wrappers sit at the SRAM
   pins, and the tree's routed wires into that gap come out slower than its
-  estimate. Those sinks need a driver of their own inside the gap.
-* The top's utilization reads 45.4% on the taller die (r25), below the
+  estimate. On r26 (top-route-15) the top's own sinks span 378.3 to
+  496.5 ps (118.3 ps). The latest leaves stand in that gap, and their
+  parent branch buffer stands west of the second SRAM pair: its net crosses
+  the pair to nine leaves and takes 53.5 ps routed, and the leaves, slowed
+  by its slew, take 58 ps against about 35 elsewhere. The tree builder keeps
+  its buffers off the macros and so moves a branch point that falls on an
+  SRAM to the macro's edge. The tree step now moves such a buffer to its
+  loads' side, or gives the loads across the macro a copy of it driven from
+  the same net (``clock_macro_side.tcl``); on r26's placement that moved
+  one buffer and copied many more (r27, tree step only, not routed). The
+  ECO on the routed top swaps the buffers of late subtrees to SLVT
+  (``clock_balance.tcl``), which on r26 took the latest sink from 496.5 to
+  456.1 ps (r26e) and no further, because the gap's leaves share their
+  parent with leaves that are on time.
+* The top's utilization reads 45.5% on the taller die (r26; 45.4% on r25), below the
   planned 52% +- 3: the band's height is set by the 2,320 nets across its
-  cut, not by the cells' area.
+  cut (2,372 on r26's global route), not by the cells' area.
 * Sign-off's comparison of the final netlist with the RTL failed because
   synthesis merged equal registers (the keep bits of each ``m_axis`` unit,
   equal bits of the partitions' Gray credit counts), and the registers that

@@ -6,9 +6,8 @@
 #   synthesis       the partition's floorplan (only the ports of the black box matter)
 #   floorplan, place the placed partition's abstract, whose routing layers write_views.tcl blocks
 #                   over the outline as the routed one's are
-#   clock tree      the views of the partition after its own tree (4_cts), for its clock latency
-#   global route    the routed partition's views, if they exist by then, else those of 4_cts
-#   detailed route  the routed partition's views
+#   clock tree and later stages  the routed partition's views, whose clock latency and hold
+#                   constraints the tree's and the global route's repairs balance against
 # The top's database keeps the abstract that its floorplan read. Stages run by their do- targets,
 # because views written later would otherwise start the top again from synthesis.
 #
@@ -57,15 +56,10 @@ wait_for "$part/3_place.odb"
 part_views "$part/3_place.odb" "$PWD/build/views_place" SS TT FF
 top "$PWD/build/views_place" do-1_synth do-floorplan do-place
 
-wait_for "$part/4_cts.odb"
-part_views "$part/4_cts.odb" "$PWD/build/views_cts" SS TT FF
-top "$PWD/build/views_cts" do-cts
-
-grt_views=$PWD/build/views_cts
-[ -f build/views/mce_part_ff.lib ] && [ build/views/mce_part_ff.lib -nt "$part/4_cts.odb" ] && grt_views=$PWD/build/views
-echo "global route on $grt_views"
-top "$grt_views" do-grt
-
+# The tree's and the global route's repairs read the routed partition's views. On the views of
+# the partition's own tree, whose FF hold on the link inputs is 40.9 ps longer (113.9 against
+# 73.0 ps on link_rx_data[16]), the top's hold repair put 14 buffers (about 410 ps at SS) on link0_rx_data[16], the
+# worst, and flat timing of the routed top missed lclk setup by 75.0 ps (r26, top-route-15).
 wait_for "$part/6_final.odb"
 make part-views NUM_CORES="$cores"
-top "$PWD/build/views" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+top "$PWD/build/views" do-cts do-grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -350,3 +350,13 @@ means that the stage was not reached.
      - r25 1 short after 30 iterations; r25e 31,513 after the ECO's first pass, stopped
      - 19,008 (r25, own check)
      - top_route_14.rst
+   * - top-route-15
+     - f7149fe, rebuilt on a new machine
+     - r26: both levels from committed files, top to GDS and whole sign-off; r26e: ECO repair on r26's extracted layout, not routed; r27: tree step with clock buffers moved to their loads' side of the SRAMs
+     - r26 clk_core -111.1 at sign-off, -40.3 on the global route; r26e -42.1 after its repair (new nets without parasitics)
+     - r26 -14,560.9 (flat, SS)
+     - r26 -10.2 (FF, sign-off); r26e +12.0 after repair
+     - r26 0 after 10 rounds
+     - r26 0 after 19 iterations
+     - 19,097 (r26, own check)
+     - top_route_15.rst

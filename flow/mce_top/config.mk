@@ -110,6 +110,14 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL = $(MCE_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MCE_SCRIPTS)/post_cts.tcl
+# MCE_CLOCK_MACRO_SIDE = 1 moves clock buffers that the tree builder left across an SRAM from their
+# loads to the loads' side, or copies them there (clock_macro_side.tcl): in r26 one such net into
+# the gap between the second and third inbound SRAM pairs made its leaves the latest clk_core sinks
+# once routed (top-route-15). It is off until a routed run shows its effect: on r26's placement it
+# moved 2 buffers and copied 99, and the placement estimate of the clock sinks' 5th to 95th
+# percentile went from 398.5-415.4 ps (a first try that only moved 3 buffers) to 398.9-441.7 ps
+# (r27, tree step).
+export MCE_CLOCK_MACRO_SIDE ?= 0
 # The SDC is read again once parasitics are estimated, after the tree and on the global route,
 # so that the port budgets count from the same register as at sign-off (sdc_parasitics.tcl)
 export MCE_SDC_WITH_PARASITICS = 1

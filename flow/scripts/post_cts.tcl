@@ -5,6 +5,14 @@ if {$::env(MCE_LEVEL) eq "top"} {
   reconnect_sram_clocks
 }
 
+# Move clock buffers that stand across a macro from all their loads to the loads' side
+if {[env_var_equals MCE_CLOCK_MACRO_SIDE 1]} {
+  source $::env(MCE_SCRIPTS)/clock_macro_side.tcl
+  if {[move_clock_buffers_across_macros]} {
+    detailed_placement -max_displacement {150 80}
+  }
+}
+
 # Read the constraints again with the tree built, so that the port budgets
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_14.png" width="480" alt="mce_top of f7149fe routed to one short (r25 of top-route-14): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_15.png" width="480" alt="mce_top of f7149fe routed clean (r26 of top-route-15): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -23,21 +23,24 @@ partition is routed to GDS and signs off whole in both modes (SIGNOFF PASS,
 rebuilt from this repository on two new machines, part-route-4 and
 part-route-5).
 
-The top of f7149fe routes on the committed flow (die 440.64 x 239.76 um,
-69.0 um route band, 75% of M2 for global routing): global routing ends
-without overflow, and detailed routing converges to one short after 30
-iterations (r25 of top-route-14; on the 228.96 um die it stalled at 35,221,
-top-route-12). Sign-off of r25 in both modes ends SIGNOFF OPEN: 22 checks pass, and
-size, routing, drc, lvs, slack, clocks and electrical are open, routing, DRC
-and LVS only on that one short; static IR drop passes (1.71% VDD, 1.66% VSS). Its timing
-misses setup by 164.3 ps at SS and hold by 27.2 ps at FF, and 536 pins exceed
-the slew limit. The worst setup path carries 156.7 ps of clock skew: the
-top's own clk_core sinks spread 145.6 ps, every late one in and beside the gap
-between two inbound SRAM pairs. An ECO stage on the extracted layout (`make top-eco`) repaired setup
-to -37.1 ps and hold to +12.0 ps on r25, but its routing has not finished (31,513 violations after its first pass, r25e), so no ECO'd top
-is signed off yet. The top's own logic is about three times the locked cell
-count, and its utilization (45.4%) lies below the planned 52% +- 3. Each
-figure names the commit or run that gave it (records in [runs/](runs/)).
+The top of f7149fe routes clean on the committed flow (die 440.64 x 239.76 um,
+69.0 um route band, 75% of M2 for global routing): rebuilt from this
+repository on a new machine, its global route ends without overflow and its
+detailed route without a violation after 19 iterations (1 h 40 min at 14
+threads; r26 of top-route-15). Its whole sign-off in both modes ends SIGNOFF
+FAIL only on records: routing, DRC and LVS find nothing under their pending
+rows (which are now removed), and levels has no sign-off run of the
+partition's GDS rebuilt on that machine. Open are size, slack (setup -111.1 ps
+at SS, hold -10.2 ps at FF), clocks (port registers 84.8 ps from the mean
+against 47.1) and electrical (542 pins over the slew limit); static IR drop
+passes (1.71% VDD, 1.62% VSS at 226.7 mW). The latest clk_core sinks stand in
+the gap between two inbound SRAM pairs, fed across the second pair by one
+branch buffer. The ECO stage on the extracted layout (`make top-eco`) balances
+the clock by threshold swaps and repairs r26 to -42.1 ps setup and +12.0 ps
+hold before routing (r26e), but it is not yet routed, so no ECO'd top is
+signed off. The top's own logic is about three times the locked cell count,
+and its utilization (45.5%) lies below the planned 52% +- 3. Each figure names
+the commit or run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -61,19 +64,19 @@ figure names the commit or run that gave it (records in [runs/](runs/)).
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 153.3 to 174.0 ps, 236.1 to 273.3 ps | part-route-3 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -70.7 ps with the inbound banks paired and rows closed at their pin edges, -70.8 ps without the closed rows (-121.8 ps before the pairs; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-12, top-route-11 (top-route-8, top-place-7) |
-| mce_top setup after the clock tree, SS | positive | clk_core -51.0 ps on the global route after repair, -164.3 ps at sign-off routed (r25), -37.1 ps after the ECO's repair with the new nets unextracted (r25e); on the lower die -293.9 ps at sign-off on the first routing pass (r24); -19.8 ps after the tree (top-route-12) | top-route-14, top-route-13, top-route-12 |
-| mce_top hold, FF, sign-off | positive | -27.2 ps on 150 endpoints (s_axis_tdata into the unpacker's input registers), routed (r25); +12.0 ps after the ECO's repair, before its routing (r25e) | top-route-14 |
-| mce_top global route | no overflow | none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-12, top-route-5 |
-| mce_top detailed route | no violation | 1 short (VSS against a signal on M4) after 30 iterations on the 239.76 um die with 75% of M2 (r25, 4 h 35 min at 11 threads); 89,943 after the first pass on the 228.96 um die (r24); 35,221 after two optimization iterations there, stopped as not converging (top-route-12) | top-route-14; top-route-13; top-route-12 |
-| mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN on r25, routed to one short: 22 checks pass; size, routing, drc, lvs (the one short), slack, clocks, electrical open (top-route-14). Earlier: SIGNOFF FAIL on the first routing pass of r24 on a stale pending row (top-route-13) | top-route-14, top-route-13 |
-| mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.66% VSS at 323.5 mW (r25, top-route-14); 1.72% and 1.63% on r24 | top-route-14, top-route-13 |
-| clk_core insertion, both levels | at most 595 ps | 358.3 to 520.9 ps (SS, flat, r25) | top-route-14 |
-| clk_core skew, both levels | at most 100 ps | 162.6 ps at SS (flat, r25), the top's own sinks 145.6 ps, all late ones in and beside the gap between the second and third inbound SRAM pairs; 131.1 ps on r24 | top-route-14; top-route-13 |
-| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat, r25) | top-route-14 |
-| mce_top utilization | 52% +- 3 | 45.4% routed on the 239.76 um die (r25, FAIL); 50.2% routed on the 228.96 um die (r24) | top-route-14, top-route-13 |
-| mce_top SLVT share | at most 35% | 7.3% routed (r25) | top-route-14 |
-| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,320 on r25's global route (FAIL); 2,306 on r24's route against 1,985 in the 58.2 um band | top-route-14, top-route-13 |
+| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -62.2 ps (r26); -70.7 ps with the inbound banks paired and rows closed at their pin edges, -70.8 ps without the closed rows (-121.8 ps before the pairs; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-15, top-route-12, top-route-11 (top-route-8, top-place-7) |
+| mce_top setup after the clock tree, SS | positive | clk_core -111.1 ps at sign-off routed (r26; -40.3 ps on its global route after repair), -42.1 ps after the ECO's repair with the new nets unextracted (r26e); -164.3 ps at sign-off on r25; on the lower die -293.9 ps at sign-off on the first routing pass (r24); -19.8 ps after the tree (top-route-12) | top-route-15, top-route-14, top-route-13, top-route-12 |
+| mce_top hold, FF, sign-off | positive | -10.2 ps on 133 endpoints (partition Gray counts into the fetch), routed (r26); +12.0 ps after the ECO's repair, before its routing (r26e); -27.2 ps on r25 | top-route-15, top-route-14 |
+| mce_top global route | no overflow | none after 10 rounds (r26); none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-15, top-route-12, top-route-5 |
+| mce_top detailed route | no violation | none after 19 iterations (r26, 1 h 40 min at 14 threads); 1 short (VSS against a signal on M4) after 30 iterations on the 239.76 um die with 75% of M2 (r25, 4 h 35 min at 11 threads); 89,943 after the first pass on the 228.96 um die (r24); 35,221 after two optimization iterations there, stopped as not converging (top-route-12) | top-route-15; top-route-14; top-route-13; top-route-12 |
+| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL on r26, routed clean: 21 checks pass; routing, drc and lvs fail only because their pending rows had nothing left under them (now removed), levels because the partition's GDS rebuilt with r26 had no sign-off run yet; size, slack, clocks, electrical open (top-route-15). SIGNOFF OPEN on r25, routed to one short: 22 checks pass; size, routing, drc, lvs (the one short), slack, clocks, electrical open (top-route-14). Earlier: SIGNOFF FAIL on the first routing pass of r24 on a stale pending row (top-route-13) | top-route-15, top-route-14, top-route-13 |
+| mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.62% VSS at 226.7 mW (r26, top-route-15); 1.71% and 1.66% at 323.5 mW on r25 | top-route-15, top-route-14 |
+| clk_core insertion, both levels | at most 595 ps | 332.2 to 496.5 ps (SS, flat, r26); 358.3 to 520.9 ps on r25 | top-route-15, top-route-14 |
+| clk_core skew, both levels | at most 100 ps | 164.3 ps at SS (flat, r26), the top's own sinks 118.3 ps, the latest in the gap between the second and third inbound SRAM pairs; 162.6 ps (145.6 ps own) on r25 | top-route-15; top-route-14 |
+| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat, r26 and r25) | top-route-15, top-route-14 |
+| mce_top utilization | 52% +- 3 | 45.5% routed on the 239.76 um die (r26, FAIL; 45.4% on r25); 50.2% routed on the 228.96 um die (r24) | top-route-15, top-route-14, top-route-13 |
+| mce_top SLVT share | at most 35% | 7.5% routed (r26) | top-route-15 |
+| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,372 on r26's global route (FAIL), whose detailed route is clean; 2,320 on r25's; 2,306 on r24's route against 1,985 in the 58.2 um band | top-route-15, top-route-14, top-route-13 |
 | Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1) in the flow, 19.44 um taller than the outline derived from the area, all of it in the route band; r24 has 440.64 x 228.96 | top-route-13, top-route-8 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
@@ -103,7 +106,8 @@ The project needs these installed tools:
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
 | `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
-| `make top-eco` | The top's last stage: repair of slew, setup and hold on the finished top's extracted layout, routing of the changed nets, then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read |
+| `make top-eco` | The top's last stage, on the finished top's extracted layout: clock latency balance by threshold swaps of clock buffers, repair of slew, setup and hold, routing of the changed nets, then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read |
+| `make top-eco-route` | The ECO's routing, finish and GDS alone, from the repaired database that `make top-eco` writes before its router (`5_4_eco_placed.odb`) |
 | `flow/top_overlapped.sh VARIANT` | The top as a flow variant of its own, started while `make part-final` routes the partition, reading each stage's partition views as they appear |
 | `make lint` | Verilator lint of the whole design |
 
