@@ -19,8 +19,12 @@ Partition
 
 The partition's detailed route went 17,699, 1,888, 1,414, 12, 4, 4, 0
 violations, the sequence of part-route-3 to part-route-5; the whole
-partition, synthesis to GDS and views, took 55 minutes at 7 threads. Its
-sign-off was not run again.
+partition, synthesis to GDS and views, took 55 minutes at 7 threads.
+``signoff run signoff/mce_part.toml -j 6`` after the top's sign-off::
+
+    SIGNOFF PASS mce_part: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+with the figures of part-route-4 (7,654.2 um2 of cells).
 
 Top, stage by stage
 -------------------
@@ -83,7 +87,9 @@ Routing, DRC and LVS are clean: they fail only because their pending rows,
 written for r25's one short, have nothing left under them, and the rows are
 now removed. ``levels`` fails because the partition's GDS was rebuilt on
 this machine and no sign-off run of the partition had judged it yet; that
-run followed (below). The scan_in port buffers now pass ``port_buffers``.
+run followed (SIGNOFF PASS, above), and ``signoff run signoff/mce_top.toml
+-D variant=r26 --only levels --out build/signoff/top_r26_levels`` then
+passes levels (SIGNOFF PARTIAL, being one check). The scan_in port buffers now pass ``port_buffers``.
 In the shift mode, hold and slew read as in the functional mode. The run took about
 an hour (routing check 3,340 s), less than r25's 2 h 13 min.
 ``runs/signoff.csv`` now holds r26's figures.

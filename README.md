@@ -20,8 +20,8 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 The design is not signed off. The RTL is frozen at commit a1f29ee, with one
 later change (f7149fe) for the failing run credit_restart_strict. The
 partition is routed to GDS and signs off whole in both modes (SIGNOFF PASS,
-rebuilt from this repository on two new machines, part-route-4 and
-part-route-5).
+rebuilt from this repository on three new machines, part-route-4,
+part-route-5 and top-route-15).
 
 The top of f7149fe routes clean on the committed flow (die 440.64 x 239.76 um,
 69.0 um route band, 75% of M2 for global routing): rebuilt from this
@@ -29,8 +29,9 @@ repository on a new machine, its global route ends without overflow and its
 detailed route without a violation after 19 iterations (1 h 40 min at 14
 threads; r26 of top-route-15). Its whole sign-off in both modes ends SIGNOFF
 FAIL only on records: routing, DRC and LVS find nothing under their pending
-rows (which are now removed), and levels has no sign-off run of the
-partition's GDS rebuilt on that machine. Open are size, slack (setup -111.1 ps
+rows (which are now removed), and levels had no sign-off run yet of the
+partition's GDS rebuilt on that machine; the partition's run that followed
+says SIGNOFF PASS, and levels then passes. Open are size, slack (setup -111.1 ps
 at SS, hold -10.2 ps at FF), clocks (port registers 84.8 ps from the mean
 against 47.1) and electrical (542 pins over the slew limit); static IR drop
 passes (1.71% VDD, 1.62% VSS at 226.7 mW). The latest clk_core sinks stand in
@@ -53,7 +54,7 @@ the commit or run that gave it (records in [runs/](runs/)).
 | Line and branch coverage | at least 90% each | 99.8%, 99.0% | `scripts/coverage.sh`, ad2c3a8 |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
 | Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on two new machines | part-route-4 on a467e69, part-route-5 on f1ae260 |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on three new machines | part-route-4 on a467e69, part-route-5 on f1ae260, top-route-15 on ee130b2 |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,768 routed | part-route-2, part-route-3 |
 | mce_part setup, SS, routed | positive | +114.0 ps | part-route-3 |
 | mce_part hold, FF, routed | positive | +7.06 ps | part-route-3 |
