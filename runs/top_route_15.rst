@@ -176,7 +176,25 @@ speeds only late sinks. The worst setup path is not the clock's doing this
 time (``u_packer.u_beat.head[5]`` into ``m_axis_tdata[224]``), and the
 balance does not move it. The ECO wrote ``5_4_eco_placed.odb``; its router
 (``make top-eco-route``) started and was stopped within its pin access, so
-that the sign-off running beside it kept its memory. r26e is not routed.
+that the sign-off running beside it kept its memory.
+
+Started again from that checkpoint after the sign-off (``make -f
+flow/flow.mk top-eco-route TOP_VARIANT=r26 TOP_ECO_VARIANT=r26e
+NUM_CORES=14``), the router read the global routes back from the database
+and went 21,681 violations after its first pass (18 minutes), 4,090 after
+the first iteration, then stopped in the second::
+
+    [ERROR DRT-1231] Pin u_ob_writer.g_bank\[1\].u_queue.slot_data\[132\]$_DFFE_PP_/SI does not have access point
+
+That flop was not changed and its scan net kept its wires; a cell placed
+beside it by the ECO took its pin's access points. The ECO now also strips
+the nets of every cell in the same or an adjacent row within 1 um of a
+changed cell (``MCE_ECO_NEIGHBOUR_UM``). Run again from r26 with that change
+(``make -f flow/flow.mk top-eco TOP_VARIANT=r26 TOP_ECO_VARIANT=r26e
+NUM_CORES=14``), it repaired to the same figures and stripped the wires of
+11,254 nets, 4,928 cells beside the changed ones among their owners (1,821
+nets before); its router was running at the close of this record. r26e is
+not routed.
 
 Tree step with buffers on their loads' side (r27)
 -------------------------------------------------

@@ -159,6 +159,56 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Cells beside a changed cell count as changed for their nets' wires: a new or
+# moved neighbour can take the access points of a pin whose net keeps its
+# wires, and the router then stops (DRT-1231 on u_ob_writer's scan input
+# slot_data[132]/SI, r26e, top-route-15). Neighbours are cells in the same or
+# an adjacent row within MCE_ECO_NEIGHBOUR_UM of a changed cell.
+set reach_um [expr {[info exists ::env(MCE_ECO_NEIGHBOUR_UM)] ? $::env(MCE_ECO_NEIGHBOUR_UM) : 1.0}]
+set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
+set box_row_reach [[[lindex [$block getRows] 0] getSite] getHeight]
+set bucket_width [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
+array set changed_near {}
+foreach name [array names changed] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first [expr {([$box xMin] - $reach) / $bucket_width}]
+  set last [expr {([$box xMax] + $reach) / $bucket_width}]
+  for {set bucket $first} {$bucket <= $last} {incr bucket} {
+    lappend changed_near($bucket) [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $box_row_reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $box_row_reach}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists changed($name)] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set near 0
+  for {set bucket [expr {[$box xMin] / $bucket_width}]} {!$near && $bucket <= [$box xMax] / $bucket_width} {incr bucket} {
+    if {![info exists changed_near($bucket)]} {
+      continue
+    }
+    foreach area $changed_near($bucket) {
+      lassign $area xmin ymin xmax ymax
+      if {[$box xMax] > $xmin && [$box xMin] < $xmax && [$box yMax] > $ymin && [$box yMin] < $ymax} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {$near} {
+    set changed($name) 1
+    incr neighbours
+  }
+}
+puts "eco: $neighbours cells beside changed cells lose their nets' wires too"
+
 # Nets whose pins changed, or that touch a changed cell, are routed again
 set rerouted 0
 foreach net [$block getNets] {
