@@ -193,8 +193,11 @@ changed cell (``MCE_ECO_NEIGHBOUR_UM``). Run again from r26 with that change
 (``make -f flow/flow.mk top-eco TOP_VARIANT=r26 TOP_ECO_VARIANT=r26e
 NUM_CORES=14``), it repaired to the same figures and stripped the wires of
 11,254 nets, 4,928 cells beside the changed ones among their owners (1,821
-nets before); its router was running at the close of this record. r26e is
-not routed.
+nets before). Its router went 49,916 and 7,014 violations and stopped in its
+second iteration again with DRT-1231, on the D pin of
+``u_ib_fetch.g_sender[3].u_sender.ib_free_local[9]``. The ECO now strips the wires of every net and keeps
+the global routes (``MCE_ECO_STRIP_ALL``), so that its router starts as from
+a global route; that setting has not been run. r26e is not routed.
 
 Tree step with buffers on their loads' side (r27)
 -------------------------------------------------
@@ -224,8 +227,9 @@ Decisions
 * r26 is the first top whose detailed route ends without a violation.
 * ``top_overlapped.sh`` runs the top's tree and later steps on the routed
   partition's views.
-* Next: route r26e from its checkpoint (``make top-eco-route
-  TOP_VARIANT=r26 TOP_ECO_VARIANT=r26e``) and sign it off; route r27 and
+* Next: run the ECO of r26 again with every wire stripped (``make -f
+  flow/flow.mk top-eco TOP_VARIANT=r26 TOP_ECO_VARIANT=r26e``), route it
+  and sign it off; route r27 and
   read its clock arrivals in the SRAM gaps.
 
 Picture

@@ -209,14 +209,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $neighbours cells beside changed cells lose their nets' wires too"
 
-# Nets whose pins changed, or that touch a changed cell, are routed again
+# Nets whose pins changed, or that touch a changed cell, are routed again. With
+# MCE_ECO_STRIP_ALL set, every signal and clock net loses its wires and keeps
+# its global route, so that the router starts as from the global route: r26e
+# stopped twice with DRT-1231 on pins of cells that the ECO had not changed,
+# the second time with the neighbours' nets stripped too (top-route-15).
+set strip_all [env_var_equals MCE_ECO_STRIP_ALL 1]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set touched [expr {![info exists net_before($name)] || $net_before($name) ne [net_pins $net]}]
+  set touched [expr {$strip_all || ![info exists net_before($name)] || $net_before($name) ne [net_pins $net]}]
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[info exists changed([[$iterm getInst] getName])]} {
