@@ -56,9 +56,11 @@ module mce_part
   // resets
   logic                                             link_reset;
   logic                                             link_cross_reset;
+  logic                                             link_cross_clear;
   logic                                             link_drops_clear;
   logic                                             core_reset;
   logic                                             core_cross_reset;
+  logic                                             core_cross_clear;
 
   // link words
   logic [WORD_BITS-1:0]                             rx_word;
@@ -148,9 +150,11 @@ module mce_part
     .scan_mode        (scan_mode),
     .link_reset       (link_reset),
     .link_cross_reset (link_cross_reset),
+    .link_cross_clear (link_cross_clear),
     .link_drops_clear (link_drops_clear),
     .core_reset       (core_reset),
-    .core_cross_reset (core_cross_reset)
+    .core_cross_reset (core_cross_reset),
+    .core_cross_clear (core_cross_clear)
   );
 
   // link pins
@@ -331,12 +335,12 @@ module mce_part
     .DEPTH (XBUF_DEPTH)
   ) u_ob_xbuf (
     .wr_clk   (lclk),
-    .wr_rst_n (~link_cross_reset),
+    .wr_rst_n (~link_cross_clear),
     .wr_en    (ob_write_enable),
     .wr_data  (ob_write_data),
     .wr_free  (ob_write_free),
     .rd_clk   (clk_core),
-    .rd_rst_n (~core_cross_reset),
+    .rd_rst_n (~core_cross_clear),
     .rd_en    (ob_read_enable),
     .rd_data  (ob_read_data),
     .rd_valid (ob_read_valid)
@@ -348,12 +352,12 @@ module mce_part
     .DEPTH (XBUF_DEPTH)
   ) u_ib_xbuf (
     .wr_clk   (clk_core),
-    .wr_rst_n (~core_cross_reset),
+    .wr_rst_n (~core_cross_clear),
     .wr_en    (ib_write_enable),
     .wr_data  (ib_write_data),
     .wr_free  (ib_write_free),
     .rd_clk   (lclk),
-    .rd_rst_n (~link_cross_reset),
+    .rd_rst_n (~link_cross_clear),
     .rd_en    (ib_read_enable),
     .rd_data  (ib_read_data),
     .rd_valid (ib_read_valid)

@@ -55,21 +55,15 @@ load_ff = 5.0
 # clock-domain crossings between lclk and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_region.slot_count", "g_channel[*].u_region.slot_gray", "u_cfg_cross.dst_req", "u_cfg_cross.src_ack", "u_core_side.credit_gray", "u_core_side.sts_flush", "u_ib_xbuf.rd_gray", "u_ib_xbuf.wr_gray", "u_ob_xbuf.rd_gray", "u_ob_xbuf.wr_gray", "u_reset_ctrl.link_cross_reset", "u_status_cross.dst_req", "u_status_cross.src_ack"]
-reason = "Gray-coded slot, credit and FIFO pointers, request and acknowledge levels of the two handshakes, and held flush and reset levels, each into a two-flop synchronizer"
+from = ["g_channel[*].u_region.slot_count", "g_channel[*].u_region.slot_gray", "u_cfg_cross.dst_req", "u_cfg_cross.src_ack", "u_core_side.credit_gray", "u_core_side.sts_flush", "u_ib_xbuf.rd_gray", "u_ib_xbuf.wr_gray", "u_ob_xbuf.rd_gray", "u_ob_xbuf.wr_gray", "u_reset_ctrl.core_hold_request", "u_reset_ctrl.core_clear_request", "u_reset_ctrl.link_holding", "u_reset_ctrl.link_waiting", "u_reset_ctrl.link_clearing", "u_status_cross.dst_req", "u_status_cross.src_ack"]
+reason = "Gray counts that step by at most one between two edges of their own clock (the FIFO pointers, the slot count, which steps once a tick, and the credit count, which the top steps once a clk_core cycle and the partition registers in clk_core), request and acknowledge levels of the two handshakes, the held flush level, and the levels of the crossing reset sequence, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n", "rst_core_n"]
-to = ["u_reset_ctrl.u_link_on_core_sync.stage1_n", "u_reset_ctrl.u_link_on_core_sync.stage2_n", "u_reset_ctrl.u_link_sync.stage1_n", "u_reset_ctrl.u_link_sync.stage2_n", "u_reset_ctrl.u_core_on_link_sync.stage1_n", "u_reset_ctrl.u_core_on_link_sync.stage2_n", "u_reset_ctrl.u_core_sync.stage1_n", "u_reset_ctrl.u_core_sync.stage2_n"]
+to = ["u_reset_ctrl.u_link_sync.stage1_n", "u_reset_ctrl.u_link_sync.stage2_n", "u_reset_ctrl.u_core_sync.stage1_n", "u_reset_ctrl.u_core_sync.stage2_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain that it resets"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_ctrl.core_seen_stages[1]", "u_reset_ctrl.link_seen_stages[1]"]
-modes = ["func"]
-reason = "the synchronized reset of one domain, held as a level, resets the other domain through that domain's reset synchronizer"
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own domain, and reaches the other domain only through the crossing reset sequence"
 
 [[crossing]]
 scheme = "qualified"

@@ -129,8 +129,9 @@ module mce_framer_rx
   end
 
   // A start word inside a message cuts that message short, so the words already
-  // stored for it are counted as dropped along with any word that is refused.
-  assign drop_word = rx_valid & (link_reset | (rx_start & ~accept) | (~rx_start & ~in_message));
+  // stored for it are counted as dropped along with any word that is refused. Words
+  // offered during a link reset are dropped without a count.
+  assign drop_word = rx_valid & ~link_reset & ((rx_start & ~accept) | (~rx_start & ~in_message));
   assign drop_count = (start & in_message ? word_index : '0) + WORD_COUNT_BITS'(drop_word);
 
   // count the dropped words

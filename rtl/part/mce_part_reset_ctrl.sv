@@ -8,38 +8,53 @@ module mce_part_reset_ctrl (
   input  logic scan_mode,
   output logic link_reset,
   output logic link_cross_reset,
+  output logic link_cross_clear,
   output logic link_drops_clear,
   output logic core_reset,
-  output logic core_cross_reset
+  output logic core_cross_reset,
+  output logic core_cross_clear
 );
 
-  logic       link_sync_n;
-  logic       core_on_link_sync_n;
-  logic       core_sync_n;
-  logic       link_on_core_sync_n;
-  logic [1:0] core_seen_stages;
-  logic [1:0] link_seen_stages;
-  logic       core_seen;
-  logic       link_seen;
-  logic       link_echo;
-  logic       core_echo;
-  logic       link_echo_seen;
-  logic       core_echo_seen;
-  logic       link_cross_seen;
+  typedef enum logic [2:0] {
+    CORE_IDLE,
+    CORE_HOLD,
+    CORE_CLEAR,
+    CORE_CLEARED,
+    CORE_RELEASE
+  } core_state_t;
 
-  // synchronize each reset into each clock
+  typedef enum logic [1:0] {
+    LINK_IDLE,
+    LINK_HOLD,
+    LINK_CLEAR,
+    LINK_CLEARED
+  } link_state_t;
+
+  logic        link_sync_n;
+  logic        core_sync_n;
+  core_state_t core_state;
+  core_state_t core_state_next;
+  link_state_t link_state;
+  link_state_t link_state_next;
+  logic        core_hold_request;
+  logic        core_clear_request;
+  logic        core_cleared;
+  logic        core_release;
+  logic        link_holding;
+  logic        link_waiting;
+  logic        link_clearing;
+  logic        hold_request_seen;
+  logic        clear_request_seen;
+  logic        link_holding_seen;
+  logic        link_waiting_seen;
+  logic        link_clearing_seen;
+
+  // synchronize each reset into its own clock
   mce_reset_sync u_link_sync (
     .clk       (lclk),
     .rst_in_n  (rst_link_n),
     .scan_mode (scan_mode),
     .rst_out_n (link_sync_n)
-  );
-
-  mce_reset_sync u_core_on_link_sync (
-    .clk       (lclk),
-    .rst_in_n  (rst_core_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_on_link_sync_n)
   );
 
   mce_reset_sync u_core_sync (
@@ -49,83 +64,158 @@ module mce_part_reset_ctrl (
     .rst_out_n (core_sync_n)
   );
 
-  mce_reset_sync u_link_on_core_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_link_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (link_on_core_sync_n)
-  );
-
   assign link_reset = ~link_sync_n;
   assign core_reset = ~core_sync_n;
 
-  // delay the other side's reset by two flops
-  always_ff @(posedge lclk) begin
-    core_seen_stages <= {core_seen_stages[0], ~core_on_link_sync_n};
+  // The drop count restarts with every link reset and counts nothing during it.
+  assign link_drops_clear = link_reset;
+
+  // Either reset restarts both sides of every crossing. A side holds (no read, no write)
+  // before the other side may clear its pointers, and is released only after both sides
+  // have cleared, so no side that is free to move ever sees the other side's pointer jump.
+  // The core side leads the sequence and the link side follows it, so overlapping resets
+  // only repeat steps.
+
+  // bring the link side's state into clk_core
+  mce_sync #(.WIDTH(3)) u_link_state_sync (
+    .clk (clk_core),
+    .d   ({link_holding, link_waiting, link_clearing}),
+    .q   ({link_holding_seen, link_waiting_seen, link_clearing_seen})
+  );
+
+  // Keep each state as flags, so that the levels that cross are flops of their own.
+  always_comb begin
+    if (core_release) begin
+      core_state = CORE_RELEASE;
+    end else if (core_clear_request) begin
+      core_state = CORE_CLEAR;
+    end else if (core_cleared) begin
+      core_state = CORE_CLEARED;
+    end else if (core_hold_request) begin
+      core_state = CORE_HOLD;
+    end else begin
+      core_state = CORE_IDLE;
+    end
+  end
+
+  // step the core side
+  always_comb begin
+    core_state_next = core_state;
+    case (core_state)
+      CORE_IDLE: begin
+        if (link_waiting_seen) begin
+          core_state_next = CORE_HOLD;
+        end
+      end
+      CORE_HOLD: begin
+        if (link_holding_seen) begin
+          core_state_next = CORE_CLEAR;
+        end
+      end
+      CORE_CLEAR: begin
+        if (link_clearing_seen) begin
+          core_state_next = CORE_CLEARED;
+        end
+      end
+      CORE_CLEARED: begin
+        if (link_waiting_seen) begin
+          core_state_next = CORE_CLEAR;
+        end else if (!link_clearing_seen) begin
+          core_state_next = CORE_RELEASE;
+        end
+      end
+      CORE_RELEASE: begin
+        if (link_waiting_seen) begin
+          core_state_next = CORE_HOLD;
+        end else if (!link_holding_seen && core_reset) begin
+          core_state_next = CORE_HOLD;
+        end else if (!link_holding_seen) begin
+          core_state_next = CORE_IDLE;
+        end
+      end
+      default: begin
+        core_state_next = CORE_HOLD;
+      end
+    endcase
+
+    // A core reset during the release waits until the link side is idle or asks for a
+    // clear, because the link side may still hold only on the request just dropped.
+    if (core_reset && core_state != CORE_RELEASE) begin
+      core_state_next = CORE_HOLD;
+    end
   end
 
   always_ff @(posedge clk_core) begin
-    link_seen_stages <= {link_seen_stages[0], ~link_on_core_sync_n};
+    core_hold_request <= core_state_next == CORE_HOLD || core_state_next == CORE_CLEAR || core_state_next == CORE_CLEARED;
+    core_clear_request <= core_state_next == CORE_CLEAR;
+    core_cleared <= core_state_next == CORE_CLEARED;
+    core_release <= core_state_next == CORE_RELEASE;
   end
 
-  assign core_seen = core_seen_stages[1];
-  assign link_seen = link_seen_stages[1];
+  assign core_cross_reset = core_hold_request | core_reset;
+  assign core_cross_clear = core_clear_request;
 
-  // return the seen levels to their sources
-  mce_sync u_link_echo_sync (
+  // bring the core side's requests into lclk
+  mce_sync #(.WIDTH(2)) u_request_sync (
     .clk (lclk),
-    .d   (link_seen),
-    .q   (link_echo)
+    .d   ({core_hold_request, core_clear_request}),
+    .q   ({hold_request_seen, clear_request_seen})
   );
 
-  mce_sync u_core_echo_sync (
-    .clk (clk_core),
-    .d   (core_seen),
-    .q   (core_echo)
-  );
-
-  mce_sync u_link_cross_sync (
-    .clk (clk_core),
-    .d   (link_cross_reset),
-    .q   (link_cross_seen)
-  );
-
-  // Each side keeps its crossing logic in reset until the other side has seen the
-  // reset come and go, so no side ever reads a buffer pointer from before the reset.
-  // The link side only waits for the echo of its own reset, and the core side also
-  // waits for the link side, so the two waits never depend on each other.
-
-  // wait for the echo of the link reset
-  always_ff @(posedge lclk) begin
-    if (link_echo) begin
-      link_echo_seen <= 1'b1;
-    end else if (link_reset) begin
-      link_echo_seen <= 1'b0;
+  always_comb begin
+    if (!link_holding) begin
+      link_state = LINK_IDLE;
+    end else if (link_waiting) begin
+      link_state = LINK_HOLD;
+    end else if (link_clearing) begin
+      link_state = LINK_CLEAR;
+    end else begin
+      link_state = LINK_CLEARED;
     end
   end
 
-  // hold the link crossing side
-  always_ff @(posedge lclk) begin
-    link_cross_reset <= link_reset | core_seen | link_echo | ~link_echo_seen;
-  end
-
-  // clear the drop count only while both resets are asserted
-  always_ff @(posedge lclk) begin
-    link_drops_clear <= link_reset & core_seen;
-  end
-
-  // wait for the echo of the core reset
-  always_ff @(posedge clk_core) begin
-    if (core_echo) begin
-      core_echo_seen <= 1'b1;
-    end else if (core_reset) begin
-      core_echo_seen <= 1'b0;
+  // step the link side
+  always_comb begin
+    link_state_next = link_state;
+    case (link_state)
+      LINK_IDLE: begin
+        if (hold_request_seen) begin
+          link_state_next = LINK_HOLD;
+        end
+      end
+      LINK_HOLD: begin
+        if (clear_request_seen) begin
+          link_state_next = LINK_CLEAR;
+        end
+      end
+      LINK_CLEAR: begin
+        if (!clear_request_seen) begin
+          link_state_next = LINK_CLEARED;
+        end
+      end
+      LINK_CLEARED: begin
+        if (clear_request_seen) begin
+          link_state_next = LINK_CLEAR;
+        end else if (!hold_request_seen) begin
+          link_state_next = LINK_IDLE;
+        end
+      end
+      default: begin
+        link_state_next = LINK_HOLD;
+      end
+    endcase
+    if (link_reset) begin
+      link_state_next = LINK_HOLD;
     end
   end
 
-  // hold the core side until the link side is out
-  always_ff @(posedge clk_core) begin
-    core_cross_reset <= core_reset | link_seen | core_echo | ~core_echo_seen | link_cross_seen;
+  always_ff @(posedge lclk) begin
+    link_holding <= link_state_next != LINK_IDLE;
+    link_waiting <= link_state_next == LINK_HOLD;
+    link_clearing <= link_state_next == LINK_CLEAR;
   end
+
+  assign link_cross_reset = link_holding | link_reset;
+  assign link_cross_clear = link_clearing;
 
 endmodule

@@ -54,6 +54,7 @@ module mce_packer
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
   logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_gray;
   logic [GLOBAL_CHANNELS-1:0][OB_CREDIT_BITS-1:0] freed_count;
+  pointer_t [GLOBAL_CHANNELS-1:0]       freed_backlog;
   logic [GLOBAL_CHANNELS-1:0]           freed_hit;
   logic [2:0]                           freed_words;
   logic [PARTITIONS-1:0]                flush_grant;
@@ -347,18 +348,27 @@ module mce_packer
     freed_words <= tag_count[0];
   end
 
+  // The partition samples the Gray count in lclk, so the count steps by at most one word a
+  // cycle and the rest of a read waits in the backlog. A backlog holds at most one FIFO.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      freed_backlog <= '0;
       freed_count <= '0;
       freed_gray <= '0;
     end else begin
       for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        pointer_t                  waiting;
+        logic                      step;
         logic [OB_CREDIT_BITS-1:0] count;
-        count = freed_count[channel] + OB_CREDIT_BITS'(freed_words);
+        waiting = freed_backlog[channel] + (freed_hit[channel] ? pointer_t'(freed_words) : '0);
+        step = waiting != '0;
+        count = freed_count[channel] + OB_CREDIT_BITS'(step);
         if (flush_credit[channel / CHANNELS]) begin
+          freed_backlog[channel] <= '0;
           freed_count[channel] <= '0;
           freed_gray[channel] <= '0;
-        end else if (freed_hit[channel]) begin
+        end else begin
+          freed_backlog[channel] <= waiting - pointer_t'(step);
           freed_count[channel] <= count;
           freed_gray[channel] <= count ^ (count >> 1);
         end
