@@ -61,9 +61,9 @@ reason = "Gray counts that step by at most one between two edges of their own cl
 [[crossing]]
 scheme = "reset"
 from = ["rst_link_n", "rst_core_n"]
-to = ["u_reset_ctrl.u_link_sync.stage1_n", "u_reset_ctrl.u_link_sync.stage2_n", "u_reset_ctrl.u_core_sync.stage1_n", "u_reset_ctrl.u_core_sync.stage2_n"]
+to = ["u_reset_ctrl.u_link_sync.stage1_n", "u_reset_ctrl.u_link_sync.stage2_n", "u_reset_ctrl.u_link_on_core_sync.stage1_n", "u_reset_ctrl.u_link_on_core_sync.stage2_n", "u_reset_ctrl.u_core_sync.stage1_n", "u_reset_ctrl.u_core_sync.stage2_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in its own domain, and reaches the other domain only through the crossing reset sequence"
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in each domain that reads it"
 
 [[crossing]]
 scheme = "qualified"

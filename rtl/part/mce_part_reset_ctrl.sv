@@ -32,6 +32,8 @@ module mce_part_reset_ctrl (
 
   logic        link_sync_n;
   logic        core_sync_n;
+  logic        link_on_core_sync_n;
+  logic        link_asks;
   core_state_t core_state;
   core_state_t core_state_next;
   link_state_t link_state;
@@ -62,6 +64,15 @@ module mce_part_reset_ctrl (
     .rst_in_n  (rst_core_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_sync_n)
+  );
+
+  // Bring the link reset into clk_core too, so that the core side holds and flushes even
+  // while lclk stands still under the link reset.
+  mce_reset_sync u_link_on_core_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_link_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (link_on_core_sync_n)
   );
 
   assign link_reset = ~link_sync_n;
@@ -98,12 +109,15 @@ module mce_part_reset_ctrl (
     end
   end
 
+  // The link side holds at once under its own reset and waits for a clear at its next edge.
+  assign link_asks = link_waiting_seen | ~link_on_core_sync_n;
+
   // step the core side
   always_comb begin
     core_state_next = core_state;
     case (core_state)
       CORE_IDLE: begin
-        if (link_waiting_seen) begin
+        if (link_asks) begin
           core_state_next = CORE_HOLD;
         end
       end
@@ -118,14 +132,14 @@ module mce_part_reset_ctrl (
         end
       end
       CORE_CLEARED: begin
-        if (link_waiting_seen) begin
+        if (link_asks) begin
           core_state_next = CORE_CLEAR;
         end else if (!link_clearing_seen) begin
           core_state_next = CORE_RELEASE;
         end
       end
       CORE_RELEASE: begin
-        if (link_waiting_seen) begin
+        if (link_asks) begin
           core_state_next = CORE_HOLD;
         end else if (!link_holding_seen && core_reset) begin
           core_state_next = CORE_HOLD;
