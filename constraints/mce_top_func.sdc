@@ -17,9 +17,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they get 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+# The SRAM macros have a typical view only. Their derate covers the widest delay ratio of the
+# kit's LVT cells to TT, 1.56 at SS and 0.58 at FF (inverters, buffers, gates and the clock to Q
+# of DFFHQNx1, at 10 to 80 ps slew and 1 to 20 fF), times the 5% on-chip variation, which this
+# setting replaces for the macros. scripts/derate_basis.py computes these figures from the kit's
+# Liberty. The derate holds at every corner, so it is pessimistic at TT.
+set_timing_derate -early 0.55 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.64 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Mode
 # The flow reads this file with MCE_FLOW set and leaves both scan inputs free, so that the shift

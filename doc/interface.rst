@@ -25,7 +25,10 @@ Clocks and resets
 Port                Dir  Width  Clock         Meaning
 ==================  ===  =====  ============  ==========================================
 ``clk_core``        in   1                    core clock, 1.0625 GHz
-``lclk0..3``        in   1                    link clock of link p, 781.25 MHz
+``lclk0..3``        in   1                    link clock of link p, 781.25 MHz.
+                                              ``lclk<p>`` may stop while
+                                              ``rst_link<p>_n`` is asserted, and
+                                              must run again before the release.
 ``pclk``            in   1                    APB clock, 100 MHz
 ``rst_core_n``      in   1      async         reset of every ``clk_core`` domain,
                                               active low, also drives each
@@ -45,7 +48,10 @@ above ``u_part<p>``. Every port is registered at the partition pin.
 Port                     Dir  Width  Clock        Meaning
 =======================  ===  =====  ===========  ==========================================
 ``link<p>_rx_data``      in   64     ``lclk<p>``  outbound word from the board
-``link<p>_rx_valid``     in   1      ``lclk<p>``  word valid, 0 in an idle cycle
+``link<p>_rx_valid``     in   1      ``lclk<p>``  word valid, 0 in an idle cycle.
+                                                  ``rx_valid`` may be 0 between the
+                                                  words of a message, and ``rx_sop``
+                                                  counts only where ``rx_valid`` is 1.
 ``link<p>_rx_sop``       in   1      ``lclk<p>``  first word of a message
 ``link<p>_hold``         in   1      ``lclk<p>``  board back-pressure, no channel steps
                                                   while it is 1 (as registered)
@@ -233,14 +239,23 @@ Malformed messages
 A header is malformed on link RX when the channel is ``CHANNELS`` or more,
 LEN is 0 or above 8, the type is not DATA, or bit 7 is set. It is malformed on
 ``s_axis`` when the channel is 32 or more, LEN is 0 or above 8, the type is
-neither DATA nor MARK, or bit 6 or 7 is set. The receiver drops and counts the
-malformed word or beat and everything after it up to the next start: the next
-word with ``sop`` on the link, the next beat with ``tuser`` on ``s_axis``.
+neither DATA nor MARK, or bit 6 or 7 is set. On link RX an empty reply with
+LEN other than 1 is malformed. The receiver drops and counts the malformed
+word or beat and everything after it up to the next start: the next word with
+``sop`` on the link, the next beat with ``tuser`` on ``s_axis``.
 Link drops count in ``LINK_ERRORS_p``, host drops in ``HOST_ERRORS``.
+
+On ``s_axis`` the messages that end before the malformed header in its beat
+are kept, and the beat counts once in ``HOST_ERRORS``. A message cut by a new
+``tuser`` counts nothing in ``HOST_ERRORS``, and one that runs past ``tlast``
+counts the ``tlast`` beat.
 
 A link word that the framer does not expect (a payload word with ``sop`` = 0
 where a header is due, or a reply of channel c while no tick of c is
 outstanding) is dropped and counted in the same way.
+
+A MARK with another channel or LEN, and a burst of more than 16 beats, are
+not allowed, and their outcome is free.
 
 
 APB registers
@@ -256,7 +271,8 @@ Address      Name                    Access  After reset   Content
 0x000        ``ID``                  RO      0x4D43_4501   identification
 0x004        ``STATUS``              RO      0x0000_01F1   [0] top core side running,
                                                            [7:4] link p up (``sts_link_up``),
-                                                           [8] every configuration copy loaded
+                                                           [8] the top's configuration copy
+                                                           loaded (``cfg_valid``)
 0x010 + 4p   ``CHANNEL_ENABLE_p``    RW      0x0000_0000   [7:0] enable of channel c of
                                                            partition p
 0x040 + 4p   ``LINK_ERRORS_p``       RO      0x0000_0000   [15:0] link RX words dropped by
@@ -284,20 +300,24 @@ changes nothing and a read returns 0:
 
 * the address is not in the map
 * a write to a read-only register
-* any access while ``presetn`` is asserted or during the two ``pclk`` cycles
-  of its release (the response still comes after one wait state)
+* any access whose setup phase starts while ``presetn`` is asserted. One that
+  starts at the first ``pclk`` edge after ``presetn`` rises may take either
+  outcome.
 * a read of ``LINK_ERRORS_p``, ``HOST_ERRORS`` or ``IB_FREE_g`` while the
   top's ``clk_core`` logic is in reset
 * a read of ``LINK_ERRORS_p`` while ``sts_flush`` of partition p is 1
 
-The ``pclk`` side sees ``rst_core_n`` and ``sts_flush`` through a
-synchronizer and two more flops. An access within 4 ``pclk`` cycles of either
-edge of these levels may therefore take either outcome. After a flush of
-partition p, reads of ``LINK_ERRORS_p`` can fail a little longer, until a
-status snapshot taken after the flush has reached ``pclk``, so that a count
-from before the link reset is never returned. ``STATUS`` always
-completes without error and reads 0 during a core reset, so that you can poll
-bit 0. ``CHANNEL_ENABLE_p`` stays writable during a core or link reset.
+Status reaches the APB registers within 1 us. The ``pclk`` side sees
+``rst_core_n`` and ``sts_flush`` through a synchronizer and two more flops.
+An access within 4 ``pclk`` cycles of either edge of these levels may
+therefore take either outcome. A read that completes within 4 ``pclk`` cycles
+of a ``rst_core_n`` edge can return 0. A core reset does not clear
+``LINK_ERRORS_p``. After a flush of partition p, reads of ``LINK_ERRORS_p``
+can fail a little longer, until a status snapshot taken after the flush has
+reached ``pclk``, so that a count from before the link reset is never
+returned. A read of ``STATUS`` completes without error except under
+``presetn``, and returns 0 during a core reset, so that you can poll bit 0.
+``CHANNEL_ENABLE_p`` stays writable during a core or link reset.
 
 ``apb_pstrb`` selects the written bytes of ``CHANNEL_ENABLE_p``. Bits
 ``CHANNELS`` and above are not stored. A write to ``CHANNEL_ENABLE_p``
@@ -311,7 +331,7 @@ Resets at the ports
 A reset pin is asynchronous. Inside, release takes two edges of the domain's
 own clock, and a reset that reaches another domain takes that domain's
 synchronizer and two more flops. A transfer offered during that delay is
-treated as during reset.
+treated as during reset, apart from the APB cases in section Access rules.
 
 =================  =================  ===========================================
 Port               Reset              Behaviour
@@ -328,7 +348,8 @@ Port               Reset              Behaviour
 ``s_axis_*``       ``rst_link<p>_n``  messages for p's channels are dropped
                                       while the flush lasts, including the rest
                                       of one open across beats, and their
-                                      credit is returned.
+                                      credit is returned. The flush ends
+                                      within 500 ns of the release.
 ``m_axis_*``       ``rst_core_n``     ``tvalid`` 0. A burst in progress is cut
                                       without ``tlast``. The first message after
                                       release is RESTART, with ``tuser`` 1, once
@@ -376,11 +397,12 @@ inbound FIFO                       Reads and writes of different words of one FI
 Credit return and consumption in   Both apply, and the counter moves by the
 the same cycle                     difference. This holds for outbound credit,
                                    slot credit and host credit.
-Tick and reply of one channel in   A tick needs no reply outstanding, so a reply
-one cycle                          for c seen in the cycle of c's tick cannot
-                                   answer it. It is dropped and counted. The
-                                   board sees the tick only after its edge, on
-                                   ``link_tx_step``.
+Tick and reply of one channel in   A tick needs no reply outstanding. A reply
+one cycle                          header that the RX pin register takes at the
+                                   tick's own edge answers the tick. One taken
+                                   at an earlier edge is dropped and counted.
+                                   The board sees the tick only after its edge,
+                                   on ``link_tx_step``.
 Host message beyond its credit     ``s_axis_tready`` falls until the channel's FIFO
                                    has room for the whole message, and the overrun
                                    is counted once in ``HOST_ERRORS``. The message

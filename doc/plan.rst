@@ -80,7 +80,9 @@ after the last payload unit of the one before. Unit k of a beat is bits
 [32k+31:32k]. A burst is at most 16 beats long, ends with ``tlast`` and
 never splits a message. ``tkeep`` is all ones except on the last beat, where
 it marks the used units from unit 0 upwards, four bits per unit. ``tuser`` is
-1 on the first beat of every burst and 0 on the others.
+1 on the first beat of every burst and 0 on the others. After ``tlast`` the
+next beat starts a burst even with ``tuser`` 0. ``tuser`` is looked for only
+after a malformed header or a core reset.
 
 Finding a message start
 -----------------------
@@ -88,8 +90,8 @@ Finding a message start
 A receiver that meets a malformed header, or a word or beat that it does not
 expect, drops and counts it and everything after it up to the next start. On
 the link the next start is the next word with ``sop`` set. On ``s_axis`` it is
-the next beat with ``tuser`` set. The same rule applies when a receiver leaves
-reset.
+the next beat with ``tuser`` set, and after a message that runs past ``tlast``
+it is the next beat. The same rule applies when a receiver leaves reset.
 
 
 Board contract and step rule
@@ -129,7 +131,9 @@ them.
    the host) or an empty reply (one word, empty bit set, LEN 1, never
    forwarded).
 #. A reply for c that arrives with no tick of c outstanding is a protocol
-   error. It is dropped and counted in ``sts_rx_drops``.
+   error. It is dropped and counted in ``sts_rx_drops``. A reply that is
+   dropped, whole or in part, leaves its tick unanswered, and the channel does
+   not step again until a link reset.
 #. The board resets its own link side with ``rst_link<p>_n``, so after a link
    reset it owes no reply and holds no message. This is an assumption about
    the board that the partition cannot check.
@@ -235,8 +239,11 @@ Top FIFO to host  words          32      CREDIT messages on ``m_axis``
 ================  =============  ======  =================================
 
 The top counts the outbound words that the packer frees, per channel, in a
-6-bit Gray counter. The partition registers it, synchronizes it into ``lclk``
-and keeps ``ob_credit[c]`` = 32 - consumed + returned, modulo 64. Consumption
+6-bit Gray counter. The packer can free up to four words of a channel in one
+cycle, but the counter steps by at most one a ``clk_core`` cycle and the rest
+waits in a per-channel backlog, so that every ``lclk`` sample is a value that
+the count really had. The partition registers it, synchronizes it into
+``lclk`` and keeps ``ob_credit[c]`` = 32 - consumed + returned, modulo 64. Consumption
 is the reservation at each tick, corrected when the reply header arrives.
 
 The partition counts the slots freed by ticks in a 3-bit Gray counter per
@@ -280,14 +287,26 @@ assertion, release on the second edge, bypassed by ``scan_mode``). All other
 flops have a synchronous reset or none, because the ASAP7 scan flops have no
 reset pin.
 
-A reset that acts on logic of another domain that keeps running (a flush, a
-pointer clear, a step stop) reaches that domain through a reset synchronizer
-of that domain followed by two more plain flops, and only that last level is
-used. Without the extra flops the flops that the level drives could clear on
-different edges, the packer could read stale words, or a gate enable could
-change asynchronously. Simulation cannot show metastability, so this is held
-by the structure check of sign-off. The behaviour at each port is listed in
-*Toulouse-MCE Interface*, section Resets at the ports.
+Inside a partition, either reset restarts both sides of every crossing
+(the two crossing buffers and the two handshakes) in one sequence, which the
+``clk_core`` side leads through synchronized levels:
+
+#. Both sides hold. A holding side neither reads nor writes a crossing
+   buffer.
+#. The ``clk_core`` side clears its pointers once it sees the ``lclk`` side
+   hold, and the ``lclk`` side clears its own when asked.
+#. Once both have cleared and both resets are released, the ``clk_core``
+   side drops its hold and then releases the ``lclk`` side.
+
+A side that is free to move therefore never sees the other side's pointer
+jump, whichever reset comes first, however short it is, and however the two
+overlap. The ``clk_core`` side also synchronizes ``rst_link_n`` itself, so it
+holds and flushes while ``lclk`` stands still under the link reset. A
+reset that acts on logic of another domain at the top (a flush, a step stop)
+reaches it through a synchronizer of that domain. Simulation cannot show
+metastability, so this is held by the structure check of sign-off. The
+behaviour at each port is listed in *Toulouse-MCE Interface*, section Resets
+at the ports.
 
 Link reset
 ----------
@@ -295,8 +314,9 @@ Link reset
 ``rst_link<p>_n`` alone resets the link side of partition p. It clears every
 channel of p (port registers, slots, pending replies, credits) and both
 framers. Regional gates are held open and ``link_tx_step`` is 0. RX words are
-dropped. The partition holds its own core side in reset until its link side
-is out, reports ``sts_flush`` while it clears, and drops every ``ib_*`` word
+dropped without a count, and ``LINK_ERRORS_p`` restarts from 0. The partition
+holds its own core side until both sides of its crossings have cleared,
+reports ``sts_flush`` while it clears, and drops every ``ib_*`` word
 that arrives while its core side is in reset, because words that the top sent
 before it saw the flush are still in the pin registers.
 
@@ -704,8 +724,13 @@ x = 330 um, against 1,264 at x = 200 um). The flow therefore closes two of
 every five rows at those two edges, from inside the SRAM row up into the
 band (``MCE_PLACE_RELIEF``), and the global route then ends without
 overflow after 17 rounds at the same placed slack (top-route-12). The macro's Liberty is a single typical view,
-so sign-off derates it by 10% at every corner, and every timing or power
-figure that rests on it remains an estimate. Every SRAM rail is joined to
+so both modes of the top derate its cell delays by 1.64 late and 0.55 early
+at every corner, and every timing or power figure that rests on it remains
+an estimate. The factors are the widest delay ratio of the kit's LVT cells
+to TT at 10 to 80 ps slew and 1 to 20 fF (1.56 at SS, 0.58 at FF, from
+``scripts/derate_basis.py``) times the 5% on-chip variation, which the macro
+derate replaces. They are pessimistic at TT, and the macro's own setup and
+hold checks keep their typical values. Every SRAM rail is joined to
 the grid by 20 or more via stacks.
 
 Route band
