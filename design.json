@@ -91,8 +91,8 @@
       "+test=workload",
       "+test=short_in_phase",
       "+test=long_messages",
-      "+test=core_reset",
-      "+test=link_reset",
+      "+test=core_reset,core_reset_resend",
+      "+test=link_reset,link_reset_errors",
       "+test=apb_reset",
       "+test=link_hold",
       "+test=tready_low",

@@ -1054,77 +1054,107 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. At commit f7149fe all twelve runs pass, in 9.6 s together.
+``+test=NAME``. All fifteen runs pass at the commit that added the last
+three, in 20.7 s together. Sign-off's bench list holds at most twelve runs,
+so it runs ``core_reset_resend`` after ``core_reset`` and
+``link_reset_errors`` after ``link_reset`` in one run each, and leaves out
+``credit_gray_step``. In every run the reference model checks that each
+channel's messages arrive in order and once, and ``make bench`` binds
+``tb/mce_gray_check.sv`` into each partition, which fails a run when
+``ob_credit_gray`` or ``ib_slot_gray`` of a channel changes in more than one
+bit between two ``clk_core`` cycles outside a reset or flush. Sign-off does
+not accept a bench that reaches inside the design, so its runs go without
+that check.
 
-==================  ==========================================================
-Run                 Content
-==================  ==========================================================
-``workload``        Lengths 1 to 8 mixed on every channel of every link, the
-                    host within its credit, the board answering every tick
-                    with a reply of the same length. Prints ``FIGURE
-                    ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
-                    links, at least 196 Gb/s each) and gives the activity
-                    for power. Each channel must get at least three
-                    quarters of an even share of its link's inbound
-                    messages.
-``short_in_phase``  1-unit messages on every channel, all starting in phase
-                    right after reset, then 2-unit messages. Both rates are
-                    checked both ways.
-``long_messages``   8-unit messages with the rate checked both ways, then a
-                    phase with random ``m_axis_tready`` that fills 16-beat
-                    bursts (at least 40 bursts of 15 or 16 beats).
-``core_reset``      ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
-                    cycles and half a cycle, with OP messages partly
-                    drained or partly received. RESTART and MARK, and an
-                    access on every port in the first cycle after reset.
-``link_reset``      Each ``rst_link<p>_n`` alone in mid-traffic with port
-                    registers full and messages staged in the packer while
-                    ``m_axis_tready`` is low. Staged messages arrive whole
-                    and in order, and no other message from before the
-                    reset is delivered after it. Reads and enable writes
-                    during a long reset, first-cycle accesses.
-``apb_reset``       ``presetn`` alone in mid-traffic, reload after an odd and
-                    an even number of writes, readback, first-cycle access.
-``link_hold``       A long ``link_hold`` on link 0 while the host sends to all
-                    32 channels. Links 1 to 3 keep their inbound rate.
-``tready_low``      ``m_axis_tready`` held low and released, then 8-unit
-                    messages with random ``tready`` in 16-beat bursts.
-                    Nothing is lost or duplicated.
-``framing_errors``  Malformed headers from the board, link reset pulses of
-                    half a cycle to 6 cycles at each word of a message, host
-                    bursts with malformed headers, a new ``tuser`` inside a
-                    message and a message past ``tlast``, then recovery.
-``round_trips``     100 request and reply round trips on one channel and on
-                    all. The first message to an idle channel steps. A
-                    channel whose reply is withheld holds its messages while
-                    the others keep stepping.
-``credit_restart``  Host credit across link and core resets: each link reset
-                    in turn while the others carry traffic and the host
-                    leaves gaps inside its bursts, credit of discarded words
-                    returned, RESTART and MARK, the first burst after a core
-                    reset accepted. 88 link resets meet host messages of the
-                    partition inside the unpacker. The first long message
-                    starts at each unit of a beat, and the reset steps from
-                    5 beats ahead of it to 5 cycles after its first beat,
-                    with short messages of both partitions in the same
-                    beats. After each reset all credit is back,
-                    ``IB_FREE_g`` reads 32, later messages arrive whole and
-                    ``HOST_ERRORS`` has not moved. Eight more link resets
-                    meet a credit overrun on a disabled, full channel,
-                    which holds ``s_axis`` with a long message of the
-                    reset partition open across the stalled beat. The
-                    overrun is on the reset partition in four of them and
-                    on the next partition in the other four, where the
-                    stall outlasts the flush. Neither the open message nor
-                    a message of the reset partition held behind the
-                    overrun arrives, ``s_axis`` resumes during the flush
-                    only when the overrun is on the reset partition, each
-                    overrun counts once, all credit comes back and no
-                    CREDIT message carries more than 32 words.
-``trace_config``    Trace latency of exactly 2 cycles, channel enables,
-                    disabled channels never step, a host credit overrun,
-                    APB error responses.
-==================  ==========================================================
+======================  ==========================================================
+Run                     Content
+======================  ==========================================================
+``workload``            Lengths 1 to 8 mixed on every channel of every link, the
+                        host within its credit, the board answering every tick
+                        with a reply of the same length. Prints ``FIGURE
+                        ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
+                        links, at least 196 Gb/s each) and gives the activity
+                        for power. Each channel must get at least three
+                        quarters of an even share of its link's inbound
+                        messages.
+``short_in_phase``      1-unit messages on every channel, all starting in phase
+                        right after reset, then 2-unit messages. Both rates are
+                        checked both ways.
+``long_messages``       8-unit messages with the rate checked both ways, then a
+                        phase with random ``m_axis_tready`` that fills 16-beat
+                        bursts (at least 40 bursts of 15 or 16 beats).
+``core_reset``          ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
+                        cycles and half a cycle, with OP messages partly
+                        drained or partly received. RESTART and MARK, and an
+                        access on every port in the first cycle after reset.
+``link_reset``          Each ``rst_link<p>_n`` alone in mid-traffic with port
+                        registers full and messages staged in the packer while
+                        ``m_axis_tready`` is low. Staged messages arrive whole
+                        and in order, and no other message from before the
+                        reset is delivered after it. Reads and enable writes
+                        during a long reset, first-cycle accesses.
+``apb_reset``           ``presetn`` alone in mid-traffic, reload after an odd and
+                        an even number of writes, readback, first-cycle access.
+``link_hold``           A long ``link_hold`` on link 0 while the host sends to all
+                        32 channels. Links 1 to 3 keep their inbound rate.
+``tready_low``          ``m_axis_tready`` held low and released, then 8-unit
+                        messages with random ``tready`` in 16-beat bursts.
+                        Nothing is lost or duplicated.
+``framing_errors``      Malformed headers from the board, link reset pulses of
+                        half a cycle to 6 cycles at each word of a message, host
+                        bursts with malformed headers, a new ``tuser`` inside a
+                        message and a message past ``tlast``, then recovery.
+``round_trips``         100 request and reply round trips on one channel and on
+                        all. The first message to an idle channel steps. A
+                        channel whose reply is withheld holds its messages while
+                        the others keep stepping.
+``credit_restart``      Host credit across link and core resets: each link reset
+                        in turn while the others carry traffic and the host
+                        leaves gaps inside its bursts, credit of discarded words
+                        returned, RESTART and MARK, the first burst after a core
+                        reset accepted. 88 link resets meet host messages of the
+                        partition inside the unpacker. The first long message
+                        starts at each unit of a beat, and the reset steps from
+                        5 beats ahead of it to 5 cycles after its first beat,
+                        with short messages of both partitions in the same
+                        beats. After each reset all credit is back,
+                        ``IB_FREE_g`` reads 32, later messages arrive whole and
+                        ``HOST_ERRORS`` has not moved. Eight more link resets
+                        meet a credit overrun on a disabled, full channel,
+                        which holds ``s_axis`` with a long message of the
+                        reset partition open across the stalled beat. The
+                        overrun is on the reset partition in four of them and
+                        on the next partition in the other four, where the
+                        stall outlasts the flush. Neither the open message nor
+                        a message of the reset partition held behind the
+                        overrun arrives, ``s_axis`` resumes during the flush
+                        only when the overrun is on the reset partition, each
+                        overrun counts once, all credit comes back and no
+                        CREDIT message carries more than 32 words.
+``trace_config``        Trace latency of exactly 2 cycles, channel enables,
+                        disabled channels never step, a host credit overrun,
+                        APB error responses.
+``core_reset_resend``   One-word messages on one channel, and a reset just
+                        after the last tick: ``rst_core_n`` alone for 30, 24,
+                        3, 2 and 1 cycles, 200 cycles and under half a cycle,
+                        one round with a reply withheld, and ``rst_link<p>_n``
+                        alone in four rounds. Then ten rounds under traffic on
+                        every channel with each reset alone and both
+                        overlapping in either order. The resets fall just after
+                        an ``lclk`` edge, where a ``clk_core`` edge follows
+                        within 0.1 to 0.3 ns. No message reaches the board
+                        twice.
+``link_reset_errors``   Stray RX words before a 300 ns link reset, words on
+                        about half the cycles of a 200 ns link reset, and 100 ns
+                        link resets from the first to third word of a 5-word
+                        reply. ``LINK_ERRORS_p`` fails or reads 0 from 100 ns
+                        into each reset until 1 us after it, and counts 1 for
+                        one stray word after it.
+``credit_gray_step``    ``m_axis_tready`` low until a channel's outbound FIFO
+                        is full, then released, so that the packer frees four
+                        words of one channel in a cycle. Then every channel
+                        alike, then random ``tready``.
+======================  ==========================================================
 
 A reset pulse of half a cycle covers no clock edge. The reference model
 skips its check at the one edge that ends such a pulse, because the design

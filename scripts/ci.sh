@@ -15,6 +15,9 @@ step tools bash -c 'for tool in signoff verilator yosys openroad make python3; d
 # function checks of the top, which simulate the partitions where they stand
 step function signoff run signoff/mce_top.toml --only lock,design,bench,mutants -j "$CORES" --out "$OUT/signoff_function"
 
+# the project's own bench runs, with the credit and slot Gray step check bound into each partition
+step bench make bench BENCH_JOBS="$CORES"
+
 # line and branch coverage of the RTL under the testbench, at least 90% each
 step coverage bash scripts/coverage.sh
 

@@ -93,6 +93,7 @@ module mce_board_model
     for (int c = 0; c < CHANNELS; c++) begin
       if (tx_step[c]) begin
         board_ticks[partition][c]++;
+        board_tick_ns[partition][c] = $realtime;
         if (board_step_forbidden[partition][c]) begin
           fail($sformatf("%s: disabled channel %0d stepped", where(), c));
         end
@@ -292,6 +293,25 @@ module mce_board_model
     outgoing_t word;
     message_t reply;
     logic [WORD_BITS+1:0] injected;
+    logic [31:0] coin;
+
+    // Offer random words on about half the cycles of the reset, or none at all. Either way the
+    // words queued before it are not sent.
+    if (reset_left > 0 && (board_reset_noise[partition] || board_reset_quiet[partition])) begin
+      outgoing.delete();
+      coin = random_next(STREAM_BOARD);
+      if (board_reset_noise[partition] && coin[0]) begin
+        rx_valid <= 1'b1;
+        rx_sop <= coin[1];
+        rx_data <= {random_next(STREAM_BOARD), random_next(STREAM_BOARD)};
+        board_noise_words[partition]++;
+      end else begin
+        rx_valid <= 1'b0;
+        rx_sop <= 1'b0;
+        rx_data <= '0;
+      end
+      return;
+    end
 
     if (outgoing.size() == 0 && rst_link_n && reset_left == 0) begin
       if (board_inject[partition].size() > 0) begin

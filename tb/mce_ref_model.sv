@@ -26,6 +26,7 @@ package mce_ref_model;
   int host_credit [GLOBAL_CHANNELS];
   int open_at_reset [PARTITIONS];
   int taken_at_release [PARTITIONS];
+  int last_tag [2][GLOBAL_CHANNELS];
 
   // The checks are class methods so that Verilator builds each of them once instead of inlining
   // it at every call.
@@ -41,6 +42,8 @@ package mce_ref_model;
       end
       for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
         stale_delivered[g] = 0;
+        last_tag[INBOUND][g] = -1;
+        last_tag[OUTBOUND][g] = -1;
       end
       for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
         host_credit[g] = HOST_CREDIT_WORDS;
@@ -112,11 +115,30 @@ package mce_ref_model;
       end
     endfunction
 
+    // The host numbers the messages of each channel in order, and a reply carries the tag of the
+    // message that it answers, so the tags of one channel must rise on both sides whatever was
+    // reset. Tags from 0x8000 up belong to the board's probes, which the list check rejects.
+    static function void check_order(int direction, int channel, int tag, string where);
+      int ahead;
+      if (tag >= 16'h8000) begin
+        return;
+      end
+      if (last_tag[direction][channel] >= 0) begin
+        ahead = (tag - last_tag[direction][channel]) & 16'h7FFF;
+        if (ahead == 0 || ahead >= 16'h4000) begin
+          fail($sformatf("%s: %s message tag 0x%04h of global channel %0d arrived after tag 0x%04h, so it came twice or out of order",
+                         where, direction_name(direction), tag, channel, last_tag[direction][channel]));
+        end
+      end
+      last_tag[direction][channel] = tag;
+    endfunction
+
     // Compare one delivered message with the head of its channel list. Lossy and forbidden entries
     // ahead of it count as lost, a firm one ahead of it is a loss or a reordering.
     static function void match(int direction, int channel, message_t got, string where);
       int position;
       expected_t entry;
+      check_order(direction, channel, header_tag(got.header), where);
       position = -1;
       for (int i = 0; i < expected[direction][channel].size(); i++) begin
         if (header_tag(expected[direction][channel][i].message.header) == header_tag(got.header)) begin

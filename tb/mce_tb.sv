@@ -1709,15 +1709,502 @@ module mce_tb;
     end
   endtask
 
+  // Reset the core (partition -1) or link p with its pin falling at the given time, which need
+  // not meet a clock edge. The pin rises at a rising edge after the given number of cycles, or at
+  // the next falling edge for -1.
+  task automatic reset_at(input int partition, input real at_ns, input int cycles);
+    if (at_ns > $realtime) begin
+      #(at_ns - $realtime);
+    end
+    if (partition < 0) begin
+      host_core_reset_half = cycles < 0;
+      u_host.start_reset((cycles < 0) ? 1 : cycles);
+      wait (host_core_in_reset == 0);
+      host_core_reset_half = 0;
+    end else begin
+      board_reset_half[partition] = cycles < 0;
+      case (partition)
+        0: u_board0.start_reset((cycles < 0) ? 1 : cycles);
+        1: u_board1.start_reset((cycles < 0) ? 1 : cycles);
+        2: u_board2.start_reset((cycles < 0) ? 1 : cycles);
+        default: u_board3.start_reset((cycles < 0) ? 1 : cycles);
+      endcase
+      wait (board_in_reset[partition] == 0);
+      board_reset_half[partition] = 0;
+    end
+  endtask
+
+  // Resets alone or overlapping, at a random phase of every clock. A count of -1 stands for half a
+  // cycle and 0 for no reset, and the link reset follows the core reset by the given delay (leads
+  // it when negative).
+  task automatic reset_pair(input int core_cycles, input int partition, input int link_cycles, input real link_after_ns);
+    real at;
+    at = $realtime + real'(random_range(STREAM_TEST, 0, 127)) / 100.0;
+    fork
+      if (core_cycles != 0) begin
+        reset_at(-1, (link_after_ns < 0.0) ? at - link_after_ns : at, core_cycles);
+      end
+      if (link_cycles != 0) begin
+        board_reset_probe[partition] = 0;
+        reset_at(partition, (link_after_ns > 0.0) ? at + link_after_ns : at, link_cycles);
+      end
+    join
+  endtask
+
+  function automatic string reset_name(input int cycles);
+    if (cycles < 0) begin
+      return "under half a cycle";
+    end
+    return $sformatf("%0d cycles", cycles);
+  endfunction
+
+  // clk_core edges, for the hazard search below
+  real core_edge_ns;
+  real core_step_ns;
+
+  initial begin
+    core_edge_ns = 0.0;
+    core_step_ns = 0.0;
+  end
+
+  always @(posedge clk_core) begin
+    core_step_ns = $realtime - core_edge_ns;
+    core_edge_ns = $realtime;
+  end
+
+  task automatic wait_link_edge(input int partition);
+    case (partition)
+      0: @(posedge lclk0);
+      1: @(posedge lclk1);
+      2: @(posedge lclk2);
+      default: @(posedge lclk3);
+    endcase
+  endtask
+
+  // Find a time 50 ps after a rising edge of lclk p that a clk_core edge follows within 100 to
+  // 300 ps. A core reset there clears the clk_core side of the partition's crossing buffers as
+  // early as it can while the lclk side learns of it as late as it can.
+  task automatic find_hazard(input int partition, output real at_ns);
+    real next_core;
+    do begin
+      wait_link_edge(partition);
+      next_core = core_edge_ns + core_step_ns;
+      while (next_core <= $realtime) begin
+        next_core += core_step_ns;
+      end
+    end while (next_core - $realtime < 0.1 || next_core - $realtime > 0.3);
+    at_ns = $realtime + 0.05;
+  endtask
+
+  // Send 1-unit messages to one channel, which the board answers with 1-word replies, so that
+  // every entry of both crossing buffers of the partition holds a whole old message. The reset
+  // pin falls the given time after the last tick, when the channel's slots are empty.
+  task automatic resend_round(input int partition, input int channel, input int count, input real delay_ns,
+                              input int core_cycles, input int link_cycles, input bit hazard);
+    int global;
+    int ticks;
+    int received;
+    real start;
+    real at;
+    real tick_at;
+    string label;
+    string placed;
+    global = partition * CHANNELS + channel;
+    label = $sformatf("%0d messages to channel %0d of link %0d, %s %s", count, channel, partition,
+                      (core_cycles != 0) ? "core reset" : "link reset",
+                      reset_name((core_cycles != 0) ? core_cycles : link_cycles));
+
+    // send and wait for the last tick
+    ticks = board_ticks[partition][channel] + count;
+    for (int n = 0; n < count; n++) begin
+      void'(host_push(global, 1));
+    end
+    start = $realtime;
+    while (board_ticks[partition][channel] < ticks && $realtime - start < 5000.0) begin
+      #0.5;
+    end
+    if (board_ticks[partition][channel] < ticks) begin
+      fail($sformatf("%s: only %0d of the ticks came", label, count - ticks + board_ticks[partition][channel]));
+      return;
+    end
+
+    // reset at the given time after the tick
+    received = board_received[partition][channel];
+    board_reset_probe[partition] = 0;
+    tick_at = board_tick_ns[partition][channel];
+    at = tick_at + delay_ns;
+    if (hazard) begin
+      #(delay_ns);
+      find_hazard(partition, at);
+    end
+    if (core_cycles != 0) begin
+      reset_at(-1, at, core_cycles);
+    end else begin
+      reset_at(partition, at, link_cycles);
+    end
+    wait_running(1000.0);
+    settle(label, 3000.0);
+    placed = hazard ? ", 50 ps after an lclk edge" : "";
+    note($sformatf("%s %0.2f ns after the last tick%s: %0d messages sent again", label, at - tick_at, placed,
+                   board_received[partition][channel] - received));
+    if (board_received[partition][channel] != received) begin
+      fail($sformatf("%s: the board received %0d more messages on the channel after the reset, with its slots empty",
+                     label, board_received[partition][channel] - received));
+    end
+  endtask
+
+  // A withheld reply keeps one message at the board and stages the next one in the partition. After
+  // a core reset the board must receive that staged message once and nothing else.
+  task automatic staged_round(input int partition, input int channel, input int count);
+    int global;
+    int ticks;
+    int received;
+    int got;
+    bit staged;
+    logic [31:0] data;
+    real start;
+    global = partition * CHANNELS + channel;
+
+    // pass the messages and withhold the next reply
+    ticks = board_ticks[partition][channel] + count;
+    for (int n = 0; n < count; n++) begin
+      void'(host_push(global, 1));
+    end
+    start = $realtime;
+    while (board_ticks[partition][channel] < ticks && $realtime - start < 5000.0) begin
+      #1.0;
+    end
+    board_withhold[partition][channel] = 1;
+    received = board_received[partition][channel];
+    for (int n = 0; n < 3; n++) begin
+      void'(host_push(global, 1));
+    end
+    start = $realtime;
+    while (board_received[partition][channel] < received + 2 && $realtime - start < 2000.0) begin
+      #1.0;
+    end
+    if (board_received[partition][channel] != received + 2) begin
+      fail($sformatf("channel %0d of link %0d received %0d of 2 messages behind its withheld reply", channel, partition,
+                     board_received[partition][channel] - received));
+    end
+
+    // the third message has left the top's FIFO when IB_FREE_g reads 32
+    #200.0;
+    apb_read(ADDR_IB_FREE + 12'(4 * global), data);
+    staged = data[5:0] == 6'(HOST_CREDIT_WORDS);
+
+    // reset, then release the reply
+    received = board_received[partition][channel];
+    reset_pair(30, partition, 0, 0.0);
+    wait_running(1000.0);
+    board_withhold[partition][channel] = 0;
+    settle("staged message", 3000.0);
+    #300.0;
+    got = board_received[partition][channel] - received;
+    note($sformatf("%0d messages to channel %0d of link %0d, a reply withheld and %s message staged, core reset of 30 cycles: %0d received after it",
+                   count + 3, channel, partition, staged ? "one" : "no", got));
+    if (got > 1 || (staged && got != 1)) begin
+      fail($sformatf("channel %0d of link %0d received %0d messages after the core reset, while its slots held %0d unsent",
+                     channel, partition, got, staged ? 1 : 0));
+    end
+  endtask
+
+  // one reset under 1-unit messages on every channel
+  task automatic traffic_round(input int core_cycles, input int partition, input int link_cycles, input real link_after_ns);
+    #(real'(random_range(STREAM_TEST, 150, 350)));
+    reset_pair(core_cycles, partition, link_cycles, link_after_ns);
+    wait_running(1000.0);
+    #300.0;
+    if (core_cycles != 0 && link_cycles != 0) begin
+      note($sformatf("core reset of %s and link %0d reset of %s %0.0f ns later, under traffic", reset_name(core_cycles),
+                     partition, reset_name(link_cycles), link_after_ns));
+    end else if (core_cycles != 0) begin
+      note($sformatf("core reset of %s under traffic", reset_name(core_cycles)));
+    end else begin
+      note($sformatf("link %0d reset of %s under traffic", partition, reset_name(link_cycles)));
+    end
+  endtask
+
+  task automatic run_core_reset_resend();
+    // core reset alone after the last tick of one channel, as in the fault report and then with
+    // the pin falling just after an lclk edge
+    resend_round(3, 3, 37, 50.0, 30, 0, 0);
+    resend_round(3, 3, 37, 50.0, 30, 0, 1);
+    resend_round(0, 0, 21, 20.0, 2, 0, 1);
+    resend_round(1, 6, 45, 5.0, -1, 0, 1);
+    resend_round(2, 7, 50, 100.0, 200, 0, 1);
+    resend_round(3, 1, 19, 50.0, 1, 0, 1);
+    resend_round(0, 5, 40, 2.3, 24, 0, 0);
+    resend_round(1, 3, 33, 7.7, 3, 0, 0);
+    staged_round(2, 2, 27);
+
+    // link reset alone, the outbound buffer holding old replies
+    resend_round(1, 2, 37, 50.0, 0, 20, 0);
+    resend_round(2, 4, 45, 10.3, 0, 2, 0);
+    resend_round(0, 7, 23, 30.6, 0, -1, 0);
+    resend_round(3, 0, 50, 50.9, 0, 100, 0);
+
+    // each reset alone and overlapping, under traffic
+    traffic(1);
+    traffic_round(30, 0, 0, 0.0);
+    traffic_round(-1, 0, 0, 0.0);
+    traffic_round(0, 2, 12, 0.0);
+    traffic_round(0, 3, -1, 0.0);
+    traffic_round(30, 0, 60, 10.0);
+    traffic_round(60, 1, 20, -10.0);
+    traffic_round(2, 2, 2, 1.0);
+    traffic_round(-1, 3, 8, -3.0);
+    traffic_round(200, 0, 4, 50.0);
+    traffic_round(3, 1, 150, -40.0);
+    host_generate = 0;
+    settle("after the resets under traffic", 3000.0);
+    link_clean = 0;
+    drops_clean = 0;
+  endtask
+
+  // link words without a start bit and no message open, each dropped and counted
+  task automatic inject_stray(input int partition, input int count);
+    for (int n = 0; n < count; n++) begin
+      board_inject[partition].push_back({2'b10, 64'h5A5A_0000_0000_0000 | 64'(n)});
+    end
+  endtask
+
+  task automatic expect_link_errors(input int partition, input int value, input string label);
+    int count;
+    read_link_errors(partition, count);
+    if (count != value) begin
+      fail($sformatf("%s: LINK_ERRORS_%0d is %0d, expected %0d", label, partition, count, value));
+    end
+  endtask
+
+  // Reset link p, starting at the given word of a reply or at once for -1. Every read of
+  // LINK_ERRORS_p from 100 ns into the reset until 1000 ns after its release must fail or
+  // return 0, and those after the release must succeed in the end.
+  task automatic errors_across_reset(input string label, input int partition, input int cycles, input int word);
+    logic [31:0] data;
+    bit error;
+    bit in_reset;
+    real start;
+    real released;
+    real first_read;
+    int reads;
+    int wrong;
+    int first_value;
+    board_reset_probe[partition] = 0;
+    board_reset_word[partition] = word;
+    board_reset_cycles[partition] = cycles;
+    start = $realtime;
+    while (!board_in_reset[partition] && $realtime - start < 2000.0) begin
+      #1.0;
+    end
+    if (!board_in_reset[partition]) begin
+      fail($sformatf("%s: the link reset did not start", label));
+      board_reset_cycles[partition] = 0;
+      return;
+    end
+    #100.0;
+    released = -1.0;
+    first_read = -1.0;
+    first_value = 0;
+    reads = 0;
+    wrong = 0;
+    while (released < 0.0 || $realtime - released < 1000.0) begin
+      in_reset = board_in_reset[partition];
+      if (!in_reset && released < 0.0) begin
+        released = $realtime;
+      end
+      apb_access(0, ADDR_LINK_ERRORS + 12'(4 * partition), 32'h0, 4'h0, data, error);
+      reads++;
+      if (in_reset && !error) begin
+        fail($sformatf("%s: LINK_ERRORS_%0d read %0d without pslverr during the link reset", label, partition, data[15:0]));
+      end else if (!error && data[15:0] != 16'h0) begin
+        wrong++;
+        if (wrong == 1) begin
+          fail($sformatf("%s: LINK_ERRORS_%0d read %0d, %0.0f ns after the link reset ended, expected 0", label, partition,
+                         data[15:0], $realtime - released));
+        end
+      end
+      if (!error && !in_reset && first_read < 0.0) begin
+        first_read = $realtime;
+        first_value = int'(data[15:0]);
+      end
+    end
+    if (first_read < 0.0) begin
+      fail($sformatf("%s: LINK_ERRORS_%0d still answered with pslverr 1000 ns after the link reset", label, partition));
+    end else begin
+      note($sformatf("%s: %0d reads of LINK_ERRORS_%0d, failing until about %0.0f ns after the release, then %0d, %0d of them not 0",
+                     label, reads, partition, first_read - released, first_value, wrong));
+    end
+  endtask
+
+  task automatic run_link_reset_errors();
+    int baseline [PARTITIONS];
+    traffic(0);
+    #300.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_link_errors(p, baseline[p]);
+    end
+
+    // three stray words, then a 300 ns link reset
+    inject_stray(1, 3);
+    #200.0;
+    expect_link_errors(1, (baseline[1] + 3) & 16'hFFFF, "three stray words on link 1");
+    errors_across_reset("link 1 reset for 300 ns", 1, 234, -1);
+    inject_stray(1, 1);
+    #200.0;
+    expect_link_errors(1, 1, "a stray word after the link reset");
+
+    // random words on about half the cycles of a 200 ns link reset
+    inject_stray(2, 2);
+    #200.0;
+    expect_link_errors(2, (baseline[2] + 2) & 16'hFFFF, "two stray words on link 2");
+    board_noise_words[2] = 0;
+    board_reset_noise[2] = 1;
+    errors_across_reset("link 2 reset for 200 ns with random words", 2, 156, -1);
+    board_reset_noise[2] = 0;
+    note($sformatf("link 2: %0d words offered during its reset", board_noise_words[2]));
+    if (board_noise_words[2] < 40) begin
+      fail($sformatf("only %0d words were offered during the reset of link 2", board_noise_words[2]));
+    end
+
+    // 5-word replies cut one to three cycles after their header, and nothing sent from there on
+    traffic(MAX_PAYLOAD_UNITS);
+    #300.0;
+    for (int word = 1; word <= 3; word++) begin
+      inject_stray(3, 1);
+      #200.0;
+      expect_link_errors(3, (word == 1) ? (baseline[3] + 1) & 16'hFFFF : 1, "a stray word on link 3");
+      board_reset_quiet[3] = 1;
+      errors_across_reset($sformatf("link 3 reset for 100 ns at word %0d of a reply", word), 3, 78, word);
+      board_reset_quiet[3] = 0;
+    end
+
+    // link 0 was never reset and saw no error
+    expect_link_errors(0, baseline[0], "link 0");
+    link_clean = 0;
+  endtask
+
+  task automatic run_credit_gray_step();
+    int ticks_before;
+    int ticks;
+    int changes;
+    bit stalled;
+    real start;
+
+    // fill the outbound FIFO of one channel with 5-word replies while m_axis_tready is low
+    host_ready_mode = READY_LOW;
+    host_length = MAX_PAYLOAD_UNITS;
+    host_channel_mask = '1;
+    host_generate_mask = '0;
+    host_generate_mask[2 * CHANNELS + 5] = 1'b1;
+    host_generate = 1;
+    ticks_before = board_ticks[2][5];
+    start = $realtime;
+    stalled = 0;
+    while (!stalled && $realtime - start < 3000.0) begin
+      ticks = board_ticks[2][5];
+      #200.0;
+      stalled = ticks > ticks_before && board_ticks[2][5] == ticks;
+    end
+    if (!stalled) begin
+      fail("channel 5 of link 2 kept stepping with m_axis_tready low, so its FIFO never filled");
+    end
+    note($sformatf("channel 5 of link 2 stopped after %0d ticks with m_axis_tready low", board_ticks[2][5] - ticks_before));
+
+    // release, so that the packer reads several words of the full FIFO a cycle
+    changes = gray_credit_changes;
+    host_ready_mode = READY_ALWAYS;
+    #500.0;
+    note($sformatf("m_axis_tready released: %0d changes of ob_credit_gray, the largest step %0d words",
+                   gray_credit_changes - changes, gray_credit_largest));
+    if (gray_samples == 0) begin
+      fail("ob_credit_gray was never sampled, so the bench was built without mce_gray_check and cannot judge this run");
+    end else if (gray_credit_changes == changes) begin
+      fail("ob_credit_gray did not move after m_axis_tready rose");
+    end
+
+    // every channel, m_axis_tready low, released and then random
+    traffic(MAX_PAYLOAD_UNITS);
+    host_ready_mode = READY_LOW;
+    #800.0;
+    host_ready_mode = READY_ALWAYS;
+    #400.0;
+    host_ready_mode = READY_RANDOM;
+    #1500.0;
+    host_ready_mode = READY_ALWAYS;
+    note($sformatf("%0d samples, %0d changes of ob_credit_gray with the largest step %0d words, %0d of ib_slot_gray",
+                   gray_samples, gray_credit_changes, gray_credit_largest, gray_slot_changes));
+  endtask
+
   // sequence of every run
 
   string test_name;
+  string test_names [$];
   int seed;
   real watchdog_ns;
   logic [CHANNELS-1:0] startup_enable;
   bit link_clean;
   bit drops_clean;
   int overruns_expected;
+
+  // A run may name several tests, separated by commas, which follow each other on one start-up.
+  function automatic void split_tests(input string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) begin
+          test_names.push_back(list.substr(from, i - 1));
+        end
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "short_in_phase": run_short_in_phase();
+      "long_messages": run_long_messages();
+      "core_reset": run_core_reset();
+      "link_reset": run_link_reset();
+      "apb_reset": run_apb_reset();
+      "link_hold": run_link_hold();
+      "tready_low": run_tready_low();
+      "framing_errors": run_framing_errors();
+      "round_trips": run_round_trips();
+      "credit_restart": run_credit_restart();
+      // the former name of credit_restart, kept for scripts that still use it
+      "credit_restart_strict": run_credit_restart();
+      "trace_config": run_trace_config();
+      "core_reset_resend": run_core_reset_resend();
+      "link_reset_errors": run_link_reset_errors();
+      "credit_gray_step": run_credit_gray_step();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // put back what a test may leave changed, before the next test of the run
+  task automatic restore_controls();
+    host_generate = 0;
+    host_length = 0;
+    host_generate_mask = '0;
+    host_channel_mask = '1;
+    host_ready_mode = READY_ALWAYS;
+    host_beat_gaps = 0;
+    host_overrun_channel = -1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_hold[p] = 0;
+      board_step_forbidden[p] = '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        board_reply[p][c] = REPLY_ECHO;
+        board_withhold[p][c] = 0;
+      end
+      if (enables[p] != '1) begin
+        set_enable(p, '1);
+      end
+    end
+  endtask
 
   initial begin
     controls_clear();
@@ -1745,8 +2232,20 @@ module mce_tb;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
-    // the flush rounds of credit_restart take about 45 us
-    watchdog_ns = (test_name == "credit_restart" || test_name == "credit_restart_strict") ? 80000.0 : 30000.0;
+    split_tests(test_name);
+    if (test_names.size() == 0) begin
+      test_names.push_back("");
+    end
+
+    // the flush rounds of credit_restart take about 45 us, the resets of core_reset_resend about 30 us
+    watchdog_ns = 0.0;
+    foreach (test_names[i]) begin
+      case (test_names[i])
+        "credit_restart", "credit_restart_strict": watchdog_ns += 80000.0;
+        "core_reset_resend": watchdog_ns += 60000.0;
+        default: watchdog_ns += 30000.0;
+      endcase
+    end
     note($sformatf("test %s, clk_core period %0.6f ns", test_name, core_period_ns));
 
     // stop a run that hangs
@@ -1760,34 +2259,29 @@ module mce_tb;
     join_none
 
     // bring the engine up
-    case (test_name)
+    case (test_names[0])
       "trace_config": startup_enable = 8'h00;
       "framing_errors": startup_enable = 8'h7F;
       default: startup_enable = 8'hFF;
     endcase
     start_up(startup_enable);
 
-    case (test_name)
-      "workload": run_workload();
-      "short_in_phase": run_short_in_phase();
-      "long_messages": run_long_messages();
-      "core_reset": run_core_reset();
-      "link_reset": run_link_reset();
-      "apb_reset": run_apb_reset();
-      "link_hold": run_link_hold();
-      "tready_low": run_tready_low();
-      "framing_errors": run_framing_errors();
-      "round_trips": run_round_trips();
-      "credit_restart": run_credit_restart();
-      // the former name of credit_restart, kept for scripts that still use it
-      "credit_restart_strict": run_credit_restart();
-      "trace_config": run_trace_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      if (i > 0) begin
+        drain(3000.0);
+        check_counters(link_clean, drops_clean, overruns_expected);
+        restore_controls();
+        note($sformatf("test %s follows", test_names[i]));
+      end
+      run_test(test_names[i]);
+    end
 
     // drain and read the error counters
     drain(3000.0);
     check_counters(link_clean, drops_clean, overruns_expected);
+    if (gray_faults > GRAY_REPORTS) begin
+      fail($sformatf("%0d more steps of a Gray count by more than one bit", gray_faults - GRAY_REPORTS));
+    end
     note($sformatf("%0d inbound and %0d outbound messages delivered, %0d and %0d s_axis and m_axis beats",
                    scoreboard::total_delivered(INBOUND), scoreboard::total_delivered(OUTBOUND), host_s_beats,
                    host_m_beats));

@@ -235,6 +235,8 @@ package mce_tb_pkg;
   bit board_reset_half [PARTITIONS];
   bit board_reset_probe [PARTITIONS];
   bit board_in_reset [PARTITIONS];
+  bit board_reset_noise [PARTITIONS];
+  bit board_reset_quiet [PARTITIONS];
   logic [WORD_BITS+1:0] board_inject [PARTITIONS][$];
   int board_probe_tag;
 
@@ -242,9 +244,19 @@ package mce_tb_pkg;
   longint board_rx_words [PARTITIONS];
   longint board_tx_words [PARTITIONS];
   int board_ticks [PARTITIONS][CHANNELS];
+  real board_tick_ns [PARTITIONS][CHANNELS];
   int board_received [PARTITIONS][CHANNELS];
   int board_busy [PARTITIONS];
   int board_held_message [PARTITIONS][CHANNELS];
+  int board_noise_words [PARTITIONS];
+
+  // Gray count checks, filled only where the bench is built with mce_gray_check
+  localparam int GRAY_REPORTS = 3;
+  longint gray_samples;
+  int gray_faults;
+  int gray_credit_changes;
+  int gray_credit_largest;
+  int gray_slot_changes;
 
   function automatic void controls_clear();
     error_count = 0;
@@ -273,6 +285,11 @@ package mce_tb_pkg;
     host_s_beats = 0;
     host_m_beats = 0;
     board_probe_tag = 16'hF000;
+    gray_samples = 0;
+    gray_faults = 0;
+    gray_credit_changes = 0;
+    gray_credit_largest = 0;
+    gray_slot_changes = 0;
     for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
       host_pending[g].delete();
       host_tag_next[g] = 0;
@@ -288,6 +305,9 @@ package mce_tb_pkg;
       board_reset_half[p] = 0;
       board_reset_probe[p] = 0;
       board_in_reset[p] = 1;
+      board_reset_noise[p] = 0;
+      board_reset_quiet[p] = 0;
+      board_noise_words[p] = 0;
       board_inject[p].delete();
       board_rx_words[p] = 0;
       board_tx_words[p] = 0;
@@ -296,6 +316,7 @@ package mce_tb_pkg;
         board_reply[p][c] = REPLY_ECHO;
         board_withhold[p][c] = 0;
         board_ticks[p][c] = 0;
+        board_tick_ns[p][c] = 0.0;
         board_received[p][c] = 0;
         board_held_message[p][c] = 0;
       end

@@ -7,7 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/tb
 period_ns=0.941176
 runs=(workload short_in_phase long_messages core_reset link_reset apb_reset link_hold tready_low
-      framing_errors round_trips credit_restart trace_config)
+      framing_errors round_trips credit_restart trace_config core_reset_resend link_reset_errors credit_gray_step)
 
 # With --empty the bench is built against mce_top with its body removed, and every run must fail.
 empty=0
@@ -33,7 +33,9 @@ fi
 # collect the sources
 shopt -s nullglob
 design=(rtl/mce_pkg.sv rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv rtl/mce_part.sv rtl/mce_top.sv sim/fakeregfile_128x64.sv)
-bench=(tb/mce_tb_pkg.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
+# The Gray count check binds into mce_part, which the bench of sign-off may not do, so only this
+# build carries it, and credit_gray_step fails without it.
+bench=(tb/mce_tb_pkg.sv tb/mce_gray_check.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
 shopt -u nullglob
 if [ $empty -eq 1 ]; then
   awk '{ print } /^\);/ { print "endmodule"; exit }' "$root/rtl/mce_top.sv" > "$build/mce_top_empty.sv"
@@ -69,10 +71,10 @@ for run in "${runs[@]}"; do
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -q "BENCH FAIL" "$log" && ! grep -qE '%Error|%Fatal|Assertion failed' "$log"; then
     passed=$((passed + 1))
-    printf '%-16s PASS  %6.1f s\n' "$run" "$seconds"
+    printf '%-18s PASS  %6.1f s\n' "$run" "$seconds"
   else
     failed=$((failed + 1))
-    printf '%-16s FAIL  %6.1f s  (exit %d) %s\n' "$run" "$seconds" "$status" "$(grep -m 1 ERROR "$log")"
+    printf '%-18s FAIL  %6.1f s  (exit %d) %s\n' "$run" "$seconds" "$status" "$(grep -m 1 ERROR "$log")"
   fi
 done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
