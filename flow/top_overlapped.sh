@@ -11,7 +11,7 @@
 # The top's database keeps the abstract that its floorplan read. Stages run by their do- targets,
 # because views written later would otherwise start the top again from synthesis.
 #
-# usage: flow/top_overlapped.sh VARIANT        (with `make part-final` running or done)
+# usage: flow/top_overlapped.sh VARIANT        (with `make part-final` running or done, not part-views)
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -60,6 +60,8 @@ top "$PWD/build/views_place" do-1_synth do-floorplan do-place
 # the partition's own tree, whose FF hold on the link inputs is 40.9 ps longer (113.9 against
 # 73.0 ps on link_rx_data[16]), the top's hold repair put 14 buffers (about 410 ps at SS) on link0_rx_data[16], the
 # worst, and flat timing of the routed top missed lclk setup by 75.0 ps (r26, top-route-15).
-wait_for "$part/6_final.odb"
+# Wait for the partition's last report, because a second make of part-final beside the first
+# would run the same step twice in one folder.
+wait_for "$work/logs/asap7/mce_part/base/6_report.log"
 make part-views NUM_CORES="$cores"
 top "$PWD/build/views" do-cts do-grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
