@@ -3,19 +3,19 @@ mce_part,bench_ib_gbps,197.3
 mce_part,bench_measure_end_ns,3306
 mce_part,bench_measure_start_ns,1306
 mce_part,bench_ob_gbps,197.3
-mce_part,cell_area_um2,7654.21
+mce_part,cell_area_um2,7654.46
 mce_part,core_area_um2,12597.1
 mce_part,die_area_um2,13091.7
-mce_part,excepted_endpoints,6386
+mce_part,excepted_endpoints,11238
 mce_part,exceptions,20
-mce_part,hold_slack_ns,0.00706
+mce_part,hold_slack_ns,0.004397
 mce_part,max_delays_ns,0.94
 mce_part,period_ns,0.941176
-mce_part,power_mw,24.2534
-mce_part,setup_slack_ns,0.114027
-mce_part,synth_cells,46055
-mce_part,timed_endpoints,42328
-mce_part,wire_length_um,285985
+mce_part,power_mw,24.138
+mce_part,setup_slack_ns,0.088463
+mce_part,synth_cells,46167
+mce_part,timed_endpoints,42330
+mce_part,wire_length_um,284103
 mce_top,bench_ib_gbps,197.3
 mce_top,bench_measure_end_ns,3306
 mce_top,bench_measure_start_ns,1306
