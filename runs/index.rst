@@ -360,3 +360,13 @@ means that the stage was not reached.
      - r26 0 after 19 iterations
      - 19,097 (r26, own check)
      - top_route_15.rst
+   * - top-route-16
+     - dfed89d (crossing reset sequence, one-step credit count, link error count), SRAM derate 1.64 / 0.55
+     - both levels laid out once: partition to GDS and whole sign-off (SIGNOFF PASS); r28: top to GDS, whole sign-off, own checks
+     - r28 clk_core -67.3 placed, -73.7 on the global route after repair, -105.1 at sign-off
+     - r28 -19,664.9 (flat, SS)
+     - r28 -3.0 (FF, sign-off, scan_in[5])
+     - r28 0
+     - r28 0 after 21 iterations
+     - 19,202 (r28, own check)
+     - top_route_16.rst
