@@ -20,16 +20,16 @@ mce_top,bench_ib_gbps,197.3
 mce_top,bench_measure_end_ns,3306
 mce_top,bench_measure_start_ns,1306
 mce_top,bench_ob_gbps,197.3
-mce_top,cell_area_um2,19096.5
+mce_top,cell_area_um2,19202.1
 mce_top,core_area_um2,104183
 mce_top,die_area_um2,105648
-mce_top,excepted_endpoints,8230
+mce_top,excepted_endpoints,8614
 mce_top,exceptions,20
-mce_top,hold_slack_ns,-0.010164
+mce_top,hold_slack_ns,-0.00296
 mce_top,max_delays_ns,0.94
 mce_top,period_ns,0.941176
-mce_top,power_mw,226.719
-mce_top,setup_slack_ns,-0.111077
-mce_top,synth_cells,122486
-mce_top,timed_endpoints,85870
-mce_top,wire_length_um,1.33552e+06
+mce_top,power_mw,323.851
+mce_top,setup_slack_ns,-0.105105
+mce_top,synth_cells,123584
+mce_top,timed_endpoints,86638
+mce_top,wire_length_um,1.34354e+06

@@ -72,6 +72,35 @@ The placed worst path lies in the inbound fetch, as on r26. The global
 route's repair starts 25 ps further from met than r26's, at
 ``u_packer.u_align.unit_data[147]``.
 
+Whole sign-off of r28
+---------------------
+
+``signoff run signoff/mce_top.toml -D variant=r28 -j 12 --record --out
+build/signoff/top_r28`` (1 h 10 min, routing check 3,965 s)::
+
+    SIGNOFF OPEN mce_top (not signed off): 25 passed; open: size, slack, clocks, electrical
+
+    size     fail cells: 1.1245e+05 cells (at most 54000), buffers and ties aside
+    slack    fail setup/func/SS: -0.10511 ns, u_unpacker.beat_split$_DFFE_PP_/QN to
+             u_unpacker.g_queue[2].u_queue.wr_data[14]$_DFF_P_/D; 778 of 42348 endpoints miss
+             fail output_setup/func/SS: -0.072742 ns, u_trace.trace_out[47]$_DFF_P_/QN to trace_out[47]; 2 of 964
+             fail hold/func/FF: -0.00296 ns, scan_in[5] to u_part0/scan_in[5]; 1 endpoint (shift/FF alike)
+             note: paths that touch fakeregfile_128x64 are estimates: the timing views are typical only
+    clocks   fail port_skew/func/SS/clk_core: 0.11014 ns (at most 0.047059),
+             u_unpacker.input_data[123]$_DFF_P_/CLK at 0.4857, mean 0.3756; 55 of 1145 port registers over
+             (TT 0.098237, FF 0.091397)
+             fail slew/func/TT (clock): 87.612 ps (at most 60), u_apb.prdata[14]$_SDFF_PN0_/CLK; 6 pins
+    electrical fail slew/func/SS: 513 pins over; worst _120926_/Y 0.4396 ns (at most 0.32); TT 60, FF 68
+             fail capacitance: 2 pins over at every corner; worst _125305_/Y 25.29 fF (at most 23.04)
+    ir       drop/VDD 1.71 %, drop/VSS 1.79 % (at most 2.4), at 323.85 mW
+
+Routing, DRC, LVS, levels (after the partition's run above), crossings,
+mutants (30 of 30 and 19 of 20) and the bench pass. Against r26 the routed
+setup is 6 ps better and hold 7 ps better, although the SRAM derate is now
+1.64 and 0.55 in place of 1.10 and 0.90. The new output setup miss at
+``trace_out[47]`` and the hold miss on a scan input are one and two
+endpoints. ``runs/signoff.csv`` now holds r28's figures.
+
 Own checks on r28
 -----------------
 
@@ -120,3 +149,11 @@ The partition's own sign-off and the top's, which times the partition by
 its views, pass this path. The 16 flops of each partition on the regional
 gates have no lclk arrival in the shift mode, as before (pending
 ``shift-lclk-arrival``).
+
+Not run
+-------
+
+The ECO stage (``make top-eco``) was not run on r28, for lack of time: with
+its full detailed route it takes about two hours more. The top's hand-off
+views were not written, and ``make signoff`` was not run from a clean
+checkout.

@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_15.png" width="480" alt="mce_top of f7149fe routed clean (r26 of top-route-15): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
+<img src="runs/images/top_route_16.png" width="480" alt="mce_top of dfed89d routed clean (r28 of top-route-16): four partitions along the north edge, sixteen SRAMs along the south edge, clock nets drawn">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -17,68 +17,66 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit a1f29ee, with one
-later change (f7149fe) for the failing run credit_restart_strict. The
-partition is routed to GDS and signs off whole in both modes (SIGNOFF PASS,
-rebuilt from this repository on three new machines, part-route-4,
-part-route-5 and top-route-15).
+The design is not signed off. The RTL is frozen at commit dfed89d: the
+partition's crossings restart in one ordered sequence under either reset, the
+top's outbound credit count steps by at most one word a cycle, and a link
+reset restarts `LINK_ERRORS_p`. Both levels of that RTL were laid out once
+with the flow of ef2056c (top-route-16, variant r28 of the top).
 
-The top of f7149fe routes clean on the committed flow (die 440.64 x 239.76 um,
-69.0 um route band, 75% of M2 for global routing): rebuilt from this
-repository on a new machine, its global route ends without overflow and its
-detailed route without a violation after 19 iterations (1 h 40 min at 14
-threads; r26 of top-route-15). Its whole sign-off in both modes ends SIGNOFF
-FAIL only on records: routing, DRC and LVS find nothing under their pending
-rows (which are now removed), and levels had no sign-off run yet of the
-partition's GDS rebuilt on that machine; the partition's run that followed
-says SIGNOFF PASS, and levels then passes. Open are size, slack (setup -111.1 ps
-at SS, hold -10.2 ps at FF), clocks (port registers 84.8 ps from the mean
-against 47.1) and electrical (542 pins over the slew limit); static IR drop
-passes (1.71% VDD, 1.62% VSS at 226.7 mW). The latest clk_core sinks stand in
-the gap between two inbound SRAM pairs, fed across the second pair by one
-branch buffer. The ECO stage on the extracted layout (`make top-eco`) balances
-the clock by threshold swaps and repairs r26 to -42.1 ps setup and +12.0 ps
-hold before routing (r26e), but it is not yet routed, so no ECO'd top is
-signed off. The top's own logic is about three times the locked cell count,
-and its utilization (45.5%) lies below the planned 52% +- 3. Each figure names
-the commit or run that gave it (records in [runs/](runs/)).
+The partition signs off whole in both modes (SIGNOFF PASS). The top routes
+clean: its global route ends without overflow and its detailed route without a
+violation after 21 iterations (2 h 15 min at 14 threads). Its whole sign-off
+in both modes ends SIGNOFF OPEN: 25 checks pass, among them routing, DRC, LVS,
+static IR drop and levels, and size, slack, clocks and electrical stay open.
+The top misses setup by 105.1 ps at SS and hold by 3.0 ps at FF, its clk_core
+sinks spread over 144.9 ps, and its utilization (45.7%) lies below the planned
+52% +- 3. Flat timing over both levels meets lclk on the link inputs (+33.6 ps
+at SS) and misses clk_core by the same 105.1 ps. Figures of the top that rest
+on the SRAM's timing are estimates (marked *est.*), because the SRAM has a
+typical Liberty view only: both modes derate it by 1.64 late and 0.55 early at
+every corner, from the kit's own corner ratios (`scripts/derate_basis.py`).
+The ECO stage (`make top-eco`), the top's last stage in `make signoff` and
+`make handoff`, has not been run on r28, so every top figure below is of the
+routed top before it. The top's own logic is about three times the locked cell
+count. Each figure names the run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, a1f29ee |
-| Inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s | bench `+test=workload`, a1f29ee |
-| Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, 590eb34 |
-| Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, 590eb34 |
-| Mutants caught, top | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | signoff mutants, bench of ad2c3a8 on the RTL of a1f29ee |
-| Mutants caught, partition | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | part-route-3 |
-| Line and branch coverage | at least 90% each | 99.8%, 99.0% | `scripts/coverage.sh`, ad2c3a8 |
-| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, a1f29ee |
-| Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-place-7 |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes, rebuilt on three new machines | part-route-4 on a467e69, part-route-5 on f1ae260, top-route-15 on ee130b2 |
-| mce_part cells | 52,000 locked (size check 1.5 x) | 41,142 without buffers, 47,768 routed | part-route-2, part-route-3 |
-| mce_part setup, SS, routed | positive | +114.0 ps | part-route-3 |
-| mce_part hold, FF, routed | positive | +7.06 ps | part-route-3 |
-| Gate enable slack (stall loop) | positive | +704.0 ps or more | part-route-3 |
-| mce_part utilization | 58% +- 3 | 60.8% without taps | part-route-3 |
-| mce_part SLVT share | at most 35% | 16.1% | part-route-3 |
-| mce_part static IR | 0.6% | 0.27% VDD, 0.31% VSS | part-route-3 |
-| mce_part clk_core, lclk latency | 180 ps, 320 ps | 153.3 to 174.0 ps, 236.1 to 273.3 ps | part-route-3 |
-| Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 158 to 188 ps, 72 to 91 ps | part-route-3 |
-| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 125,293 placed (top-place-7), 100,967 synthesized without buffers and inverters | a1f29ee |
-| mce_top setup at placement, SS | within 5% of the period (-47 ps) | clk_core -62.2 ps (r26); -70.7 ps with the inbound banks paired and rows closed at their pin edges, -70.8 ps without the closed rows (-121.8 ps before the pairs; -88.3 ps on a1f29ee), lclk +399.0 ps or more | top-route-15, top-route-12, top-route-11 (top-route-8, top-place-7) |
-| mce_top setup after the clock tree, SS | positive | clk_core -111.1 ps at sign-off routed (r26; -40.3 ps on its global route after repair), -42.1 ps after the ECO's repair with the new nets unextracted (r26e); -164.3 ps at sign-off on r25; on the lower die -293.9 ps at sign-off on the first routing pass (r24); -19.8 ps after the tree (top-route-12) | top-route-15, top-route-14, top-route-13, top-route-12 |
-| mce_top hold, FF, sign-off | positive | -10.2 ps on 133 endpoints (partition Gray counts into the fetch), routed (r26); +12.0 ps after the ECO's repair, before its routing (r26e); -27.2 ps on r25 | top-route-15, top-route-14 |
-| mce_top global route | no overflow | none after 10 rounds (r26); none after 17 rounds with two of five rows closed at the inbound pin edges beside the unpacker (100 after 20 rounds without, top-route-11); none after 12 on a1f29ee and the lower die (top-route-5) | top-route-15, top-route-12, top-route-5 |
-| mce_top detailed route | no violation | none after 19 iterations (r26, 1 h 40 min at 14 threads); 1 short (VSS against a signal on M4) after 30 iterations on the 239.76 um die with 75% of M2 (r25, 4 h 35 min at 11 threads); 89,943 after the first pass on the 228.96 um die (r24); 35,221 after two optimization iterations there, stopped as not converging (top-route-12) | top-route-15; top-route-14; top-route-13; top-route-12 |
-| mce_top sign-off | SIGNOFF PASS | SIGNOFF FAIL on r26, routed clean: 21 checks pass; routing, drc and lvs fail only because their pending rows had nothing left under them (now removed), levels because the partition's GDS rebuilt with r26 had no sign-off run yet; size, slack, clocks, electrical open (top-route-15). SIGNOFF OPEN on r25, routed to one short: 22 checks pass; size, routing, drc, lvs (the one short), slack, clocks, electrical open (top-route-14). Earlier: SIGNOFF FAIL on the first routing pass of r24 on a stale pending row (top-route-13) | top-route-15, top-route-14, top-route-13 |
-| mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.62% VSS at 226.7 mW (r26, top-route-15); 1.71% and 1.66% at 323.5 mW on r25 | top-route-15, top-route-14 |
-| clk_core insertion, both levels | at most 595 ps | 332.2 to 496.5 ps (SS, flat, r26); 358.3 to 520.9 ps on r25 | top-route-15, top-route-14 |
-| clk_core skew, both levels | at most 100 ps | 164.3 ps at SS (flat, r26), the top's own sinks 118.3 ps, the latest in the gap between the second and third inbound SRAM pairs; 162.6 ps (145.6 ps own) on r25 | top-route-15; top-route-14 |
-| lclk skew within each partition | at most 80 ps | 37.3 ps (SS, flat, r26 and r25) | top-route-15, top-route-14 |
-| mce_top utilization | 52% +- 3 | 45.5% routed on the 239.76 um die (r26, FAIL; 45.4% on r25); 50.2% routed on the 228.96 um die (r24) | top-route-15, top-route-14, top-route-13 |
-| mce_top SLVT share | at most 35% | 7.5% routed (r26) | top-route-15 |
-| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,372 on r26's global route (FAIL), whose detailed route is clean; 2,320 on r25's; 2,306 on r24's route against 1,985 in the 58.2 um band | top-route-15, top-route-14, top-route-13 |
-| Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1) in the flow, 19.44 um taller than the outline derived from the area, all of it in the route band; r24 has 440.64 x 228.96 | top-route-13, top-route-8 |
+| Outbound and inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s each way | bench `+test=workload`, bb7df06 |
+| Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, bb7df06 |
+| Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, bb7df06 |
+| Bench runs | all pass | 15 of 15 | `make bench`, bb7df06 |
+| Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff mutants, bb7df06 |
+| Mutants caught, partition | 85% of 30, 70% of 20 | passes (in the partition's whole sign-off) | top-route-16 |
+| Line and branch coverage | at least 90% each | 98.7%, 98.9% | `scripts/coverage.sh`, bb7df06 |
+| Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, dfed89d |
+| Scan shift, top with partitions | every chain shifts | 70 chains, no wrong bit | `make scan-flush`, top-route-16 (r28 placed, partition routed) |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | top-route-16 |
+| mce_part cells | 52,000 locked (size check 1.5 x) | 46,167 synthesized, 47,780 routed | top-route-16 |
+| mce_part setup, SS, routed | positive | +88.5 ps | top-route-16 |
+| mce_part hold, FF, routed | positive | +4.4 ps | top-route-16 |
+| Gate enable slack (stall loop) | positive | +700.7 ps or more | top-route-16 |
+| mce_part utilization | 58% +- 3 | 60.8% without taps | top-route-16 |
+| mce_part SLVT share | at most 35% | 14.4% | top-route-16 |
+| mce_part clk_core, lclk latency | 180 ps, 320 ps | 151.8 to 175.5 ps, 236.4 to 273.8 ps | top-route-16 |
+| Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 160.5 to 161.0 ps, 76.0 to 79.2 ps | top-route-16 |
+| mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 112,450 of its own logic, buffers and ties aside (FAIL); 144,347 routed with buffers | top-route-16 |
+| mce_top setup at placement, SS (*est.*) | within 5% of the period (-47 ps) | clk_core -67.3 ps (FAIL), lclk +387.2 ps | top-route-16 |
+| mce_top setup, SS, routed (*est.*) | positive | clk_core -105.1 ps at sign-off on 778 endpoints, output setup -72.7 ps at `trace_out[47]` (FAIL); -73.7 ps on the global route after repair | top-route-16 |
+| mce_top hold, FF, routed (*est.*) | positive | -3.0 ps at sign-off on one endpoint, `scan_in[5]` into `u_part0` (FAIL) | top-route-16 |
+| mce_top flat timing, lclk setup at SS (*est.*) | positive | +33.6 ps or more on the link inputs (lclk3), flat over both levels; r26 missed by 75.0, 64.1, 62.7 and 53.7 ps (top-route-15) | top-route-16 |
+| mce_top flat timing, clk_core (*est.*) | positive | setup -105.1 ps at SS (TNS -19,664.9 ps, FAIL); hold +13.5 ps at SS and -1.3 ps at FF on one endpoint (FAIL) | top-route-16 |
+| mce_top global route | no overflow | none | top-route-16 |
+| mce_top detailed route | no violation | none after 21 iterations | top-route-16 |
+| mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; size, slack, clocks (port registers 110.1 ps from their mean against 47.1, clock slew 87.6 ps at TT on 6 pins) and electrical (513 pins over the slew limit at SS, 2 over the capacitance limit) open | top-route-16 |
+| mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.79% VSS at 323.9 mW (*est.*) | top-route-16 |
+| clk_core insertion, both levels | at most 595 ps | 353.0 to 518.1 ps (SS, flat) | top-route-16 |
+| clk_core skew, both levels | at most 100 ps | 165.1 ps at SS, 131.8 ps at FF (flat, FAIL); the top's own sinks 144.9 ps, the latest at the SRAM read registers of `u_ib_bank7` | top-route-16 |
+| lclk skew within each partition | at most 80 ps | 37.4 ps (SS, flat) | top-route-16 |
+| mce_top utilization | 52% +- 3 | 45.7% (FAIL) | top-route-16 |
+| mce_top SLVT share | at most 35% | 7.7% | top-route-16 |
+| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,171 on the global route | top-route-16 |
+| Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1), 19.44 um taller than the outline derived from the area, all of it in the route band | top-route-13, top-route-8 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
@@ -99,10 +97,10 @@ The project needs these installed tools:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, line and branch coverage, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
+| `make ci` | The test command that CI runs on every landing: sign-off's lock, design, bench and mutant checks, the project's own bench runs, line and branch coverage, the partition through global placement with its floorplan and scan check, and `signoff run --early` on both levels |
 | `make signoff` | Builds both levels to GDS and their hand-off views, runs `signoff run` on both, then the project's own checks: reset X check, scan shift through every chain, physical checks of both levels, flat timing and the cut count |
 | `make handoff` | Both levels to GDS, with LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and SDC of each in `build/handoff/` |
-| `make bench` | Builds the testbench with Verilator and runs its twelve runs (`BENCH_JOBS` sets the compile jobs, 4 by default) |
+| `make bench` | Builds the testbench with Verilator and runs its fifteen runs, with the Gray step check bound into each partition (`BENCH_JOBS` sets the compile jobs, 4 by default) |
 | `make coverage`, `make reset-xcheck`, `make scan-flush` | The function checks of the project's own |
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
