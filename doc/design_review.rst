@@ -216,8 +216,8 @@ the unpacker was reworked, after the review.
      - The stream marks only the end of a burst, so after a core reset the
        unpacker drops the first valid host burst.
      - serious
-     - ``tuser`` marks the first beat of a burst on both streams. After an
-       error the unpacker drops to the next beat with ``tuser``. After a
+     - ``tuser`` marks the first beat of a burst on both streams. After a
+       malformed header the unpacker drops to the next beat with ``tuser``. After a
        core reset, MARK defines where valid traffic starts.
      - ``credit_restart``, ``framing_errors``
    * - F
