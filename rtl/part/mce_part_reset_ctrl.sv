@@ -166,7 +166,14 @@ module mce_part_reset_ctrl (
     core_release <= core_state_next == CORE_RELEASE;
   end
 
-  assign core_cross_reset = core_hold_request | core_reset;
+  // Hold the core side from a flop of its own. A core reset during the release holds it one
+  // edge later, and the reset port never reaches the crossing logic through gates, which in
+  // scan mode would put the port straight onto the buffer's write enable.
+  always_ff @(posedge clk_core) begin
+    core_cross_reset <= core_state_next == CORE_HOLD || core_state_next == CORE_CLEAR
+                        || core_state_next == CORE_CLEARED || core_reset;
+  end
+
   assign core_cross_clear = core_clear_request;
 
   // bring the core side's requests into lclk
@@ -229,7 +236,8 @@ module mce_part_reset_ctrl (
     link_clearing <= link_state_next == LINK_CLEAR;
   end
 
-  assign link_cross_reset = link_holding | link_reset;
+  // The link reset always steps the link side to its hold, so the holding flop covers it.
+  assign link_cross_reset = link_holding;
   assign link_cross_clear = link_clearing;
 
 endmodule
