@@ -56,7 +56,13 @@ module mce_board_model
   int hold_edges;
 
   initial begin
-    rst_link_n = 1'b0;
+    power_off();
+  end
+
+  // Hold the link in reset until startup_release, as at power-on. The reset pin is a nonblocking
+  // assignment so that a call at a clock edge changes it after the flops have sampled.
+  function automatic void power_off();
+    rst_link_n <= 1'b0;
     rx_data = '0;
     rx_valid = 1'b0;
     rx_sop = 1'b0;
@@ -67,8 +73,9 @@ module mce_board_model
     half_ended = 0;
     reset_edges = 0;
     hold_edges = 0;
+    outgoing.delete();
     clear_channels();
-  end
+  endfunction
 
   function automatic void clear_channels();
     receive_active = 0;

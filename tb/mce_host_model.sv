@@ -81,7 +81,20 @@ module mce_host_model
   bit busy;
 
   initial begin
-    rst_core_n = 1'b0;
+    probe_tag = 16'h7E00;
+    s_beats = 0;
+    m_beats = 0;
+    stall_max = 0;
+    long_bursts = 0;
+    mark_burst_messages = 0;
+    busy = 0;
+    power_off();
+  end
+
+  // Hold the core in reset until startup_release, as at power-on. The reset pin is a nonblocking
+  // assignment so that a call at a clock edge changes it after the flops have sampled.
+  function automatic void power_off();
+    rst_core_n <= 1'b0;
     m_tready = 1'b0;
     s_tdata = '0;
     s_tkeep = '0;
@@ -91,7 +104,6 @@ module mce_host_model
     burst_active = 0;
     burst_without_user = 0;
     round_robin = 0;
-    probe_tag = 16'h7E00;
     started = 0;
     reset_left = 0;
     half_pulse = 0;
@@ -102,14 +114,8 @@ module mce_host_model
     expect_restart = 1;
     mark_due = 0;
     stall_cycles = 0;
-    s_beats = 0;
-    m_beats = 0;
-    stall_max = 0;
-    long_bursts = 0;
-    mark_burst_messages = 0;
-    busy = 0;
     clear_parser();
-  end
+  endfunction
 
   function automatic void clear_parser();
     in_burst = 0;
@@ -578,6 +584,14 @@ module mce_host_model
       if (s_tvalid && s_tready) begin
         beat_taken();
       end
+      // count stalled cycles in a rate window
+      if (measure_on) begin
+        host_window_cycles++;
+        if (s_tvalid && !s_tready) begin
+          host_window_stalls++;
+        end
+      end
+
       if (s_tvalid && !s_tready) begin
         stall_cycles++;
         if (stall_cycles > stall_max) begin

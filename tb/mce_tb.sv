@@ -258,45 +258,95 @@ module mce_tb;
     .s_tready   (s_axis_tready)
   );
 
+  // Each clock starts low and rises half a period after its offset. Every clock stops at its next
+  // falling edge when clocks_stop is set, and starts again from its offset when it is cleared.
+  localparam real LINK_HALF_NS = 0.64;
+  localparam real APB_HALF_NS = 5.0;
+
+  real core_offset_ns;
+  real link_offset_ns [PARTITIONS];
+  real apb_offset_ns;
+  bit clocks_stop;
+  bit clocks_running;
+
+  task automatic core_clock();
+    #(core_offset_ns);
+    while (!clocks_stop) begin
+      #(core_period_ns / 2.0) clk_core = 1'b1;
+      #(core_period_ns / 2.0) clk_core = 1'b0;
+    end
+  endtask
+
+  task automatic link_clock(input int link);
+    #(link_offset_ns[link]);
+    while (!clocks_stop) begin
+      #(LINK_HALF_NS);
+      case (link)
+        0: lclk0 = 1'b1;
+        1: lclk1 = 1'b1;
+        2: lclk2 = 1'b1;
+        default: lclk3 = 1'b1;
+      endcase
+      #(LINK_HALF_NS);
+      case (link)
+        0: lclk0 = 1'b0;
+        1: lclk1 = 1'b0;
+        2: lclk2 = 1'b0;
+        default: lclk3 = 1'b0;
+      endcase
+    end
+  endtask
+
+  task automatic apb_clock();
+    #(apb_offset_ns);
+    while (!clocks_stop) begin
+      #(APB_HALF_NS) pclk = 1'b1;
+      #(APB_HALF_NS) pclk = 1'b0;
+    end
+  endtask
+
+  // Draw n places clk_core and each lclk at an offset of its own within one period, in whole
+  // picoseconds, so that +phase_draw=n gives the same phases on every build.
+  function automatic void phase_draw(input int draw);
+    logic [31:0] core_ps;
+    core_ps = 32'($rtoi(core_period_ns * 1000.0));
+    core_offset_ns = real'(message_format::mix(32'(8 * draw + 1)) % core_ps) / 1000.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      link_offset_ns[p] = real'(message_format::mix(32'(8 * draw + 2 + p)) % 32'd1280) / 1000.0;
+    end
+  endfunction
+
   // generate the clocks, each link clock with its own phase
   initial begin
+    int draw;
     clk_core = 1'b0;
+    lclk0 = 1'b0;
+    lclk1 = 1'b0;
+    lclk2 = 1'b0;
+    lclk3 = 1'b0;
+    pclk = 1'b0;
     core_period_ns = 0.941176;
     void'($value$plusargs("period_ns=%f", core_period_ns));
-    #0.2;
-    forever begin
-      #(core_period_ns / 2.0) clk_core = ~clk_core;
+    core_offset_ns = 0.2;
+    link_offset_ns = '{0.10, 0.43, 0.77, 1.05};
+    apb_offset_ns = 0.55;
+    if ($value$plusargs("phase_draw=%d", draw)) begin
+      phase_draw(draw);
     end
-  end
-
-  initial begin
-    lclk0 = 1'b0;
-    #0.10;
-    forever #0.64 lclk0 = ~lclk0;
-  end
-
-  initial begin
-    lclk1 = 1'b0;
-    #0.43;
-    forever #0.64 lclk1 = ~lclk1;
-  end
-
-  initial begin
-    lclk2 = 1'b0;
-    #0.77;
-    forever #0.64 lclk2 = ~lclk2;
-  end
-
-  initial begin
-    lclk3 = 1'b0;
-    #1.05;
-    forever #0.64 lclk3 = ~lclk3;
-  end
-
-  initial begin
-    pclk = 1'b0;
-    #0.55;
-    forever #5.0 pclk = ~pclk;
+    clocks_stop = 0;
+    forever begin
+      clocks_running = 1;
+      fork
+        core_clock();
+        link_clock(0);
+        link_clock(1);
+        link_clock(2);
+        link_clock(3);
+        apb_clock();
+      join
+      clocks_running = 0;
+      wait (!clocks_stop);
+    end
   end
 
   // check the trace pipeline on every cycle
@@ -613,6 +663,7 @@ module mce_tb;
   real ob_gbps;
   real ib_gbps;
   real link_ib_gbps [PARTITIONS];
+  real stall_share;
 
   task automatic measure(input real window_ns);
     longint rx_total;
@@ -622,10 +673,13 @@ module mce_tb;
       board_rx_words[p] = 0;
       board_tx_words[p] = 0;
     end
+    host_window_cycles = 0;
+    host_window_stalls = 0;
     start = $realtime;
     measure_on = 1;
     #(window_ns);
     measure_on = 0;
+    stall_share = (host_window_cycles > 0) ? real'(host_window_stalls) / real'(host_window_cycles) : 0.0;
     rx_total = 0;
     tx_total = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -635,8 +689,9 @@ module mce_tb;
     end
     ob_gbps = real'(rx_total) * WORD_BITS / window_ns;
     ib_gbps = real'(tx_total) * WORD_BITS / window_ns;
-    note($sformatf("rates over %0.0f ns from %0.0f ns: ob %0.1f Gb/s, ib %0.1f Gb/s, %0d words of host credit out",
-                   window_ns, start, ob_gbps, ib_gbps, scoreboard::credit_missing()));
+    note($sformatf("rates over %0.0f ns from %0.0f ns: ob %0.1f Gb/s, ib %0.1f Gb/s, %0d words of host credit out, s_axis stalled in %0d of %0d cycles",
+                   window_ns, start, ob_gbps, ib_gbps, scoreboard::credit_missing(), host_window_stalls,
+                   host_window_cycles));
   endtask
 
   task automatic check_rates(input string label);
@@ -739,18 +794,32 @@ module mce_tb;
     end
   endtask
 
-  task automatic run_short_in_phase();
+  real short_ob_gbps [2];
+  real short_ib_gbps [2];
+  real short_stall_share [2];
+
+  task automatic short_traffic(input string label);
     // start every channel on the same cycle
     traffic(1);
     #600.0;
     measure(1200.0);
-    check_rates("1-unit messages");
+    short_ob_gbps[0] = ob_gbps;
+    short_ib_gbps[0] = ib_gbps;
+    short_stall_share[0] = stall_share;
+    check_rates({label, "1-unit messages"});
 
     // switch to 2-unit messages
     host_length = 2;
     #400.0;
     measure(1000.0);
-    check_rates("2-unit messages");
+    short_ob_gbps[1] = ob_gbps;
+    short_ib_gbps[1] = ib_gbps;
+    short_stall_share[1] = stall_share;
+    check_rates({label, "2-unit messages"});
+  endtask
+
+  task automatic run_short_in_phase();
+    short_traffic("");
   endtask
 
   task automatic run_long_messages();
@@ -2134,6 +2203,54 @@ module mce_tb;
     host_ready_mode = READY_ALWAYS;
     note($sformatf("%0d samples, %0d changes of ob_credit_gray with the largest step %0d words, %0d of ib_slot_gray",
                    gray_samples, gray_credit_changes, gray_credit_largest, gray_slot_changes));
+  endtask
+
+  // Hold every domain in reset as at power-on once the traffic has drained, then stop the clocks.
+  // Each reset pin falls at a rising edge of its own clock, and the clocks run on for 100 ns, so
+  // that every flop without a reset holds the same value at each restart.
+  task automatic power_down();
+    drain(3000.0);
+    check_counters(link_clean, drops_clean, overruns_expected);
+    startup_release = 0;
+    trace_check = 0;
+    host_restarts_seen = 0;
+
+    // assert every reset
+    @(posedge clk_core);
+    u_host.power_off();
+    host_core_in_reset = 1;
+    core_reset_since = $realtime;
+    scoreboard::core_reset();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      wait_link_edge(p);
+      case (p)
+        0: u_board0.power_off();
+        1: u_board1.power_off();
+        2: u_board2.power_off();
+        default: u_board3.power_off();
+      endcase
+      board_in_reset[p] = 1;
+      scoreboard::link_reset(p);
+    end
+    @(posedge pclk);
+    presetn <= 1'b0;
+    link_clean = 1;
+    drops_clean = 1;
+    overruns_expected = 0;
+
+    // stop the clocks
+    #100.0;
+    clocks_stop = 1;
+    wait (clocks_running == 0);
+  endtask
+
+  // Start the clocks from their offsets and bring the engine up with the timing of power-on.
+  task automatic power_up();
+    #20.0;
+    note($sformatf("clocks start: clk_core offset %0.3f ns, lclk offsets %0.3f %0.3f %0.3f %0.3f ns", core_offset_ns,
+                   link_offset_ns[0], link_offset_ns[1], link_offset_ns[2], link_offset_ns[3]));
+    clocks_stop = 0;
+    start_up(8'hFF);
   endtask
 
   // sequence of every run

@@ -224,6 +224,8 @@ package mce_tb_pkg;
   int host_mark_messages;
   int host_s_beats;
   int host_m_beats;
+  int host_window_cycles;
+  int host_window_stalls;
 
   // board controls, per link
   bit board_hold [PARTITIONS];
@@ -284,6 +286,8 @@ package mce_tb_pkg;
     host_mark_messages = 0;
     host_s_beats = 0;
     host_m_beats = 0;
+    host_window_cycles = 0;
+    host_window_stalls = 0;
     board_probe_tag = 16'hF000;
     gray_samples = 0;
     gray_faults = 0;
