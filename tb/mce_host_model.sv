@@ -48,6 +48,7 @@ module mce_host_model
   int burst_beats;
   int beat_index;
   int round_robin;
+  int strict_next;
   int probe_tag;
 
   // m_axis parser
@@ -104,6 +105,7 @@ module mce_host_model
     burst_active = 0;
     burst_without_user = 0;
     round_robin = 0;
+    strict_next = 0;
     started = 0;
     reset_left = 0;
     half_pulse = 0;
@@ -329,6 +331,43 @@ module mce_host_model
     return added;
   endfunction
 
+  // Strict order takes the channels one message each, in channel order, and waits for a channel
+  // without a message or credit instead of passing over it. A burst leaves only once it is full,
+  // so every beat holds the same channels at the same units.
+  function automatic int fill_strict();
+    int channel;
+    int length;
+    int units;
+    int count;
+
+    // find how many messages fill the burst
+    channel = strict_next;
+    units = 0;
+    count = 0;
+    while (units < BURST_UNITS) begin
+      if (!host_channel_mask[channel] || host_pending[channel].size() == 0) begin
+        return 0;
+      end
+      length = header_length(host_pending[channel][0].header);
+      if (units + 1 + length > BURST_UNITS) begin
+        break;
+      end
+      if (words_of(length) > host_credit[channel]) begin
+        return 0;
+      end
+      units += 1 + length;
+      count++;
+      channel = (channel + 1) % GLOBAL_CHANNELS;
+    end
+
+    // place them
+    for (int n = 0; n < count; n++) begin
+      place(host_pending[strict_next].pop_front(), delivery_of(strict_next), 1);
+      strict_next = (strict_next + 1) % GLOBAL_CHANNELS;
+    end
+    return count;
+  endfunction
+
   // A bad header ends the burst, so the units after it are filler that the engine must drop.
   function automatic void error_burst(int code);
     logic [31:0] header;
@@ -425,6 +464,8 @@ module mce_host_model
       error_burst(host_error_bursts.pop_front());
     end else if (host_script.size() > 0 && !forbid) begin
       script_burst();
+    end else if (host_strict_order) begin
+      void'(fill_strict());
     end else begin
       void'(fill_burst());
     end

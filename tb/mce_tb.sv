@@ -2253,6 +2253,41 @@ module mce_tb;
     start_up(8'hFF);
   endtask
 
+  task automatic run_aligned_short();
+    real offset;
+
+    // put every lclk on the edges of lclk0
+    power_down();
+    offset = link_offset_ns[0];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      link_offset_ns[p] = offset;
+    end
+    power_up();
+
+    // Leave the inbound write pointer of channel g at -g modulo 8, so that the four channels of
+    // each later beat start on one bank.
+    for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+      for (int n = 0; n < (BANKS - g % BANKS) % BANKS; n++) begin
+        void'(host_push(g, 1));
+      end
+    end
+    drain(3000.0);
+    note($sformatf("%0d preload messages delivered and answered", scoreboard::total_delivered(INBOUND)));
+
+    // 16-beat bursts of 1-unit messages, one per channel in channel order
+    host_strict_order = 1;
+    traffic(1);
+    #600.0;
+    measure(2000.0);
+    $display("FIGURE aligned_ob_gbps %0.1f", ob_gbps);
+    $display("FIGURE aligned_ib_gbps %0.1f", ib_gbps);
+    $display("FIGURE aligned_tready_low_share %0.3f", stall_share);
+    check_rates("aligned 1-unit messages");
+    host_generate = 0;
+    drain(3000.0);
+    host_strict_order = 0;
+  endtask
+
   // sequence of every run
 
   string test_name;
@@ -2297,6 +2332,7 @@ module mce_tb;
       "core_reset_resend": run_core_reset_resend();
       "link_reset_errors": run_link_reset_errors();
       "credit_gray_step": run_credit_gray_step();
+      "aligned_short": run_aligned_short();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2310,6 +2346,7 @@ module mce_tb;
     host_ready_mode = READY_ALWAYS;
     host_beat_gaps = 0;
     host_overrun_channel = -1;
+    host_strict_order = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       board_hold[p] = 0;
       board_step_forbidden[p] = '0;

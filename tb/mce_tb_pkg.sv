@@ -224,6 +224,7 @@ package mce_tb_pkg;
   int host_mark_messages;
   int host_s_beats;
   int host_m_beats;
+  bit host_strict_order;
   int host_window_cycles;
   int host_window_stalls;
 
@@ -286,6 +287,7 @@ package mce_tb_pkg;
     host_mark_messages = 0;
     host_s_beats = 0;
     host_m_beats = 0;
+    host_strict_order = 0;
     host_window_cycles = 0;
     host_window_stalls = 0;
     board_probe_tag = 16'hF000;
