@@ -2288,6 +2288,61 @@ module mce_tb;
     host_strict_order = 0;
   endtask
 
+  // Phase draws replayed by short_phases, unless +phase_draws names others. The first 13 are every
+  // draw of 1 to 1000 that missed 196 Gb/s on commit 589dfe0, the last 4 passed there.
+  localparam int PHASE_REPLAY [17] = '{62, 71, 120, 122, 137, 317, 359, 437, 478, 503, 580, 611, 689,
+                                       1, 2, 83, 812};
+
+  function automatic void phase_draw_list(ref int draws [$]);
+    string list;
+    int from;
+    draws.delete();
+    if (!$value$plusargs("phase_draws=%s", list)) begin
+      foreach (PHASE_REPLAY[i]) begin
+        draws.push_back(PHASE_REPLAY[i]);
+      end
+      return;
+    end
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) begin
+          draws.push_back(list.substr(from, i - 1).atoi());
+        end
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic run_short_phases();
+    int errors;
+    int draws [$];
+    int failed [$];
+    string names;
+
+    phase_draw_list(draws);
+    foreach (draws[i]) begin
+      power_down();
+      phase_draw(draws[i]);
+      power_up();
+      errors = error_count;
+      short_traffic($sformatf("phase draw %0d, ", draws[i]));
+      $display("FIGURE phase_draw_%0d_ob_gbps %0.1f %0.1f", draws[i], short_ob_gbps[0], short_ob_gbps[1]);
+      $display("FIGURE phase_draw_%0d_ib_gbps %0.1f %0.1f", draws[i], short_ib_gbps[0], short_ib_gbps[1]);
+      $display("FIGURE phase_draw_%0d_tready_low_share %0.3f %0.3f", draws[i], short_stall_share[0],
+               short_stall_share[1]);
+      if (error_count > errors) begin
+        failed.push_back(draws[i]);
+      end
+    end
+
+    names = "";
+    foreach (failed[i]) begin
+      names = {names, $sformatf(" %0d", failed[i])};
+    end
+    note($sformatf("%0d of %0d phase draws missed the rate:%s", failed.size(), draws.size(), names));
+  endtask
+
   // sequence of every run
 
   string test_name;
@@ -2298,6 +2353,7 @@ module mce_tb;
   bit link_clean;
   bit drops_clean;
   int overruns_expected;
+  int replay_draws [$];
 
   // A run may name several tests, separated by commas, which follow each other on one start-up.
   function automatic void split_tests(input string list);
@@ -2333,6 +2389,7 @@ module mce_tb;
       "link_reset_errors": run_link_reset_errors();
       "credit_gray_step": run_credit_gray_step();
       "aligned_short": run_aligned_short();
+      "short_phases": run_short_phases();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2397,6 +2454,10 @@ module mce_tb;
       case (test_names[i])
         "credit_restart", "credit_restart_strict": watchdog_ns += 80000.0;
         "core_reset_resend": watchdog_ns += 60000.0;
+        "short_phases": begin
+          phase_draw_list(replay_draws);
+          watchdog_ns += 10000.0 * real'(replay_draws.size()) + 10000.0;
+        end
         default: watchdog_ns += 30000.0;
       endcase
     end
