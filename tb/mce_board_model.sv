@@ -290,7 +290,8 @@ module mce_board_model
       if (reset_left == 0) begin
         end_reset();
       end
-    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0 && !half_pulse) begin
+    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0 && !half_pulse
+                 && !board_reset_falling[partition]) begin
       start_reset(board_reset_cycles[partition]);
     end
   endfunction
@@ -358,11 +359,15 @@ module mce_board_model
     end
   endfunction
 
+  // A reset asked for in falling-edge mode starts here, half a cycle away from any rising edge.
   always @(negedge lclk) begin
     if (half_pulse) begin
       half_pulse = 0;
       half_ended = 1;
       end_reset();
+    end else if (board_reset_falling[partition] && started && reset_left == 0 && !half_ended
+                 && board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0) begin
+      start_reset(board_reset_cycles[partition]);
     end
   end
 

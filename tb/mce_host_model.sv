@@ -566,11 +566,15 @@ module mce_host_model
     note("rst_core_n released");
   endfunction
 
+  // A reset asked for in falling-edge mode starts here, half a cycle away from any rising edge.
   always @(negedge clk_core) begin
     if (half_pulse) begin
       half_pulse = 0;
       half_ended = 1;
       end_reset();
+    end else if (host_core_reset_falling && started && reset_left == 0 && !half_ended
+                 && host_core_reset_cycles > 0) begin
+      start_reset(host_core_reset_cycles);
     end
   end
 
@@ -659,7 +663,7 @@ module mce_host_model
     end else if (half_ended) begin
       half_ended = 0;
       probe = 1;
-    end else if (host_core_reset_cycles > 0 && !half_pulse) begin
+    end else if (host_core_reset_cycles > 0 && !half_pulse && !host_core_reset_falling) begin
       start_reset(host_core_reset_cycles);
     end
 

@@ -2343,6 +2343,77 @@ module mce_tb;
     note($sformatf("%0d of %0d phase draws missed the rate:%s", failed.size(), draws.size(), names));
   endtask
 
+  // Every channel must step again after each reset.
+  task automatic check_recovery(input string label);
+    int baseline [PARTITIONS][CHANNELS];
+    wait_running(1000.0);
+    #200.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        baseline[p][c] = board_ticks[p][c];
+      end
+    end
+    #300.0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (board_ticks[p][c] == baseline[p][c]) begin
+          fail($sformatf("%s: channel %0d of link %0d did not step after the reset", label, c, p));
+        end
+      end
+    end
+    note($sformatf("%s: every channel steps again, %0d reset level changes off a clock edge so far", label,
+                   level_faults));
+  endtask
+
+  task automatic run_reset_between_edges();
+    int changes;
+    changes = level_changes;
+    traffic(0);
+    #500.0;
+
+    // start every reset at a falling edge of its clock
+    host_core_reset_falling = 1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_reset_falling[p] = 1;
+    end
+
+    // each reset alone
+    pulse_core_reset(30);
+    check_recovery("core reset of 30 cycles at a falling clk_core edge");
+    pulse_link_reset(1, 20, 0);
+    check_recovery("link 1 reset of 20 cycles at a falling lclk1 edge");
+
+    // both overlapping, the link reset released first
+    fork
+      pulse_core_reset(80);
+      begin
+        #10.0;
+        pulse_link_reset(2, 20, 0);
+      end
+    join
+    check_recovery("core reset of 80 cycles with a link 2 reset of 20 cycles inside it");
+
+    // both overlapping, the core reset released first
+    fork
+      pulse_link_reset(3, 40, 0);
+      begin
+        #10.0;
+        pulse_core_reset(20);
+      end
+    join
+    check_recovery("link 3 reset of 40 cycles with a core reset of 20 cycles inside it");
+
+    host_core_reset_falling = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      board_reset_falling[p] = 0;
+    end
+    if (level_changes == changes) begin
+      fail("core_cross_reset and link_cross_reset were never seen to change, so the bench was built without mce_reset_level_check and cannot judge this run");
+    end
+    link_clean = 0;
+    drops_clean = 0;
+  endtask
+
   // sequence of every run
 
   string test_name;
@@ -2390,6 +2461,7 @@ module mce_tb;
       "credit_gray_step": run_credit_gray_step();
       "aligned_short": run_aligned_short();
       "short_phases": run_short_phases();
+      "reset_between_edges": run_reset_between_edges();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2404,8 +2476,10 @@ module mce_tb;
     host_beat_gaps = 0;
     host_overrun_channel = -1;
     host_strict_order = 0;
+    host_core_reset_falling = 0;
     for (int p = 0; p < PARTITIONS; p++) begin
       board_hold[p] = 0;
+      board_reset_falling[p] = 0;
       board_step_forbidden[p] = '0;
       for (int c = 0; c < CHANNELS; c++) begin
         board_reply[p][c] = REPLY_ECHO;
@@ -2496,6 +2570,10 @@ module mce_tb;
     check_counters(link_clean, drops_clean, overruns_expected);
     if (gray_faults > GRAY_REPORTS) begin
       fail($sformatf("%0d more steps of a Gray count by more than one bit", gray_faults - GRAY_REPORTS));
+    end
+    if (level_faults > LEVEL_REPORTS) begin
+      fail($sformatf("%0d more changes of a crossing reset level off a rising edge of its clock",
+                     level_faults - LEVEL_REPORTS));
     end
     note($sformatf("%0d inbound and %0d outbound messages delivered, %0d and %0d s_axis and m_axis beats",
                    scoreboard::total_delivered(INBOUND), scoreboard::total_delivered(OUTBOUND), host_s_beats,

@@ -225,6 +225,7 @@ package mce_tb_pkg;
   int host_s_beats;
   int host_m_beats;
   bit host_strict_order;
+  bit host_core_reset_falling;
   int host_window_cycles;
   int host_window_stalls;
 
@@ -240,6 +241,7 @@ package mce_tb_pkg;
   bit board_in_reset [PARTITIONS];
   bit board_reset_noise [PARTITIONS];
   bit board_reset_quiet [PARTITIONS];
+  bit board_reset_falling [PARTITIONS];
   logic [WORD_BITS+1:0] board_inject [PARTITIONS][$];
   int board_probe_tag;
 
@@ -260,6 +262,11 @@ package mce_tb_pkg;
   int gray_credit_changes;
   int gray_credit_largest;
   int gray_slot_changes;
+
+  // reset level checks, filled only where the bench is built with mce_reset_level_check
+  localparam int LEVEL_REPORTS = 3;
+  int level_changes;
+  int level_faults;
 
   function automatic void controls_clear();
     error_count = 0;
@@ -288,6 +295,7 @@ package mce_tb_pkg;
     host_s_beats = 0;
     host_m_beats = 0;
     host_strict_order = 0;
+    host_core_reset_falling = 0;
     host_window_cycles = 0;
     host_window_stalls = 0;
     board_probe_tag = 16'hF000;
@@ -296,6 +304,8 @@ package mce_tb_pkg;
     gray_credit_changes = 0;
     gray_credit_largest = 0;
     gray_slot_changes = 0;
+    level_changes = 0;
+    level_faults = 0;
     for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
       host_pending[g].delete();
       host_tag_next[g] = 0;
@@ -313,6 +323,7 @@ package mce_tb_pkg;
       board_in_reset[p] = 1;
       board_reset_noise[p] = 0;
       board_reset_quiet[p] = 0;
+      board_reset_falling[p] = 0;
       board_noise_words[p] = 0;
       board_inject[p].delete();
       board_rx_words[p] = 0;

@@ -33,9 +33,9 @@ fi
 # collect the sources
 shopt -s nullglob
 design=(rtl/mce_pkg.sv rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv rtl/mce_part.sv rtl/mce_top.sv sim/fakeregfile_128x64.sv)
-# The Gray count check binds into mce_part, which the bench of sign-off may not do, so only this
-# build carries it, and credit_gray_step fails without it.
-bench=(tb/mce_tb_pkg.sv tb/mce_gray_check.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
+# The Gray count and reset level checks bind into mce_part, which the bench of sign-off may not do,
+# so only this build carries them, and credit_gray_step and reset_between_edges fail without them.
+bench=(tb/mce_tb_pkg.sv tb/mce_gray_check.sv tb/mce_reset_level_check.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
 shopt -u nullglob
 if [ $empty -eq 1 ]; then
   awk '{ print } /^\);/ { print "endmodule"; exit }' "$root/rtl/mce_top.sv" > "$build/mce_top_empty.sv"
