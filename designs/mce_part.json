@@ -50,7 +50,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=short_in_phase",
+      "+test=short_in_phase,aligned_short,short_phases",
       "+test=long_messages",
       "+test=core_reset,core_reset_resend",
       "+test=link_reset,link_reset_errors",
