@@ -1054,107 +1054,153 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. All fifteen runs pass at the commit that added the last
-three, in 20.7 s together. Sign-off's bench list holds at most twelve runs,
-so it runs ``core_reset_resend`` after ``core_reset`` and
-``link_reset_errors`` after ``link_reset`` in one run each, and leaves out
-``credit_gray_step``. In every run the reference model checks that each
-channel's messages arrive in order and once, and ``make bench`` binds
-``tb/mce_gray_check.sv`` into each partition, which fails a run when
-``ob_credit_gray`` or ``ib_slot_gray`` of a channel changes in more than one
-bit between two ``clk_core`` cycles outside a reset or flush. Sign-off does
-not accept a bench that reaches inside the design, so its runs go without
-that check.
+``+test=NAME``. All fifteen runs up to ``credit_gray_step`` pass at the
+commit that added the last three of them, in 20.7 s together. The runs
+``aligned_short``, ``short_phases`` and ``reset_between_edges`` were written
+against faults of commit 589dfe0 and fail there. Sign-off's bench list holds
+at most twelve runs, so it runs ``core_reset_resend`` after ``core_reset``,
+``link_reset_errors`` after ``link_reset``, and ``aligned_short`` and
+``short_phases`` after ``short_in_phase``, in one run each. It leaves out
+``credit_gray_step`` and ``reset_between_edges``.
 
-======================  ==========================================================
-Run                     Content
-======================  ==========================================================
-``workload``            Lengths 1 to 8 mixed on every channel of every link, the
-                        host within its credit, the board answering every tick
-                        with a reply of the same length. Prints ``FIGURE
-                        ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
-                        links, at least 196 Gb/s each) and gives the activity
-                        for power. Each channel must get at least three
-                        quarters of an even share of its link's inbound
-                        messages.
-``short_in_phase``      1-unit messages on every channel, all starting in phase
-                        right after reset, then 2-unit messages. Both rates are
-                        checked both ways.
-``long_messages``       8-unit messages with the rate checked both ways, then a
-                        phase with random ``m_axis_tready`` that fills 16-beat
-                        bursts (at least 40 bursts of 15 or 16 beats).
-``core_reset``          ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
-                        cycles and half a cycle, with OP messages partly
-                        drained or partly received. RESTART and MARK, and an
-                        access on every port in the first cycle after reset.
-``link_reset``          Each ``rst_link<p>_n`` alone in mid-traffic with port
-                        registers full and messages staged in the packer while
-                        ``m_axis_tready`` is low. Staged messages arrive whole
-                        and in order, and no other message from before the
-                        reset is delivered after it. Reads and enable writes
-                        during a long reset, first-cycle accesses.
-``apb_reset``           ``presetn`` alone in mid-traffic, reload after an odd and
-                        an even number of writes, readback, first-cycle access.
-``link_hold``           A long ``link_hold`` on link 0 while the host sends to all
-                        32 channels. Links 1 to 3 keep their inbound rate.
-``tready_low``          ``m_axis_tready`` held low and released, then 8-unit
-                        messages with random ``tready`` in 16-beat bursts.
-                        Nothing is lost or duplicated.
-``framing_errors``      Malformed headers from the board, link reset pulses of
-                        half a cycle to 6 cycles at each word of a message, host
-                        bursts with malformed headers, a new ``tuser`` inside a
-                        message and a message past ``tlast``, then recovery.
-``round_trips``         100 request and reply round trips on one channel and on
-                        all. The first message to an idle channel steps. A
-                        channel whose reply is withheld holds its messages while
-                        the others keep stepping.
-``credit_restart``      Host credit across link and core resets: each link reset
-                        in turn while the others carry traffic and the host
-                        leaves gaps inside its bursts, credit of discarded words
-                        returned, RESTART and MARK, the first burst after a core
-                        reset accepted. 88 link resets meet host messages of the
-                        partition inside the unpacker. The first long message
-                        starts at each unit of a beat, and the reset steps from
-                        5 beats ahead of it to 5 cycles after its first beat,
-                        with short messages of both partitions in the same
-                        beats. After each reset all credit is back,
-                        ``IB_FREE_g`` reads 32, later messages arrive whole and
-                        ``HOST_ERRORS`` has not moved. Eight more link resets
-                        meet a credit overrun on a disabled, full channel,
-                        which holds ``s_axis`` with a long message of the
-                        reset partition open across the stalled beat. The
-                        overrun is on the reset partition in four of them and
-                        on the next partition in the other four, where the
-                        stall outlasts the flush. Neither the open message nor
-                        a message of the reset partition held behind the
-                        overrun arrives, ``s_axis`` resumes during the flush
-                        only when the overrun is on the reset partition, each
-                        overrun counts once, all credit comes back and no
-                        CREDIT message carries more than 32 words.
-``trace_config``        Trace latency of exactly 2 cycles, channel enables,
-                        disabled channels never step, a host credit overrun,
-                        APB error responses.
-``core_reset_resend``   One-word messages on one channel, and a reset just
-                        after the last tick: ``rst_core_n`` alone for 30, 24,
-                        3, 2 and 1 cycles, 200 cycles and under half a cycle,
-                        one round with a reply withheld, and ``rst_link<p>_n``
-                        alone in four rounds. Then ten rounds under traffic on
-                        every channel with each reset alone and both
-                        overlapping in either order. The resets fall just after
-                        an ``lclk`` edge, where a ``clk_core`` edge follows
-                        within 0.1 to 0.3 ns. No message reaches the board
-                        twice.
-``link_reset_errors``   Stray RX words before a 300 ns link reset, words on
-                        about half the cycles of a 200 ns link reset, and 100 ns
-                        link resets from the first to third word of a 5-word
-                        reply. ``LINK_ERRORS_p`` fails or reads 0 from 100 ns
-                        into each reset until 1 us after it, and counts 1 for
-                        one stray word after it.
-``credit_gray_step``    ``m_axis_tready`` low until a channel's outbound FIFO
-                        is full, then released, so that the packer frees four
-                        words of one channel in a cycle. Then every channel
-                        alike, then random ``tready``.
-======================  ==========================================================
+In every run the reference model checks that each channel's messages arrive
+in order and once. ``make bench`` also binds two checks into each partition.
+``tb/mce_gray_check.sv`` fails a run when ``ob_credit_gray`` or
+``ib_slot_gray`` of a channel changes in more than one bit between two
+``clk_core`` cycles outside a reset or flush. ``tb/mce_reset_level_check.sv``
+fails a run when ``core_cross_reset`` of the reset control changes other than
+at a rising ``clk_core`` edge, or ``link_cross_reset`` other than at a rising
+``lclk`` edge, because each must come from a flop on its own clock. Changes
+before the first edge of the clock are not judged. Sign-off does not accept a
+bench that reaches inside the design, so its runs go without both checks, and
+the two runs that depend on them fail when they are left out.
+
+A run can start the engine again from power-on with other clock phases. The
+testbench then drains the traffic, asserts every reset at a rising edge of
+its own clock, stops all clocks for 100 ns and restarts each from its own
+offset with the timing of power-on. With ``+phase_draw=N`` the offsets of
+``clk_core`` and of each ``lclk`` are drawn from N at power-on, in whole
+picoseconds within one period, and ``+phase_draws=N,M`` makes
+``short_phases`` replay other draws. A draw gives the same rates either
+way, which was checked for draws 1 to 200.
+
+=======================  ==========================================================
+Run                      Content
+=======================  ==========================================================
+``workload``             Lengths 1 to 8 mixed on every channel of every link, the
+                         host within its credit, the board answering every tick
+                         with a reply of the same length. Prints ``FIGURE
+                         ob_gbps`` and ``FIGURE ib_gbps`` (link words over four
+                         links, at least 196 Gb/s each) and gives the activity
+                         for power. Each channel must get at least three
+                         quarters of an even share of its link's inbound
+                         messages.
+``short_in_phase``       1-unit messages on every channel, all starting in phase
+                         right after reset, then 2-unit messages. Both rates are
+                         checked both ways.
+``long_messages``        8-unit messages with the rate checked both ways, then a
+                         phase with random ``m_axis_tready`` that fills 16-beat
+                         bursts (at least 40 bursts of 15 or 16 beats).
+``core_reset``           ``rst_core_n`` alone in mid-traffic for 200 cycles, 24
+                         cycles and half a cycle, with OP messages partly
+                         drained or partly received. RESTART and MARK, and an
+                         access on every port in the first cycle after reset.
+``link_reset``           Each ``rst_link<p>_n`` alone in mid-traffic with port
+                         registers full and messages staged in the packer while
+                         ``m_axis_tready`` is low. Staged messages arrive whole
+                         and in order, and no other message from before the
+                         reset is delivered after it. Reads and enable writes
+                         during a long reset, first-cycle accesses.
+``apb_reset``            ``presetn`` alone in mid-traffic, reload after an odd and
+                         an even number of writes, readback, first-cycle access.
+``link_hold``            A long ``link_hold`` on link 0 while the host sends to all
+                         32 channels. Links 1 to 3 keep their inbound rate.
+``tready_low``           ``m_axis_tready`` held low and released, then 8-unit
+                         messages with random ``tready`` in 16-beat bursts.
+                         Nothing is lost or duplicated.
+``framing_errors``       Malformed headers from the board, link reset pulses of
+                         half a cycle to 6 cycles at each word of a message, host
+                         bursts with malformed headers, a new ``tuser`` inside a
+                         message and a message past ``tlast``, then recovery.
+``round_trips``          100 request and reply round trips on one channel and on
+                         all. The first message to an idle channel steps. A
+                         channel whose reply is withheld holds its messages while
+                         the others keep stepping.
+``credit_restart``       Host credit across link and core resets: each link reset
+                         in turn while the others carry traffic and the host
+                         leaves gaps inside its bursts, credit of discarded words
+                         returned, RESTART and MARK, the first burst after a core
+                         reset accepted. 88 link resets meet host messages of the
+                         partition inside the unpacker. The first long message
+                         starts at each unit of a beat, and the reset steps from
+                         5 beats ahead of it to 5 cycles after its first beat,
+                         with short messages of both partitions in the same
+                         beats. After each reset all credit is back,
+                         ``IB_FREE_g`` reads 32, later messages arrive whole and
+                         ``HOST_ERRORS`` has not moved. Eight more link resets
+                         meet a credit overrun on a disabled, full channel,
+                         which holds ``s_axis`` with a long message of the
+                         reset partition open across the stalled beat. The
+                         overrun is on the reset partition in four of them and
+                         on the next partition in the other four, where the
+                         stall outlasts the flush. Neither the open message nor
+                         a message of the reset partition held behind the
+                         overrun arrives, ``s_axis`` resumes during the flush
+                         only when the overrun is on the reset partition, each
+                         overrun counts once, all credit comes back and no
+                         CREDIT message carries more than 32 words.
+``trace_config``         Trace latency of exactly 2 cycles, channel enables,
+                         disabled channels never step, a host credit overrun,
+                         APB error responses.
+``core_reset_resend``    One-word messages on one channel, and a reset just
+                         after the last tick: ``rst_core_n`` alone for 30, 24,
+                         3, 2 and 1 cycles, 200 cycles and under half a cycle,
+                         one round with a reply withheld, and ``rst_link<p>_n``
+                         alone in four rounds. Then ten rounds under traffic on
+                         every channel with each reset alone and both
+                         overlapping in either order. The resets fall just after
+                         an ``lclk`` edge, where a ``clk_core`` edge follows
+                         within 0.1 to 0.3 ns. No message reaches the board
+                         twice.
+``link_reset_errors``    Stray RX words before a 300 ns link reset, words on
+                         about half the cycles of a 200 ns link reset, and 100 ns
+                         link resets from the first to third word of a 5-word
+                         reply. ``LINK_ERRORS_p`` fails or reads 0 from 100 ns
+                         into each reset until 1 us after it, and counts 1 for
+                         one stray word after it.
+``credit_gray_step``     ``m_axis_tready`` low until a channel's outbound FIFO
+                         is full, then released, so that the packer frees four
+                         words of one channel in a cycle. Then every channel
+                         alike, then random ``tready``.
+``aligned_short``        The engine restarted with all four ``lclk`` on the
+                         same edges. Global channel g first gets (8 - g mod 8)
+                         mod 8 1-unit messages, which leaves its inbound write
+                         pointer at -g modulo 8. The host then sends 1-unit
+                         messages in strict channel order in full 16-beat
+                         bursts, waiting for credit rather than passing over
+                         a channel, so every beat holds four consecutive
+                         channels at units 0, 2, 4 and 6. Both link rates
+                         must reach 196 Gb/s over 2 us. Prints ``FIGURE
+                         aligned_ob_gbps``, ``aligned_ib_gbps`` and
+                         ``aligned_tready_low_share``, the share of cycles
+                         with ``s_axis_tvalid`` 1 and ``s_axis_tready`` 0.
+``short_phases``         The traffic of ``short_in_phase`` from power-on at 17
+                         phase draws in turn (see Clock phase sweep), with
+                         both rates checked at each. Prints ``FIGURE
+                         phase_draw_N_ob_gbps``, ``phase_draw_N_ib_gbps`` and
+                         ``phase_draw_N_tready_low_share`` for the 1-unit and
+                         the 2-unit window of each draw.
+``reset_between_edges``  Under traffic, ``rst_core_n`` asserted at a falling
+                         ``clk_core`` edge, ``rst_link1_n`` at a falling
+                         ``lclk1`` edge, then a core reset of 80 cycles with a
+                         link 2 reset inside it and a link 3 reset of 40
+                         cycles with a core reset inside it, each pin falling
+                         at a falling edge of its clock. Every channel must
+                         step again after each. Fails only in ``make bench``,
+                         where the reset level check judges the crossing
+                         levels, and fails without that check because it then
+                         sees no change of either level.
+=======================  ==========================================================
 
 A reset pulse of half a cycle covers no clock edge. The reference model
 skips its check at the one edge that ends such a pulse, because the design
@@ -1180,6 +1226,69 @@ checks both rules and passes, and ``credit_restart_strict`` is another name
 for the same run. With only the cap in place the run fails in the four rounds
 with the overrun on another partition, on the held message.
 
+Runs that fail at commit 589dfe0
+--------------------------------
+
+The three newest runs give these results on the RTL of commit 589dfe0.
+
+=======================  ==========================================================
+Run                      Result
+=======================  ==========================================================
+``aligned_short``        70.1 Gb/s each way, and ``s_axis_tready`` low with a beat
+                         waiting in 1,576 of 2,123 cycles (share 0.742). The four
+                         messages of each beat meet on one inbound bank, and the
+                         unpacker loads the next beat only when every word of
+                         the current one has been taken.
+``short_phases``         13 of its 17 draws miss 196 Gb/s (table below).
+``reset_between_edges``  13 changes off a rising edge, 11 of ``core_cross_reset``
+                         (the first 0.471 ns after a ``clk_core`` edge, in
+                         every partition) and 2 of ``link_cross_reset``, at
+                         the resets of links 1 and 3. In the overlapping
+                         resets a level that the other reset has already
+                         raised does not change. Both levels are ORed with
+                         the output of a reset synchronizer that asserts
+                         asynchronously. Every channel steps again after
+                         each reset.
+=======================  ==========================================================
+
+``core_reset_resend`` fails on the same RTL in ``make bench`` for the same
+reason as ``reset_between_edges``, because its resets fall at any phase of
+``clk_core``. In sign-off's bench, which has no reset level check, it passes.
+
+Clock phase sweep
+-----------------
+
+The traffic of ``short_in_phase`` was run from power-on at phase draws 1 to
+1000 on commit 589dfe0. Every draw gave at least 199.8 Gb/s each way with
+1-unit messages. With 2-unit messages 13 draws stayed under 196 Gb/s, in the
+window of 1,000 ns that starts 400 ns after the switch. In each of them the
+host had 997 to 1,010 of its 1,024 words of credit out and ``s_axis_tready``
+was low in at most one cycle, so the rate was held by the return of host
+credit, not by the unpacker. ``short_phases`` replays these 13 draws and four
+that passed (1, 2, 83 and 812, at 199.6, 197.9, 196.2 and 196.0 Gb/s
+outbound). It takes 11.8 s.
+
+======  ==============  ============================  ===============  ===============
+Draw    clk_core (ns)   lclk0 to lclk3 (ns)           2-unit ob Gb/s   2-unit ib Gb/s
+======  ==============  ============================  ===============  ===============
+62      0.497           1.194, 0.827, 1.038, 0.573    195.8            195.9
+71      0.213           0.922, 0.550, 0.240, 0.844    195.9            195.9
+120     0.856           0.507, 0.525, 0.240, 0.337    195.3            195.5
+122     0.284           0.651, 0.638, 0.853, 0.497    195.8            195.8
+137     0.314           0.601, 0.642, 1.117, 0.380    195.5            195.5
+317     0.881           0.593, 0.423, 0.387, 0.356    195.3            195.3
+359     0.329           1.274, 0.793, 0.294, 0.693    195.7            195.7
+437     0.347           1.110, 0.880, 0.674, 0.971    195.97           196.1
+478     0.815           0.575, 0.349, 1.123, 0.607    195.7            195.8
+503     0.396           0.041, 0.735, 0.417, 0.758    194.9            194.8
+580     0.296           0.889, 1.219, 0.180, 0.754    195.8            195.8
+611     0.825           0.496, 0.500, 0.130, 0.377    195.97           196.1
+689     0.220           0.434, 0.826, 0.273, 0.309    189.3            189.3
+======  ==============  ============================  ===============  ===============
+
+The offsets are those of the first rising edge minus half a period, from the
+restart of the clocks.
+
 The testbench has these known limits:
 
 * The host model picks channels round-robin, so the bank conflicts of the
@@ -1192,6 +1301,18 @@ The testbench has these known limits:
   either outcome, as long as it is consistent.
 * The starved outbound credit of review finding 4 cannot be produced from the
   ports, so the withheld reply stands in for it.
+* ``aligned_short`` cannot read the inbound write pointers from the ports. It
+  sets them only through the count of preload messages, which assumes that
+  every pointer is 0 after power-on and moves one word per 1-unit message.
+* No phase draw of 1 to 1000 lowered the 1-unit rate of ``short_in_phase``
+  below 199.8 Gb/s, so the phase draws do not cover a 1-unit shortfall.
+  The draws move ``clk_core`` and the four ``lclk`` only. ``pclk`` and the
+  start of the traffic keep their power-on timing.
+* Every rate is measured over a window of 1 to 2 us, which gives a step of
+  0.064 Gb/s per link word. The failing draws of ``short_phases`` miss the
+  target by 0.03 to 1.2 Gb/s, except draw 689 at 189.3 Gb/s.
+* The reset level check and the Gray step check need a bench that binds
+  into the partition, which sign-off's bench does not allow.
 
 Mutant check
 ------------
