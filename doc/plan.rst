@@ -1266,7 +1266,7 @@ host had 997 to 1,010 of its 1,024 words of credit out and ``s_axis_tready``
 was low in at most one cycle, so the rate was held by the return of host
 credit, not by the unpacker. ``short_phases`` replays these 13 draws and four
 that passed (1, 2, 83 and 812, at 199.6, 197.9, 196.2 and 196.0 Gb/s
-outbound). It takes 11.8 s.
+outbound). It takes 8 to 12 s, depending on the load of the machine.
 
 ======  ==============  ============================  ===============  ===============
 Draw    clk_core (ns)   lclk0 to lclk3 (ns)           2-unit ob Gb/s   2-unit ib Gb/s
