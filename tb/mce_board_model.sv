@@ -56,7 +56,13 @@ module mce_board_model
   int hold_edges;
 
   initial begin
-    rst_link_n = 1'b0;
+    power_off();
+  end
+
+  // Hold the link in reset until startup_release, as at power-on. The reset pin is a nonblocking
+  // assignment so that a call at a clock edge changes it after the flops have sampled.
+  function automatic void power_off();
+    rst_link_n <= 1'b0;
     rx_data = '0;
     rx_valid = 1'b0;
     rx_sop = 1'b0;
@@ -67,8 +73,9 @@ module mce_board_model
     half_ended = 0;
     reset_edges = 0;
     hold_edges = 0;
+    outgoing.delete();
     clear_channels();
-  end
+  endfunction
 
   function automatic void clear_channels();
     receive_active = 0;
@@ -283,7 +290,8 @@ module mce_board_model
       if (reset_left == 0) begin
         end_reset();
       end
-    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0 && !half_pulse) begin
+    end else if (board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0 && !half_pulse
+                 && !board_reset_falling[partition]) begin
       start_reset(board_reset_cycles[partition]);
     end
   endfunction
@@ -351,11 +359,15 @@ module mce_board_model
     end
   endfunction
 
+  // A reset asked for in falling-edge mode starts here, half a cycle away from any rising edge.
   always @(negedge lclk) begin
     if (half_pulse) begin
       half_pulse = 0;
       half_ended = 1;
       end_reset();
+    end else if (board_reset_falling[partition] && started && reset_left == 0 && !half_ended
+                 && board_reset_cycles[partition] > 0 && board_reset_word[partition] < 0) begin
+      start_reset(board_reset_cycles[partition]);
     end
   end
 

@@ -48,6 +48,7 @@ module mce_host_model
   int burst_beats;
   int beat_index;
   int round_robin;
+  int strict_next;
   int probe_tag;
 
   // m_axis parser
@@ -81,7 +82,20 @@ module mce_host_model
   bit busy;
 
   initial begin
-    rst_core_n = 1'b0;
+    probe_tag = 16'h7E00;
+    s_beats = 0;
+    m_beats = 0;
+    stall_max = 0;
+    long_bursts = 0;
+    mark_burst_messages = 0;
+    busy = 0;
+    power_off();
+  end
+
+  // Hold the core in reset until startup_release, as at power-on. The reset pin is a nonblocking
+  // assignment so that a call at a clock edge changes it after the flops have sampled.
+  function automatic void power_off();
+    rst_core_n <= 1'b0;
     m_tready = 1'b0;
     s_tdata = '0;
     s_tkeep = '0;
@@ -91,7 +105,7 @@ module mce_host_model
     burst_active = 0;
     burst_without_user = 0;
     round_robin = 0;
-    probe_tag = 16'h7E00;
+    strict_next = 0;
     started = 0;
     reset_left = 0;
     half_pulse = 0;
@@ -102,14 +116,8 @@ module mce_host_model
     expect_restart = 1;
     mark_due = 0;
     stall_cycles = 0;
-    s_beats = 0;
-    m_beats = 0;
-    stall_max = 0;
-    long_bursts = 0;
-    mark_burst_messages = 0;
-    busy = 0;
     clear_parser();
-  end
+  endfunction
 
   function automatic void clear_parser();
     in_burst = 0;
@@ -323,6 +331,43 @@ module mce_host_model
     return added;
   endfunction
 
+  // Strict order takes the channels one message each, in channel order, and waits for a channel
+  // without a message or credit instead of passing over it. A burst leaves only once it is full,
+  // so every beat holds the same channels at the same units.
+  function automatic int fill_strict();
+    int channel;
+    int length;
+    int units;
+    int count;
+
+    // find how many messages fill the burst
+    channel = strict_next;
+    units = 0;
+    count = 0;
+    while (units < BURST_UNITS) begin
+      if (!host_channel_mask[channel] || host_pending[channel].size() == 0) begin
+        return 0;
+      end
+      length = header_length(host_pending[channel][0].header);
+      if (units + 1 + length > BURST_UNITS) begin
+        break;
+      end
+      if (words_of(length) > host_credit[channel]) begin
+        return 0;
+      end
+      units += 1 + length;
+      count++;
+      channel = (channel + 1) % GLOBAL_CHANNELS;
+    end
+
+    // place them
+    for (int n = 0; n < count; n++) begin
+      place(host_pending[strict_next].pop_front(), delivery_of(strict_next), 1);
+      strict_next = (strict_next + 1) % GLOBAL_CHANNELS;
+    end
+    return count;
+  endfunction
+
   // A bad header ends the burst, so the units after it are filler that the engine must drop.
   function automatic void error_burst(int code);
     logic [31:0] header;
@@ -419,6 +464,8 @@ module mce_host_model
       error_burst(host_error_bursts.pop_front());
     end else if (host_script.size() > 0 && !forbid) begin
       script_burst();
+    end else if (host_strict_order) begin
+      void'(fill_strict());
     end else begin
       void'(fill_burst());
     end
@@ -519,11 +566,15 @@ module mce_host_model
     note("rst_core_n released");
   endfunction
 
+  // A reset asked for in falling-edge mode starts here, half a cycle away from any rising edge.
   always @(negedge clk_core) begin
     if (half_pulse) begin
       half_pulse = 0;
       half_ended = 1;
       end_reset();
+    end else if (host_core_reset_falling && started && reset_left == 0 && !half_ended
+                 && host_core_reset_cycles > 0) begin
+      start_reset(host_core_reset_cycles);
     end
   end
 
@@ -578,6 +629,14 @@ module mce_host_model
       if (s_tvalid && s_tready) begin
         beat_taken();
       end
+      // count stalled cycles in a rate window
+      if (measure_on) begin
+        host_window_cycles++;
+        if (s_tvalid && !s_tready) begin
+          host_window_stalls++;
+        end
+      end
+
       if (s_tvalid && !s_tready) begin
         stall_cycles++;
         if (stall_cycles > stall_max) begin
@@ -604,7 +663,7 @@ module mce_host_model
     end else if (half_ended) begin
       half_ended = 0;
       probe = 1;
-    end else if (host_core_reset_cycles > 0 && !half_pulse) begin
+    end else if (host_core_reset_cycles > 0 && !half_pulse && !host_core_reset_falling) begin
       start_reset(host_core_reset_cycles);
     end
 

@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/tb
 period_ns=0.941176
 runs=(workload short_in_phase long_messages core_reset link_reset apb_reset link_hold tready_low
-      framing_errors round_trips credit_restart trace_config core_reset_resend link_reset_errors credit_gray_step)
+      framing_errors round_trips credit_restart trace_config core_reset_resend link_reset_errors credit_gray_step
+      aligned_short short_phases reset_between_edges)
 
 # With --empty the bench is built against mce_top with its body removed, and every run must fail.
 empty=0
@@ -33,9 +34,9 @@ fi
 # collect the sources
 shopt -s nullglob
 design=(rtl/mce_pkg.sv rtl/lib/*.sv rtl/part/*.sv rtl/top/*.sv rtl/mce_part.sv rtl/mce_top.sv sim/fakeregfile_128x64.sv)
-# The Gray count check binds into mce_part, which the bench of sign-off may not do, so only this
-# build carries it, and credit_gray_step fails without it.
-bench=(tb/mce_tb_pkg.sv tb/mce_gray_check.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
+# The Gray count and reset level checks bind into mce_part, which the bench of sign-off may not do,
+# so only this build carries them, and credit_gray_step and reset_between_edges fail without them.
+bench=(tb/mce_tb_pkg.sv tb/mce_gray_check.sv tb/mce_reset_level_check.sv tb/mce_ref_model.sv tb/mce_board_model.sv tb/mce_host_model.sv tb/mce_tb.sv)
 shopt -u nullglob
 if [ $empty -eq 1 ]; then
   awk '{ print } /^\);/ { print "endmodule"; exit }' "$root/rtl/mce_top.sv" > "$build/mce_top_empty.sv"
