@@ -133,6 +133,8 @@ module mce_top
   logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0] ib_commit_ptr;
   logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0] ib_read_ptr;
   logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0] ib_free_words;
+  logic [GLOBAL_CHANNELS-1:0][$clog2(BANKS)-1:0]     ib_bank_rotation;
+  logic [GLOBAL_CHANNELS-1:0][$clog2(BANKS)-1:0]     ob_bank_rotation;
 
   logic [PARTITIONS-1:0]                             ib_credit_valid;
   logic [PARTITIONS-1:0][GLOBAL_INDEX_BITS-1:0]      ib_credit_channel;
@@ -363,6 +365,7 @@ module mce_top
     .part_ready    (ob_ready),
     .ob_flush_ptr  (ob_flush_ptr),
     .ob_commit_ptr (ob_commit_ptr),
+    .ob_bank_rotation (ob_bank_rotation),
     .bank_wr_en    (ob_wr_en),
     .bank_wr_addr  (ob_wr_addr),
     .bank_wr_data  (ob_wr_data)
@@ -465,6 +468,7 @@ module mce_top
     .ob_commit_ptr     (ob_commit_ptr),
     .ob_read_ptr       (),
     .ob_flush_ptr      (ob_flush_ptr),
+    .ob_bank_rotation  (ob_bank_rotation),
     .part_flush        (part_flush),
     .ob_credit_gray    (ob_credit_gray),
     .ib_credit_valid   (ib_credit_valid),
@@ -492,6 +496,7 @@ module mce_top
     .ib_commit_ptr   (ib_commit_ptr),
     .ib_read_ptr     (ib_read_ptr),
     .ib_free_words   (ib_free_words),
+    .ib_bank_rotation (ib_bank_rotation),
     .part_flush      (part_flush),
     .discard_valid   (discard_valid),
     .discard_channel (discard_channel),
@@ -596,6 +601,7 @@ module mce_top
     .part_ib_free      (part_ib_free),
     .ib_commit_ptr     (ib_commit_ptr),
     .ib_read_ptr       (ib_read_ptr),
+    .ib_bank_rotation  (ib_bank_rotation),
     .ib_credit_valid   (ib_credit_valid),
     .ib_credit_channel (ib_credit_channel),
     .ib_credit_words   (ib_credit_words),

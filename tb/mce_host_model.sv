@@ -339,22 +339,31 @@ module mce_host_model
     int length;
     int units;
     int count;
+    int taken [GLOBAL_CHANNELS];
+    int spent [GLOBAL_CHANNELS];
 
-    // find how many messages fill the burst
+    // find how many messages fill the burst, counting each channel's credit and messages once
+    // for every time the burst comes round to it
     channel = strict_next;
     units = 0;
     count = 0;
+    for (int g = 0; g < GLOBAL_CHANNELS; g++) begin
+      taken[g] = 0;
+      spent[g] = 0;
+    end
     while (units < BURST_UNITS) begin
-      if (!host_channel_mask[channel] || host_pending[channel].size() == 0) begin
+      if (!host_channel_mask[channel] || host_pending[channel].size() <= taken[channel]) begin
         return 0;
       end
-      length = header_length(host_pending[channel][0].header);
+      length = header_length(host_pending[channel][taken[channel]].header);
       if (units + 1 + length > BURST_UNITS) begin
         break;
       end
-      if (words_of(length) > host_credit[channel]) begin
+      if (spent[channel] + words_of(length) > host_credit[channel]) begin
         return 0;
       end
+      taken[channel]++;
+      spent[channel] += words_of(length);
       units += 1 + length;
       count++;
       channel = (channel + 1) % GLOBAL_CHANNELS;

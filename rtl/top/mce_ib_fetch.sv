@@ -19,6 +19,7 @@ module mce_ib_fetch
   // channel pointers
   input  logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ib_commit_ptr,
   output logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ib_read_ptr,
+  input  logic [GLOBAL_CHANNELS-1:0][$clog2(BANKS)-1:0]       ib_bank_rotation,
 
   // host credit for freed words
   output logic [PARTITIONS-1:0]                               ib_credit_valid,
@@ -65,6 +66,7 @@ module mce_ib_fetch
       .ib_free        (part_ib_free[p]),
       .commit_ptr     (ib_commit_ptr[p*CHANNELS +: CHANNELS]),
       .read_ptr       (ib_read_ptr[p*CHANNELS +: CHANNELS]),
+      .bank_rotation  (ib_bank_rotation[p*CHANNELS +: CHANNELS]),
       .req_valid      (req_valid[p]),
       .req_bank       (req_bank[p]),
       .req_addr       (req_addr[p]),

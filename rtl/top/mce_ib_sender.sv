@@ -21,6 +21,7 @@ module mce_ib_sender
   // channel pointers
   input  logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] commit_ptr,
   output logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] read_ptr,
+  input  logic [CHANNELS-1:0][$clog2(BANKS)-1:0]     bank_rotation,
 
   // bank read request
   output logic                                       req_valid,
@@ -45,6 +46,7 @@ module mce_ib_sender
   localparam int STAGES = 3;
 
   logic                                        flush_local;
+  logic [CHANNELS-1:0][BANK_BITS-1:0]          rotation_local;
   logic                                        flush_request;
   logic [CHANNELS-1:0][1:0]                    ib_free_local;
   logic                                        ready_q;
@@ -131,12 +133,12 @@ module mce_ib_sender
     return result;
   endfunction
 
-  // locate word i of global channel g
+  // locate a channel's word by the unpacker's bank rotation
   function automatic logic [BANK_BITS-1:0] bank_of(
     input logic [INDEX_BITS-1:0] channel,
     input logic [BANK_BITS-1:0]  word
   );
-    return word + BANK_BITS'(FIRST_CHANNEL) + BANK_BITS'(channel);
+    return word + rotation_local[channel];
   endfunction
 
   function automatic logic [BANK_ADDR_BITS-1:0] row_of(
@@ -160,6 +162,13 @@ module mce_ib_sender
 
   always_ff @(posedge clk) begin
     ib_free_local <= ib_free;
+  end
+
+  // Copy the bank rotations beside the sender. The unpacker turns a channel only while its FIFO
+  // is empty, and commits the first word two edges later at the earliest, so the copy is current
+  // before any read of that word.
+  always_ff @(posedge clk) begin
+    rotation_local <= bank_rotation;
   end
 
   // Give the bank requests a copy of their own. They reach the arbiter that all four senders share,

@@ -25,7 +25,8 @@ module mce_ob_input
 
   // channel pointers
   input  logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] flush_ptr,
-  output logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] commit_ptr
+  output logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] commit_ptr,
+  output logic [CHANNELS-1:0][$clog2(BANKS)-1:0]     bank_rotation
 );
 
   localparam int BANK_BITS = $clog2(BANKS);
@@ -55,6 +56,11 @@ module mce_ob_input
   logic [CHANNELS-1:0][FIFO_POINTER_BITS-1:0] write_ptr;
   logic [CHANNELS-1:0][WORD_COUNT_BITS-1:0]   words_left;
   logic [FIFO_POINTER_BITS-1:0]               word_index;
+  logic [BANK_BITS-1:0]                       word_rotation;
+  logic [CHANNELS-1:0]                        channel_empty;
+  logic                                       word_empty;
+  logic                                       word_rotate;
+  logic [BANK_BITS-1:0]                       start_bank;
   logic [WORD_COUNT_BITS-1:0]                 word_left;
   logic [WORD_COUNT_BITS-1:0]                 message_words;
   logic                                       word_last;
@@ -99,11 +105,51 @@ module mce_ob_input
   always_comb begin
     word_index = '0;
     word_left = '0;
+    word_rotation = '0;
+    word_empty = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       capture_select[c] = capture_valid && capture_channel == CHANNEL_BITS'(c);
       if (capture_select[c]) begin
         word_index = write_ptr[c];
         word_left = words_left[c];
+        word_rotation = bank_rotation[c];
+        word_empty = channel_empty[c];
+      end
+    end
+  end
+
+  // Mark the empty channels. The packer's read pointer counts a word as read when its read is
+  // issued, and the next word reaches its bank several edges after that, so the mark may come
+  // with the issue. A capture clears the mark at once.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n) begin
+        channel_empty[c] <= 1'b1;
+      end else begin
+        channel_empty[c] <= !capture_select[c] && write_ptr[c] == flush_ptr[c];
+      end
+    end
+  end
+
+  // A message that comes into an empty channel starts on the next bank of this partition's
+  // sequence, which the four partitions walk two banks apart. Partitions in step then never
+  // write one bank together, and each bank gets a word of each partition every 8 messages.
+  assign word_rotate = capture_sop && word_empty;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_bank <= BANK_BITS'(2 * PARTITION);
+    end else if (capture_valid && capture_sop) begin
+      start_bank <= start_bank + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n) begin
+        bank_rotation[c] <= BANK_BITS'(FIRST_CHANNEL + c);
+      end else if (capture_select[c] && word_rotate) begin
+        bank_rotation[c] <= start_bank - BANK_BITS'(word_index);
       end
     end
   end
@@ -131,7 +177,7 @@ module mce_ob_input
   assign new_entry.channel = capture_channel;
   assign new_entry.index = word_index;
   assign new_entry.last = word_last;
-  assign new_entry.bank = BANK_BITS'(word_index) + BANK_BITS'(FIRST_CHANNEL) + BANK_BITS'(capture_channel);
+  assign new_entry.bank = word_rotate ? start_bank : BANK_BITS'(word_index) + word_rotation;
   assign new_entry.data = capture_data;
 
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module mce_ob_writer
   // channel pointers
   input  logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ob_flush_ptr,
   output logic [GLOBAL_CHANNELS-1:0][FIFO_POINTER_BITS-1:0]   ob_commit_ptr,
+  output logic [GLOBAL_CHANNELS-1:0][$clog2(BANKS)-1:0]       ob_bank_rotation,
 
   // bank write ports
   output logic [BANKS-1:0]                                    bank_wr_en,
@@ -52,7 +53,8 @@ module mce_ob_writer
       .head_data    (head_data[p]),
       .head_taken   (head_taken[p]),
       .flush_ptr    (ob_flush_ptr[p*CHANNELS +: CHANNELS]),
-      .commit_ptr   (ob_commit_ptr[p*CHANNELS +: CHANNELS])
+      .commit_ptr   (ob_commit_ptr[p*CHANNELS +: CHANNELS]),
+      .bank_rotation (ob_bank_rotation[p*CHANNELS +: CHANNELS])
     );
   end
 

@@ -23,6 +23,7 @@ module mce_packer
   input  logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ob_commit_ptr,
   output logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ob_read_ptr,
   output logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ob_flush_ptr,
+  input  logic [GLOBAL_CHANNELS*$clog2(BANKS)-1:0]      ob_bank_rotation,
   input  logic [PARTITIONS-1:0]                         part_flush,
   output logic [GLOBAL_CHANNELS*OB_CREDIT_BITS-1:0]     ob_credit_gray,
 
@@ -81,6 +82,11 @@ module mce_packer
   logic                                 select_valid;
   channel_t                             select_channel;
   pointer_t                             select_read;
+  logic [BANK_BITS-1:0]                 select_rotation;
+  logic [BANK_BITS-1:0]                 pick_rotation;
+  logic [BANK_BITS-1:0]                 current_rotation;
+  logic [BANK_BITS-1:0]                 next_rotation;
+  logic [GLOBAL_CHANNELS-1:0][BANK_BITS-1:0] rotation_local;
   pointer_t                             select_end;
   pointer_t                             select_left;
   logic                                 select_flush;
@@ -197,6 +203,12 @@ module mce_packer
   // A flush stops the read at once and the staging drops a cut message, so the read pointer is where the writer resumes.
   assign ob_flush_ptr = ob_read_ptr;
 
+  // Copy the bank rotations beside the packer. A channel is turned only while its FIFO is empty,
+  // and its first word is committed several edges later, so a grant always reads the current one.
+  always_ff @(posedge clk_core) begin
+    rotation_local <= ob_bank_rotation;
+  end
+
   // flag channels with committed words
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -224,6 +236,7 @@ module mce_packer
   // choose the grant to read this cycle
   assign select_valid = current_valid || next_valid;
   assign select_channel = current_valid ? current_channel : next_channel;
+  assign select_rotation = current_valid ? current_rotation : next_rotation;
   assign select_read = current_valid ? current_read : next_read;
   assign select_end = current_valid ? current_end : next_end;
   assign select_left = select_end - select_read;
@@ -268,6 +281,7 @@ module mce_packer
 
   assign pick_read = pick_pointer(read_pointer, pick_channel);
   assign pick_end = pick_pointer(commit_pointer, pick_channel);
+  assign pick_rotation = rotation_local[pick_channel];
   assign issue_end_read = select_read + pointer_t'(issue_count);
   assign grant_done = issue_end_read == select_end;
 
@@ -302,19 +316,23 @@ module mce_packer
       current_channel <= '0;
       current_read <= '0;
       current_end <= '0;
+      current_rotation <= '0;
       next_channel <= '0;
       next_read <= '0;
       next_end <= '0;
+      next_rotation <= '0;
     end else begin
       if (issue_data) begin
         current_channel <= select_channel;
         current_read <= issue_end_read;
         current_end <= select_end;
+        current_rotation <= select_rotation;
       end
       if (pick_load && pick_found) begin
         next_channel <= pick_channel;
         next_read <= pick_read;
         next_end <= pick_end;
+        next_rotation <= pick_rotation;
       end
     end
   end
@@ -418,7 +436,7 @@ module mce_packer
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         logic [BANK_BITS-1:0] offset;
-        offset = BANK_BITS'(bank) - select_read[BANK_BITS-1:0] - select_channel[BANK_BITS-1:0];
+        offset = BANK_BITS'(bank) - select_read[BANK_BITS-1:0] - select_rotation;
         ob_rd_en[bank] <= issue_data && 3'(offset) < issue_count;
       end
     end
@@ -428,7 +446,7 @@ module mce_packer
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [BANK_BITS-1:0] offset;
       logic [1:0]           row;
-      offset = BANK_BITS'(bank) - select_read[BANK_BITS-1:0] - select_channel[BANK_BITS-1:0];
+      offset = BANK_BITS'(bank) - select_read[BANK_BITS-1:0] - select_rotation;
       row = 2'((select_read[4:0] + 5'(offset)) >> 3);
       ob_rd_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= {select_channel, row};
     end
@@ -448,7 +466,7 @@ module mce_packer
   end
 
   always_ff @(posedge clk_core) begin
-    tag_bank <= {tag_bank[TAG_DELAY-2:0], select_read[BANK_BITS-1:0] + select_channel[BANK_BITS-1:0] - BANK_BITS'(inject_front)};
+    tag_bank <= {tag_bank[TAG_DELAY-2:0], select_read[BANK_BITS-1:0] + select_rotation - BANK_BITS'(inject_front)};
     tag_channel <= {tag_channel[TAG_DELAY-2:0], select_channel};
     tag_inject_lane <= {tag_inject_lane[TAG_DELAY-3:0], inject_front ? 2'd0 : issue_count[1:0]};
     tag_restart <= {tag_restart[TAG_DELAY-2:0], !started};

@@ -23,6 +23,7 @@ module mce_unpacker
   output logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ib_commit_ptr,
   input  logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ib_read_ptr,
   output logic [GLOBAL_CHANNELS*FIFO_POINTER_BITS-1:0]  ib_free_words,
+  output logic [GLOBAL_CHANNELS*$clog2(BANKS)-1:0]      ib_bank_rotation,
   input  logic [PARTITIONS-1:0]                         part_flush,
 
   // host credit of dropped messages, to the packer
@@ -124,6 +125,13 @@ module mce_unpacker
   logic [MESSAGES-1:0][GLOBAL_CHANNELS-1:0] head_channel_hot;
   logic [MESSAGES-1:0][MESSAGES-1:0]    head_shared;
   logic [MESSAGES-1:0][3:0]             head_offset;
+  logic [MESSAGES-1:0]                  head_alone;
+  logic [MESSAGES-1:0]                  head_empty;
+  logic [MESSAGES-1:0][BANK_BITS-1:0]   head_start_bank;
+  logic [BANK_BITS-1:0]                 load_count;
+  logic [MESSAGES-1:0]                  source_alone;
+  logic [MESSAGES-1:0]                  source_empty;
+  logic [MESSAGES-1:0][BANK_BITS-1:0]   source_first_unit;
   logic [MESSAGES-1:0][3:0]             head_need;
   logic                                 open_next_valid;
   channel_t                             open_next_channel;
@@ -144,6 +152,12 @@ module mce_unpacker
   pointer_t [GLOBAL_CHANNELS-1:0]       channel_used;
   free_t [GLOBAL_CHANNELS-1:0]          free_keep;
   pointer_t [GLOBAL_CHANNELS-1:0]       commit_pointer;
+  logic [GLOBAL_CHANNELS-1:0][BANK_BITS-1:0] bank_rotation;
+  logic [GLOBAL_CHANNELS-1:0]           channel_empty;
+  logic [GLOBAL_CHANNELS-1:0]           channel_written;
+  logic [MESSAGES-1:0]                  message_rotate;
+  logic [MESSAGES-1:0][BANK_BITS-1:0]   message_rotation;
+  logic [BANK_BITS-1:0]                 open_rotation;
   logic [PARTITIONS-1:0]                flush_alloc;
   logic [PARTITIONS-1:0]                flush_pointer;
   logic [PARTITIONS-1:0]                flush_commit;
@@ -269,6 +283,7 @@ module mce_unpacker
       read_pointer[channel] = ib_read_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS];
       channel_flush[channel] = flush_alloc[channel / CHANNELS];
       ib_commit_ptr[channel*FIFO_POINTER_BITS +: FIFO_POINTER_BITS] = commit_pointer[channel];
+      ib_bank_rotation[channel*BANK_BITS +: BANK_BITS] = bank_rotation[channel];
     end
   end
 
@@ -465,6 +480,56 @@ module mce_unpacker
     end
   end
 
+  // Find the incoming messages that may start their channel on a bank of their own. The channel
+  // must be empty, and must not be written by the head beat, whose take can come in this cycle.
+  always_comb begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      logic touched;
+      touched = source_open[message];
+      source_alone[message] = 1'b1;
+      for (int other = 0; other < MESSAGES; other++) begin
+        if (source_same[message][other] && head.message_valid[other] && head.message_data[other]) begin
+          touched = 1'b1;
+        end
+        if (other != message && head_source.message_valid[other] && head_source.message_data[other]
+            && head_source.message_channel[other] == head_source.message_channel[message]) begin
+          source_alone[message] = 1'b0;
+        end
+      end
+      source_empty[message] = |(source_channel_hot[message] & channel_empty) && !touched;
+
+      // first unit of the message
+      source_first_unit[message] = '0;
+      for (int unit = AXIS_UNITS - 1; unit >= 0; unit--) begin
+        if (head_source.word_fragment[unit] == 3'(message + 1)) begin
+          source_first_unit[message] = BANK_BITS'(unit);
+        end
+      end
+    end
+  end
+
+  // Start such a message on the bank of its first unit, turned by the count of loaded beats. Two
+  // messages of one beat then never share a bank, and the banks move on from beat to beat.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      load_count <= '0;
+    end else if (head_load) begin
+      load_count <= load_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int message = 0; message < MESSAGES; message++) begin
+      if (head_load) begin
+        head_alone[message] <= source_alone[message];
+        head_empty[message] <= source_empty[message];
+        head_start_bank[message] <= source_first_unit[message] + load_count;
+      end else begin
+        head_empty[message] <= |(head_channel_hot[message] & channel_empty);
+      end
+    end
+  end
+
   // Decode each channel, mark the earlier data messages of the same channel in the beat and add
   // up their words. A flush covers a whole channel, so it cannot split such a group. At most 4
   // earlier words and 9 in all fall on one channel in a beat.
@@ -556,6 +621,7 @@ module mce_unpacker
       free_t    free;
       channel = head.message_channel[message];
       message_write[message] = head.message_valid[message] && head.message_data[message] && !channel_flush[channel] && !head_drop[message];
+      message_rotate[message] = message_write[message] && head_empty[message] && head_alone[message];
 
       // select the channel's pointer and fill by its one-hot code
       start = '0;
@@ -584,6 +650,24 @@ module mce_unpacker
       // check the credit against the registered free words
       if (message_write[message] && message_need[message] > pointer_t'(free)) begin
         alloc_stall = 1'b1;
+      end
+    end
+  end
+
+  // select the bank rotation of each message's channel and of the open message
+  always_comb begin
+    open_rotation = '0;
+    for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+      if (open_channel_hot[channel]) begin
+        open_rotation = open_rotation | bank_rotation[channel];
+      end
+    end
+    for (int message = 0; message < MESSAGES; message++) begin
+      message_rotation[message] = '0;
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        if (head_channel_hot[message][channel]) begin
+          message_rotation[message] = message_rotation[message] | bank_rotation[channel];
+        end
       end
     end
   end
@@ -646,23 +730,32 @@ module mce_unpacker
   // place every word in its bank and row
   always_comb begin
     for (int unit = 0; unit < AXIS_UNITS; unit++) begin
-      channel_t   channel;
-      logic [4:0] base;
-      logic       write;
-      logic [4:0] index;
+      channel_t               channel;
+      logic [4:0]             base;
+      logic                   write;
+      logic                   rotate;
+      logic [BANK_BITS-1:0]   rotation;
+      logic [BANK_BITS-1:0]   start_bank;
+      logic [4:0]             index;
       channel = open_channel;
       base = open_base[4:0];
       write = continue_write;
+      rotate = 1'b0;
+      rotation = open_rotation;
+      start_bank = '0;
       for (int message = 0; message < MESSAGES; message++) begin
         if (head.word_fragment[unit] == 3'(message + 1)) begin
           channel = head.message_channel[message];
           base = message_base[message][4:0];
           write = message_write[message];
+          rotate = message_rotate[message];
+          rotation = message_rotation[message];
+          start_bank = head_start_bank[message];
         end
       end
       index = base + 5'(head.word_index[unit]);
       word_write[unit] = head.word_valid[unit] && write;
-      word_bank[unit] = index[BANK_BITS-1:0] + channel[BANK_BITS-1:0];
+      word_bank[unit] = rotate ? start_bank + BANK_BITS'(head.word_index[unit]) : index[BANK_BITS-1:0] + rotation;
       word_addr[unit] = {channel, index[4:3]};
     end
   end
@@ -710,6 +803,47 @@ module mce_unpacker
             end
           end
         end
+      end
+    end
+  end
+
+  // Turn a channel that starts on a bank of its own. Its FIFO is empty, so no word that the fetch
+  // has still to read was placed by the old rotation.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        bank_rotation[channel] <= BANK_BITS'(channel);
+      end
+    end else if (alloc_take) begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        for (int message = 0; message < MESSAGES; message++) begin
+          if (message_rotate[message] && head_channel_hot[message][channel]) begin
+            bank_rotation[channel] <= head_start_bank[message] - message_base[message][BANK_BITS-1:0];
+          end
+        end
+      end
+    end
+  end
+
+  // Mark the empty channels. The copied read pointer lags, so a channel is marked empty late,
+  // and a write clears the mark at once.
+  always_comb begin
+    for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+      channel_written[channel] = alloc_take && continue_write && open_channel_hot[channel];
+      for (int message = 0; message < MESSAGES; message++) begin
+        if (alloc_take && message_write[message] && head_channel_hot[message][channel]) begin
+          channel_written[channel] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      channel_empty <= '1;
+    end else begin
+      for (int channel = 0; channel < GLOBAL_CHANNELS; channel++) begin
+        channel_empty[channel] <= !channel_written[channel] && write_pointer[channel] == read_pointer_copy[channel];
       end
     end
   end
