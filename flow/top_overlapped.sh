@@ -42,7 +42,7 @@ top() {
     MCE_VIEWS_DIR="$views" "$@"
 }
 wait_for() {
-  while [ ! -f "$1" ]; do
+  while [ ! -f "$1" ] || { [ -n "${2:-}" ] && [ ! "$1" -nt "$2" ]; }; do
     sleep 30
   done
 }
@@ -62,6 +62,7 @@ top "$PWD/build/views_place" do-1_synth do-floorplan do-place
 # worst, and flat timing of the routed top missed lclk setup by 75.0 ps (r26, top-route-15).
 # Wait for the partition's last report, because a second make of part-final beside the first
 # would run the same step twice in one folder.
-wait_for "$work/logs/asap7/mce_part/base/6_report.log"
+# A report from an earlier run of the partition does not count.
+wait_for "$work/logs/asap7/mce_part/base/6_report.log" "$part/3_place.odb"
 make part-views NUM_CORES="$cores"
 top "$PWD/build/views" do-cts do-grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
