@@ -48,10 +48,16 @@ the unpacker was reworked, after the review.
      - After reset every channel starts at word 0, so in-phase 1-word
        traffic hits one bank at a time: 68 Gb/s against 200, both ways.
      - serious
-     - Word i of global channel g goes to bank (i + g) mod 8, and each bank
-       has a 4-word write queue.
-     - ``short_in_phase`` (at least 196 Gb/s both ways, measured 200.0
-       with 1 unit and 197.0 and 197.1 with 2 units)
+     - Word i of global channel g goes to bank (i + r) mod 8, where the
+       channel's rotation r starts at g and is chosen again whenever a
+       message comes into the empty channel, so that such messages of one
+       beat (inbound) or of the four partitions (outbound) fall into
+       different banks. An offset by g alone only moved the collapse to
+       other write pointer offsets (70.1 Gb/s in ``aligned_short``).
+     - ``short_in_phase``, ``aligned_short``, ``short_phases`` (at least
+       196 Gb/s both ways; measured on dcf5655 200.0 with 1 unit and 198.5
+       with 2 units, 200.1 in ``aligned_short``, at least 197.1 over the
+       draws of ``short_phases``)
    * - 4
      - With one inbound message per channel a freed slot refills 12 to 15
        link cycles later, so 1-word messages reach about 27 Gb/s a link.

@@ -38,6 +38,9 @@ A link moves one 64-bit word each way per link cycle, which is 50 Gb/s at
 per core cycle, 272 Gb/s each way. In core cycles a partition delivers at most
 781.25 / 1062.5 = 0.735 words a cycle each way, so the four partitions need
 2.94 bank writes and 2.94 bank reads a cycle in each direction out of 8.
+The budget holds only while the words of a cycle spread over the banks, which
+the bank rotation of each channel provides (section FIFO layout). With 1-unit
+messages of four channels in a beat the unpacker needs 0.735 beats a cycle.
 
 ``m_axis`` also carries the CREDIT messages that return host credit. One
 CREDIT message (2 units) is sent for at least 8 freed inbound words (16
@@ -432,11 +435,31 @@ FIFO layout
 Each direction has 8 banks of 128 x 64. Channel g owns rows 4g to 4g+3 in
 every bank of its direction, 32 words in all, which is six messages of the
 longest length. Word i of channel g (i taken modulo 32) is stored in bank
-(i + g) mod 8 at row 4g + floor(i / 8). The offset by g keeps channels that
-start in phase after a reset on different banks. Each channel keeps a 6-bit
-write pointer, commit pointer and read pointer per direction. Every 4
-consecutive words of a channel lie in 4 different banks, so the packer can
-read them in one cycle.
+(i + r) mod 8 at row 4g + floor(i / 8), where r is the channel's bank
+rotation in that direction. Each channel keeps a 6-bit write pointer, commit
+pointer and read pointer per direction. Every 4 consecutive words of a
+channel lie in 4 different banks, so the packer can read them in one cycle.
+
+The rotation is g after a reset and is chosen again by the writer whenever a
+message comes into the channel while its FIFO is empty:
+
+* Inbound, the unpacker turns the channel when the message is also the
+  channel's only one in its beat. The message then starts on the bank of its
+  first unit in the beat plus the count of loaded beats, so no two such
+  messages of a beat share a bank and the banks move on from beat to beat.
+* Outbound, each partition's input queue starts the message on the next bank
+  of its own sequence, which starts at 2p for partition p and steps by one
+  for every message. Partitions that run in step therefore write four
+  different banks.
+
+A fixed rotation lets 1-unit traffic that visits the channels round-robin
+fall into one bank for as long as it runs: every channel moves on by one word
+a round, so channels whose write pointers differ by -1 modulo 8 collide in
+every beat. With the rotation chosen on an empty FIFO, such a pattern breaks
+up as soon as the slower side lets the channels drain. The inbound fetch and
+the packer read the rotations from copies a cycle old. A channel is turned
+only while it holds no word, and its first new word is committed at least
+two edges later, so no read uses an old rotation.
 
 A row is written only after its credit has come back and read only after its
 commit, so the packer and the writer never meet on one word. The same holds
@@ -518,10 +541,13 @@ bank one edge after that commit, which is safe because the inbound fetch
 reads a newly committed word three edges later at the earliest.
 
 The next beat is loaded once every word of the current one has been taken,
-so a bank conflict stalls the pipeline for a cycle. With random 1-unit
-messages at the full host rate about 20% of cycles see such a conflict
-(estimate from a model of the queue), and ``s_axis_tready`` can fall for
-single cycles. The longest stall seen in the testbench is 1 cycle
+so a bank conflict stalls the pipeline for a cycle, and ``s_axis_tready`` can
+fall for single cycles. Messages into empty channels never conflict within a
+beat (section FIFO layout). Words of channels that already hold data keep
+their channel's rotation and can still meet in one bank. With 1-unit messages
+in channel order after the pointer history of ``aligned_short``,
+``s_axis_tready`` never fell while a beat waited (dcf5655), where a fixed
+rotation of g held it low in 74% of those cycles. The longest stall seen in the testbench is 1 cycle
 (``link_hold``, commit 9586dc9). ``IB_FREE_g`` is computed
 combinationally from the pointers and reaches APB through the status
 snapshot.
@@ -1054,10 +1080,8 @@ Testbench
 The self-checking top-level testbench and its reference model are written
 from this specification, independently of the RTL, and check each partition
 where it stands in the top. Run every test with ``make bench`` or one with
-``+test=NAME``. All fifteen runs up to ``credit_gray_step`` pass at the
-commit that added the last three of them, in 20.7 s together. The runs
-``aligned_short``, ``short_phases`` and ``reset_between_edges`` were written
-against faults of commit 589dfe0 and fail there. Sign-off's bench list holds
+``+test=NAME``. All eighteen runs pass on commit dcf5655, in 36 s together.
+Sign-off's bench list holds
 at most twelve runs, so it runs ``core_reset_resend`` after ``core_reset``,
 ``link_reset_errors`` after ``link_reset``, and ``aligned_short`` and
 ``short_phases`` after ``short_in_phase``, in one run each. It leaves out
@@ -1226,68 +1250,15 @@ checks both rules and passes, and ``credit_restart_strict`` is another name
 for the same run. With only the cap in place the run fails in the four rounds
 with the overrun on another partition, on the held message.
 
-Runs that fail at commit 589dfe0
---------------------------------
-
-The three newest runs give these results on the RTL of commit 589dfe0.
-
-=======================  ==========================================================
-Run                      Result
-=======================  ==========================================================
-``aligned_short``        70.1 Gb/s each way, and ``s_axis_tready`` low with a beat
-                         waiting in 1,576 of 2,123 cycles (share 0.742). The four
-                         messages of each beat meet on one inbound bank, and the
-                         unpacker loads the next beat only when every word of
-                         the current one has been taken.
-``short_phases``         13 of its 17 draws miss 196 Gb/s (table below).
-``reset_between_edges``  13 changes off a rising edge, 11 of ``core_cross_reset``
-                         (the first 0.471 ns after a ``clk_core`` edge, in
-                         every partition) and 2 of ``link_cross_reset``, at
-                         the resets of links 1 and 3. In the overlapping
-                         resets a level that the other reset has already
-                         raised does not change. Both levels are ORed with
-                         the output of a reset synchronizer that asserts
-                         asynchronously. Every channel steps again after
-                         each reset.
-=======================  ==========================================================
-
-``core_reset_resend`` fails on the same RTL in ``make bench`` for the same
-reason as ``reset_between_edges``, because its resets fall at any phase of
-``clk_core``. In sign-off's bench, which has no reset level check, it passes.
-
 Clock phase sweep
 -----------------
 
-The traffic of ``short_in_phase`` was run from power-on at phase draws 1 to
-1000 on commit 589dfe0. Every draw gave at least 199.8 Gb/s each way with
-1-unit messages. With 2-unit messages 13 draws stayed under 196 Gb/s, in the
-window of 1,000 ns that starts 400 ns after the switch. In each of them the
-host had 997 to 1,010 of its 1,024 words of credit out and ``s_axis_tready``
-was low in at most one cycle, so the rate was held by the return of host
-credit, not by the unpacker. ``short_phases`` replays these 13 draws and four
-that passed (1, 2, 83 and 812, at 199.6, 197.9, 196.2 and 196.0 Gb/s
-outbound). It takes 8 to 12 s, depending on the load of the machine.
-
-======  ==============  ============================  ===============  ===============
-Draw    clk_core (ns)   lclk0 to lclk3 (ns)           2-unit ob Gb/s   2-unit ib Gb/s
-======  ==============  ============================  ===============  ===============
-62      0.497           1.194, 0.827, 1.038, 0.573    195.8            195.9
-71      0.213           0.922, 0.550, 0.240, 0.844    195.9            195.9
-120     0.856           0.507, 0.525, 0.240, 0.337    195.3            195.5
-122     0.284           0.651, 0.638, 0.853, 0.497    195.8            195.8
-137     0.314           0.601, 0.642, 1.117, 0.380    195.5            195.5
-317     0.881           0.593, 0.423, 0.387, 0.356    195.3            195.3
-359     0.329           1.274, 0.793, 0.294, 0.693    195.7            195.7
-437     0.347           1.110, 0.880, 0.674, 0.971    195.97           196.1
-478     0.815           0.575, 0.349, 1.123, 0.607    195.7            195.8
-503     0.396           0.041, 0.735, 0.417, 0.758    194.9            194.8
-580     0.296           0.889, 1.219, 0.180, 0.754    195.8            195.8
-611     0.825           0.496, 0.500, 0.130, 0.377    195.97           196.1
-689     0.220           0.434, 0.826, 0.273, 0.309    189.3            189.3
-======  ==============  ============================  ===============  ===============
-
-The offsets are those of the first rising edge minus half a period, from the
-restart of the clocks.
+On commit dcf5655 the traffic of ``short_in_phase`` and of ``aligned_short``
+passed from power-on at each of phase draws 1 to 200, ``aligned_short`` at
+199.9 Gb/s or more each way. ``short_phases`` replays draws 62, 71, 120, 122,
+137, 317, 359, 437, 478, 503, 580, 611 and 689, at which the 2-unit rate of
+an earlier RTL stayed under 196 Gb/s, and draws 1, 2, 83 and 812. Its lowest
+rate is 197.1 Gb/s. It takes 8 to 12 s, depending on the load of the machine.
 
 The testbench has these known limits:
 
@@ -1309,8 +1280,10 @@ The testbench has these known limits:
   The draws move ``clk_core`` and the four ``lclk`` only. ``pclk`` and the
   start of the traffic keep their power-on timing.
 * Every rate is measured over a window of 1 to 2 us, which gives a step of
-  0.064 Gb/s per link word. The failing draws of ``short_phases`` miss the
-  target by 0.03 to 1.2 Gb/s, except draw 689 at 189.3 Gb/s.
+  0.064 Gb/s per link word.
+* A channel keeps its bank rotation while it holds words. A host that keeps
+  chosen channels backlogged, with write pointers that put their next words
+  in one bank, can still make them meet there. No run sends such traffic.
 * The reset level check and the Gray step check need a bench that binds
   into the partition, which sign-off's bench does not allow.
 

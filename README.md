@@ -42,9 +42,9 @@ count. Each figure names the run that gave it (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Outbound and inbound link rate, workload | at least 196 Gb/s | 197.3 Gb/s each way | bench `+test=workload`, bb7df06 |
-| Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (197.8 with 2-unit) | bench `+test=short_in_phase`, bb7df06 |
-| Rate with 8-unit messages | at least 196 Gb/s | 197.2 Gb/s each way | bench `+test=long_messages`, bb7df06 |
+| Outbound and inbound link rate, workload | at least 196 Gb/s | 197.6 Gb/s each way | bench `+test=workload`, dcf5655 |
+| Rate with 1-unit messages, in phase | at least 196 Gb/s | 200.0 Gb/s each way (198.5 with 2-unit); 200.1 in channel order after a skewed pointer history; at least 197.1 over 17 clock phase draws | bench `+test=short_in_phase`, `aligned_short`, `short_phases`, dcf5655 |
+| Rate with 8-unit messages | at least 196 Gb/s | 197.4 Gb/s each way | bench `+test=long_messages`, dcf5655 |
 | Bench runs | all pass | 15 of 15 | `make bench`, bb7df06 |
 | Mutants caught, top | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | signoff mutants, bb7df06 |
 | Mutants caught, partition | 85% of 30, 70% of 20 | passes (in the partition's whole sign-off) | top-route-16 |
