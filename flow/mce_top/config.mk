@@ -128,6 +128,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # up to 140 ps after the median, where the placed tree had been balanced to 72.7 ps (top-route-14).
 # pclk gets the same at 15 ps: its sinks spread 80.8 ps in r25, against 50.
 export MCE_ECO_CLOCK_BALANCE = clk_core 20 pclk 15
+# The same swaps right after the tree, on placement parasitics, so that the routed tree starts
+# balanced: r28's routed top, which had no ECO, missed r26's clk_core skew (144.9 against 118.3 ps)
+# and pclk spread (123.2 against 103.4 ps) (top-route-16).
+export MCE_CTS_CLOCK_BALANCE = clk_core 20 pclk 15
 # The ECO's router starts from the global route with every net's wires stripped: keeping the
 # wires of unchanged nets, r26e's router stopped twice on pins without an access point (DRT-1231),
 # once with only the changed nets stripped and once with their neighbours' too (top-route-15).

@@ -23,6 +23,16 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 puts "cts: constraints read again from $::env(MCE_SDC)"
 
+# Speed up the late subtrees of each clock in MCE_CTS_CLOCK_BALANCE (clock and
+# margin in ps) by threshold voltage, ahead of the repairs that time against them
+if {[env_var_exists_and_non_empty MCE_CTS_CLOCK_BALANCE]} {
+  estimate_parasitics -placement
+  source $::env(MCE_SCRIPTS)/clock_balance.tcl
+  foreach {clock margin} $::env(MCE_CTS_CLOCK_BALANCE) {
+    balance_clock_latency $clock $margin
+  }
+}
+
 source $::env(MCE_SCRIPTS)/sdc_parasitics.tcl
 mce_read_sdc_with_parasitics -placement
 
