@@ -1211,9 +1211,9 @@ Run                      Content
 ``short_phases``         The traffic of ``short_in_phase`` from power-on at 17
                          phase draws in turn (see Clock phase sweep), with
                          both rates checked at each. Prints ``FIGURE
-                         phase_draw_N_ob_gbps``, ``phase_draw_N_ib_gbps`` and
-                         ``phase_draw_N_tready_low_share`` for the 1-unit and
-                         the 2-unit window of each draw.
+                         phase_draw_N_unitL_ob_gbps``, ``_ib_gbps`` and
+                         ``_tready_low_share`` for the 1-unit and the 2-unit
+                         window (L = 1, 2) of each draw.
 ``reset_between_edges``  Under traffic, ``rst_core_n`` asserted at a falling
                          ``clk_core`` edge, ``rst_link1_n`` at a falling
                          ``lclk1`` edge, then a core reset of 80 cycles with a

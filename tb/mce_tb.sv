@@ -2327,10 +2327,12 @@ module mce_tb;
       power_up();
       errors = error_count;
       short_traffic($sformatf("phase draw %0d, ", draws[i]));
-      $display("FIGURE phase_draw_%0d_ob_gbps %0.1f %0.1f", draws[i], short_ob_gbps[0], short_ob_gbps[1]);
-      $display("FIGURE phase_draw_%0d_ib_gbps %0.1f %0.1f", draws[i], short_ib_gbps[0], short_ib_gbps[1]);
-      $display("FIGURE phase_draw_%0d_tready_low_share %0.3f %0.3f", draws[i], short_stall_share[0],
-               short_stall_share[1]);
+      for (int length = 0; length < 2; length++) begin
+        $display("FIGURE phase_draw_%0d_unit%0d_ob_gbps %0.1f", draws[i], length + 1, short_ob_gbps[length]);
+        $display("FIGURE phase_draw_%0d_unit%0d_ib_gbps %0.1f", draws[i], length + 1, short_ib_gbps[length]);
+        $display("FIGURE phase_draw_%0d_unit%0d_tready_low_share %0.3f", draws[i], length + 1,
+                 short_stall_share[length]);
+      end
       if (error_count > errors) begin
         failed.push_back(draws[i]);
       end
