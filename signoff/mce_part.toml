@@ -55,7 +55,7 @@ load_ff = 5.0
 # clock-domain crossings between lclk and clk_core
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_channel[*].u_region.slot_count", "g_channel[*].u_region.slot_gray", "u_cfg_cross.dst_req", "u_cfg_cross.src_ack", "u_core_side.credit_gray", "u_core_side.sts_flush", "u_ib_xbuf.rd_gray", "u_ib_xbuf.wr_gray", "u_ob_xbuf.rd_gray", "u_ob_xbuf.wr_gray", "u_reset_ctrl.core_hold_request", "u_reset_ctrl.core_cross_clear", "u_reset_ctrl.link_holding", "u_reset_ctrl.link_waiting", "u_reset_ctrl.link_cross_clear", "u_status_cross.dst_req", "u_status_cross.src_ack"]
+from = ["g_channel[*].u_region.slot_count", "g_channel[*].u_region.slot_gray", "u_cfg_cross.dst_req", "u_cfg_cross.src_ack", "u_core_side.credit_gray", "u_core_side.sts_flush", "u_ib_xbuf.rd_gray", "u_ib_xbuf.wr_gray", "u_ob_xbuf.rd_gray", "u_ob_xbuf.wr_gray", "u_reset_ctrl.core_hold_request", "u_reset_ctrl.core_cross_clear", "u_reset_ctrl.link_cross_reset", "u_reset_ctrl.link_waiting", "u_reset_ctrl.link_cross_clear", "u_status_cross.dst_req", "u_status_cross.src_ack"]
 reason = "Gray counts that step by at most one between two edges of their own clock (the FIFO pointers, the slot count, which steps once a tick, and the credit count, which the top steps once a clk_core cycle and the partition registers in clk_core), request and acknowledge levels of the two handshakes, the held flush level, and the levels of the crossing reset sequence, each into a two-flop synchronizer"
 
 [[crossing]]
