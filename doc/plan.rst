@@ -1284,6 +1284,9 @@ The testbench has these known limits:
 * A channel keeps its bank rotation while it holds words. A host that keeps
   chosen channels backlogged, with write pointers that put their next words
   in one bank, can still make them meet there. No run sends such traffic.
+* No run makes several partitions write one outbound bank in step, so
+  ``ob_ready`` never stays low for more than a cycle, and two replies of
+  one channel never reach the top's input in consecutive cycles.
 * The reset level check and the Gray step check need a bench that binds
   into the partition, which sign-off's bench does not allow.
 
@@ -1314,6 +1317,55 @@ stuck at 0                           message only when the fetch abandons one
                                      on a flush, and every flush resets the
                                      crossing, which clears the open message
 ===================================  ==========================================
+
+The bank rotation of commit dcf5655 left three more survivors at commit
+96a87f7. Each was applied by hand to a copy of the RTL (for the outbound one,
+in partition 1's input queue only, as drawn) and every one of the eighteen
+runs passes with it.
+
+===================================  ==========================================
+Mutant                               Why no test at the ports catches it
+===================================  ==========================================
+``mce_unpacker`` line 832,           the channel of the last message that ran
+``alloc_take && continue_write``     across a beat counts as written in every
+stuck at 1                           cycle, so it is never marked empty and
+                                     keeps its rotation until another message
+                                     runs across. Words are still placed and
+                                     read with one rotation, and one channel
+                                     adds at most a stall cycle in the beats
+                                     that hold it
+``mce_unpacker`` line 517,           messages into empty channels start on the
+``load_count + 1'b1`` with bit 0     bank of their first unit, which still
+inverted (control)                   keeps the messages of a beat apart. Only
+                                     the move from beat to beat is lost, which
+                                     costs stall cycles but no rate
+``mce_ob_input`` line 129,           not caught, and not shown to be
+``!capture_select[c]`` inverted      unreachable (see below)
+===================================  ==========================================
+
+The load count mutant raises the share of cycles in which a beat waits on
+``s_axis_tready`` in ``aligned_short`` from 0 to 0.070. With each length
+from 1 to 8 in turn it rose from 0.042 to 0.078 at most. The rates stayed
+within 1.2 Gb/s of the unmutated RTL and at 196.4 Gb/s or more, because the
+unpacker needs only 0.735 beats a cycle. The open channel mutant moved no
+figure at all.
+
+The outbound mutant marks a channel empty only in the cycle after a word
+enters an empty channel. A message of the same channel captured in that
+cycle turns the channel while the first word is unread, and the packer then
+reads that word from the wrong bank. This needs two one-word replies of one
+channel at the top's input in consecutive ``clk_core`` cycles. The second
+tick waits until the first reply has left the outbound port register, so the
+two replies enter the crossing buffer about six ``lclk`` cycles apart, and
+they are read back to back only if ``ob_ready`` stays low over that gap.
+``ob_ready`` falls only while four words wait in the partition's input queue
+behind busy bank slots. In nine of the runs, measured on an instrumented
+copy, the shortest gap between such replies is 8 cycles, and ``ob_ready``
+stays low for at most 1 cycle outside a flush. A trial run that held ``m_axis_tready`` low and lined up every channel's
+next word on one bank kept it low for 8 cycles at most, and the two replies
+still came 8 cycles apart. Several partitions would have to write one bank
+in step for longer than that, which the protocol does not rule out, so the
+mutant stays listed as a survivor.
 
 A fourth survivor at commit e5cfbec, ``pick_last[1]`` of partition 0's fetch
 stuck at 1, made the fetch skip channels 1, 2, 5 and 6 whenever several
