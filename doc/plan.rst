@@ -1284,9 +1284,9 @@ The testbench has these known limits:
 * A channel keeps its bank rotation while it holds words. A host that keeps
   chosen channels backlogged, with write pointers that put their next words
   in one bank, can still make them meet there. No run sends such traffic.
-* No run makes several partitions write one outbound bank in step, so
-  ``ob_ready`` never stays low for more than a cycle, and two replies of
-  one channel never reach the top's input in consecutive cycles.
+* No run makes several partitions write one outbound bank in step. In the
+  runs measured ``ob_ready`` stays low for a cycle at most, and two replies
+  of one channel never reach the top's input in consecutive cycles.
 * The reset level check and the Gray step check need a bench that binds
   into the partition, which sign-off's bench does not allow.
 
@@ -1361,9 +1361,10 @@ they are read back to back only if ``ob_ready`` stays low over that gap.
 ``ob_ready`` falls only while four words wait in the partition's input queue
 behind busy bank slots. In nine of the runs, measured on an instrumented
 copy, the shortest gap between such replies is 8 cycles, and ``ob_ready``
-stays low for at most 1 cycle outside a flush. A trial run that held ``m_axis_tready`` low and lined up every channel's
-next word on one bank kept it low for 8 cycles at most, and the two replies
-still came 8 cycles apart. Several partitions would have to write one bank
+stays low for at most 1 cycle outside a flush. A trial run that held
+``m_axis_tready`` low and lined up the next word of every channel on one
+bank kept it low for 8 cycles at most, and the two replies still came 8
+cycles apart. Several partitions would have to write one bank
 in step for longer than that, which the protocol does not rule out, so the
 mutant stays listed as a survivor.
 
