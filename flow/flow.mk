@@ -154,11 +154,35 @@ top-eco-route:
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS_TOP_ECO) do-finish do-gds
 
+# Threshold voltage ECO of the finished top (flow/scripts/eco_swap.tcl): the clock balance and SLVT
+# swaps on the paths that miss setup, with placement and wires kept, then the flow's finish and GDS.
+# On r28 it took sign-off's setup from -105.1 to -47.4 ps without routing again (top-route-17).
+.PHONY: top-eco-swap
+top-eco-swap:
+	for kind in odb sdc spef; do \
+		test -f $(TOP_RESULTS)/6_final.$$kind || { echo "top-eco-swap: no $(TOP_RESULTS)/6_final.$$kind; run make top-final"; exit 1; }; \
+	done
+	rm -rf $(TOP_ECO_RESULTS)
+	mkdir -p $(TOP_ECO_RESULTS)
+	for file in $(TOP_RESULTS)/[1-4]_* $(TOP_RESULTS)/5_1_* $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* \
+		$(TOP_RESULTS)/mem.json $(TOP_RESULTS)/clock_period.txt; do \
+		ln $$file $(TOP_ECO_RESULTS)/ || exit 1; \
+	done
+	for kind in odb sdc spef; do \
+		ln $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/eco_source.$$kind || exit 1; \
+	done
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
+	$(ORFS_TOP_ECO) do-finish do-gds
+
 # Hand-off views of the top, from its routed database after the ECO
 TOP_VIEWS_DIR ?= $(MCE_ROOT)/build/handoff/mce_top
 
+# The last stage is the threshold voltage ECO, which keeps the routing; TOP_ECO_STAGE = top-eco
+# repairs with new cells and routes again.
+TOP_ECO_STAGE ?= top-eco-swap
+
 top-views: top-final
-	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk top-eco
+	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk $(TOP_ECO_STAGE)
 	mkdir -p $(TOP_VIEWS_DIR)
 	for corner in SS TT FF; do \
 		$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \

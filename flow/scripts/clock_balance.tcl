@@ -4,8 +4,9 @@
 # and pins, so its wires stay as they are. At SS a BUFx8 or BUFx12 stage of the
 # top's register tree takes 31 to 42 ps in LVT and 21 to 27 ps in SLVT (r26, placed
 # estimates). balance_clock_latency swaps to SLVT the buffers whose every sink of
-# the top's own arrives after the median sink and whose latest sink arrives later
-# than the median by more than a margin, the topmost such buffer of each late
+# the top's own arrives after the median sink, or after the earliest sink plus the
+# margin where that comes first, and whose latest sink arrives later than the
+# median by more than the margin, the topmost such buffer of each late
 # subtree first, and times again after each round. The median is the one before
 # the first swap.
 # Partition clock pins count as on time, so the buffers that feed them keep their
@@ -124,6 +125,9 @@ proc balance_clock_latency {clock margin {rounds 12}} {
     if {$round == 1} {
       set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
       set limit [expr {$median + $margin}]
+      # A subtree may be sped up while its earliest sink stays clear of the clock's earliest by
+      # the margin, so the spread does not grow at its early end either
+      set floor [expr {min($median, [lindex $arrivals 0] + $margin)}]
     }
     puts [format "clock balance: %s round %d, %d sinks from %.1f to %.1f ps, median %.1f ps, target %.1f, late after %.1f ps" \
       $clock $round [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
@@ -137,7 +141,7 @@ proc balance_clock_latency {clock margin {rounds 12}} {
     foreach name $order {
       set first [dict get $low $name]
       set last [dict get $high $name]
-      dict set late $name [expr {$first ne "" && $first > $median && $last > $limit && ![dict get $partition $name]}]
+      dict set late $name [expr {$first ne "" && $first > $floor && $last > $limit && ![dict get $partition $name]}]
     }
     set picks {}
     foreach name $order {

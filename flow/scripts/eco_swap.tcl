@@ -1,0 +1,136 @@
+# Threshold voltage ECO on a routed database
+#
+# Runs in the ECO's own variant, beside eco_source.odb, .sdc and .spef (make top-eco-swap).
+# Every change swaps a cell to another threshold voltage of the same footprint, so placement and
+# wires stay as they are and the finish and GDS steps run on the result at once.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set source_spef $::env(RESULTS_DIR)/eco_source.spef
+foreach path [list $::env(RESULTS_DIR)/eco_source.odb $source_spef] {
+  if {![file exists $path]} {
+    error "eco swap: $path is missing"
+  }
+}
+load_design eco_source.odb eco_source.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Read the parasitics ahead of the constraints, as sign-off does
+set ::clock_tree_built 1
+sta::clear_sta
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_spef
+}
+read_sdc $::env(MCE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+proc swap_report {stage} {
+  puts "eco swap $stage: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    setup endpoints missed [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]"
+}
+swap_report before
+
+# Balance each clock's late subtrees, then read the constraints again so that the port budgets
+# count from the balanced tree's mean
+source $::env(MCE_SCRIPTS)/clock_balance.tcl
+set clock_cells [dict create]
+foreach {clock margin} $::env(MCE_ECO_CLOCK_BALANCE) {
+  balance_clock_latency $clock $margin
+}
+foreach clock [get_clocks *] {
+  set sources [get_property $clock sources]
+  if {[llength $sources] != 1} {
+    continue
+  }
+  catch {
+    lassign [clock_tree_cells [get_property $clock full_name]] order
+    foreach name $order {
+      dict set clock_cells $name 1
+    }
+  }
+}
+read_sdc $::env(MCE_SDC)
+set_propagated_clock [all_clocks]
+swap_report "clock balanced"
+puts "eco swap: clock balance done at [clock format [clock seconds] -format %H:%M:%S]"
+
+# Swap the LVT and RVT cells on the paths that miss setup to SLVT, worst paths first. A swap
+# that leaves hold on any of the cell's pins below the floor is taken back, because a faster
+# launch or data cell also shortens the hold paths through it.
+set hold_floor [expr {min(0.0, [sta::time_sta_ui [sta::worst_slack_cmd min]])}]
+set rounds [expr {[info exists ::env(MCE_ECO_SWAP_ROUNDS)] ? $::env(MCE_ECO_SWAP_ROUNDS) : 6}]
+set swapped 0
+set reverted 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set picks [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 3000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {$pin instance} inst] || $inst eq "NULL" || $inst eq ""} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || $db_inst eq ""} {
+        continue
+      }
+      set name [get_full_name $inst]
+      if {[dict exists $clock_cells $name] || [dict exists $picks $name]} {
+        continue
+      }
+      set master [$db_inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> stem old]} {
+        continue
+      }
+      set target [$db findMaster "${stem}SL"]
+      if {$target eq "NULL"} {
+        continue
+      }
+      dict set picks $name [list $inst $master $target]
+    }
+  }
+  if {![dict size $picks]} {
+    puts "eco swap: round $round finds no cell left to swap"
+    break
+  }
+  dict for {name pick} $picks {
+    lassign $pick inst master target
+    [sta::sta_to_db_inst $inst] swapMaster $target
+  }
+  set taken_back 0
+  dict for {name pick} $picks {
+    lassign $pick inst master target
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst < $hold_floor} {
+      [sta::sta_to_db_inst $inst] swapMaster $master
+      incr taken_back
+    }
+  }
+  incr swapped [expr {[dict size $picks] - $taken_back}]
+  incr reverted $taken_back
+  puts "eco swap: round $round swaps [dict size $picks] cells to SLVT and takes $taken_back back for hold\
+    ([clock format [clock seconds] -format %H:%M:%S])"
+  swap_report "round $round"
+}
+puts "eco swap: $swapped cells swapped to SLVT on setup paths, $reverted taken back for hold"
+
+# Report from the parasitics and constraints read afresh, because the incremental timing after
+# the swaps read far worse on r28 than a new session on the result (-1,098.8 against -47.4 ps)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source_spef
+}
+read_sdc $::env(MCE_SDC)
+set_propagated_clock [all_clocks]
+swap_report after
+
+# The finish step starts from the routed database
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
