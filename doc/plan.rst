@@ -1747,26 +1747,26 @@ Partition ``clk_core`` latency         180 ps          150 ps         153.3 to 1
 die pin to any sink                                                   first routing pass
 Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 1.68%                part-route-3,
                                                                                                   top-route-7
-``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.3, 197.3 Gb/s           a1f29ee
-``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           590eb34
-``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.8, 197.8 Gb/s           590eb34
-``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.2, 197.2 Gb/s           590eb34
-``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.7 Gb/s each,     590eb34
-while link 0 is held                                                  148.6 Gb/s together
+``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.6, 197.6 Gb/s           dcf5655
+``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           dcf5655
+``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       198.5, 198.5 Gb/s           dcf5655
+``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.4, 197.4 Gb/s           dcf5655
+``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.3 to 49.7 Gb/s each,     dcf5655
+while link 0 is held                                                  148.5 Gb/s together
 =====================================  ==============  =============  ==========================  ===============
 
 
 RTL freeze
 ==========
 
-The RTL is frozen at commit a1f29ee. The partition's RTL is that of commit
-c37dfdb, and the top's last changes took the unpacker's beat done flag and
-the fetch arbiter's bank compares off their long paths. Every later RTL change
-needs a reason from a report, a review or a failing test, and the record of
-the run that follows names it. Commit f7149fe changed the unpacker and the
-packer's credit return for the two overrun outcomes that
-``credit_restart_strict`` failed on (section Testbench). No placement has
-been run on it yet. The outlines derived from the frozen RTL's
+The RTL is frozen at commit dcf5655, whose partition RTL is that of commit
+41dc7b2. Every later RTL change needs a reason from a report, a review or a
+failing test, and the record of the run that follows names it. The last two
+changes hold each side of the partition's crossings from a flop (41dc7b2,
+for the shift-mode reset bound) and turn a channel's banks when a message
+comes into its empty FIFO (dcf5655, for the 1-unit rate in channel order).
+In top-route-17 the partition of this RTL is routed and signed off, and the
+top is placed and routed globally. The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
 um for the partition (60.8% routed) and 440.64 x 239.76 um for the top,
 whose route band grew by 8.64 um after top-place-10 counted the nets across
@@ -1864,7 +1864,12 @@ Open points
   ECO on the routed top swaps the buffers of late subtrees to SLVT
   (``clock_balance.tcl``), which on r26 took the latest sink from 496.5 to
   456.1 ps (r26e) and no further, because the gap's leaves share their
-  parent with leaves that are on time.
+  parent with leaves that are on time. The balance now also takes a subtree
+  whose earliest sink comes at least the margin after the clock's earliest,
+  and the top's last stage swaps only threshold voltages
+  (``eco_swap.tcl``), so the routing stays. On r28 that reached 478.4 ps
+  for the balance alone, and 489.8 ps with the earlier rule inside the ECO
+  (top-route-17).
 * The top's utilization reads 45.5% on the taller die (r26; 45.4% on r25), below the
   planned 52% +- 3: the band's height is set by the 2,320 nets across its
   cut (2,372 on r26's global route), not by the cells' area.

@@ -370,3 +370,13 @@ means that the stage was not reached.
      - r28 0 after 21 iterations
      - 19,202 (r28, own check)
      - top_route_16.rst
+   * - top-route-17
+     - dcf5655 (bank rotation both ways), partition 41dc7b2 (flopped crossing holds)
+     - partition to GDS and whole sign-off (SIGNOFF PASS); r29 placed, tree, global route, detailed route started; r28s: Vt-only ECO of r28
+     - r29 clk_core -77.5 placed, -46.9 on the global route after repair; r28s -47.4 (new session, not signed off)
+     - r29 -8,193.7 (placed); r28s -328.2
+     - r29 -5.3 (global route); r28s -3.0
+     - r29 0
+     - r29 177 after 11 iterations, running
+     - \-
+     - top_route_17.rst
