@@ -377,6 +377,6 @@ means that the stage was not reached.
      - r29 -8,193.7 (placed); r28s -328.2
      - r29 -5.3 (global route); r28s -3.0
      - r29 0
-     - r29 177 after 11 iterations, running
+     - r29 106 after 15 iterations, running
      - \-
      - top_route_17.rst

@@ -141,8 +141,9 @@ Global route             no overflow; repair -177.7 -> -46.7 ps,      no overflo
 Nets across the cut      2,423 of 2,279 usable tracks (FAIL)          2,171 (PASS)
 Detailed route           70,155 violations after the first pass,      0 after 21 iterations
                          then 18,628, 16,491, 3,260, 1,685, 1,080,
-                         720, 576, 394, 381, 251 and 177 after the
-                         eleventh iteration, still running
+                         720, 576, 394, 381, 251, 177, 140, 111,
+                         108 and 106 after the fifteenth iteration,
+                         still running
 =======================  ===========================================  ==========================
 
 The placed worst path lies in the inbound fetch, as on r28, and does not
