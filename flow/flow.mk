@@ -154,8 +154,9 @@ top-eco-route:
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
 	$(ORFS_TOP_ECO) do-finish do-gds
 
-# Threshold voltage ECO of the finished top (flow/scripts/eco_swap.tcl): the clock balance and SLVT
-# swaps on the paths that miss setup, with placement and wires kept, then the flow's finish and GDS.
+# Threshold voltage ECO of the finished top (flow/scripts/eco_swap.tcl): pclk's late subtrees moved
+# to a higher tap, with only those nets routed again, then the clock balance and SLVT swaps on the
+# paths that miss setup, with placement and the other wires kept, then the flow's finish and GDS.
 # On r28 it took sign-off's setup from -105.1 to -47.4 ps without routing again (top-route-17).
 .PHONY: top-eco-swap
 top-eco-swap:
@@ -183,6 +184,12 @@ TOP_ECO_STAGE ?= top-eco-swap
 
 top-views: top-final
 	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk $(TOP_ECO_STAGE)
+	$(MAKE) --no-print-directory -f $(MCE_ROOT)/flow/flow.mk top-views-write
+
+# The views alone, from the ECO's finished database
+.PHONY: top-views-write
+top-views-write:
+	test -f $(TOP_ECO_RESULTS)/6_final.odb || { echo "top-views-write: no $(TOP_ECO_RESULTS)/6_final.odb; run make $(TOP_ECO_STAGE)"; exit 1; }
 	mkdir -p $(TOP_VIEWS_DIR)
 	for corner in SS TT FF; do \
 		$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/write_views.tcl \

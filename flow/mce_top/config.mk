@@ -128,6 +128,11 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # up to 140 ps after the median, where the placed tree had been balanced to 72.7 ps (top-route-14).
 # pclk gets the same at 15 ps: its sinks spread 80.8 ps in r25, against 50.
 export MCE_ECO_CLOCK_BALANCE = clk_core 20 pclk 15
+# Ahead of that, the ECO moves pclk's late subtrees to a higher tap of the tree (clock_retap.tcl) and
+# routes the nets that change again. The tree builder reaches the APB interface flops beside the west
+# port through the root at the channel's centre and back: in r28's routed tree they were pclk's
+# latest sinks (313 to 339 ps, against 228.8 for the earliest; top-route-16), on SLVT buffers already.
+export MCE_ECO_CLOCK_RETAP = pclk 15
 # The same swaps right after the tree, on placement parasitics, so that the routed tree starts
 # balanced: r28's routed top, which had no ECO, missed r26's clk_core skew (144.9 against 118.3 ps)
 # and pclk spread (123.2 against 103.4 ps) (top-route-16).

@@ -1,8 +1,9 @@
 # Threshold voltage ECO on a routed database
 #
 # Runs in the ECO's own variant, beside eco_source.odb, .sdc and .spef (make top-eco-swap).
-# Every change swaps a cell to another threshold voltage of the same footprint, so placement and
-# wires stay as they are and the finish and GDS steps run on the result at once.
+# Apart from the clock taps that MCE_ECO_CLOCK_RETAP moves, whose nets are routed again, every
+# change swaps a cell to another threshold voltage of the same footprint, so placement and wires
+# stay as they are and the finish and GDS steps run on the result at once.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -16,7 +17,54 @@ load_design eco_source.odb eco_source.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Late clock subtrees of each clock in MCE_ECO_CLOCK_RETAP (clock and margin in ps) move to a
+# higher tap of their tree (clock_retap.tcl). This is the stage's only change of wires: the nets
+# whose pins changed are routed again, the rest keep their wires, and the result is extracted
+# for the swaps below.
+if {[env_var_exists_and_non_empty MCE_ECO_CLOCK_RETAP]} {
+  source $::env(MCE_SCRIPTS)/clock_retap.tcl
+  if {![grt::have_routes]} {
+    error "eco swap: eco_source.odb has no global routes to route the moved taps from"
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(MCE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  global_route -start_incremental
+  set retap_nets {}
+  foreach {clock margin} $::env(MCE_ECO_CLOCK_RETAP) {
+    lappend retap_nets {*}[retap_late_subtrees $clock $margin]
+  }
+  foreach net $retap_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  if {[llength $retap_nets]} {
+    puts "eco swap: [llength $retap_nets] clock nets routed again\
+      ([clock format [clock seconds] -format %H:%M:%S])"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    if {![design_is_routed]} {
+      error "eco swap: the design has unrouted nets after the moved taps"
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations} {
+      error "eco swap: $violations routing violations after the moved taps"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/eco_retap.spef
+    puts "eco swap: moved taps routed and extracted ([clock format [clock seconds] -format %H:%M:%S])"
+  }
+}
+
 # Read the parasitics ahead of the constraints, as sign-off does
+if {[file exists $::env(RESULTS_DIR)/eco_retap.spef]} {
+  set source_spef $::env(RESULTS_DIR)/eco_retap.spef
+}
 set ::clock_tree_built 1
 sta::clear_sta
 foreach corner $::env(CORNERS) {
