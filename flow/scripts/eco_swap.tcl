@@ -1,9 +1,9 @@
 # Threshold voltage ECO on a routed database
 #
 # Runs in the ECO's own variant, beside eco_source.odb, .sdc and .spef (make top-eco-swap).
-# Apart from the clock taps that MCE_ECO_CLOCK_RETAP moves, whose nets are routed again, every
-# change swaps a cell to another threshold voltage of the same footprint, so placement and wires
-# stay as they are and the finish and GDS steps run on the result at once.
+# Apart from the clock taps that MCE_ECO_CLOCK_RETAP moves and the buffers that MCE_ECO_CAP_BUFFER
+# adds, whose nets are routed again, every change swaps a cell to another threshold voltage of the
+# same footprint, so placement and the other wires stay as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -17,54 +17,90 @@ load_design eco_source.odb eco_source.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Late clock subtrees of each clock in MCE_ECO_CLOCK_RETAP (clock and margin in ps) move to a
-# higher tap of their tree (clock_retap.tcl). This is the stage's only change of wires: the nets
-# whose pins changed are routed again, the rest keep their wires, and the result is extracted
-# for the swaps below.
-if {[env_var_exists_and_non_empty MCE_ECO_CLOCK_RETAP]} {
+# The stage's only changes of wires, each optional: late clock subtrees of each clock in
+# MCE_ECO_CLOCK_RETAP (clock and margin in ps) move to a higher tap of their tree
+# (clock_retap.tcl), and with MCE_ECO_CAP_BUFFER (a buffer cell) each output pin over its
+# capacitance limit on the routed parasitics drives its loads through a new buffer
+# (cap_buffer.tcl). Only the nets whose pins changed, and those of the new cells' neighbours,
+# are routed again; the rest keep their wires, and the result is extracted for the swaps below.
+set retap [env_var_exists_and_non_empty MCE_ECO_CLOCK_RETAP]
+set cap_buffer [env_var_exists_and_non_empty MCE_ECO_CAP_BUFFER]
+if {$retap || $cap_buffer} {
   source $::env(MCE_SCRIPTS)/clock_retap.tcl
+  source $::env(MCE_SCRIPTS)/cap_buffer.tcl
   if {![grt::have_routes]} {
-    error "eco swap: eco_source.odb has no global routes to route the moved taps from"
+    error "eco swap: eco_source.odb has no global routes to route changed nets from"
   }
   set ::clock_tree_built 1
+  sta::clear_sta
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $source_spef
+  }
   read_sdc $::env(MCE_SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
-  global_route -start_incremental
-  set retap_nets {}
-  foreach {clock margin} $::env(MCE_ECO_CLOCK_RETAP) {
-    lappend retap_nets {*}[retap_late_subtrees $clock $margin]
+  set cap_pins {}
+  if {$cap_buffer} {
+    set cap_pins [cap_violators $::env(REPORTS_DIR)/eco_cap_before.rpt]
+    puts "eco swap: [llength $cap_pins] output pins over their capacitance limit: [join $cap_pins {, }]"
   }
-  foreach net $retap_nets {
+  global_route -start_incremental
+  set changed_nets {}
+  if {$retap} {
+    foreach {clock margin} $::env(MCE_ECO_CLOCK_RETAP) {
+      lappend changed_nets {*}[retap_late_subtrees $clock $margin]
+    }
+  }
+  if {[llength $cap_pins]} {
+    remove_fillers
+    lassign [buffer_cap_violators $cap_pins $::env(MCE_ECO_CAP_BUFFER)] added nets
+    lappend changed_nets {*}$nets
+    # Only the new buffers move while they are legalized
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {$inst ni $added && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {50 20}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    lappend changed_nets {*}[neighbour_nets $added 1.0]
+  }
+  set changed_nets [lsort -unique $changed_nets]
+  foreach net $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  if {[llength $retap_nets]} {
-    puts "eco swap: [llength $retap_nets] clock nets routed again\
+  if {[llength $changed_nets]} {
+    puts "eco swap: [llength $changed_nets] nets routed again\
       ([clock format [clock seconds] -format %H:%M:%S])"
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1 \
       -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
     if {![design_is_routed]} {
-      error "eco swap: the design has unrouted nets after the moved taps"
+      error "eco swap: the design has unrouted nets after its changes of wires"
     }
     set violations [detailed_route_num_drvs]
     if {$violations} {
-      error "eco swap: $violations routing violations after the moved taps"
+      error "eco swap: $violations routing violations after its changes of wires"
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/eco_retap.spef
-    puts "eco swap: moved taps routed and extracted ([clock format [clock seconds] -format %H:%M:%S])"
+    write_spef $::env(RESULTS_DIR)/eco_rewired.spef
+    set source_spef $::env(RESULTS_DIR)/eco_rewired.spef
+    puts "eco swap: changed nets routed and extracted ([clock format [clock seconds] -format %H:%M:%S])"
   }
 }
 
 # Read the parasitics ahead of the constraints, as sign-off does
-if {[file exists $::env(RESULTS_DIR)/eco_retap.spef]} {
-  set source_spef $::env(RESULTS_DIR)/eco_retap.spef
-}
 set ::clock_tree_built 1
 sta::clear_sta
 foreach corner $::env(CORNERS) {
