@@ -108,9 +108,11 @@ The project needs these installed tools:
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
 | `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
 | `make top-eco-swap` | The top's last stage, on the finished top's extracted layout: pclk's late subtrees moved to a higher tap of the tree and a buffer for each output pin over its capacitance limit, with only the changed nets and the new cells' neighbours routed again; then clock latency balance and SLVT swaps on the paths that miss setup, by threshold swaps that keep placement and wires; then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read |
-| `make top-eco`, `make top-eco-route` | The earlier ECO, with repair by new cells and a second detailed route from the global route (about two hours more); `TOP_ECO_STAGE=top-eco` makes it the last stage again. It has not finished a run (top-route-15) |
+| `make top-eco`, `make top-eco-route` | The earlier ECO, with repair by new cells and a second detailed route from the global route (about two hours more); `TOP_ECO_STAGE=top-eco` makes it the last stage again. It is outside CI and `make signoff`; it last ran at commit e983bc0, on r26, and did not finish its route (top-route-15) |
 | `flow/top_overlapped.sh VARIANT` | The top as a flow variant of its own, started while `make part-final` routes the partition, reading each stage's partition views as they appear |
 | `make lint` | Verilator lint of the whole design |
+
+The patches in `runs/patches/` are synthesis experiments of top-place-8 and top-place-9; they apply to commit a1f29ee and are outside the build and CI.
 
 Build results go to `build/`, which may be a link to a cache folder. CI
 (`.ci/run`) installs make, Python and git from Debian's packages and takes the
