@@ -17,6 +17,18 @@ load_design eco_source.odb eco_source.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Parasitics ahead of the constraints, as sign-off reads them, at each corner of the flow
+proc swap_read_timing {spef} {
+  set ::clock_tree_built 1
+  sta::clear_sta
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(MCE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+}
+
 # The stage's only changes of wires, each optional: late clock subtrees of each clock in
 # MCE_ECO_CLOCK_RETAP (clock and margin in ps) move to a higher tap of their tree
 # (clock_retap.tcl), and with MCE_ECO_CAP_BUFFER (a buffer cell) each output pin over its
@@ -31,19 +43,15 @@ if {$retap || $cap_buffer} {
   if {![grt::have_routes]} {
     error "eco swap: eco_source.odb has no global routes to route changed nets from"
   }
-  set ::clock_tree_built 1
-  sta::clear_sta
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $source_spef
-  }
-  read_sdc $::env(MCE_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_propagated_clock [all_clocks]
+  swap_read_timing $source_spef
   set cap_pins {}
   if {$cap_buffer} {
     set cap_pins [cap_violators $::env(REPORTS_DIR)/eco_cap_before.rpt]
     puts "eco swap: [llength $cap_pins] output pins over their capacitance limit: [join $cap_pins {, }]"
   }
+  # The global router's layers and capacities, as the flow sets them
+  source $::env(FASTROUTE_TCL)
+  source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
   set changed_nets {}
   if {$retap} {
@@ -100,15 +108,7 @@ if {$retap || $cap_buffer} {
   }
 }
 
-# Read the parasitics ahead of the constraints, as sign-off does
-set ::clock_tree_built 1
-sta::clear_sta
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $source_spef
-}
-read_sdc $::env(MCE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+swap_read_timing $source_spef
 
 proc swap_report {stage} {
   puts "eco swap $stage: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
