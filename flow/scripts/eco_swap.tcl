@@ -54,11 +54,8 @@ if {$retap || $cap_buffer} {
   source_step_tcl PRE GLOBAL_ROUTE
   global_route -start_incremental
   set changed_nets {}
-  if {$retap} {
-    foreach {clock margin} $::env(MCE_ECO_CLOCK_RETAP) {
-      lappend changed_nets {*}[retap_late_subtrees $clock $margin]
-    }
-  }
+  # The buffers first, while the parasitics are the extracted ones: insert_buffer stops
+  # (EST-0104) once the retap has estimated them from placement
   if {[llength $cap_pins]} {
     remove_fillers
     lassign [buffer_cap_violators $cap_pins $::env(MCE_ECO_CAP_BUFFER)] added nets
@@ -79,6 +76,11 @@ if {$retap || $cap_buffer} {
     filler_placement $::env(FILL_CELLS)
     global_connect
     lappend changed_nets {*}[neighbour_nets $added 1.0]
+  }
+  if {$retap} {
+    foreach {clock margin} $::env(MCE_ECO_CLOCK_RETAP) {
+      lappend changed_nets {*}[retap_late_subtrees $clock $margin]
+    }
   }
   set changed_nets [lsort -unique $changed_nets]
   foreach net $changed_nets {
