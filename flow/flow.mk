@@ -172,6 +172,7 @@ top-eco-swap:
 	for kind in odb sdc spef; do \
 		ln $(TOP_RESULTS)/6_final.$$kind $(TOP_ECO_RESULTS)/eco_source.$$kind || exit 1; \
 	done
+	cp $(WORK_HOME)/reports/asap7/mce_top/$(TOP_VARIANT)/5_route_drc.rpt $(TOP_ECO_RESULTS)/eco_source_drc.rpt
 	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(MCE_ROOT)/flow/scripts/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	$(ORFS_TOP_ECO) do-finish do-gds
 

@@ -82,6 +82,11 @@ if {$retap || $cap_buffer} {
       lappend changed_nets {*}[retap_late_subtrees $clock $margin]
     }
   }
+  # Nets of the violations that the source's router left are routed again too
+  source $::env(MCE_SCRIPTS)/drc_nets.tcl
+  set drc_nets [drc_report_nets $::env(RESULTS_DIR)/eco_source_drc.rpt]
+  puts "eco swap: [llength $drc_nets] nets of the source's routing violations"
+  lappend changed_nets {*}$drc_nets
   set changed_nets [lsort -unique $changed_nets]
   foreach net $changed_nets {
     set wire [$net getWire]
