@@ -103,9 +103,11 @@ if {$retap || $cap_buffer} {
     if {![design_is_routed]} {
       error "eco swap: the design has unrouted nets after its changes of wires"
     }
+    # Violations that remain go on, as after the flow's own detailed route, to sign-off's
+    # routing and DRC checks, which fail on them
     set violations [detailed_route_num_drvs]
     if {$violations} {
-      error "eco swap: $violations routing violations after its changes of wires"
+      puts "eco swap: WARNING $violations routing violations remain, listed in 5_route_drc_eco.rpt"
     }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
