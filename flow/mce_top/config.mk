@@ -91,9 +91,13 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 # x = 348.9 um), from the SRAM row up into the route band. Without it, global routing stalled at
 # an overflow of 100 there, one or two tracks over in each cell beside a dense part of the
 # unpacker (top-route-11); with it, the same netlist routed globally without overflow after 17
-# rounds (top-route-12).
+# rounds (top-route-12). Regions of 11 and 12 um at 40% pushed their cells against their edges:
+# r29's detailed route held its last violations for 16 iterations in three windows beside them,
+# one of 66 to 72% cell area west of the first, one above it and one east of the second, with
+# 20.6 signal pins a square micron (top-route-18). The regions now take in those windows, with
+# fewer rows closed.
 export PRE_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/place_relief.tcl
-export MCE_PLACE_RELIEF = {305 25 316 60 40} {344 25 356 88 40}
+export MCE_PLACE_RELIEF = {296 25 324 84 35} {338 25 372 92 35}
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl
