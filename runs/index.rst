@@ -380,3 +380,13 @@ means that the stage was not reached.
      - r29 106 after 15 iterations, running
      - \-
      - top_route_17.rst
+   * - top-route-18
+     - dcf5655, partition 41dc7b2
+     - r29 routed in detail (4 h 20 min, 30 iterations); r29s: threshold voltage ECO, own physical checks and flat timing; whole sign-off not ended
+     - r29 -158.7 routed; r29s -14.1 (new session), -20.1 flat at scan_out[1]
+     - r29s -74.2 (flat, SS)
+     - r29s -9.4 (FF, one scan link)
+     - r29 0
+     - r29 9 after 30 iterations
+     - \-
+     - top_route_18.rst
