@@ -215,6 +215,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "eco swap: $swapped cells swapped to SLVT on setup paths, $reverted taken back for hold"
 
+# Hold: the cells of each path that misses hold go to a slower threshold voltage (hold_swap.tcl)
+source $::env(MCE_SCRIPTS)/hold_swap.tcl
+set hold_rounds [expr {[info exists ::env(MCE_ECO_HOLD_ROUNDS)] ? $::env(MCE_ECO_HOLD_ROUNDS) : 3}]
+hold_swap_rounds $source_spef $hold_rounds 0.0 $clock_cells
+
 # Report from the parasitics and constraints read afresh, because the incremental timing after
 # the swaps read far worse on r28 than a new session on the result (-1,098.8 against -47.4 ps)
 foreach corner $::env(CORNERS) {
