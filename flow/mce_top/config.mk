@@ -136,11 +136,15 @@ export MCE_ECO_CLOCK_BALANCE = clk_core 20 pclk 15
 # routes the nets that change again. The tree builder reaches the APB interface flops beside the west
 # port through the root at the channel's centre and back: in r28's routed tree they were pclk's
 # latest sinks (313 to 339 ps, against 228.8 for the earliest; top-route-16), on SLVT buffers already.
-export MCE_ECO_CLOCK_RETAP = pclk 15
 # In the same step, each output pin that its routed wires take over the capacitance limit drives
 # its loads through a new buffer halfway to them (cap_buffer.tcl): r28's routed top had two
 # AOI21x1 over their 23.04 fF, each driving one flop 48 um away (top-route-16).
-export MCE_ECO_CAP_BUFFER = BUFx4_ASAP7_75t_SL
+# Both are off (MCE_ECO_CLOCK_RETAP = pclk 15 and MCE_ECO_CAP_BUFFER = BUFx4_ASAP7_75t_SL turn them
+# on): on r29, with 15 nets stripped, the router's first pass on the routed database went over the
+# whole die in 13 minutes and 39.8 GB and left 493 violations, and the balance alone took pclk's
+# latest sink from 330.6 to 323.8 ps (top-route-18).
+export MCE_ECO_CLOCK_RETAP ?=
+export MCE_ECO_CAP_BUFFER ?=
 # The same swaps right after the tree, on placement parasitics, so that the routed tree starts
 # balanced: r28's routed top, which had no ECO, missed r26's clk_core skew (144.9 against 118.3 ps)
 # and pclk spread (123.2 against 103.4 ps) (top-route-16).

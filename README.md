@@ -107,7 +107,7 @@ The project needs these installed tools:
 | `make physical-part`, `make physical-top`, `make flat-timing`, `make cut-count` | The physical and timing checks of the project's own, on the final databases |
 | `make model` | Runs the two Murphi models of the link protocol (outside CI, about six minutes) |
 | `make part-place`, `make part-final`, `make top-place`, `make top-final` | Each level to placement or to GDS |
-| `make top-eco-swap` | The top's last stage, on the finished top's extracted layout: pclk's late subtrees moved to a higher tap of the tree and a buffer for each output pin over its capacitance limit, with only the changed nets and the new cells' neighbours routed again; then clock latency balance and SLVT swaps on the paths that miss setup, by threshold swaps that keep placement and wires; then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read |
+| `make top-eco-swap` | The top's last stage, on the finished top's extracted layout: clock latency balance, SLVT swaps on the paths that miss setup and slower thresholds on the cells of paths that miss hold, by threshold swaps that keep placement and wires; then finish and GDS, in the variant `base_eco` (`TOP_ECO_VARIANT`) that sign-off, the hand-off views and the own checks read. `MCE_ECO_CLOCK_RETAP="pclk 15"` and `MCE_ECO_CAP_BUFFER=BUFx4_ASAP7_75t_SL` add, ahead of the swaps, pclk's late subtrees moved to a higher tap and a buffer for each output pin over its capacitance limit, with the changed nets routed again; they are off, because the router's pass then covers the whole die |
 | `make top-eco`, `make top-eco-route` | The earlier ECO, with repair by new cells and a second detailed route from the global route (about two hours more); `TOP_ECO_STAGE=top-eco` makes it the last stage again. It is outside CI and `make signoff`; it last ran at commit e983bc0, on r26, and did not finish its route (top-route-15) |
 | `flow/top_overlapped.sh VARIANT` | The top as a flow variant of its own, started while `make part-final` routes the partition, reading each stage's partition views as they appear |
 | `make lint` | Verilator lint of the whole design |
