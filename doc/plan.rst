@@ -1765,8 +1765,12 @@ failing test, and the record of the run that follows names it. The last two
 changes hold each side of the partition's crossings from a flop (41dc7b2,
 for the shift-mode reset bound) and turn a channel's banks when a message
 comes into its empty FIFO (dcf5655, for the 1-unit rate in channel order).
-In top-route-17 the partition of this RTL is routed and signed off, and the
-top is placed and routed globally. The outlines derived from the frozen RTL's
+The partition of this RTL is routed and signed off (top-route-17, and
+again from the committed files in top-route-19). Its top was routed as r29,
+whose detailed route left 9 violations and whose threshold voltage ECO
+read setup -14.1 ps and hold -9.4 ps without a whole sign-off
+(top-route-18); it is laid out again as r30 with a wider placement relief,
+placed and routed globally without overflow (top-route-19). The outlines derived from the frozen RTL's
 areas are those in sections Partition outline and Top outline: 99.36 x 131.76
 um for the partition (60.8% routed) and 440.64 x 239.76 um for the top,
 whose route band grew by 8.64 um after top-place-10 counted the nets across
@@ -1869,8 +1873,10 @@ Open points
   and the top's last stage swaps only threshold voltages
   (``eco_swap.tcl``), so the routing stays. On r28 that reached 478.4 ps
   for the balance alone, and 489.8 ps with the earlier rule inside the ECO
-  (top-route-17).
-* The top's utilization reads 45.5% on the taller die (r26; 45.4% on r25), below the
+  (top-route-17). On r29, the layout of the frozen RTL, it swapped 158
+  buffers and left the top's own sinks at 373.3 to 477.8 ps (104.5 ps) and
+  pclk's at 228.9 to 323.8 ps (94.9 ps) (top-route-18).
+* The top's utilization reads 47.0% on r29s (45.5% on r26), below the
   planned 52% +- 3: the band's height is set by the 2,320 nets across its
   cut (2,372 on r26's global route), not by the cells' area.
 * Sign-off's comparison of the final netlist with the RTL failed because

@@ -1,0 +1,91 @@
+=====================================================================
+top-route-19: both levels laid out again, wider placement relief (r30)
+=====================================================================
+
+RTL dcf5655 (partition 41dc7b2), as in top-route-17 and top-route-18. The
+build folder of those runs was lost with its machine, so both levels were
+built again from the committed files: the partition with the flow of
+3791f3a, unchanged since top-route-17, and the top as r30, whose only
+change of input is the placement relief of 3791f3a. The top's ECO gained a
+hold step by threshold voltage (``hold_swap.tcl``).
+
+Partition
+---------
+
+``make part-final NUM_CORES=7``, 14:22 to 15:29: detailed route 0
+violations. ``signoff run signoff/mce_part.toml -j 6 --record``::
+
+    SIGNOFF PASS mce_part: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    synth_cells=46112 cell_area_um2=7662.7 power_mw=23.958 setup_slack_ns=0.10203 hold_slack_ns=0.007742
+
+``make physical-part``: PASS (utilization 60.8%, SLVT 11.4%, clk_core
+157.4 to 179.7 ps, skew 22.4 ps, lclk 235.7 to 276.2 ps, skew 40.5 ps),
+the figures of top-route-17 and the same sign-off line, so the partition
+repeats from its committed files. Over the eight regional gates the check
+printed 160.8 to 189.8 ps from pin to gate and 70.7 to 81.2 ps from gate to
+flops (channel 1 at 81.2 ps), where top-route-17's record gives 160.9 to
+188.2 and 70.7 to 74.8 ps; every one is within its budget.
+
+Placement relief
+----------------
+
+r29's detailed route spent 3 h 28 min of its 4 h 20 min in 16 iterations
+that held its last violations in three windows beside the relief regions
+(top-route-18). r30's regions take in those windows with fewer rows
+closed::
+
+    r29  {305 25 316 60 40} {344 25 356 88 40}
+    r30  {296 25 324 84 35} {338 25 372 92 35}
+    place relief: 138 blockages over 218 row pieces in (296.00 25.00) - (324.00 84.00)
+    place relief: 172 blockages over 287 row pieces in (338.00 25.00) - (372.00 92.00)
+
+Top (r30)
+---------
+
+``NUM_CORES=7 flow/top_overlapped.sh r30`` beside the partition; the
+detailed route was restarted at 14 threads once the global route was
+written (16:52).
+
+=======================  ===========================================  ==========================
+Stage                    r30                                          r29 (top-route-17)
+=======================  ===========================================  ==========================
+Placement (ideal clock)  clk_core -47.3 ps at SS, TNS -3,304.4 ps     -77.5 ps, TNS -8,193.7 ps
+                         (``u_ib_fetch.g_sender[0].u_sender``
+                         ``.read_ptr[28]``); lclk met
+Clock tree and repair    balance after the tree: clk_core             11,398 hold buffers
+                         367.7-441.2 to 347.7-423.3 ps (6 buffers),
+                         pclk 246.7-346.1 to 235.5-293.1 ps (5);
+                         11,711 hold buffers
+Global route             no overflow (M2 44.0%, M3 31.7%, M4 38.9%);  no overflow; -177.7 ->
+                         repair -158.4 -> -54.0 ps, then 1,331 hold   -46.7 ps, 10 hold
+                         buffers for 975 endpoints, after             buffers; -46.9 ps and
+                         legalization -103.8 ps setup, +8.0 ps hold   -5.3 ps after legalization
+=======================  ===========================================  ==========================
+
+The global route's repair started at ``u_packer.u_beat.m_axis_tdata[249]``
+and ended at ``u_packer.next_read[1]``. Read again from the written
+database with placement parasitics, the worst clk_core setup path is
+-18.9 ps there, with 11 endpoints below zero, all in the packer's read
+pointers and the unpacker's pending counts.
+
+The global route's 975 hold endpoints (r29: 10 buffers) lay at the
+``s_axis`` input registers of the unpacker, scan inputs and the SRAMs'
+write data, up to -63.1 ps, and took 22 minutes of repair.
+
+``make cut-count TOP_VARIANT=r30``: 2,385 nets (70 of them clock nets)
+cross the cut at the east edge of ``u_part0``, against 2,279 usable tracks
+(FAIL; r29 2,423).
+
+Detailed route
+--------------
+
+Started from ``5_1_grt.odb`` at 14 threads at 16:52. Violations after
+each iteration, with r29's (top-route-18) below:
+
+=========  ======  ======  ======  =====
+Iteration  0       1       2       3
+=========  ======  ======  ======  =====
+r30        69,586  19,130  17,055  5,232
+r29        70,155  18,628  16,491  3,260
+Minutes    26      30      20      15
+=========  ======  ======  ======  =====
