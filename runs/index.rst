@@ -390,3 +390,13 @@ means that the stage was not reached.
      - r29 9 after 30 iterations
      - \-
      - top_route_18.rst
+   * - top-route-19
+     - dcf5655, partition 41dc7b2
+     - partition rebuilt, to GDS and whole sign-off (SIGNOFF PASS); r30 (wider placement relief) placed, tree, global route, detailed route started
+     - r30 clk_core -47.3 placed, -103.8 on the global route after repair and legalization
+     - r30 -3,304.4 (placed)
+     - r30 +8.0 (global route)
+     - r30 0
+     - r30 5,232 after 3 iterations, running
+     - \-
+     - top_route_19.rst
