@@ -392,11 +392,11 @@ means that the stage was not reached.
      - top_route_18.rst
    * - top-route-19
      - dcf5655, partition 41dc7b2
-     - partition rebuilt, to GDS and whole sign-off (SIGNOFF PASS); r30 (wider placement relief) placed, tree, global route, detailed route started
+     - partition rebuilt, to GDS and whole sign-off (SIGNOFF PASS); r30 (wider placement relief) placed, tree, global route, detailed route stopped; r31 (padding of wide gates) placed
      - r30 clk_core -47.3 placed, -103.8 on the global route after repair and legalization
      - r30 -3,304.4 (placed)
      - r30 +8.0 (global route)
      - r30 0
-     - r30 5,232 after 3 iterations, running
+     - r30 2,933 after 8 iterations, stopped
      - \-
      - top_route_19.rst

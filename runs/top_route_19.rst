@@ -79,13 +79,60 @@ cross the cut at the east edge of ``u_part0``, against 2,279 usable tracks
 Detailed route
 --------------
 
-Started from ``5_1_grt.odb`` at 14 threads at 16:52. Violations after
-each iteration, with r29's (top-route-18) below:
+Started from ``5_1_grt.odb`` at 14 threads at 16:52, and stopped at
+19:15 during its ninth iteration. Violations after each iteration, with
+r29's (top-route-18) below:
 
-=========  ======  ======  ======  =====
-Iteration  0       1       2       3
-=========  ======  ======  ======  =====
-r30        69,586  19,130  17,055  5,232
-r29        70,155  18,628  16,491  3,260
-Minutes    26      30      20      15
-=========  ======  ======  ======  =====
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+Iteration  0       1       2       3      4      5      6      7
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+r30        69,586  19,130  17,055  5,232  3,799  3,343  3,059  2,933
+r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576
+Minutes    26      30      20      15     10     11     8      8
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+
+The report after the fifth iteration (``5_route_drc.rpt-5.rpt``) puts
+2,628 of its 3,343 violations in one 20 um square, x 280 to 300 um and y
+60 to 80 um, most of them at x 286 to 295 um and y 64 to 75 um: end of line
+keep-out and shorts on M2 to M4. That window lies against the west edge of
+the new relief region (x 296 um). On the global route's placement it holds
+423 cells, 177 of them OA22x2, 79 BUFx2 and 55 AND4x1, with 52.4 um2 of cell
+area in 99 um2 (53%), but 1,871 signal pins: 18.9 a square micron, against
+20.6 in r29's worst window. Cell area around it is 46 to 65% and inside the
+relief 30 to 45%. So the fault is not the share of area but clusters of
+wide gates, which the relief pushes against its edges wherever they lie:
+r30 moved the cluster, and the route converged more slowly than r29's.
+
+Placement padding (r31)
+-----------------------
+
+Every combinational cell with five signal pins or more now keeps one free
+site on each side in each step that places cells (``place_padding.tcl``,
+``MCE_PLACE_PADDING = 5 1``), and the relief regions are r29's again. r31
+starts from r30's synthesis and floorplan.
+
+``do-place`` of r31 (12 threads, 19:16 to 19:30): the global placer does
+not read a padding by master (its cell area, 18,882.3 um2, is r30's), so
+the padding acts in the detailed placement, which found no padding
+violation. Signal pins a square micron in the densest 10 um windows
+(centres of the cells, 5 um steps), on each placed database:
+
+=====  ==========================  ==========================
+Run    Densest window              Next
+=====  ==========================  ==========================
+r30    19.8 at x 285, y 60 um      19.4 at x 280, y 60 um
+r31    18.3 at x 270, y 5 um       18.2 at x 260, y 5 um and
+                                   at x 370, y 50 um
+=====  ==========================  ==========================
+
+The padding takes the worst window down by 8%; whether that is enough for
+the detailed route is not known until r31 is routed.
+
+Not run
+-------
+
+r30 was not routed to its end, and had no finish, ECO, sign-off or own
+checks after its global route. r31 is placed only: its tree, route, ECO
+(with the new hold step), whole sign-off, own checks, flat timing and
+hand-off views are the next runs. ``make signoff`` has not run from a clean
+checkout.

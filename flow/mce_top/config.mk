@@ -91,13 +91,18 @@ export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 # x = 348.9 um), from the SRAM row up into the route band. Without it, global routing stalled at
 # an overflow of 100 there, one or two tracks over in each cell beside a dense part of the
 # unpacker (top-route-11); with it, the same netlist routed globally without overflow after 17
-# rounds (top-route-12). Regions of 11 and 12 um at 40% pushed their cells against their edges:
-# r29's detailed route held its last violations for 16 iterations in three windows beside them,
-# one of 66 to 72% cell area west of the first, one above it and one east of the second, with
-# 20.6 signal pins a square micron (top-route-18). The regions now take in those windows, with
-# fewer rows closed.
-export PRE_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/place_relief.tcl
-export MCE_PLACE_RELIEF = {296 25 324 84 35} {338 25 372 92 35}
+# rounds (top-route-12).
+export PRE_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/pre_global_place.tcl
+export MCE_PLACE_RELIEF = {305 25 316 60 40} {344 25 356 88 40}
+# Combinational cells with five signal pins or more (OA22, OA222, AND4 and the like) keep one free
+# site on each side (place_padding.tcl), in every step that places cells. r29's and r30's detailed
+# routes held their last violations where the unpacker's wide gates packed beside the relief: 18.9
+# signal pins a square micron over 286 to 295 um by 64 to 75 um in r30 (177 OA22x2 and 55 AND4x1
+# among 423 cells, at 53% cell area), which held 2,628 of the 3,343 violations after the fifth
+# iteration, and 20.6 in r29's worst window. Wider relief regions only moved the cluster to their
+# new edge (r30, top-route-19).
+export MCE_PLACE_PADDING = 5 1
+export PRE_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/place_padding.tcl
 
 # Placement and repair buffers get their supplies after detailed placement
 export POST_DETAIL_PLACE_TCL = $(MCE_SCRIPTS)/connect_supplies.tcl

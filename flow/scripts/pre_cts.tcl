@@ -4,6 +4,9 @@
 # figure of 51 ohm/um is nearly three times M5's.
 set_wire_rc -clock -layer M5
 
+# Padding of cells with many pins, for the tree step's legalization
+source $::env(MCE_SCRIPTS)/place_padding.tcl
+
 # Place the partition's regional gates
 if {[env_var_exists_and_non_empty MCE_GATE_PLAN]} {
   source $::env(MCE_SCRIPTS)/place_gates.tcl

@@ -8,3 +8,6 @@ foreach entry $::env(MCE_LAYER_ADJUST) {
   set_global_routing_layer_adjustment $layer $fraction
   puts "route layers: $layer reduced by $fraction"
 }
+
+# Padding of cells with many pins, for the legalization after the global route's repair
+source $::env(MCE_SCRIPTS)/place_padding.tcl

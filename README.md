@@ -32,9 +32,12 @@ machine that held the build was replaced, so the top's sign-off figures
 below are still those of r28 (RTL dfed89d, top-route-16), and those of r29s
 come from the project's own checks. A new layout of the top (r30,
 top-route-19) widens the placement relief where r29's router held its last
-violations; it is placed and routed globally without overflow, and its
-detailed route had not ended when this status was written. The ECO now
-also slows the cells of paths that miss hold. The top's utilization (47.0%
+violations; it routed globally without overflow, but its detailed route
+converged more slowly than r29's and was stopped (2,933 violations after
+eight iterations), because the relief only moved a cluster of wide gates
+to its new edge. The next layout (r31) keeps one free site beside each
+combinational cell with five signal pins or more. The ECO now also slows
+the cells of paths that miss hold. The top's utilization (47.0%
 on r29s) lies below the planned 52% +- 3, its clk_core sinks spread over
 104.5 ps against 100, pclk over 94.9 ps against 50, and more nets cross the
 band's cut than it has tracks. Figures of the top that rest on the SRAM's
@@ -73,7 +76,7 @@ that gave it (records in [runs/](runs/)).
 | Shift-mode reset bound, flat (*est.*) | 940 ps from `rst_core_n` | met by 117.5 ps at SS (r28 with the partition of dfed89d missed by 6.5 ps) | `make flat-timing-shift-SS`, top-route-18 (r29s) |
 | mce_top setup after the Vt ECO, SS (*est.*) | positive | -14.1 ps on 7 endpoints, hold -9.4 ps at FF on one direct scan link, read in a new session on r29s; clk_core 373.3 to 477.8 ps, skew 104.5 ps; pclk 228.9 to 323.8 ps, skew 94.9 ps | top-route-18 (r29s, no whole sign-off) |
 | mce_top global route | no overflow | none; setup -103.8 ps, hold +8.0 ps after repair and legalization (-18.9 ps setup read again with placement parasitics) | top-route-19 (r30) |
-| mce_top detailed route | no violation | 9 violations after 30 iterations in 4 h 20 min (FAIL); r30 had not ended its route | top-route-18 (r29) |
+| mce_top detailed route | no violation | 9 violations after 30 iterations in 4 h 20 min (FAIL); r30 stopped at 2,933 after 8 (top-route-19) | top-route-18 (r29) |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; size, slack, clocks (port registers 110.1 ps from their mean against 47.1, clock slew 87.6 ps at TT on 6 pins) and electrical (513 pins over the slew limit at SS, 2 over the capacitance limit) open | top-route-16 (r28, RTL dfed89d) |
 | mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.79% VSS at 323.9 mW (*est.*) | top-route-16 (r28, RTL dfed89d) |
 | clk_core insertion, both levels | at most 595 ps | 353.0 to 518.1 ps (SS, flat) | top-route-16 (r28, RTL dfed89d) |
