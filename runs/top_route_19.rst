@@ -126,7 +126,11 @@ r31    18.3 at x 270, y 5 um       18.2 at x 260, y 5 um and
 =====  ==========================  ==========================
 
 The padding takes the worst window down by 8%; whether that is enough for
-the detailed route is not known until r31 is routed.
+the detailed route is not known until r31 is routed. ``make -f
+flow/flow.mk top-timing TOP_VARIANT=r31`` (ideal clocks, the placed
+partition's views): clk_core -75.3 ps at SS, TNS -8,092.2 ps, at
+``u_ib_fetch.g_sender[2].u_sender.read_ptr[40]`` (r29 -77.5 ps at the same
+register, r30 -47.3 ps); hold +8.6 ps; lclk met.
 
 Not run
 -------
