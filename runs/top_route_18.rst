@@ -51,8 +51,8 @@ flow's last (``DETAILED_ROUTE_END_ITERATION``): 5 shorts and 4 metal
 spacing violations on M2 to M4, at x 293 to 315 um and y 40 to 78 um, and
 one at x 358 um, y 41 um. The route took 4 h 20 min, from 08:22 to 12:42.
 
-The iterations after the fourteenth took 13 minutes each at 1.2 cores of
-14: one worker a batch holds the violations. They lie in three windows on
+The last iterations ran at about 1.2 cores of 14: one worker a batch
+holds the violations. They lie in three windows on
 M2 above the inbound SRAM row: x 300 to 310 um and y 40 to 50 um, x 300 to
 320 and y 70 to 80, and x 360 to 370 and y 40 to 50. Counted on the global
 route's placement in 5 um bins, the first holds 66 to 72% cell area against

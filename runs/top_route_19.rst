@@ -29,8 +29,8 @@ flops (channel 1 at 81.2 ps), where top-route-17's record gives 160.9 to
 Placement relief
 ----------------
 
-r29's detailed route spent 3 h 28 min of its 4 h 20 min in 16 iterations
-that held its last violations in three windows beside the relief regions
+r29's detailed route held its last hundred violations or fewer for its
+last 15 iterations, in three windows beside the relief regions
 (top-route-18). r30's regions take in those windows with fewer rows
 closed::
 

@@ -68,7 +68,7 @@ that gave it (records in [runs/](runs/)).
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 157.4 to 179.7 ps, 235.7 to 276.2 ps | top-route-19 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 160.8 to 189.8 ps, 70.7 to 81.2 ps | top-route-19 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 112,450 of its own logic, buffers and ties aside (FAIL); 144,347 routed with buffers | top-route-16 (r28, RTL dfed89d) |
-| mce_top setup at placement, SS (*est.*) | within 5% of the period (-47 ps) | clk_core -47.3 ps, TNS -3,304.4 ps (FAIL by 0.3 ps), lclk met | top-route-19 (r30) |
+| mce_top setup at placement, SS (*est.*) | within 5% of the period (-47 ps) | clk_core -75.3 ps, TNS -8,092.2 ps (FAIL), lclk met; r30 -47.3 ps | top-route-19 (r31) |
 | mce_top setup, SS, routed (*est.*) | positive | clk_core -105.1 ps at sign-off on 778 endpoints, output setup -72.7 ps at `trace_out[47]` (FAIL); -73.7 ps on the global route after repair | top-route-16 (r28, RTL dfed89d) |
 | mce_top hold, FF, routed (*est.*) | positive | -3.0 ps at sign-off on one endpoint, `scan_in[5]` into `u_part0` (FAIL) | top-route-16 (r28, RTL dfed89d) |
 | mce_top flat timing, lclk setup at SS (*est.*) | positive | +43.6 ps or more, flat over both levels | top-route-18 (r29s) |
