@@ -392,7 +392,7 @@ means that the stage was not reached.
      - top_route_18.rst
    * - top-route-19
      - dcf5655, partition 41dc7b2
-     - partition rebuilt, to GDS and whole sign-off (SIGNOFF PASS); r30 (wider placement relief) placed, tree, global route, detailed route stopped; r31 (padding of wide gates) placed
+     - partition rebuilt, to GDS and whole sign-off (SIGNOFF PASS); r30 (wider placement relief) placed, tree, global route, detailed route stopped; r31 (padding of wide gates) placed and clock tree built
      - r30 clk_core -47.3 placed, -103.8 on the global route after repair and legalization
      - r30 -3,304.4 (placed)
      - r30 +8.0 (global route)

@@ -132,11 +132,17 @@ partition's views): clk_core -75.3 ps at SS, TNS -8,092.2 ps, at
 ``u_ib_fetch.g_sender[2].u_sender.read_ptr[40]`` (r29 -77.5 ps at the same
 register, r30 -47.3 ps); hold +8.6 ps; lclk met.
 
+``do-cts`` of r31 (8 threads, 15 minutes, the routed partition's views):
+the balance after the tree took clk_core from 362.4-438.1 to 353.4-426.4 ps
+(8 buffers to SLVT) and pclk from 249.8-346.3 to 249.8-306.5 ps (4), and
+hold repair put in 11,368 buffers for 5,466 endpoints (r30: 11,711).
+``4_cts.odb`` is the start of r31's global route.
+
 Not run
 -------
 
 r30 was not routed to its end, and had no finish, ECO, sign-off or own
-checks after its global route. r31 is placed only: its tree, route, ECO
+checks after its global route. r31 has its clock tree only: its route, ECO
 (with the new hold step), whole sign-off, own checks, flat timing and
 hand-off views are the next runs. ``make signoff`` has not run from a clean
 checkout.
