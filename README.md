@@ -36,7 +36,8 @@ violations; it routed globally without overflow, but its detailed route
 converged more slowly than r29's and was stopped (2,933 violations after
 eight iterations), because the relief only moved a cluster of wide gates
 to its new edge. The next layout (r31) keeps one free site beside each
-combinational cell with five signal pins or more. The ECO now also slows
+combinational cell with five signal pins or more; it is placed and its
+clock tree is built (top-route-19). The ECO now also slows
 the cells of paths that miss hold. The top's utilization (47.0%
 on r29s) lies below the planned 52% +- 3, its clk_core sinks spread over
 104.5 ps against 100, pclk over 94.9 ps against 50, and more nets cross the
