@@ -91,6 +91,11 @@ module mce_ib_sender
   logic                                        candidate_found;
   logic [INDEX_BITS-1:0]                       candidate_next;
   logic                                        prefetch_granted;
+  logic                                        prefetch_refused;
+  logic                                        candidate_switch;
+  logic                                        candidate_load;
+  logic                                        candidate_passed;
+  logic [CHANNELS-1:0]                         passed;
 
   logic [STAGES-1:0]                           out_valid;
   logic [STAGES-1:0]                           out_header;
@@ -273,11 +278,30 @@ module mce_ib_sender
   assign {candidate_found, candidate_next} = first_after(need, candidate_last);
   assign candidate_ptr = (FIFO_POINTER_BITS-1)'(read_ptr[candidate_next]);
   assign prefetch_granted = candidate_valid && !data_request && req_granted && !flush_request;
+  assign prefetch_refused = candidate_valid && !data_request && !req_granted && !flush_request;
+
+  // Pass over a refused header for the next channel with a word waiting. Asking again for the same
+  // bank can lock the four fetches into conflicts that repeat every round while the FIFOs stay
+  // full. A channel passed over once is asked for until it is granted, which bounds its wait.
+  assign candidate_switch = prefetch_refused && !candidate_passed && candidate_found;
+  assign candidate_load = !candidate_valid || prefetch_granted || candidate_switch;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rst_n || flush_local) begin
+        passed[c] <= 1'b0;
+      end else if (candidate_switch && candidate_channel == INDEX_BITS'(c)) begin
+        passed[c] <= 1'b1;
+      end else if (prefetch_granted && candidate_channel == INDEX_BITS'(c)) begin
+        passed[c] <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush_local) begin
       candidate_valid <= 1'b0;
-    end else if (!candidate_valid || prefetch_granted) begin
+    end else if (candidate_load) begin
       candidate_valid <= candidate_found;
     end
   end
@@ -285,13 +309,14 @@ module mce_ib_sender
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_last <= INDEX_BITS'((2 * PARTITION + CHANNELS - 1) % CHANNELS);
-    end else if ((!candidate_valid || prefetch_granted) && candidate_found) begin
+    end else if (candidate_load && candidate_found) begin
       candidate_last <= candidate_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!candidate_valid || prefetch_granted) begin
+    if (candidate_load) begin
+      candidate_passed <= passed[candidate_next];
       candidate_channel <= candidate_next;
       candidate_bank <= bank_of(candidate_next, candidate_ptr[BANK_BITS-1:0]);
       candidate_addr <= row_of(candidate_next, candidate_ptr[FIFO_POINTER_BITS-2:BANK_BITS]);
