@@ -260,11 +260,12 @@ module mce_tb;
 
   // Each clock starts low and rises half a period after its offset. Every clock stops at its next
   // falling edge when clocks_stop is set, and starts again from its offset when it is cleared.
-  localparam real LINK_HALF_NS = 0.64;
+  localparam int LINK_PERIOD_PS = 1280;
   localparam real APB_HALF_NS = 5.0;
 
   real core_offset_ns;
   real link_offset_ns [PARTITIONS];
+  int link_period_ps [PARTITIONS];
   real apb_offset_ns;
   bit clocks_stop;
   bit clocks_running;
@@ -277,17 +278,23 @@ module mce_tb;
     end
   endtask
 
+  // Split each link period into whole picoseconds, low half first. Half of an odd period would
+  // otherwise round up on both halves at the 1 ps time precision.
   task automatic link_clock(input int link);
+    real low_ns;
+    real high_ns;
+    low_ns = real'(link_period_ps[link] - link_period_ps[link] / 2) / 1000.0;
+    high_ns = real'(link_period_ps[link] / 2) / 1000.0;
     #(link_offset_ns[link]);
     while (!clocks_stop) begin
-      #(LINK_HALF_NS);
+      #(low_ns);
       case (link)
         0: lclk0 = 1'b1;
         1: lclk1 = 1'b1;
         2: lclk2 = 1'b1;
         default: lclk3 = 1'b1;
       endcase
-      #(LINK_HALF_NS);
+      #(high_ns);
       case (link)
         0: lclk0 = 1'b0;
         1: lclk1 = 1'b0;
@@ -329,6 +336,7 @@ module mce_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_offset_ns = 0.2;
     link_offset_ns = '{0.10, 0.43, 0.77, 1.05};
+    link_period_ps = '{default: LINK_PERIOD_PS};
     apb_offset_ns = 0.55;
     if ($value$plusargs("phase_draw=%d", draw)) begin
       phase_draw(draw);
@@ -2416,6 +2424,72 @@ module mce_tb;
     drops_clean = 0;
   endtask
 
+  // Clock phases at which the inbound fetches of the four partitions fell into a repeating pattern
+  // of bank refusals, with traffic from the MARK on. Links 1 and 2 run 2 ps long, so their edges
+  // slide a full period against lclk0 and lclk3 every 640 cycles.
+  localparam real REFUSAL_CORE_PERIOD_NS = 0.942;
+  localparam int REFUSAL_LINK_PERIOD_PS [PARTITIONS] = '{1280, 1282, 1282, 1280};
+  localparam int REFUSAL_DRAW [3] = '{48, 299, 211};
+  localparam int REFUSAL_LENGTH [3] = '{1, 1, 7};
+
+  task automatic run_fetch_refusal();
+    real core_period_saved;
+    real core_offset_saved;
+    real link_offset_saved [PARTITIONS];
+    int errors;
+    string label;
+    string figure;
+    string names;
+    int failed [$];
+
+    core_period_saved = core_period_ns;
+    core_offset_saved = core_offset_ns;
+    link_offset_saved = link_offset_ns;
+
+    foreach (REFUSAL_DRAW[i]) begin
+      // set the clocks before the draw, which depends on the core period
+      power_down();
+      core_period_ns = REFUSAL_CORE_PERIOD_NS;
+      link_period_ps = REFUSAL_LINK_PERIOD_PS;
+      phase_draw(REFUSAL_DRAW[i]);
+      note($sformatf("lclk periods %0d %0d %0d %0d ps", link_period_ps[0], link_period_ps[1], link_period_ps[2],
+                     link_period_ps[3]));
+
+      // Turn the traffic on while the engine is down, so that the MARK burst already carries
+      // messages. Traffic started after start-up does not fall into the refusal pattern.
+      traffic(REFUSAL_LENGTH[i]);
+      power_up();
+      note($sformatf("%0d messages behind the MARK", host_mark_messages));
+
+      // measure 4 us after start-up
+      #4000.0;
+      measure(6000.0);
+      label = $sformatf("phase draw %0d, %0d-unit messages", REFUSAL_DRAW[i], REFUSAL_LENGTH[i]);
+      figure = $sformatf("fetch_refusal_draw_%0d_unit%0d", REFUSAL_DRAW[i], REFUSAL_LENGTH[i]);
+      $display("FIGURE %s_ob_gbps %0.1f", figure, ob_gbps);
+      $display("FIGURE %s_ib_gbps %0.1f", figure, ib_gbps);
+      errors = error_count;
+      check_rates(label);
+      if (error_count > errors) begin
+        failed.push_back(i);
+      end
+    end
+
+    names = "";
+    foreach (failed[i]) begin
+      names = {names, $sformatf(" %0d", REFUSAL_DRAW[failed[i]])};
+    end
+    note($sformatf("%0d of %0d phase draws missed the rate:%s", failed.size(), $size(REFUSAL_DRAW), names));
+
+    // restore the clocks
+    power_down();
+    core_period_ns = core_period_saved;
+    core_offset_ns = core_offset_saved;
+    link_offset_ns = link_offset_saved;
+    link_period_ps = '{default: LINK_PERIOD_PS};
+    power_up();
+  endtask
+
   // sequence of every run
 
   string test_name;
@@ -2464,6 +2538,7 @@ module mce_tb;
       "aligned_short": run_aligned_short();
       "short_phases": run_short_phases();
       "reset_between_edges": run_reset_between_edges();
+      "fetch_refusal": run_fetch_refusal();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2525,6 +2600,7 @@ module mce_tb;
     end
 
     // the flush rounds of credit_restart take about 45 us, the resets of core_reset_resend about 30 us
+    // and the four power-ups of fetch_refusal about 35 us
     watchdog_ns = 0.0;
     foreach (test_names[i]) begin
       case (test_names[i])
@@ -2534,6 +2610,7 @@ module mce_tb;
           phase_draw_list(replay_draws);
           watchdog_ns += 10000.0 * real'(replay_draws.size()) + 10000.0;
         end
+        "fetch_refusal": watchdog_ns += 50000.0;
         default: watchdog_ns += 30000.0;
       endcase
     end

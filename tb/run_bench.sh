@@ -8,7 +8,7 @@ build=$root/build/tb
 period_ns=0.941176
 runs=(workload short_in_phase long_messages core_reset link_reset apb_reset link_hold tready_low
       framing_errors round_trips credit_restart trace_config core_reset_resend link_reset_errors credit_gray_step
-      aligned_short short_phases reset_between_edges)
+      aligned_short short_phases reset_between_edges fetch_refusal)
 
 # With --empty the bench is built against mce_top with its body removed, and every run must fail.
 empty=0
