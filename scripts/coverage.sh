@@ -10,7 +10,7 @@ cd "$root"
 minimum=90
 runs=(workload short_in_phase long_messages core_reset link_reset apb_reset link_hold tready_low
       framing_errors round_trips credit_restart trace_config core_reset_resend link_reset_errors
-      aligned_short short_phases)
+      aligned_short short_phases fetch_refusal)
 if [ "${1:-}" = "--min" ]; then
   minimum=$2
   shift 2
