@@ -53,11 +53,18 @@ the unpacker was reworked, after the review.
        message comes into the empty channel, so that such messages of one
        beat (inbound) or of the four partitions (outbound) fall into
        different banks. An offset by g alone only moved the collapse to
-       other write pointer offsets (70.1 Gb/s in ``aligned_short``).
-     - ``short_in_phase``, ``aligned_short``, ``short_phases`` (at least
-       196 Gb/s both ways; measured on dcf5655 200.0 with 1 unit and 198.5
-       with 2 units, 200.1 in ``aligned_short``, at least 197.1 over the
-       draws of ``short_phases``)
+       other write pointer offsets (70.1 Gb/s in ``aligned_short``). The
+       rotation leaves a partition's channels on banks in no order, so an
+       inbound fetch whose header read is refused moves on to another
+       channel once. Asking for the same bank again locked the four
+       fetches into repeating conflicts (188.3 Gb/s in ``fetch_refusal``
+       before commit 97b0e1a).
+     - ``short_in_phase``, ``aligned_short``, ``short_phases``,
+       ``fetch_refusal`` (at least 196 Gb/s both ways; measured on dcf5655
+       200.0 with 1 unit and 198.5 with 2 units, 200.1 in
+       ``aligned_short``, at least 197.1 over the draws of
+       ``short_phases``; on 97b0e1a 199.8 with 1 unit and 197.1 with 7
+       units in ``fetch_refusal``)
    * - 4
      - With one inbound message per channel a freed slot refills 12 to 15
        link cycles later, so 1-word messages reach about 27 Gb/s a link.

@@ -41,6 +41,9 @@ per core cycle, 272 Gb/s each way. In core cycles a partition delivers at most
 The budget holds only while the words of a cycle spread over the banks, which
 the bank rotation of each channel provides (section FIFO layout). With 1-unit
 messages of four channels in a beat the unpacker needs 0.735 beats a cycle.
+On the read side each inbound fetch must be granted 0.735 reads a cycle
+against the other three, which holds only because a refused header read
+moves on to another channel (section Inbound fetch and trace).
 
 ``m_axis`` also carries the CREDIT messages that return host credit. One
 CREDIT message (2 units) is sent for at least 8 freed inbound words (16
@@ -455,8 +458,12 @@ message comes into the channel while its FIFO is empty:
 A fixed rotation lets 1-unit traffic that visits the channels round-robin
 fall into one bank for as long as it runs: every channel moves on by one word
 a round, so channels whose write pointers differ by -1 modulo 8 collide in
-every beat. With the rotation chosen on an empty FIFO, such a pattern breaks
-up as soon as the slower side lets the channels drain. The inbound fetch and
+every beat. With the rotation chosen on an empty FIFO, such a write pattern
+breaks up once the channels drain. The same choice leaves a partition's
+channels on banks in no order. While the link is the slower side the FIFOs
+stay full and no rotation is chosen again, so the four inbound fetches meet
+the same banks round after round unless a refused fetch moves on (section
+Inbound fetch and trace). The inbound fetch and
 the packer read the rotations from copies a cycle old. A channel is turned
 only while it holds no word, and its first new word is committed at least
 two edges later, so no read uses an old rotation.
@@ -572,6 +579,24 @@ of the partition's channels with a free slot (round-robin), one word a cycle
 while ``ib_ready`` is 1, with the local channel number. It returns host
 credit for every word it reads. Its output registers load in every cycle and
 ``ib_valid`` marks the valid words.
+
+Each fetch reads one bank word a cycle. That is the next word of the message
+that it is sending or, when it sends none, the header of another channel's
+next message (the header prefetch, round-robin over the channels with a
+committed word). The four fetches share the inbound banks through an arbiter
+whose priority moves on by one partition every cycle, and a fetch is refused
+when one ahead of it asks for the same bank. A refused message word is asked
+for again. A refused header is passed over for the next channel with a word
+waiting, and the channel passed over is marked, so that once it comes round
+again it is asked for until it is granted. The mark bounds the wait of a
+channel to a few rounds of the priority.
+
+When a refused header's bank was asked for again, the four fetches could lock
+into conflicts that came back every round. At draw 299 of ``fetch_refusal``
+on commit 9417306 both links ran at 188.3 Gb/s, each fetch was granted 0.69
+reads a cycle, and 30% of its requests were refused (the grant counts come
+from a probe of the arbiter outside the bench). With the pass the same draw
+runs at 199.8 Gb/s with about 12% of the requests refused (commit 97b0e1a).
 
 The trace pipeline takes ``trace_in`` into stage 1 at the west end and stage
 2 at the east end, then drives ``trace_out``. Its latency is exactly 2
@@ -1214,6 +1239,14 @@ Run                      Content
                          phase_draw_N_unitL_ob_gbps``, ``_ib_gbps`` and
                          ``_tready_low_share`` for the 1-unit and the 2-unit
                          window (L = 1, 2) of each draw.
+``fetch_refusal``        Three restarts of the engine with ``clk_core`` at
+                         942 ps and the four ``lclk`` at 1280, 1282, 1282 and
+                         1280 ps, at phase draws 48 and 299 with 1-unit
+                         messages and draw 211 with 7-unit messages. The host
+                         sends from the MARK on. Both link rates are measured
+                         over 6 us from 4 us after start-up and must reach
+                         196 Gb/s. Prints ``FIGURE
+                         fetch_refusal_draw_N_unitL_ob_gbps`` and ``_ib_gbps``.
 ``reset_between_edges``  Under traffic, ``rst_core_n`` asserted at a falling
                          ``clk_core`` edge, ``rst_link1_n`` at a falling
                          ``lclk1`` edge, then a core reset of 80 cycles with a
@@ -1253,12 +1286,13 @@ with the overrun on another partition, on the held message.
 Clock phase sweep
 -----------------
 
-On commit dcf5655 the traffic of ``short_in_phase`` and of ``aligned_short``
-passed from power-on at each of phase draws 1 to 200, ``aligned_short`` at
-199.9 Gb/s or more each way. ``short_phases`` replays draws 62, 71, 120, 122,
-137, 317, 359, 437, 478, 503, 580, 611 and 689, at which the 2-unit rate of
-an earlier RTL stayed under 196 Gb/s, and draws 1, 2, 83 and 812. Its lowest
-rate is 197.1 Gb/s. It takes 8 to 12 s, depending on the load of the machine.
+On commit 97b0e1a the traffic of ``short_in_phase`` and of ``aligned_short``
+passed from power-on at each of phase draws 1 to 200, ``short_in_phase`` at
+196.8 Gb/s or more with 2-unit messages and ``aligned_short`` at 199.7 Gb/s
+or more each way. ``short_phases`` replays draws 62, 71, 120, 122, 137, 317,
+359, 437, 478, 503, 580, 611 and 689, at which the 2-unit rate of an earlier
+RTL stayed under 196 Gb/s, and draws 1, 2, 83 and 812. Its lowest rate is
+196.9 Gb/s. It takes 7 to 12 s, depending on the load of the machine.
 
 The testbench has these known limits:
 
@@ -1276,9 +1310,16 @@ The testbench has these known limits:
   sets them only through the count of preload messages, which assumes that
   every pointer is 0 after power-on and moves one word per 1-unit message.
 * No phase draw of 1 to 1000 lowered the 1-unit rate of ``short_in_phase``
-  below 199.8 Gb/s, so the phase draws do not cover a 1-unit shortfall.
-  The draws move ``clk_core`` and the four ``lclk`` only. ``pclk`` and the
-  start of the traffic keep their power-on timing.
+  below 199.8 Gb/s, so its draws do not cover a 1-unit shortfall. The draws
+  move ``clk_core`` and the four ``lclk`` only. ``pclk`` and the start of the
+  traffic keep their power-on timing.
+* Only ``fetch_refusal`` starts the traffic with the MARK and runs the links
+  at unequal periods. Its three draws are the worst of a sweep with its
+  clocks on commit 9417306, in which 8 of 400 draws with 1-unit messages and
+  2 of 400 with 7-unit messages fell under 196 Gb/s. On commit 97b0e1a the
+  same sweep gave none under 196 Gb/s in 1,000 draws with 1-unit messages
+  (lowest 199.5) and in 200 draws of each length from 2 to 8 (lowest
+  196.7). These sweeps ran a copy of the bench and are not part of it.
 * Every rate is measured over a window of 1 to 2 us, which gives a step of
   0.064 Gb/s per link word.
 * A channel keeps its bank rotation while it holds words. A host that keeps
@@ -1747,12 +1788,16 @@ Partition ``clk_core`` latency         180 ps          150 ps         153.3 to 1
 die pin to any sink                                                   first routing pass
 Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 1.68%                part-route-3,
                                                                                                   top-route-7
-``workload`` ob and ib                 196 Gb/s        200 Gb/s       197.6, 197.6 Gb/s           dcf5655
-``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       200.0, 200.0 Gb/s           dcf5655
-``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       198.5, 198.5 Gb/s           dcf5655
-``long_messages`` ob and ib            196 Gb/s        200 Gb/s       197.4, 197.4 Gb/s           dcf5655
-``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.3 to 49.7 Gb/s each,     dcf5655
-while link 0 is held                                                  148.5 Gb/s together
+``workload`` ob and ib                 196 Gb/s        200 Gb/s       196.7, 196.7 Gb/s           97b0e1a
+``short_in_phase``, 1 unit, ob and ib  196 Gb/s        200 Gb/s       199.7, 199.8 Gb/s           97b0e1a
+``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.6, 197.5 Gb/s           97b0e1a
+``long_messages`` ob and ib            196 Gb/s        200 Gb/s       196.4, 196.4 Gb/s           97b0e1a
+``fetch_refusal``, 1 unit, ob and ib   196 Gb/s        200 Gb/s       199.8, 199.8 Gb/s at both   97b0e1a
+                                                                      draws (188.3 at 9417306)
+``fetch_refusal``, 7 units, ob and ib  196 Gb/s        200 Gb/s       197.2, 197.1 Gb/s           97b0e1a
+                                                                      (195.7 at 9417306)
+``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.5 Gb/s each,     97b0e1a
+while link 0 is held                                                  148.0 Gb/s together
 =====================================  ==============  =============  ==========================  ===============
 
 
