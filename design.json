@@ -89,8 +89,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=short_in_phase,aligned_short,short_phases",
-      "+test=fetch_refusal",
+      "+test=short_in_phase,aligned_short,short_phases,fetch_refusal",
       "+test=long_messages",
       "+test=core_reset,core_reset_resend",
       "+test=link_reset,link_reset_errors",
