@@ -1804,23 +1804,24 @@ while link 0 is held                                                  148.0 Gb/s
 RTL freeze
 ==========
 
-The RTL is frozen at commit dcf5655, whose partition RTL is that of commit
+The RTL is frozen at commit 97b0e1a, whose partition RTL is that of commit
 41dc7b2. Every later RTL change needs a reason from a report, a review or a
-failing test, and the record of the run that follows names it. The last two
-changes hold each side of the partition's crossings from a flop (41dc7b2,
-for the shift-mode reset bound) and turn a channel's banks when a message
-comes into its empty FIFO (dcf5655, for the 1-unit rate in channel order).
-The partition of this RTL is routed and signed off (top-route-17, and
-again from the committed files in top-route-19). Its top was routed as r29,
-whose detailed route left 9 violations and whose threshold voltage ECO
-read setup -14.1 ps and hold -9.4 ps without a whole sign-off
-(top-route-18); it is laid out again as r30 with a wider placement relief,
-placed and routed globally without overflow (top-route-19). The outlines derived from the frozen RTL's
-areas are those in sections Partition outline and Top outline: 99.36 x 131.76
-um for the partition (60.8% routed) and 440.64 x 239.76 um for the top,
-whose route band grew by 8.64 um after top-place-10 counted the nets across
-its cut, and by 10.8 um more after detailed routing on the lower band did not
-converge (top-route-13).
+failing test, and the record of the run that follows names it. The last three
+changes hold each side of the partition's crossings from a flop (41dc7b2, for
+the shift-mode reset bound), turn a channel's banks when a message comes into
+its empty FIFO (dcf5655, for the 1-unit rate in channel order) and let an
+inbound fetch pass over a refused header (97b0e1a, for the 1-unit rate while
+the FIFOs stay full). The partition of this RTL is routed and signed off
+(top-route-17, and again from the committed files in top-route-19). Its top is
+laid out as r32 through its global route (top-route-20). The last routed top
+is r29 of dcf5655, whose detailed route left 9 violations and whose threshold
+voltage ECO read setup -14.1 ps and hold -9.4 ps without a whole sign-off
+(top-route-18). The outlines derived from the frozen RTL's areas are those in
+sections Partition outline and Top outline: 99.36 x 131.76 um for the
+partition (60.8% routed) and 440.64 x 239.76 um for the top, whose route band
+grew by 8.64 um after top-place-10 counted the nets across its cut, and by
+10.8 um more after detailed routing on the lower band did not converge
+(top-route-13).
 
 
 Open points

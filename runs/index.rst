@@ -400,3 +400,13 @@ means that the stage was not reached.
      - r30 2,933 after 8 iterations, stopped
      - \-
      - top_route_19.rst
+   * - top-route-20
+     - 97b0e1a (fetch passes over a refused header), partition 41dc7b2
+     - r31 routed globally; r32 placed, tree, global route (all of M4 after 16 GCells of overflow with 95%), detailed route started
+     - r32 clk_core -55.5 placed, -100.0 on the global route after repair and legalization (-20.7 with placement parasitics)
+     - r32 -11,825.3 (placed)
+     - r32 +9.1 (global route)
+     - r32 0
+     - \-
+     - 18,490 (r32 placed)
+     - top_route_20.rst
