@@ -588,8 +588,9 @@ whose priority moves on by one partition every cycle, and a fetch is refused
 when one ahead of it asks for the same bank. A refused message word is asked
 for again. A refused header is passed over for the next channel with a word
 waiting, and the channel passed over is marked, so that once it comes round
-again it is asked for until it is granted. The mark bounds the wait of a
-channel to a few rounds of the priority.
+again it is asked for until it is granted. The priority brings every fetch
+first once in four cycles, so the mark bounds the wait of a channel that
+keeps being refused, which passing over it every time would not.
 
 When a refused header's bank was asked for again, the four fetches could lock
 into conflicts that came back every round. At draw 299 of ``fetch_refusal``
