@@ -116,7 +116,32 @@ Detailed route
 --------------
 
 Started from ``5_1_grt.odb`` at 14 threads at 00:48, with fill, finish and
-GDS behind it in the same make.
+GDS behind it in the same make. Violations after each iteration, with r29's
+(top-route-18) and r30's (top-route-19):
+
+=========  ======  ======  ======  =====  =====  =====
+Iteration  0       1       2       3      4      5
+=========  ======  ======  ======  =====  =====  =====
+r32        76,120  23,478  22,155  6,003  3,637  2,746
+r30        69,586  19,130  17,055  5,232  3,799  3,343
+r29        70,155  18,628  16,491  3,260  1,685  1,080
+Minutes    31      26      21      17     10     7
+=========  ======  ======  ======  =====  =====  =====
+
+The report after the fifth iteration (``5_route_drc.rpt-5.rpt``) puts
+2,746 violations in two zones, x 280 to 320 um and y 20 to 100 um (1,738,
+661 of them in x 300 to 320 um, y 60 to 80 um) and x 360 to 380 um and y
+20 to 60 um (664): beside the two relief regions, as in r29 and r30, and
+mostly end of line keep-out (1,075) and shorts (863) on M2 to M4. The
+square x 300 to 320 um, y 60 to 80 um holds 1,294 cells on the global
+route, 39% of its area and 11.1 signal pins a square micron, so neither its
+area nor its pin density stands out. 416 of its cells are buffers that
+placement and repair put in (226 BUFx2, 104 BUFx6f, 86 BUFx3), and 202 are
+OA22x2, the shape of the fetches' bank read select. The padding lowered the
+densest pin windows but not the violations there, so the next layout must
+thin these buffer trees and the wires that the relief's edges gather,
+rather than the gates. The route was still running when this record was
+written.
 
 Not run
 -------
