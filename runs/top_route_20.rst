@@ -135,9 +135,9 @@ The report after the fifth iteration (``5_route_drc.rpt-5.rpt``) puts
 mostly end of line keep-out (1,075) and shorts (863) on M2 to M4. The
 square x 300 to 320 um, y 60 to 80 um holds 1,294 cells on the global
 route, 39% of its area and 11.1 signal pins a square micron, so neither its
-area nor its pin density stands out. 416 of its cells are buffers that
-placement and repair put in (226 BUFx2, 104 BUFx6f, 86 BUFx3), and 202 are
-OA22x2, the shape of the fetches' bank read select. The padding lowered the
+area nor its pin density stands out. 430 of its cells are buffers that the
+repair after global placement put in (``place*``, mostly BUFx2, BUFx6f and
+BUFx3), and 202 are OA22x2, the shape of the fetches' bank read select. The padding lowered the
 densest pin windows but not the violations there, so the next layout must
 thin these buffer trees and the wires that the relief's edges gather,
 rather than the gates. The route was still running when this record was
