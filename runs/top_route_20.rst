@@ -119,14 +119,14 @@ Started from ``5_1_grt.odb`` at 14 threads at 00:48, with fill, finish and
 GDS behind it in the same make. Violations after each iteration, with r29's
 (top-route-18) and r30's (top-route-19):
 
-=========  ======  ======  ======  =====  =====  =====
-Iteration  0       1       2       3      4      5
-=========  ======  ======  ======  =====  =====  =====
-r32        76,120  23,478  22,155  6,003  3,637  2,746
-r30        69,586  19,130  17,055  5,232  3,799  3,343
-r29        70,155  18,628  16,491  3,260  1,685  1,080
-Minutes    31      26      21      17     10     7
-=========  ======  ======  ======  =====  =====  =====
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+Iteration  0       1       2       3      4      5      6      7      8
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====
+r32        76,120  23,478  22,155  6,003  3,637  2,746  2,536  2,245  2,044
+r30        69,586  19,130  17,055  5,232  3,799  3,343  3,059  2,933  \-
+r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576    \-
+Minutes    31      26      21      17     10     7      6      7      7
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====
 
 The report after the fifth iteration (``5_route_drc.rpt-5.rpt``) puts
 2,746 violations in two zones, x 280 to 320 um and y 20 to 100 um (1,738,
@@ -140,8 +140,9 @@ repair after global placement put in (``place*``, mostly BUFx2, BUFx6f and
 BUFx3), and 202 are OA22x2, the shape of the fetches' bank read select. The padding lowered the
 densest pin windows but not the violations there, so the next layout must
 thin these buffer trees and the wires that the relief's edges gather,
-rather than the gates. The route was still running when this record was
-written.
+rather than the gates. From the fifth iteration on the count falls by
+about a tenth an iteration, where r29's fell by a third. The route was left
+running after the eighth iteration, at 03:06, when this record was written.
 
 Not run
 -------
