@@ -124,7 +124,7 @@ Iteration  0       1       2       3      4      5      6      7      8
 =========  ======  ======  ======  =====  =====  =====  =====  =====  =====
 r32        76,120  23,478  22,155  6,003  3,637  2,746  2,536  2,245  2,044
 r30        69,586  19,130  17,055  5,232  3,799  3,343  3,059  2,933  \-
-r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576    \-
+r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576    394
 Minutes    31      26      21      17     10     7      6      7      7
 =========  ======  ======  ======  =====  =====  =====  =====  =====  =====
 

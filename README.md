@@ -27,8 +27,11 @@ the top only.
 
 The top of 97b0e1a is laid out as r32 (top-route-20): it is placed, its
 clock tree is built, and it routes globally without overflow now that the
-global route keeps all of M4. Its detailed route, ECO, whole sign-off, own
-checks and hand-off views are still to run, so the routed figures of the
+global route keeps all of M4. Its detailed route held 2,044 violations
+after eight iterations and was still running (r29 held 394 there), beside
+the same two placement relief regions as r29's and r30's. Its ECO, whole
+sign-off, own checks and hand-off views are still to run, so the routed
+figures of the
 top below are those of r29 (RTL dcf5655, top-route-18) and, for its
 sign-off, of r28 (RTL dfed89d, top-route-16). r29's detailed route left 9
 violations, and its threshold voltage ECO (`make top-eco-swap`, r29s) read
@@ -72,7 +75,7 @@ that gave it (records in [runs/](runs/)).
 | Shift-mode reset bound, flat (*est.*) | 940 ps from `rst_core_n` | met by 117.5 ps at SS (r28 with the partition of dfed89d missed by 6.5 ps) | `make flat-timing-shift-SS`, top-route-18 (r29s) |
 | mce_top setup after the Vt ECO, SS (*est.*) | positive | -14.1 ps on 7 endpoints, hold -9.4 ps at FF on one direct scan link, read in a new session on r29s; clk_core 373.3 to 477.8 ps, skew 104.5 ps; pclk 228.9 to 323.8 ps, skew 94.9 ps | top-route-18 (r29s, no whole sign-off) |
 | mce_top global route | no overflow | none with all of M4 (16 GCells one track over with 95%); setup -100.0 ps, hold +9.1 ps after repair and legalization (-20.7 ps setup read again with placement parasitics) | top-route-20 (r32) |
-| mce_top detailed route | no violation | 9 violations after 30 iterations in 4 h 20 min (FAIL); r30 stopped at 2,933 after 8 (top-route-19) | top-route-18 (r29) |
+| mce_top detailed route | no violation | 9 violations after 30 iterations in 4 h 20 min (FAIL); r30 stopped at 2,933 after 8 (top-route-19); r32 (97b0e1a) 2,044 after 8, still running (top-route-20) | top-route-18 (r29) |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; size, slack, clocks (port registers 110.1 ps from their mean against 47.1, clock slew 87.6 ps at TT on 6 pins) and electrical (513 pins over the slew limit at SS, 2 over the capacitance limit) open | top-route-16 (r28, RTL dfed89d) |
 | mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.79% VSS at 323.9 mW (*est.*) | top-route-16 (r28, RTL dfed89d) |
 | clk_core insertion, both levels | at most 595 ps | 353.0 to 518.1 ps (SS, flat) | top-route-16 (r28, RTL dfed89d) |
