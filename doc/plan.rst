@@ -592,13 +592,6 @@ again it is asked for until it is granted. The priority brings every fetch
 first once in four cycles, so the mark bounds the wait of a channel that
 keeps being refused, which passing over it every time would not.
 
-When a refused header's bank was asked for again, the four fetches could lock
-into conflicts that came back every round. At draw 299 of ``fetch_refusal``
-on commit 9417306 both links ran at 188.3 Gb/s, each fetch was granted 0.69
-reads a cycle, and 30% of its requests were refused (the grant counts come
-from a probe of the arbiter outside the bench). With the pass the same draw
-runs at 199.8 Gb/s with about 12% of the requests refused (commit 97b0e1a).
-
 The trace pipeline takes ``trace_in`` into stage 1 at the west end and stage
 2 at the east end, then drives ``trace_out``. Its latency is exactly 2
 ``clk_core`` cycles, and it has no reset.
@@ -1315,12 +1308,12 @@ The testbench has these known limits:
   move ``clk_core`` and the four ``lclk`` only. ``pclk`` and the start of the
   traffic keep their power-on timing.
 * Only ``fetch_refusal`` starts the traffic with the MARK and runs the links
-  at unequal periods. Its three draws are the worst of a sweep with its
-  clocks on commit 9417306, in which 8 of 400 draws with 1-unit messages and
-  2 of 400 with 7-unit messages fell under 196 Gb/s. On commit 97b0e1a the
-  same sweep gave none under 196 Gb/s in 1,000 draws with 1-unit messages
-  (lowest 199.5) and in 200 draws of each length from 2 to 8 (lowest
-  196.7). These sweeps ran a copy of the bench and are not part of it.
+  at unequal periods. Its three draws are clock phases in which the fetches
+  met in the same banks every round before a refused header was passed
+  over. On commit 97b0e1a a sweep of its clocks gave none under 196 Gb/s in
+  1,000 draws with 1-unit messages (lowest 199.5) and in 200 draws of each
+  length from 2 to 8 (lowest 196.7). These sweeps ran a copy of the bench
+  and are not part of it.
 * Every rate is measured over a window of 1 to 2 us, which gives a step of
   0.064 Gb/s per link word.
 * A channel keeps its bank rotation while it holds words. A host that keeps
@@ -1794,9 +1787,8 @@ Static IR, partition and top           0.6%, 2.4%      0.2%, none     0.31%, 1.6
 ``short_in_phase``, 2 units            196 Gb/s        200 Gb/s       197.6, 197.5 Gb/s           97b0e1a
 ``long_messages`` ob and ib            196 Gb/s        200 Gb/s       196.4, 196.4 Gb/s           97b0e1a
 ``fetch_refusal``, 1 unit, ob and ib   196 Gb/s        200 Gb/s       199.8, 199.8 Gb/s at both   97b0e1a
-                                                                      draws (188.3 at 9417306)
+                                                                      draws
 ``fetch_refusal``, 7 units, ob and ib  196 Gb/s        200 Gb/s       197.2, 197.1 Gb/s           97b0e1a
-                                                                      (195.7 at 9417306)
 ``link_hold``, links 1 to 3 inbound    49 Gb/s each    50 Gb/s each   49.2 to 49.5 Gb/s each,     97b0e1a
 while link 0 is held                                                  148.0 Gb/s together
 =====================================  ==============  =============  ==========================  ===============

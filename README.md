@@ -49,7 +49,7 @@ that gave it (records in [runs/](runs/)).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Outbound and inbound link rate, workload | at least 196 Gb/s | 196.7 Gb/s each way | bench `+test=workload`, 97b0e1a |
-| Rate with 1-unit messages, in phase | at least 196 Gb/s | 199.7 Gb/s each way (197.5 with 2-unit); 200.1 in channel order after a skewed pointer history; at least 196.9 over 17 clock phase draws; 199.8 at the two draws that locked the inbound fetches into bank conflicts before 97b0e1a (188.3 there on 9417306), and 197.1 with 7-unit messages at a third | bench `+test=short_in_phase`, `aligned_short`, `short_phases`, `fetch_refusal`, 97b0e1a |
+| Rate with 1-unit messages, in phase | at least 196 Gb/s | 199.7 Gb/s each way (197.5 with 2-unit); 200.1 in channel order after a skewed pointer history; at least 196.9 over 17 clock phase draws; 199.8 at the two draws that locked the inbound fetches into bank conflicts before 97b0e1a, and 197.1 with 7-unit messages at a third | bench `+test=short_in_phase`, `aligned_short`, `short_phases`, `fetch_refusal`, 97b0e1a |
 | Rate with 8-unit messages | at least 196 Gb/s | 196.4 Gb/s each way | bench `+test=long_messages`, 97b0e1a |
 | Bench runs | all pass | 19 of 19 | `make bench`, 97b0e1a |
 | Mutants caught, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 (survivors in signoff/pending) | signoff mutants, 96a87f7 |
