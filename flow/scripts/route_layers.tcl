@@ -11,3 +11,6 @@ foreach entry $::env(MCE_LAYER_ADJUST) {
 
 # Padding of cells with many pins, for the legalization after the global route's repair
 source $::env(MCE_SCRIPTS)/place_padding.tcl
+
+# -allow_congestion for the repairs' incremental routes, where the flow's global route has it
+source $::env(MCE_SCRIPTS)/grt_allow.tcl
