@@ -187,7 +187,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
 export MCE_LAYER_ADJUST = M2:0.25 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Stop detailed routing after 30 iterations at most. The first pass leaves about 0.5 violations
 # a cell at both levels (17,699 in the partition, 73,618 in top-route-5), and the partition was
 # clean after seven; the top's first optimization iteration took 73,618 down to 24,169.

@@ -95,7 +95,7 @@ if {$retap || $cap_buffer} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental {*}[mce_grt_allow_congestion] -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   if {[llength $changed_nets]} {
     puts "eco swap: [llength $changed_nets] nets routed again\
       ([clock format [clock seconds] -format %H:%M:%S])"

@@ -265,7 +265,7 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "eco: $marked more nets lose their wires for the router's violations"
-global_route -end_incremental {*}[mce_grt_allow_congestion] -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The repaired and legalized database with its global routes, from which
 # eco_route.tcl routes. The router took longer than a session in r25e (31,513

@@ -16,7 +16,7 @@ repair_timing_helper -hold
 # Legalize the new buffers and route their nets
 detailed_placement -max_displacement {150 80}
 check_placement -verbose
-global_route -end_incremental {*}[mce_grt_allow_congestion] -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 global_connect
 
 # Write the guides again, since the flow wrote them before this hook
