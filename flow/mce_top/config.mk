@@ -170,7 +170,7 @@ export TNS_END_PERCENT = 20
 export MCE_SETUP_REPAIR_ITERATIONS = 200
 
 # Routing
-# Global routing keeps 75% of M2 and M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
+# Global routing keeps 80% of M2, 75% of M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
 # partition's 55%, 65% and 80%, the top's horizontal demand over the SRAM row, where only M6 runs
 # east to west, and in the band left about 10,000 tracks of overflow (top-route-2), and with 75%
 # of M2, 70% of M3 and 95% of M4 and M6 still 44 after 30 iterations (top-route-4). On the
@@ -179,15 +179,18 @@ export MCE_SETUP_REPAIR_ITERATIONS = 200
 # GCells one track over, 11 of them on M4, in one column at x = 309 um above the placement
 # relief; with all of M4 it routed globally, but its detailed route held 2,044 violations after
 # eight iterations, end of line keep-out and shorts on M2 to M4 beside the relief regions, where
-# r29 with 95% of M4 held 394 (top-route-20). So M4 keeps its 5% margin, and the global route may
-# end a track over in a few GCells (-allow_congestion, passed on to the incremental routes of the
-# repairs), which the detailed router resolves, rather than fill M4 over the whole die.
+# r29 with 95% of M4 held 394 (top-route-20). A GCell is 0.57 um high: at 95% M4 keeps 11 of
+# its 12 tracks there (8.4% of the layer), and at 80% M2 keeps 11 of 14, one more than at 75%. So
+# 80% of M2 and 95% of M4 give each GCell the horizontal capacity of r32's global route, with
+# the margin on M4 as in r29. The global
+# route of r33 with 95% of M4 and -allow_congestion ended 16 GCells over in the same column, and
+# the flow's own incremental routes cannot go on from a route with overflow; a region adjustment
+# of M4 read 20 times the layer's resources (top-route-21).
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 # Repair on the global route in a hook of its own, with the setup repair capped
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
-export MCE_LAYER_ADJUST = M2:0.25 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export MCE_LAYER_ADJUST = M2:0.20 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
 # Stop detailed routing after 30 iterations at most. The first pass leaves about 0.5 violations
 # a cell at both levels (17,699 in the partition, 73,618 in top-route-5), and the partition was
 # clean after seven; the top's first optimization iteration took 73,618 down to 24,169.

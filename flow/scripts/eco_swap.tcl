@@ -6,7 +6,6 @@
 # same footprint, so placement and the other wires stay as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(MCE_SCRIPTS)/grt_allow.tcl
 
 set source_spef $::env(RESULTS_DIR)/eco_source.spef
 foreach path [list $::env(RESULTS_DIR)/eco_source.odb $source_spef] {

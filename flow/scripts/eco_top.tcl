@@ -11,7 +11,6 @@
 # their wires and are routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(MCE_SCRIPTS)/grt_allow.tcl
 
 set source_spef $::env(RESULTS_DIR)/eco_source.spef
 foreach path [list $::env(RESULTS_DIR)/eco_source.odb $source_spef] {

@@ -11,6 +11,3 @@ foreach entry $::env(MCE_LAYER_ADJUST) {
 
 # Padding of cells with many pins, for the legalization after the global route's repair
 source $::env(MCE_SCRIPTS)/place_padding.tcl
-
-# Incremental routes may end with overflow where the flow's global route may (grt_allow.tcl)
-source $::env(MCE_SCRIPTS)/grt_allow.tcl
