@@ -699,21 +699,20 @@ Coordinates are in um from the south-west corner of the die, north up.
 ===============  ==============================================================
 Region           Placement
 ===============  ==============================================================
-Die, core        440.64 x 239.76, core 438.48 x 237.60 inset by 1.08
-Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 103.68, 3.24 um
-                 below the north core edge, x = 16.848, 119.232, 221.616 and
-                 324.0. The 3.024 um gaps between them are blocked for
-                 placement. The columns of about 16 um at each end hold top
-                 logic.
-Port strip       eight rows (y from 236.52 to 238.68) above the partitions for
+Die, core        438.912 x 243.81, core 436.752 x 241.65 inset by 1.08
+Partition row    ``u_part0`` to ``u_part3`` unflipped at y = 107.73, 3.24 um
+                 below the north core edge, in a row centred in the core with
+                 3.024 um gaps between them, which are blocked for placement.
+                 The columns of about 15 um at each end hold top logic.
+Port strip       eight rows (y from 240.57 to 242.73) above the partitions for
                  the buffers of the ``link<p>_*`` ports, each between its die
                  pin and the partition pin straight below it
-Route band       y from 34.70 to 103.68 (about 69.0 um), the full core width.
+Route band       y from 34.70 to 107.73 (about 73.0 um), the full core width.
                  It holds the trace bus and its stages, the core-side
                  registers of the partition interfaces, the APB block and the
                  ``clk_core`` trunk.
 SRAM row         y from 1.10 to 34.70. Each half of the core has 8 slots of
-                 27.4 um. Outbound banks are in the west half, each at the
+                 27.3 um. Outbound banks are in the west half, each at the
                  east end of its slot, so that its west-facing pins open onto
                  a logic gap of about 19 um. Inbound banks are in the east
                  half, in four back-to-back pairs centred on every second
@@ -736,7 +735,11 @@ band), and the core was made 8.64 um taller, all of it in the band: 438.48 x
 226.80 um (1.93:1), 47,080 um2 beside the partitions. Detailed routing on
 that core did not converge (section Route band), and the core grew by another
 10.8 um, again all of it in the band: 438.48 x 237.60 um (1.85:1), 51,816 um2
-beside the partitions (top-route-13).
+beside the partitions (top-route-13). The frozen RTL's unpacker needed all of
+M4 in the band at the second inbound pair, and its detailed route did not
+converge there (top-route-20), so the band gained another 4.05 um and the core
+gave up 1.728 um of width: 436.752 x 241.65 um, a die of 1.80:1 with nearly
+the same area (top-route-21).
 
 On this outline the first global route (top-route-2) left about 10,000
 tracks of overflow, three quarters of it over the inbound SRAMs, where the
@@ -804,9 +807,10 @@ iterations, where the partition went from 17,699 to 1,888 in its first
 iteration. The first pass's markers (top-route-13) lie all over the band
 and the SRAM row, about eight in each 4 x 4 um tile whatever the cell
 density there, and more than half of them on M2: the global route had given
-M2 more of its tracks than the cells' pins leave. The band is now 69.0 um
-high (0.75 x (36.5 x 69.0 + 525) = 2,279 tracks), and the global route keeps
-75% of M2 in place of 85%.
+M2 more of its tracks than the cells' pins leave. The band was then made
+69.0 um high, and the global route keeps 75% of M2 in place of 85%. It is
+now 73.0 um high (top-route-21), which gives 0.75 x (36.5 x 73.0 + 525) =
+2,392 tracks.
 
 Pins
 ----
@@ -1079,8 +1083,8 @@ read 3.2 times the estimate on the old grid with one point per bump; at that
 ratio only the new grid with the pads stays below the 2.4% share (about
 1.6%).
 
-Global routing of the top keeps 85% of M2, 75% of M3, 95% of M4, all of M6
-and 85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65%
+Global routing of the top keeps 75% of M2 and M3, 95% of M4, all of M6 and
+85% of M5 and M7 for signals. With the partition's shares (55% of M2, 65%
 of M3, 80% of the rest) the top overflowed by about 10,000 tracks
 (top-route-2). With 75% of M2, 70% of M3 and 95% of M4 and M6 it still kept
 44 tracks after 30 extra iterations, and with the present shares the
@@ -1805,16 +1809,18 @@ the shift-mode reset bound), turn a channel's banks when a message comes into
 its empty FIFO (dcf5655, for the 1-unit rate in channel order) and let an
 inbound fetch pass over a refused header (97b0e1a, for the 1-unit rate while
 the FIFOs stay full). The partition of this RTL is routed and signed off
-(top-route-17, and again from the committed files in top-route-19). Its top is
-laid out as r32 through its global route (top-route-20). The last routed top
+(top-route-17, and again from the committed files in top-route-19 and
+top-route-21). Its top is laid out through its global route (r32 of
+top-route-20, and on the taller band of top-route-21). The last routed top
 is r29 of dcf5655, whose detailed route left 9 violations and whose threshold
 voltage ECO read setup -14.1 ps and hold -9.4 ps without a whole sign-off
 (top-route-18). The outlines derived from the frozen RTL's areas are those in
 sections Partition outline and Top outline: 99.36 x 131.76 um for the
-partition (60.8% routed) and 440.64 x 239.76 um for the top, whose route band
-grew by 8.64 um after top-place-10 counted the nets across its cut, and by
-10.8 um more after detailed routing on the lower band did not converge
-(top-route-13).
+partition (60.8% routed) and 438.912 x 243.81 um for the top, whose route band
+grew by 8.64 um after top-place-10 counted the nets across its cut, by 10.8
+um more after detailed routing on the lower band did not converge
+(top-route-13), and by 4.05 um more when the frozen RTL's global route needed
+all of M4 at the second inbound pair (top-route-21).
 
 
 Open points

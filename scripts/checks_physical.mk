@@ -63,10 +63,10 @@ flat-timing-%:
 	MCE_FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) MCE_FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
 	sta -no_init -exit -threads $(CHECK_THREADS) $(MCE_ROOT)/scripts/flat_timing.tcl
 
-# Nets across the route band's east-to-west cut, against 0.75 x (36.5 x 68.9 + 525) usable
-# tracks in the 68.9 um band
+# Nets across the route band's east-to-west cut, against 0.75 x (36.5 x 73.0 + 525) usable
+# tracks in the 73.0 um band
 CUT_ODB ?= $(TOP_RESULTS)/5_1_grt.odb
-CUT_TRACKS ?= 2279
+CUT_TRACKS ?= 2392
 
 cut-count:
 	MCE_CUT_ODB=$(CUT_ODB) MCE_CUT_TRACKS=$(CUT_TRACKS) \

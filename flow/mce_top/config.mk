@@ -56,8 +56,12 @@ export SYNTH_SCRIPT = $(MCE_SCRIPTS)/synth_registers.tcl
 # die did not converge (35,221 violations after two iterations, top-route-12): its first pass
 # left its markers all over the band and the SRAM row, about eight per 4 x 4 um tile whatever
 # the cell density there, most of them on M2, and 2,309 nets crossed the cut (top-route-13).
-export DIE_AREA = 0 0 440.64 239.76
-export CORE_AREA = 1.08 1.08 439.56 238.68
+# Another 4.05 um went into the band, and 1.728 um came off the width so that the die stays near
+# 2:1 (1.80) and the utilization near the plan's, after the global route of the frozen RTL needed
+# all of M4 in the column at the second inbound pair, where the unpacker's channel state crosses
+# the band, and its detailed route did not converge there (top-route-20, top-route-21).
+export DIE_AREA = 0 0 438.912 243.81
+export CORE_AREA = 1.08 1.08 437.832 242.73
 # The partitions sit 3.24 um below the north core edge. The strip above them keeps eight rows for
 # the buffers of the link ports, between each die pin and the partition pin straight below it. In
 # top-route-1 the partitions were flush with the core edge, so those buffers went to the side
@@ -87,13 +91,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/scan_stitch.tcl
 # Two of every five rows stay closed to cells at the pin edges that face the gap between the
-# second and third inbound pairs (bank 3's east edge at x = 310.9 um, bank 4's west edge at
-# x = 348.9 um), from the SRAM row up into the route band. Without it, global routing stalled at
+# second and third inbound pairs (bank 3's east edge at x = 309.67 um, bank 4's west edge at
+# x = 347.54 um), from the SRAM row up into the route band. Without it, global routing stalled at
 # an overflow of 100 there, one or two tracks over in each cell beside a dense part of the
 # unpacker (top-route-11); with it, the same netlist routed globally without overflow after 17
 # rounds (top-route-12).
 export PRE_GLOBAL_PLACE_TCL = $(MCE_SCRIPTS)/pre_global_place.tcl
-export MCE_PLACE_RELIEF = {305 25 316 60 40} {344 25 356 88 40}
+export MCE_PLACE_RELIEF = {303.8 25 314.8 60 40} {342.6 25 354.6 88 40}
 # Combinational cells with five signal pins or more (OA22, OA222, AND4 and the like) keep one free
 # site on each side (place_padding.tcl), in every step that places cells. r29's and r30's detailed
 # routes held their last violations where the unpacker's wide gates packed beside the relief: 18.9
@@ -170,27 +174,20 @@ export TNS_END_PERCENT = 20
 export MCE_SETUP_REPAIR_ITERATIONS = 200
 
 # Routing
-# Global routing keeps 80% of M2, 75% of M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
+# Global routing keeps 75% of M2 and M3, 95% of M4, all of M6 and 85% of M5 and M7. With the
 # partition's 55%, 65% and 80%, the top's horizontal demand over the SRAM row, where only M6 runs
 # east to west, and in the band left about 10,000 tracks of overflow (top-route-2), and with 75%
 # of M2, 70% of M3 and 95% of M4 and M6 still 44 after 30 iterations (top-route-4). On the
 # taller die 75% of M2 routed without overflow after 10 rounds, where 70% on the lower die
-# stalled at 384 after 15 (top-route-13, top-route-12). With 95% of M4, r32 stalled at 16
-# GCells one track over, 11 of them on M4, in one column at x = 309 um above the placement
-# relief; with all of M4 it routed globally, but its detailed route held 2,044 violations after
-# eight iterations, end of line keep-out and shorts on M2 to M4 beside the relief regions, where
-# r29 with 95% of M4 held 394 (top-route-20). A GCell is 0.57 um high: at 95% M4 keeps 11 of
-# its 12 tracks there (8.4% of the layer), and at 80% M2 keeps 11 of 14, one more than at 75%. So
-# 80% of M2 and 95% of M4 give each GCell the horizontal capacity of r32's global route, with
-# the margin on M4 as in r29. The global
-# route of r33 with 95% of M4 and -allow_congestion ended 16 GCells over in the same column, and
-# the flow's own incremental routes cannot go on from a route with overflow; a region adjustment
-# of M4 read 20 times the layer's resources (top-route-21).
+# stalled at 384 after 15 (top-route-13, top-route-12). A GCell is 0.57 um high, and at 95% M4
+# keeps 11 of its 12 tracks there. On the 239.76 um die the frozen RTL routed globally only with
+# all of M4, and its detailed route then held 2,044 violations after eight iterations, where r29
+# with 95% of M4 held 394 (top-route-20, top-route-21).
 export PRE_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/route_layers.tcl
 # Repair on the global route in a hook of its own, with the setup repair capped
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MCE_SCRIPTS)/post_grt.tcl
-export MCE_LAYER_ADJUST = M2:0.20 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
+export MCE_LAYER_ADJUST = M2:0.25 M3:0.25 M4:0.05 M5:0.15 M6:0.0 M7:0.15
 # Stop detailed routing after 30 iterations at most. The first pass leaves about 0.5 violations
 # a cell at both levels (17,699 in the partition, 73,618 in top-route-5), and the partition was
 # clean after seven; the top's first optimization iteration took 73,618 down to 24,169.
