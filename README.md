@@ -9,7 +9,7 @@ step the emulated design in lockstep with the board. The top (`mce_top`) holds
 the channel FIFOs in 16 two-port 128 x 64 SRAMs, the packer and unpacker of
 the host streams, the 272-bit trace pipeline and the APB setup port.
 
-<img src="runs/images/top_route_20.png" width="480" alt="mce_top of 97b0e1a after its global route (r32 of top-route-20): four partitions along the north edge, sixteen SRAMs along the south edge, placement density shaded">
+<img src="runs/images/top_route_21.png" width="480" alt="mce_top of 97b0e1a after its global route (r39 of top-route-21): four partitions along the north edge, sixteen SRAMs along the south edge, placement density shaded">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -22,22 +22,24 @@ RTL 41dc7b2): each channel's bank rotation is chosen again when a message
 comes into its empty FIFO, in both directions, an inbound fetch whose
 header read is refused moves on to another channel once, and both sides of
 the partition's crossings are held from flops. The partition of that RTL
-signs off whole in both modes (SIGNOFF PASS, top-route-19). 97b0e1a changed
+signs off whole in both modes (SIGNOFF PASS, top-route-19, and again from
+the committed files in top-route-21). 97b0e1a changed
 the top only.
 
-The top of 97b0e1a is laid out as r32 (top-route-20): it is placed, its
-clock tree is built, and it routes globally without overflow now that the
-global route keeps all of M4. Its detailed route held 2,044 violations
-after eight iterations and was still running (r29 held 394 there), beside
-the same two placement relief regions as r29's and r30's. Its ECO, whole
-sign-off, own checks and hand-off views are still to run, so the routed
-figures of the
-top below are those of r29 (RTL dcf5655, top-route-18) and, for its
-sign-off, of r28 (RTL dfed89d, top-route-16). r29's detailed route left 9
-violations, and its threshold voltage ECO (`make top-eco-swap`, r29s) read
-setup -14.1 ps on 7 endpoints and hold -9.4 ps at FF on one direct scan
-link; its whole sign-off had not ended when the machine that held the build
-was replaced. The top's utilization (47.0% on r29s) lies below the planned
+The top of 97b0e1a is laid out as r39 (top-route-21) on a die of 438.912 x
+243.81 um, whose route band is 4.05 um taller than before: the frozen RTL's
+unpacker needed all of M4 through the lower band, and that route's detailed
+route did not converge (r32, top-route-20). r39 is placed, its clock tree
+is built, and it routes globally without overflow with 95% of M4; its
+detailed route was started from that global route, and its ECO, whole
+sign-off, own checks and hand-off views are still to run. The last finished
+layout of the top is r29 of RTL dcf5655 (top-route-18), so the routed
+figures of the top below are r29's and, for its sign-off, those of r28 (RTL
+dfed89d, top-route-16). r29's detailed route left 9 violations, and its
+threshold voltage ECO (`make top-eco-swap`, r29s) read setup -14.1 ps on 7
+endpoints and hold -9.4 ps at FF on one direct scan link; its whole
+sign-off had not ended when the machine that held the build was replaced.
+The top's utilization (47.0% on r29s) lies below the planned
 52% +- 3, and its clk_core sinks spread over 104.5 ps against 100 and pclk
 over 94.9 ps against 50 (r29s). Figures of the top that rest on the SRAM's
 timing are estimates (marked *est.*), because the SRAM has a typical Liberty
@@ -57,7 +59,7 @@ that gave it (records in [runs/](runs/)).
 | Line and branch coverage | at least 90% each | 98.8%, 99.1% | `scripts/coverage.sh`, dcf5655 |
 | Four-state reset check | no unknown control output | pass | `scripts/reset_xcheck.sh`, dcf5655 |
 | Scan shift, top with partitions | every chain shifts | 70 chains, 2,901 shift cycles, no wrong bit | `make scan-flush`, top-route-17 (r29 placed, partition routed) |
-| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | top-route-19 |
+| mce_part sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes | top-route-19, and again from the committed files in top-route-21 |
 | mce_part cells | 52,000 locked (size check 1.5 x) | 46,112 synthesized, 47,922 routed | top-route-19 |
 | mce_part setup, SS, routed | positive | +102.0 ps | top-route-19 |
 | mce_part hold, FF, routed | positive | +7.7 ps | top-route-19 |
@@ -67,15 +69,15 @@ that gave it (records in [runs/](runs/)).
 | mce_part clk_core, lclk latency | 180 ps, 320 ps | 157.4 to 179.7 ps, 235.7 to 276.2 ps | top-route-19 |
 | Trunk budgets, 8 regions | 220 ps pin to gate, 100 ps gate to flops | 160.8 to 189.8 ps, 70.7 to 81.2 ps | top-route-19 |
 | mce_top cells, own logic | 36,000 locked (size check 1.5 x) | 112,450 of its own logic, buffers and ties aside (FAIL); 144,347 routed with buffers | top-route-16 (r28, RTL dfed89d) |
-| mce_top setup at placement, SS (*est.*) | within 5% of the period (-47 ps) | clk_core -55.5 ps, TNS -11,825.3 ps (FAIL), lclk met | top-route-20 (r32) |
+| mce_top setup at placement, SS (*est.*) | within 5% of the period (-47 ps) | clk_core -72.3 ps (FAIL), lclk met | top-route-21 (r39) |
 | mce_top setup, SS, routed (*est.*) | positive | clk_core -105.1 ps at sign-off on 778 endpoints, output setup -72.7 ps at `trace_out[47]` (FAIL); -73.7 ps on the global route after repair | top-route-16 (r28, RTL dfed89d) |
 | mce_top hold, FF, routed (*est.*) | positive | -3.0 ps at sign-off on one endpoint, `scan_in[5]` into `u_part0` (FAIL) | top-route-16 (r28, RTL dfed89d) |
 | mce_top flat timing, lclk setup at SS (*est.*) | positive | +43.6 ps or more, flat over both levels | top-route-18 (r29s) |
 | mce_top flat timing, clk_core (*est.*) | positive | setup -20.1 ps at SS (TNS -74.2 ps) into the output `scan_out[1]` from `u_part0` (FAIL); hold +12.7 ps at SS and -9.4 ps at FF on one scan link (FAIL) | top-route-18 (r29s) |
 | Shift-mode reset bound, flat (*est.*) | 940 ps from `rst_core_n` | met by 117.5 ps at SS (r28 with the partition of dfed89d missed by 6.5 ps) | `make flat-timing-shift-SS`, top-route-18 (r29s) |
 | mce_top setup after the Vt ECO, SS (*est.*) | positive | -14.1 ps on 7 endpoints, hold -9.4 ps at FF on one direct scan link, read in a new session on r29s; clk_core 373.3 to 477.8 ps, skew 104.5 ps; pclk 228.9 to 323.8 ps, skew 94.9 ps | top-route-18 (r29s, no whole sign-off) |
-| mce_top global route | no overflow | none with all of M4 (16 GCells one track over with 95%); setup -100.0 ps, hold +9.1 ps after repair and legalization (-20.7 ps setup read again with placement parasitics) | top-route-20 (r32) |
-| mce_top detailed route | no violation | 9 violations after 30 iterations in 4 h 20 min (FAIL); r30 stopped at 2,933 after 8 (top-route-19); r32 (97b0e1a) 2,044 after 8, still running (top-route-20) | top-route-18 (r29) |
+| mce_top global route | no overflow | none with 95% of M4 on the 73.0 um band; setup -108.8 ps, hold +11.2 ps after repair and legalization | top-route-21 (r39) |
+| mce_top detailed route | no violation | r39 started from its global route (top-route-21); the last finished route, r29 of dcf5655, left 9 violations after 30 iterations (FAIL, top-route-18); r32 held 2,044 after 8 on the lower band (top-route-20) | top-route-21 (r39) |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; size, slack, clocks (port registers 110.1 ps from their mean against 47.1, clock slew 87.6 ps at TT on 6 pins) and electrical (513 pins over the slew limit at SS, 2 over the capacitance limit) open | top-route-16 (r28, RTL dfed89d) |
 | mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.79% VSS at 323.9 mW (*est.*) | top-route-16 (r28, RTL dfed89d) |
 | clk_core insertion, both levels | at most 595 ps | 353.0 to 518.1 ps (SS, flat) | top-route-16 (r28, RTL dfed89d) |
@@ -83,8 +85,8 @@ that gave it (records in [runs/](runs/)).
 | lclk skew within each partition | at most 80 ps | 37.4 ps (SS, flat) | top-route-16 (r28, RTL dfed89d) |
 | mce_top utilization | 52% +- 3 | 47.0% (FAIL) | top-route-18 (r29s) |
 | mce_top SLVT share | at most 35% | 11.7% | top-route-18 (r29s) |
-| Nets across the band's cut | 2,279 usable tracks in the 69.0 um band | 2,188 on the global route, 69 of them clock nets (PASS; r28 2,171) | top-route-20 (r32) |
-| Die outline | near 2:1, partitions along the north | 440.64 x 239.76 um (1.84:1), 19.44 um taller than the outline derived from the area, all of it in the route band | top-route-13, top-route-8 |
+| Nets across the band's cut | 2,392 usable tracks in the 73.0 um band | 2,376 on the global route, 59 of them clock nets (PASS) | top-route-21 (r39) |
+| Die outline | near 2:1, partitions along the north | 438.912 x 243.81 um (1.80:1); the route band grew by 8.64, 10.8 and 4.05 um beyond the outline derived from the area | top-route-13, top-route-21 |
 
 Open items stand in [signoff/pending](signoff/pending) and in the open points
 of the specification.
