@@ -177,7 +177,18 @@ Detailed route
 --------------
 
 Started from r39's ``5_1_grt.odb`` at 14 threads at 19:17, with fill,
-finish and GDS behind it in the same make.
+finish and GDS behind it in the same make. Violations after each iteration,
+with those of r32 (top-route-20), r29 (top-route-18) and r28, which routed
+clean (top-route-16):
+
+=========  ======  ======
+Iteration  0       1
+=========  ======  ======
+r39        69,262  17,717
+r32        76,120  23,478
+r29        70,155  18,628
+r28        64,476  15,739
+=========  ======  ======
 
 Not run
 -------
