@@ -181,14 +181,21 @@ finish and GDS behind it in the same make. Violations after each iteration,
 with those of r32 (top-route-20), r29 (top-route-18) and r28, which routed
 clean (top-route-16):
 
-=========  ======  ======
-Iteration  0       1
-=========  ======  ======
-r39        69,262  17,717
-r32        76,120  23,478
-r29        70,155  18,628
-r28        64,476  15,739
-=========  ======  ======
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+Iteration  0       1       2       3      4      5      6      7
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+r39        69,262  17,717  15,863  2,795  1,453  1,011  838    628
+r32        76,120  23,478  22,155  6,003  3,637  2,746  2,536  2,245
+r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576
+r28        64,476  15,739  13,632  1,808  705    461    272    226
+=========  ======  ======  ======  =====  =====  =====  =====  =====
+
+r39 follows r29, whose route ended at 9 violations after 30 iterations,
+and keeps a third of r32's count. The report after the fifth iteration
+(``5_route_drc.rpt-5.rpt``) still puts them beside the relief regions: 504
+in x 280 to 320 um, y 40 to 80 um, 209 in x 280 to 300 um, y 20 to 40 um
+and 261 in x 340 to 380 um, y 20 to 60 um, mostly end of line keep-out
+(419) and shorts (276), on M2 (451), M3 (225) and M4 (222).
 
 Not run
 -------
