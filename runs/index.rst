@@ -412,11 +412,11 @@ means that the stage was not reached.
      - top_route_20.rst
    * - top-route-21
      - 97b0e1a, partition 41dc7b2
-     - both levels rebuilt, partition signed off; r33 and r36 global routes stopped (overflow with 95% of M4, then GRT-0116, EST-0005 and GRT-0228); r34 and r35 placement trials; r39 on a band 4.05 um taller placed, tree, global route, detailed route to its seventh iteration
+     - both levels rebuilt, partition signed off; r33 and r36 global routes stopped (overflow with 95% of M4, then GRT-0116, EST-0005 and GRT-0228); r34 and r35 placement trials; r39 on a band 4.05 um taller placed, tree, global route, detailed route to its eleventh iteration
      - r39 clk_core -72.3 placed, -108.8 on the global route after repair and legalization
      - \-
      - r39 +11.2 (global route)
      - r39 0 (r33 16 GCells)
-     - r39 628 after 7 iterations, running
+     - r39 139 after 11 iterations, running
      - 18,448 (r39 placed)
      - top_route_21.rst

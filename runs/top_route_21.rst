@@ -190,8 +190,9 @@ r29        70,155  18,628  16,491  3,260  1,685  1,080  720    576
 r28        64,476  15,739  13,632  1,808  705    461    272    226
 =========  ======  ======  ======  =====  =====  =====  =====  =====
 
-r39 follows r29, whose route ended at 9 violations after 30 iterations,
-and keeps a third of r32's count. The report after the fifth iteration
+Iterations 8 to 11 left 533, 435, 277 and 139 violations (r29 394 after
+8). r39 follows r29, whose route ended at 9 violations after 30 iterations,
+and keeps a third of r32's count or less. The report after the fifth iteration
 (``5_route_drc.rpt-5.rpt``) still puts them beside the relief regions: 504
 in x 280 to 320 um, y 40 to 80 um, 209 in x 280 to 300 um, y 20 to 40 um
 and 261 in x 340 to 380 um, y 20 to 60 um, mostly end of line keep-out

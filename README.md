@@ -31,7 +31,7 @@ The top of 97b0e1a is laid out as r39 (top-route-21) on a die of 438.912 x
 unpacker needed all of M4 through the lower band, and that route's detailed
 route did not converge (r32, top-route-20). r39 is placed, its clock tree
 is built, and it routes globally without overflow with 95% of M4; its
-detailed route held 628 violations after 7 iterations (r29 576, r32 2,245)
+detailed route held 139 violations after 11 iterations (r29 576 after 7, r32 2,245)
 and was still running, and its ECO, whole
 sign-off, own checks and hand-off views are still to run. The last finished
 layout of the top is r29 of RTL dcf5655 (top-route-18), so the routed
@@ -78,7 +78,7 @@ that gave it (records in [runs/](runs/)).
 | Shift-mode reset bound, flat (*est.*) | 940 ps from `rst_core_n` | met by 117.5 ps at SS (r28 with the partition of dfed89d missed by 6.5 ps) | `make flat-timing-shift-SS`, top-route-18 (r29s) |
 | mce_top setup after the Vt ECO, SS (*est.*) | positive | -14.1 ps on 7 endpoints, hold -9.4 ps at FF on one direct scan link, read in a new session on r29s; clk_core 373.3 to 477.8 ps, skew 104.5 ps; pclk 228.9 to 323.8 ps, skew 94.9 ps | top-route-18 (r29s, no whole sign-off) |
 | mce_top global route | no overflow | none with 95% of M4 on the 73.0 um band; setup -108.8 ps, hold +11.2 ps after repair and legalization | top-route-21 (r39) |
-| mce_top detailed route | no violation | r39 held 628 violations after 7 of its 30 iterations and was still running (top-route-21); the last finished route, r29 of dcf5655, left 9 violations after 30 iterations (FAIL, top-route-18); r32 held 2,044 after 8 on the lower band (top-route-20) | top-route-21 (r39) |
+| mce_top detailed route | no violation | r39 held 139 violations after 11 of its 30 iterations and was still running (top-route-21); the last finished route, r29 of dcf5655, left 9 violations after 30 iterations (FAIL, top-route-18); r32 held 2,044 after 8 on the lower band (top-route-20) | top-route-21 (r39) |
 | mce_top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 pass; size, slack, clocks (port registers 110.1 ps from their mean against 47.1, clock slew 87.6 ps at TT on 6 pins) and electrical (513 pins over the slew limit at SS, 2 over the capacitance limit) open | top-route-16 (r28, RTL dfed89d) |
 | mce_top static IR at the bumps | 2.4% | 1.71% VDD, 1.79% VSS at 323.9 mW (*est.*) | top-route-16 (r28, RTL dfed89d) |
 | clk_core insertion, both levels | at most 595 ps | 353.0 to 518.1 ps (SS, flat) | top-route-16 (r28, RTL dfed89d) |
